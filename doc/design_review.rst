@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work, by readers who had only the requirements and the
+plan. Each finding below was shown with a concrete case, and the plan was fixed for each.
+A second reading of the plan and the requirements gave cases S1 to S5, which were settled in
+the specification. The last column names the test or run that covers the case. Bench runs are
+described in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A set that merges into an earlier one frees no queue entry, so with one credit per
+       freed entry its credit never returns; after ``QUEUE_DEPTH`` merges dispatch stops and
+       the next packet waits for a drain forever. A merge and an issue in one cycle also
+       need two returns.
+     - high
+     - A credit stands for a request. Each request returns one credit when retired by issue
+       or by merge. ``crd_return`` carries a 2-bit count per sub-bank.
+     - bench ``collisions`` (duplicate keys in adjacent lanes and beats, same-word sets every
+       cycle, then a mode packet); credit assertions in ``jfu_dispatch``; credit-link
+       protocol model
+   * - R2
+     - Sets X, K1, K2 on consecutive cycles at one sub-bank, K1 and K2 on one word: K2 meets
+       K1's queue entry as it issues, its mask goes into the leaving entry and is lost, and a
+       probe of K2 misses.
+     - high
+     - A set in flight is in exactly one of input register, queue entry, issue stage or
+       pending write, and an arriving set merges into whichever holds its word. The
+       pending-write mask is loaded from the issuing request together with any same-cycle
+       merge.
+     - bench ``collisions`` (the X, K1, K2 sequence, then a probe of K2; random duplicate
+       words checked by probes after the drain); sub-bank pipeline protocol model
+   * - R3
+     - After a clear packet the top reads ``idle`` high before the partition has registered
+       ``clear``, the drain passes and later sets are zeroed. After reset a clear can land
+       on a partition port still in reset.
+     - high
+     - Clear is a handshake: ``idle`` low, then high, from every partition. Control leaves
+       reset after every partition.
+     - bench ``modes`` (clear, then builds to word 255 of all 32 sub-banks and a probe of
+       each); bench ``reset`` (the same after a reset); assertion that ``in_ready`` is low
+       while a clear runs
+   * - R4
+     - A partition outline sized from the synthesized area lands at 58 to 62% once scan,
+       taps, tree and repair are added, and a taller partition breaks 3:2.
+     - high
+     - The outline is sized from the expected placed area, and the partitions are widened
+       (about 190 x 105 um).
+     - floorplan check script on the trial placement and on every routed partition
+       (runs/)
+   * - R5
+     - Four packer slots carry one-beat groups at two keys per cycle only. A 64-row batch
+       followed by an empty ``in_last`` beat never gets ``out_last``.
+     - high
+     - Sixteen slots (4-bit slot field, 10-bit tag). An empty ``in_last`` beat gives a
+       closing word. A register stage and bypass sit ahead of the FIFO.
+     - bench ``limits`` (one-beat and two-beat batches at full rate, a 64-row batch, a gap
+       and an empty ``in_last`` beat, an empty batch); bench ``workload``
+   * - R6
+     - A credit loop of five or six cycles throttles a sub-bank to ``QUEUE_DEPTH`` / loop,
+       under the set rate at depth 2.
+     - medium
+     - The loop is six cycles and ``QUEUE_DEPTH`` at least 3. A sub-bank conflict is defined
+       against the lower of the SRAM rate and ``QUEUE_DEPTH`` / 6.
+     - bench ``workload`` (conflict-free, four keys per cycle); bench ``collisions``
+       (hot sub-bank rate against the formula)
+   * - R7
+     - With ``in_valid`` held high, a registered ``in_ready`` fed through the reset
+       pipeline stays high for a few edges after reset is sampled, and beats are lost.
+     - medium
+     - Ingress and egress take ``rst_n`` from the pin. A beat offered at the first reset
+       edge is dropped, as the specification states. ``in_ready`` stays low until the
+       post-reset clear has ended.
+     - bench ``reset`` (reset in mid-traffic with ``in_valid`` high, and a key in the first
+       cycle after reset)
+   * - R8
+     - A beat that closes two groups gives two words from one last key; the second is
+       accepted at cycle 13, and two wire stages would reach 15.
+     - medium
+     - The worst case is budgeted at 13, with one spare cycle for a wire stage.
+     - bench ``latency`` (the two-group beat on every partition)
+   * - R9
+     - SRAM hold needs three to five buffers per flop-launched input at FF, about 1,800 to
+       3,000 cells a partition, and on ``wd_in`` they would cost 85 to 105 ps of the merge
+       loop.
+     - medium
+     - Up to five hold buffers per SRAM input are counted in the cell budget and outline.
+       Hold delay goes before the merge OR, never on ``wd_in``. Useful skew on SRAM clocks
+       is allowed.
+     - routed partition sign-off hold at FF with the repair log's buffer count; SS report of
+       the ``rd_out`` to ``wd_in`` path
+   * - S1
+     - A beat not yet dispatched holds no credit or slot, so a packet behind it can see a
+       false drain and clear the filter under it.
+     - high
+     - Packets travel down the pipeline and wait at the head of dispatch, so every earlier
+       beat is sent in full before the drain is checked.
+     - bench ``modes`` (a packet right behind a partly dispatched beat; a seed packet right
+       behind builds)
+   * - S2
+     - A packet while a probe group is partly filled waits for the group to close, which
+       needs beats that cannot enter, so the unit hangs.
+     - high
+     - The drain waits for rows awaiting results, not for open groups. An open group stays
+       open across the packet.
+     - bench ``modes`` (readback while a probe group is open)
+   * - S3
+     - An empty ``in_last`` beat with an open group had two readings: a real-count word, or
+       a zero-count word with the group left open.
+     - medium
+     - The open group closes as one word with its real count; a zero-count word is given
+       only when no group is open.
+     - bench ``limits`` (empty ``in_last`` beat with and without an open group)
+   * - S4
+     - After a stall, words must be written to and read from the single-port FIFO in the
+       same cycles, which halves the rate for good.
+     - high
+     - An entry holds one word or two short words, so writes and reads together fit one
+       access per cycle.
+     - bench ``limits`` (stall until full, then one-beat batches at full rate)
+   * - S5
+     - A one-cycle reset releases the egress before the pipelined reset reaches the packer,
+       and a stale word leaves after reset.
+     - high
+     - The reset is stretched at its root beyond the tree depth, and ingress and egress are
+       held until every other register has been reset.
+     - bench ``reset`` (one-cycle reset pulse in mid-probe traffic)
+
+Noted without a failing case: the split of the IR-drop limit (1% partition, 2% top) depends
+on the top's feed points, and the SRAM rows draw about 3.3 W/mm2 locally. Both are checked
+by the sign-off drop analysis of each level.

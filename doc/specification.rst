@@ -1,0 +1,486 @@
+Sombor-JFU specification
+========================
+
+Sombor-JFU is the runtime join filter unit of the database accelerator. It holds one
+register-blocked Bloom filter of 8,192 words of 64 bits. During the build phase of a hash
+join it sets eight bits of one word for every key. During the probe phase it tests the same
+eight bits and returns one hit bit per row, packed into 64-row bitmap words. Filters built by
+other workers are merged in as whole words. The unit runs at 1.125 GHz (889 ps) in ASAP7 and
+takes four keys, or four filter words, per cycle.
+
+Keys enter on the west edge from the scan engine. Bitmap words leave on the east edge to the
+join engine. The port lists, packet formats and the outcome of every collision are in
+:doc:`interface`. This document gives the function, the pipeline, the sizes and the
+floorplan. The plan behind it was reviewed before design work began, and the result is in
+:doc:`design_review`.
+
+Levels and units
+----------------
+
+The unit has two levels. The top, ``jfu_top``, holds the west entry, the crossbar and the
+east exit in a horizontal band. Four copies of the hardened partition ``jfu_bank`` sit above
+and below the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``jfu_ingress``
+     - top, west
+     - input register, skid buffer, ``in_ready``, packet decode, row numbering
+   * - ``jfu_hash`` (x4)
+     - top, west
+     - seeded XOR-matrix hash of one key, bit-position decode into a 64-bit mask
+   * - ``jfu_minmax``
+     - top, west
+     - minimum and maximum of each 32-bit key column over a batch
+   * - ``jfu_dispatch``
+     - top, center
+     - 4x4 request crossbar, 32 credit counters, group slot and output reservation
+   * - ``jfu_control``
+     - top, center
+     - mode and seed registers, drain, clear handshake, reset tree root
+   * - ``jfu_packer``
+     - top, center to east
+     - sixteen group slots, bitmap words completed in group order
+   * - ``jfu_egress``
+     - top, east
+     - output register with bypass, output FIFO in two SRAMs, ``out_row`` numbering
+   * - ``jfu_bank``
+     - partition
+     - port registers, request distribution, result arbiter, credit return, clear engine, ``idle``
+   * - ``jfu_subbank`` (x8)
+     - partition
+     - request queue with same-word merge, read-modify-write, mask test, one SRAM
+   * - ``jfu_sram``
+     - both
+     - wrapper of ``fakeram_256x64``
+   * - ``jfu_clock_gate``
+     - both
+     - wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+
+``QUEUE_DEPTH`` in ``jfu_pkg`` sets the queue entries of every sub-bank. It is never set at
+an instance, because the partition is hardened with its default.
+
+Operation
+---------
+
+Modes
+~~~~~
+
+The unit is in one of three modes, set by a configuration packet. After reset it is in build
+mode with a seed of zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - a valid lane carries
+     - the filter word
+     - output
+   * - build (0)
+     - a key
+     - ``word |= mask(key)``
+     - none
+   * - probe (1)
+     - a key
+     - read, hit when ``(word & mask(key)) == mask(key)``
+     - one bitmap bit per row
+   * - merge (2)
+     - a filter word in ``in_key``, its address in ``in_addr``
+     - ``word |= in_key``
+     - none
+
+Build and merge send the same request to a partition (set, an OR of 64 bits into one word).
+Probe sends a test. A partition never holds sets and tests at once, because the mode only
+changes after a drain.
+
+Hash
+~~~~
+
+Each lane hashes its 64-bit key with the 64-bit seed into 61 bits. Bit ``j`` of the hash is
+the parity of ``(key ^ seed) & H[j]``, where row ``H[j]`` is the ``(j+1)``-th state of a
+xorshift64 generator (``s ^= s << 13; s ^= s >> 7; s ^= s << 17``) started from
+``64'h9E3779B97F4A7C15``. ``jfu_pkg::hash_row`` computes the rows, and the RTL and the
+reference model use the same function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hash bits
+     - field
+   * - 1:0
+     - partition
+   * - 4:2
+     - sub-bank
+   * - 12:5
+     - word within the sub-bank
+   * - 13+6k+5 : 13+6k, k = 0..7
+     - bit position ``k`` in the word
+
+The mask is the OR of ``1 << position[k]`` over the eight positions, so it has one to eight
+bits set. Bits 12:0 form the global word address ``{word[7:0], sub[2:0], part[1:0]}``, the
+same layout as ``in_addr`` in merge mode. A filter streamed in address order touches four
+partitions in every cycle and each sub-bank once in eight cycles.
+
+Rows, batches and groups
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In build and probe mode the valid lanes of a beat are rows. Rows are numbered from zero at
+the start of a batch, in lane order, counting valid lanes only. ``in_last`` closes the
+batch, and the next beat starts a new one. In merge mode no rows are counted and ``in_last``
+has no effect.
+
+In probe mode rows form groups of 64: row ``r`` is bit ``r % 64`` of group ``r / 64``. A
+group closes when its 64th row is dispatched or when the batch closes. Each closed group
+gives one bitmap word, and words leave in group order. ``out_row`` of a word is ``64 * g``
+for group ``g`` of its batch, and ``out_last`` is set on the word that closes the batch.
+
+When a probe batch closes and its rows have all been sent in complete groups (the row count
+is a multiple of 64, zero included) and the closing beat itself carried no row, the batch
+gets a closing word of its own: ``out_bitmap`` 0, ``out_count`` 0, ``out_row`` equal to the
+row count, ``out_last`` 1. An ``in_last`` beat with no valid lane therefore closes an open
+group as one word with its real count, and gives a zero-count word only when no group is
+open. A beat whose last row fills a group and which also carries ``in_last`` gives one word
+with ``out_last`` 1.
+
+A beat can close two groups: a group boundary inside the beat, then ``in_last``. Both words
+leave, one cycle apart.
+
+The minimum and maximum of each key column (column 0 is key bits 31:0, column 1 bits 63:32,
+unsigned) are gathered over the rows of a build or probe batch. When the batch closes the
+four values are latched as the last closed batch, and the gathering starts again from
+``min = 32'hFFFFFFFF, max = 0``. The latched values after reset are the same.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A beat with ``in_config`` high is a packet. Its opcode is in lane 0 key bits 3:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - packet
+     - argument
+   * - 1
+     - mode
+     - lane 0 key bits 9:8 (3 keeps the current mode)
+   * - 2
+     - seed
+     - lane 1 key, all 64 bits
+   * - 3
+     - clear
+     - none; zeroes every filter word
+   * - 4
+     - readback
+     - none; two readback words follow the words already due
+   * - other
+     - no operation
+     - none
+
+A packet is accepted like a data beat and travels down the pipeline behind the beats before
+it. ``in_ready`` is low from the cycle after a packet is accepted until the packet has taken
+effect, so no beat enters behind it under the old seed or mode. A packet takes effect only
+after a drain, which it checks when it reaches the head of dispatch, so every earlier beat has
+then been sent in full. The drain is complete when, in one cycle, every credit counter is
+home, every partition's ``idle`` is high, no dispatched row is awaiting its result, and no
+completed word is waiting in the packer. An open probe group does not block the drain. It
+stays open across seed, clear and readback packets and is closed later by ``in_last``.
+
+A mode packet that changes the mode while a build or probe batch holds rows first closes
+that batch, as an empty ``in_last`` beat would. In probe mode this gives the closing word.
+A mode packet that leaves the mode unchanged closes nothing.
+
+A clear is a handshake. After the drain, control raises ``clear`` to all partitions for one
+cycle and waits until it has seen every partition's ``idle`` low and then high again. Each
+partition's clear engine writes zero to the 256 words of all eight sub-banks, one word per
+sub-bank per cycle.
+
+A readback queues two readback words (``out_kind`` 1) after every word that was completed
+before the packet. Word 0 carries column 0 and word 1 column 1, each as
+``out_bitmap = {max, min}``, with ``out_row`` equal to the column, ``out_count`` 0 and
+``out_last`` set on word 1. A group left open across the readback gives its word later.
+
+Throughput and conflicts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch takes one beat at a time. In each cycle it sends to each partition one pending lane
+of that beat whose sub-bank has a credit. The order in which lanes of one beat are sent is
+free, because it changes no result. A beat whose lanes meet on one partition is sent over
+several cycles, and the beats behind it wait.
+
+A sub-bank issues one request to its SRAM per cycle. A test takes one cycle and a set takes
+two (read, then write), so a sub-bank sustains one test per cycle or one set to distinct
+words every two cycles. The credit loop is six cycles, so a sub-bank can also take no more
+than ``QUEUE_DEPTH / 6`` requests per cycle. We define a partition conflict as two lanes of
+one beat on one partition, and a sub-bank conflict as requests to one sub-bank faster than
+the lower of its SRAM rate and ``QUEUE_DEPTH / 6``. Without either, the unit takes four keys
+or four filter words in every cycle. At ``QUEUE_DEPTH`` 4 the credit rate is 0.67 per cycle,
+above the set rate of 0.5 and below the test rate of 1.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+A row moves through one register per edge when nothing stalls. Edge 0 is the edge at which
+``in_valid`` and ``in_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 0
+     - input register
+     - west edge
+   * - 1
+     - hash stage 1 (partial parities, row numbers)
+     - west
+   * - 2
+     - hash stage 2, mask
+     - west
+   * - 3
+     - dispatch output
+     - center
+   * - 4
+     - partition input port
+     - partition inner corner
+   * - 5
+     - sub-bank input register
+     - at each sub-bank
+   * - 6
+     - SRAM address captured (issue)
+     - sub-bank
+   * - 7
+     - hit register
+     - sub-bank
+   * - 8
+     - partition result port
+     - partition inner corner
+   * - 9
+     - return register
+     - center
+   * - 10
+     - packer slot updated, word complete
+     - center to east
+   * - 11
+     - output register, ``out_valid``
+     - east edge
+   * - 12
+     - word accepted
+     -
+
+The latency is counted from the edge that accepts a group's last key to the edge that
+accepts its word, with no conflict, no stall and ``out_ready`` high. It is 12 cycles for
+every sub-bank, since all sub-banks have the same number of stages. A beat that closes two
+groups has its second word accepted at 13. The bound given to the join engine is 14, which
+leaves one cycle for a wire stage that the layout may need.
+
+Sub-bank
+~~~~~~~~
+
+Each sub-bank owns one 256 x 64 SRAM, a queue of ``QUEUE_DEPTH`` entries and an input
+register that takes at most one request per cycle. The SRAM does one access per cycle.
+
+* A test reads its word at the issue edge, and the hit register takes
+  ``(rd_out & mask) == mask`` at the next edge.
+* A set reads its word at the issue edge and writes ``rd_out | mask`` at the next edge.
+  The write data comes from ``rd_out`` through OR gates without a register, so the merge
+  loop is one cycle. The SRAM is busy with the write, so the next issue is one cycle later.
+* The issuing request is the oldest queue entry, or the input register when the queue is
+  empty. A request in the input register that does not issue and does not merge enters the
+  queue.
+* A test issues only when the hit register is empty or is being taken by the arbiter in the
+  same cycle. A held result therefore stops only its own sub-bank.
+
+A set to a word is in flight from its arrival until its write. It is in exactly one of four
+places: the input register, a queue entry, the issue stage (the request that issues this
+cycle) or the pending write (the set that issued at the last edge and writes at this one).
+An arriving set to a word that is already in flight merges into the place that holds it and
+is retired:
+
+* into a queue entry, by ORing its mask into the entry;
+* into the issue stage, by ORing its mask into the pending-write mask, which is loaded from
+  the issuing request at the same edge;
+* into the pending write, by ORing its mask into ``wd_in`` for the write at this edge.
+
+So sets to one word in every cycle lose no bits, in every timing of arrival against issue.
+The queue never holds two entries for one word. Tests never merge.
+
+Credits
+~~~~~~~
+
+Dispatch keeps one credit counter per sub-bank, 32 in all, each starting at ``QUEUE_DEPTH``.
+A request is sent only when its counter is above zero, and sending takes one credit. A
+credit stands for a request, not for a queue entry. Each request returns its credit when it
+is retired at its sub-bank, by issue or by merge. One issue and one merge can happen in one
+cycle, so ``crd_return`` carries a count of 0 to 2 for each sub-bank. No queue can overflow,
+whatever the pipeline depth, and at every drain each counter is back at ``QUEUE_DEPTH``.
+
+The loop is six cycles: a send at edge 3, the partition port at 4, the sub-bank input at 5,
+retire at 6 (registered in the sub-bank), the ``crd_return`` port at 7 and the counter at 8,
+so the credit can serve a send at edge 9.
+
+``idle`` is a registered output that is high when, in the previous cycle, the partition held
+no request in its port register, input registers, queues, issue stage or pending writes, no
+result in a hit register or the result port, and no clear was captured or running. It is one
+cycle behind the partition's state and shorter than the credit path, so every retired
+request is covered by its credit or by ``idle``. ``idle`` falls two edges after the top
+raises ``clear``: the partition captures ``clear`` at the first and ``idle`` falls at the
+second.
+
+Packer and output
+~~~~~~~~~~~~~~~~~
+
+The packer has sixteen slots. A slot is allocated, together with a reservation in the output
+path, when a group's first row is dispatched, or when a zero-count closing word is due. A slot
+is held from dispatch (edge 3) until its word leaves the packer (edge 11), about nine cycles,
+so sixteen slots carry one-beat groups at four keys per cycle. The slot number is the high
+four bits of the tag, and the row's place in its group the low six bits.
+
+Each slot counts the rows sent and not yet returned, collects the hit bits and counts the
+hits. Dispatch closes a slot when the group's last row is sent. The oldest slot leaves as a
+word once it is closed and all its rows have returned.
+
+The egress keeps the order of words. A word goes straight to the output register when the
+register is free and nothing is stored. Otherwise it is stored in the output FIFO, made of
+the two top SRAMs used side by side as 256 entries of 128 bits. To give one write and one read
+per cycle on a single-port memory, an entry holds either one word or two short words. A short
+word is a bitmap word with ``out_last`` 1 and ``out_bitmap[63:56]`` zero; it is kept in 62
+bits. Short words come from groups of at most 56 rows, and full words at most once per 14
+cycles, so writes and reads together stay within one access per cycle. ``out_row`` is not
+stored. The egress counts it: it starts at zero, steps by 64 after every bitmap word, and
+returns to zero after a word with ``out_last``.
+
+Dispatch holds one reservation for every word that has a slot or is queued for the egress,
+and never more than the egress can hold (256 entries plus its registers), so a completed word
+never waits for space.
+
+Reset
+~~~~~
+
+``rst_n`` is active low and synchronous, and is the unit's only reset. A reset clears every
+register that holds state (not the SRAMs) and then clears the filter, because the SRAM
+contents are unknown after power-up.
+
+* ``in_ready`` and ``out_valid`` are low from the first edge at which ``rst_n`` is sampled
+  low. A beat offered at that edge is dropped. A word that the join engine takes at that
+  edge was taken before the reset.
+* The reset is stretched at its root in ``jfu_control`` for longer than the depth of the
+  reset tree, so the ingress and egress are held in reset until every other register has been
+  reset, whatever the length of the low pulse on ``rst_n``.
+* Control leaves reset after every partition, and then runs a clear of the filter.
+  ``in_ready`` rises when that clear has ended. No partition port takes a request while its
+  partition is in reset.
+* Words not yet accepted at the east port when ``rst_n`` falls are lost, and so are keys
+  accepted but not yet sent. The mode returns to build and the seed to zero.
+
+A reset in mid-traffic therefore ends with an empty filter and an empty output, and the
+first beat offered after ``in_ready`` rises is taken in the first cycle that ``in_ready`` is
+high.
+
+Memories
+--------
+
+There are 34 instances of ``fakeram_256x64``, 16.72 x 42 um with all pins on one 42 um edge
+on M4: eight in each partition, one per sub-bank, and two in the egress. The kit gives only a
+typical timing view, so timing derates them by 10%. The kit's simulation model ORs each write
+into the old word; sign-off corrects it to a plain write, and the RTL does a real
+read-modify-write. A read with ``ce_in`` low leaves ``rd_out`` unknown, so ``rd_out`` is used
+only in the cycle after an access. Macros are placed in R0, MX, MY or R180 only.
+
+Clocking and scan
+-----------------
+
+There is one clock, ``clk``, and no other domain. The modes are ``func`` at 889 ps and
+``shift`` at 10 ns. Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% on-chip
+variation at the SS corner (0.63 V, 100 C) and the FF corner.
+
+Clock gates sit on queue entries and on pipeline register groups. Scan uses ``SDFHx1``, whose
+chains invert, swapped in and stitched by location after the first placement: four chains
+in each partition and eight at the top. Each top chain passes two partition chains. The scan
+ports stand in the RTL with their outputs tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The floorplan follows the data. Keys enter on the west edge, results leave on the east edge,
+and every lane reaches all four partitions through the center. Sizes below are the plan's
+first figures and are confirmed by the trial placements in runs/.
+
+Die and band
+~~~~~~~~~~~~
+
+The die is about 395 x 262 um. A band about 50 um tall runs west to east through the middle
+and holds all top logic in data-flow order: ingress, hash lanes and min/max at the west end,
+dispatch, control and the clock root at the center, packer, egress and the two FIFO SRAMs
+(pins facing west) at the east end.
+
+The partitions, about 190 x 105 um each, sit above and below the band. ``u_bank0`` (NW, R0),
+``u_bank1`` (NE, MY), ``u_bank2`` (SW, MX) and ``u_bank3`` (SE, R180) are mirrored so that
+each one's ports face the band at its inner corner, next to the crossbar. The plain channel
+between the two partitions of a row is 10 um wide and carries the clock trunk and the scan
+wires from the south edge. Width: 2 x 190 + 10 = 390 um plus edge margins. Height:
+2 x 105 + 50 = 260 um plus margins. The outline is about 3:2, wider east-west.
+
+Partition
+~~~~~~~~~
+
+Drawn as ``u_bank0``, with the band to the south: the eight SRAMs stand along the north edge
+in four facing pairs, MY then R0, so that each pair's pin edges face a channel of about 10 um
+that holds the two sub-banks' merge loops and their hold buffers. The queues and the
+read-modify-write control sit below their macros, the request bus and the result arbiter run
+along the south side, and the port registers sit at the south-east corner.
+
+The outline is sized from the expected placed area, not the synthesized one. The placed cell
+area is the scan-swapped cell area times about 1.2 for the tree and repair, plus up to five
+hold buffers on each flop-launched SRAM input, plus the taps. At 54% utilization of cells
+and macros over the core, eight macros (5,618 um2) and 23,000 cells need a core of about
+190 x 105 um. The trial placement confirms the figure before the outline is frozen
+(runs/).
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The merge loop runs from ``rd_out`` (218 ps typical, 240 ps with the 10% derate) through the
+OR to ``wd_in`` (setup 55 ps derated) with 25 ps uncertainty, which leaves 569 ps, about
+540 ps after the 5% late derate on the cells. Hold delay for the SRAM inputs goes on the
+flop-launched branches before the OR, never on ``wd_in``.
+
+The partition port budgets are one set that holds in all four placements. They are derived
+in :doc:`budgets` and confirmed by flat timing with extracted parasitics.
+
+Power
+~~~~~
+
+Each partition has M1 and M2 rails and M5 straps, with its supply pins on M5. The top has
+rails and straps in the band and a mesh on M8 and M9 over the whole die, which drops onto the
+partition pins. The static IR-drop limit of 3% per rail is shared as 1% inside a partition
+and 2% at the top, since the drops add. Each SRAM counts 3 mW at full rate.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - cells as placed
+     - 23,000 per partition (hold buffers included), 16,000 top, 108,000 in all
+   * - partition utilization
+     - 54%
+   * - SLVT
+     - at most 28% of cells
+   * - routing
+     - partitions M1 to M5, top M1 to M7, M8 and M9 power only
+   * - latency
+     - 12 cycles, 13 for a beat that closes two groups, bound 14
+   * - throughput
+     - 4 keys or words per cycle without partition or sub-bank conflicts
+
+``QUEUE_DEPTH`` is 4 as planned. It is confirmed or changed from the first synthesis within
+3 to 6, and the choice is recorded in runs/.
