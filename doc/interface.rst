@@ -218,10 +218,10 @@ of their requests; results of different sub-banks may leave in any order.
 
 ``idle`` is high at edge ``n+1`` only if, in the cycle before edge ``n+1``, there was no
 request in the port register, in any sub-bank's input register, queue, issue stage or
-pending write, no result in a hit register or in the result port, and no clear captured or
-running. When ``clear`` is high at edge ``c`` (driven by a top register that changed at edge
-``c-1``), the partition captures it at ``c`` and ``idle`` is low from edge ``c+1`` until the
-clear engine has written the last word.
+pending write, no result in a hit register, in the two entries behind it or in the result
+port, and no clear captured or running. ``idle`` is high during reset. When ``clear`` is high at edge ``c`` (driven by a top register that changed at edge
+``c-1``), the partition captures it at ``c``, ``idle`` is low from edge ``c+1``, the last
+word is written at ``c+257`` and ``idle`` rises at ``c+258``.
 
 While the partition's ``rst_n`` is low, and at the first edge after it rises, the partition
 takes no request; the top sends none then, since it is in reset itself for longer.

@@ -289,12 +289,16 @@ register that takes at most one request per cycle. The SRAM does one access per 
   ``(rd_out & mask) == mask`` at the next edge.
 * A set reads its word at the issue edge and writes ``rd_out | mask`` at the next edge.
   The write data comes from ``rd_out`` through OR gates without a register, so the merge
-  loop is one cycle. The SRAM is busy with the write, so the next issue is one cycle later.
+  loop is one cycle. A clear writes zero through the same gate, whose registered write
+  qualifier forces the data low. The SRAM is busy with the write, so the next issue is one cycle later.
 * The issuing request is the oldest queue entry, or the input register when the queue is
   empty. A request in the input register that does not issue and does not merge enters the
   queue.
-* A test issues only when the hit register is empty or is being taken by the arbiter in the
-  same cycle. A held result therefore stops only its own sub-bank.
+* Test results wait in the hit register and two entries behind it. A test issues only while
+  the results held plus the test in flight leave one of the three free, so a result is never
+  lost when the arbiter holds the hit register, and the issue decision does not wait for the
+  arbiter of its own cycle. A held result therefore stops only its own sub-bank, and tests
+  still issue every cycle while results are taken.
 
 A set to a word is in flight from its arrival until its write. It is in exactly one of four
 places: the input register, a queue entry, the issue stage (the request that issues this
@@ -326,7 +330,9 @@ so the credit can serve a send at edge 9.
 
 ``idle`` is a registered output that is high when, in the previous cycle, the partition held
 no request in its port register, input registers, queues, issue stage or pending writes, no
-result in a hit register or the result port, and no clear was captured or running. It is one
+result in a hit register, the entries behind it or the result port, and no clear was
+captured or running. It is high during reset, so that a low left from reset is never taken
+for the first half of the clear handshake. It is one
 cycle behind the partition's state and shorter than the credit path, so every retired
 request is covered by its credit or by ``idle``. ``idle`` falls two edges after the top
 raises ``clear``: the partition captures ``clear`` at the first and ``idle`` falls at the

@@ -1,0 +1,330 @@
+// Filter sub-bank with its request queue, same-word merge, read-modify-write and mask test.
+module jfu_subbank
+  import jfu_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              load,          // port register holds a request for this sub-bank
+  input  logic              load_test,
+  input  logic [WORD_W-1:0] load_word,
+  input  logic [63:0]       load_data,
+  input  logic [TAG_W-1:0]  load_tag,
+
+  input  logic              clearing,
+  input  logic [WORD_W-1:0] clear_word,
+
+  input  logic              hit_taken,     // result arbiter takes the offered hit at this edge
+  output logic              hit_valid,
+  output logic              hit,
+  output logic [TAG_W-1:0]  hit_tag,
+
+  output logic [1:0]        retired,       // requests retired at the last edge, by issue or merge
+  output logic              busy
+);
+
+  // INPUT REGISTER
+  logic              arrival_valid;
+  logic              arrival_test;
+  logic [WORD_W-1:0] arrival_word;
+  logic [63:0]       arrival_data;
+  logic [TAG_W-1:0]  arrival_tag;
+  logic              arrival_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      arrival_valid <= 1'b0;
+    else
+      arrival_valid <= load;
+  end
+
+  jfu_clock_gate u_arrival_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_test <= load_test;
+    arrival_word <= load_word;
+    arrival_data <= load_data;
+    arrival_tag <= load_tag;
+  end
+
+  // QUEUE STATE
+  logic [QUEUE_DEPTH-1:0]             entry_valid;
+  logic [QUEUE_DEPTH-1:0]             entry_test;
+  logic [QUEUE_DEPTH-1:0][WORD_W-1:0] entry_word;
+  logic [QUEUE_DEPTH-1:0][63:0]       entry_data;
+  logic [QUEUE_DEPTH-1:0][TAG_W-1:0]  entry_tag;
+  logic [QUEUE_DEPTH-1:0]             head;          // one-hot
+  logic [QUEUE_DEPTH-1:0]             tail;          // one-hot
+
+  // PENDING ACCESS STATE
+  logic              pending_write;        // set read at the last edge, written at the next
+  logic              pending_test;         // test read at the last edge
+  logic [WORD_W-1:0] pending_word;
+  logic [63:0]       pending_mask;
+  logic [TAG_W-1:0]  pending_tag;
+
+  // RESULT STATE
+  // Entry 0 is the hit register. The two entries behind it take results of
+  // tests issued while it waits, so the issue decision never waits for the
+  // arbiter.
+  localparam int RESULT_DEPTH = 3;
+
+  logic [RESULT_DEPTH-1:0]            result_valid;  // thermometer
+  logic [RESULT_DEPTH-1:0]            result_hit;
+  logic [RESULT_DEPTH-1:0][TAG_W-1:0] result_tag;
+  logic                               taken;         // entry 0 leaves at this edge
+  logic [RESULT_DEPTH-1:0]            kept;
+
+  assign kept = taken ? (result_valid >> 1) : result_valid;
+
+  // QUEUE HEAD
+  // Valid entries always run from the head, so head_valid is taken as the OR
+  // of the valid bits to keep the head multiplexer out of the issue decision.
+  logic              head_valid;
+  logic              head_test;
+  logic [WORD_W-1:0] head_word;
+  logic [63:0]       head_data;
+  logic [TAG_W-1:0]  head_tag;
+
+  assign head_valid = |entry_valid;
+
+  always_comb begin
+    head_test = 1'b0;
+    head_word = '0;
+    head_data = '0;
+    head_tag = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      head_test = head_test | (head[index] & entry_test[index]);
+      head_word = head_word | (head[index] ? entry_word[index] : '0);
+      head_data = head_data | (head[index] ? entry_data[index] : '0);
+      head_tag = head_tag | (head[index] ? entry_tag[index] : '0);
+    end
+  end
+
+  // ISSUE SELECTION
+  logic              candidate_valid;
+  logic              candidate_test;
+  logic [WORD_W-1:0] candidate_word;
+  logic [63:0]       candidate_data;
+  logic [TAG_W-1:0]  candidate_tag;
+  logic              memory_free;
+  logic              result_room;
+  logic              issue;
+  logic              issue_arrival;
+  logic              dequeue;
+
+  assign candidate_valid = head_valid || arrival_valid;
+  assign candidate_test = head_valid ? head_test : arrival_test;
+  assign candidate_word = head_valid ? head_word : arrival_word;
+  assign candidate_data = head_valid ? head_data : arrival_data;
+  assign candidate_tag = head_valid ? head_tag : arrival_tag;
+
+  // A clear runs only while the partition is idle, so it never has to hold
+  // back an issue. It takes the memory port below by priority.
+  assign memory_free = !pending_write;
+
+  // A test issues only while the results kept and in flight leave an entry
+  // free, whatever the arbiter takes next.
+  assign result_room = !kept[RESULT_DEPTH-1] && !(kept[RESULT_DEPTH-2] && pending_test);
+
+  assign issue = memory_free && candidate_valid && (!candidate_test || result_room);
+  assign issue_arrival = issue && !head_valid;
+  assign dequeue = issue && head_valid;
+
+  // SAME-WORD MERGE
+  logic                   arrival_set;
+  logic [QUEUE_DEPTH-1:0] match_entry;
+  logic                   match_pending;
+  logic                   match_issue;
+  logic                   merged;
+  logic                   enqueue;
+
+  assign arrival_set = arrival_valid && !arrival_test;
+
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : entry_match
+    assign match_entry[index] = arrival_set && entry_valid[index] && !entry_test[index] && entry_word[index] == arrival_word;
+  end
+
+  assign match_pending = arrival_set && pending_write && pending_word == arrival_word;
+  assign match_issue = |(head & match_entry);
+  assign merged = match_pending || (|match_entry);
+  assign enqueue = arrival_valid && !merged && !issue_arrival;
+
+  // QUEUE ENTRIES
+  logic [QUEUE_DEPTH-1:0] entry_load;
+
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : queue_entry
+    logic              entry_clk;
+    logic              stored_test;
+    logic [WORD_W-1:0] stored_word;
+    logic [63:0]       stored_data;
+    logic [TAG_W-1:0]  stored_tag;
+
+    assign entry_load[index] = (enqueue && tail[index]) || match_entry[index];
+
+    jfu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load[index]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_test <= arrival_test;
+      stored_word <= arrival_word;
+      stored_data <= arrival_data | (match_entry[index] ? stored_data : '0);
+      stored_tag <= arrival_tag;
+    end
+
+    assign entry_test[index] = stored_test;
+    assign entry_word[index] = stored_word;
+    assign entry_data[index] = stored_data;
+    assign entry_tag[index] = stored_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      head <= QUEUE_DEPTH'(1);
+      tail <= QUEUE_DEPTH'(1);
+    end
+    else begin
+      entry_valid <= (entry_valid & ~(dequeue ? head : '0)) | (enqueue ? tail : '0);
+      if (dequeue)
+        head <= {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
+      if (enqueue)
+        tail <= {tail[QUEUE_DEPTH-2:0], tail[QUEUE_DEPTH-1]};
+    end
+  end
+
+  // PENDING ACCESS
+  logic pending_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_write <= 1'b0;
+      pending_test <= 1'b0;
+    end
+    else begin
+      pending_write <= issue && !candidate_test;
+      pending_test <= issue && candidate_test;
+    end
+  end
+
+  jfu_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_word <= candidate_word;
+    pending_mask <= candidate_data | (match_issue ? arrival_data : '0);
+    pending_tag <= candidate_tag;
+  end
+
+  // MEMORY
+  logic              memory_ce;
+  logic              memory_we;
+  logic [WORD_W-1:0] memory_addr;
+  logic [63:0]       memory_wdata;
+  logic [63:0]       memory_rdata;
+  logic [63:0]       write_mask;
+
+  assign memory_ce = clearing || pending_write || issue;
+  assign memory_we = clearing || pending_write;
+  assign memory_addr = clearing ? clear_word : (pending_write ? pending_word : candidate_word);
+
+  // Merge loop. Only the OR and the registered write qualifier lie between
+  // rdata and wdata, and a clear writes zero through the qualifier. Hold
+  // delay for wdata belongs on write_mask and pending_write, never after
+  // the gate.
+  assign write_mask = pending_mask | (match_pending ? arrival_data : '0);
+  assign memory_wdata = (memory_rdata | write_mask) & {64{pending_write}};
+
+  jfu_sram u_sram (
+    .clk   (clk),
+    .ce    (memory_ce),
+    .we    (memory_we),
+    .addr  (memory_addr),
+    .wdata (memory_wdata),
+    .rdata (memory_rdata)
+  );
+
+  // TEST RESULT
+  // The grant is registered in taken, and the granted result leaves entry 0
+  // one edge later. Meanwhile entry 1 is offered, so results can still leave
+  // in every cycle.
+  logic                               test_hit;
+  logic [RESULT_DEPTH-1:0]            landing;
+  logic [RESULT_DEPTH-1:0]            shifted_hit;
+  logic [RESULT_DEPTH-1:0][TAG_W-1:0] shifted_tag;
+
+  assign test_hit = &(memory_rdata | ~pending_mask);
+  assign landing = pending_test ? (~kept & {kept[RESULT_DEPTH-2:0], 1'b1}) : '0;
+  assign shifted_hit = result_hit >> 1;
+  assign shifted_tag = result_tag >> TAG_W;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+      taken <= 1'b0;
+    end
+    else begin
+      result_valid <= kept | landing;
+      taken <= hit_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < RESULT_DEPTH; index++) begin
+      if (landing[index]) begin
+        result_hit[index] <= test_hit;
+        result_tag[index] <= pending_tag;
+      end
+      else if (taken) begin
+        result_hit[index] <= shifted_hit[index];
+        result_tag[index] <= shifted_tag[index];
+      end
+    end
+  end
+
+  assign hit_valid = taken ? result_valid[1] : result_valid[0];
+  assign hit = taken ? result_hit[1] : result_hit[0];
+  assign hit_tag = taken ? result_tag[1] : result_tag[0];
+
+  // CREDIT RETURN
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      retired <= '0;
+    else
+      retired <= {1'b0, issue} + {1'b0, merged};
+  end
+
+  assign busy = arrival_valid || (|entry_valid) || pending_write || pending_test || (|result_valid);
+
+  // INVARIANTS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(enqueue && |(entry_valid & tail)));
+      assert (!(arrival_valid && clearing));
+      assert (!(pending_test && (&kept)));
+      assert (!(hit_taken && !hit_valid));
+      for (int first = 0; first < QUEUE_DEPTH; first++) begin
+        assert (!(pending_write && entry_valid[first] && !entry_test[first] && entry_word[first] == pending_word));
+        for (int second = first + 1; second < QUEUE_DEPTH; second++) begin
+          assert (!(entry_valid[first] && entry_valid[second] && !entry_test[first] && !entry_test[second]
+                    && entry_word[first] == entry_word[second]));
+        end
+      end
+    end
+  end
+
+endmodule
