@@ -1,0 +1,65 @@
+{
+  "top": "jfu_bank",
+  "files": [
+    "rtl/jfu_pkg.sv",
+    "rtl/jfu_clock_gate.sv",
+    "rtl/jfu_sram.sv",
+    "rtl/jfu_subbank.sv",
+    "rtl/jfu_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "jfu_tb",
+    "files": [
+      "rtl/jfu_ingress.sv",
+      "rtl/jfu_hash.sv",
+      "rtl/jfu_minmax.sv",
+      "rtl/jfu_dispatch.sv",
+      "rtl/jfu_control.sv",
+      "rtl/jfu_packer.sv",
+      "rtl/jfu_egress.sv",
+      "rtl/jfu_top.sv",
+      "model/jfu_ref_pkg.sv",
+      "tb/jfu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/jfu_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/jfu_bank/settings.tcl",
+    "sdc": [
+      "sdc/jfu_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,32 @@
+include = "signoff/jfu_bank.limits.toml"
+design = "designs/jfu_bank.json"
+
+[files]
+synth = "build/jfu_bank/1_synth.v"
+def = "build/jfu_bank/6_final.def"
+gds = "build/jfu_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/jfu_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/jfu_bank.shift.sdc"]
+
+# Port budgets from Partition budgets, section Port budgets. Shift keeps the same delays.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
