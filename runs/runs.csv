@@ -7,4 +7,4 @@ bank_place_pins_corner,detailed placement,12995,175.932 x 97.20,east quarter,136
 bank_trial_tree,trial clock tree and hold repair (outside the flow),12995,175.932 x 97.20,east quarter,16419,,52.1,-0.01,33.2,-0.01,0.01,,not routed,not routed,bank_outline.rst
 top_place_scan_tail,global placement (stopped: scan chain on a functional net),24118,392.58 x 264.06,west east south,,,,,,,,,not routed,not routed,top_first_placement.rst
 top_place_plan_outline,detailed placement,24118,392.58 x 264.06,west east south,25262,4148,,11.4,,0,0.4,,not routed,not routed,top_first_placement.rst
-top_place_current,detailed placement,23853,364.284 x 246.78,west east south,25181,4147,26.9,41.1,45.5,0,0.2,7.6,not routed,not routed,top_first_placement.rst
+top_place_current,detailed placement,23853,364.284 x 246.78,west east south,25076,4114,26.6,52.6,52.6,0,0.2,6.0,not routed,not routed,top_first_placement.rst

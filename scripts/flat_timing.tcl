@@ -1,0 +1,74 @@
+# LIBRARIES
+# The partition is read as its own netlist, so only the kit views are loaded.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+
+# NETLISTS
+read_verilog $::env(FLAT_BANK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier jfu_top
+# Linking uniquifies the copies (jfu_bank_u_bank1 and so on), so they are found by kind.
+set banks [lmap inst [get_cells -filter "is_hierarchical == 1 && ref_name =~ jfu_bank*" *] {get_full_name $inst}]
+if {[llength $banks] != 4} {
+  puts "FLAT FAIL: [llength $banks] partitions linked, four expected"
+  exit 1
+}
+
+# CONSTRAINTS
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+read_sdc sdc/jfu_top.$::env(FLAT_MODE).sdc
+
+# PARASITICS
+# The top file covers the band and the wires between the levels. Each copy of the partition
+# takes the same partition file under its own instance name.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach bank $banks {
+  read_spef -path $bank $::env(FLAT_BANK_SPEF)
+}
+report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORTS)/annotation.txt
+set file [open $::env(FLAT_REPORTS)/annotation.txt]
+regexp {Found (\d+) unannotated drivers} [read $file] -> unannotated
+close $file
+
+# REPORTS
+set reports $::env(FLAT_REPORTS)
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $reports/setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} > $reports/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+# Paths that leave or enter a partition, one report for each copy.
+foreach bank $banks {
+  set pins [get_pins $bank/*]
+  report_checks -path_delay max -through $pins -group_path_count 5 > $reports/setup_$bank.txt
+  report_checks -path_delay min -through $pins -group_path_count 5 > $reports/hold_$bank.txt
+}
+
+# FIGURES
+set tag "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "FLAT %s setup_wns_ps %.1f" $tag $setup]
+puts [format "FLAT %s setup_tns_ps %.1f" $tag [total_negative_slack -max]]
+puts [format "FLAT %s hold_wns_ps %.1f" $tag $hold]
+puts [format "FLAT %s hold_tns_ps %.1f" $tag [total_negative_slack -min]]
+puts "FLAT $tag unannotated_drivers $unannotated"
+foreach bank $banks {
+  set pins [get_pins $bank/*]
+  set late [sta::format_time [[lindex [find_timing_paths -path_delay max -through $pins] 0] slack] 1]
+  set early [sta::format_time [[lindex [find_timing_paths -path_delay min -through $pins] 0] slack] 1]
+  puts "FLAT $tag $bank boundary setup_ps $late hold_ps $early"
+}
+
+# VERDICT
+if {$setup < 0 || $hold < 0} {
+  puts [format "FLAT FAIL: %s misses by %.1f ps setup, %.1f ps hold" $tag [expr {min($setup, 0)}] [expr {min($hold, 0)}]]
+  exit 1
+}

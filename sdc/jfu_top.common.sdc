@@ -1,0 +1,19 @@
+# UNCERTAINTY
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The FIFO SRAMs have a typical view only, so their own delays take 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+# Port delays count from the mean clock arrival at the top registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
