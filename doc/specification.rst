@@ -218,8 +218,8 @@ words every two cycles. The credit loop is six cycles, so a sub-bank can also ta
 than ``QUEUE_DEPTH / 6`` requests per cycle. We define a partition conflict as two lanes of
 one beat on one partition, and a sub-bank conflict as requests to one sub-bank faster than
 the lower of its SRAM rate and ``QUEUE_DEPTH / 6``. Without either, the unit takes four keys
-or four filter words in every cycle. At ``QUEUE_DEPTH`` 4 the credit rate is 0.67 per cycle,
-above the set rate of 0.5 and below the test rate of 1.
+or four filter words in every cycle. At ``QUEUE_DEPTH`` 6 the credit rate is one request per
+cycle, so the credits throttle neither sets (0.5 per cycle) nor tests (1 per cycle).
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -488,5 +488,8 @@ Sizes
    * - throughput
      - 4 keys or words per cycle without partition or sub-bank conflicts
 
-``QUEUE_DEPTH`` is 4 as planned. It is confirmed or changed from the first synthesis within
-3 to 6, and the choice is recorded in runs/.
+``QUEUE_DEPTH`` is 6. The plan was 4, to be settled from 3 to 6 by the first synthesis. At 4
+the partition synthesized to 12,439 cells and reached about 16,400 placed with a trial clock
+tree and its hold buffers, well under the 23,000 budgeted, so we took the largest accepted
+depth, which comes nearest the budget and lets a sub-bank take a test in every cycle. The
+counts are in runs/.

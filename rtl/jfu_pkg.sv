@@ -2,7 +2,7 @@
 package jfu_pkg;
 
   // SIZING
-  localparam int QUEUE_DEPTH = 4;          // request queue entries per sub-bank, 3 to 6
+  localparam int QUEUE_DEPTH = 6;          // request queue entries per sub-bank, 3 to 6
   localparam int LANES = 4;
   localparam int PARTS = 4;
   localparam int SUBS = 8;                 // sub-banks per partition
@@ -51,5 +51,8 @@ package jfu_pkg;
     end
     return state;
   endfunction
+
+  // OUTPUT PATH
+  localparam int OUT_CAPACITY = 256;       // words reserved at most between dispatch and the east port
 
 endpackage
