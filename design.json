@@ -16,21 +16,56 @@
     "rtl/jfu_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "jfu_tb",
-    "files": ["model/jfu_ref_pkg.sv", "tb/jfu_tb.sv"],
+    "files": [
+      "model/jfu_ref_pkg.sv",
+      "tb/jfu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=collisions", "+test=limits", "+test=modes", "+test=reset", "+test=random +seed=1"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=collisions",
+      "+test=limits",
+      "+test=modes",
+      "+test=reset",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/jfu_ref_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64",
+    "jfu_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/jfu_top/config.mk", "sdc": ["sdc/jfu_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/jfu_top/settings.tcl",
+    "sdc": [
+      "sdc/jfu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -39,7 +39,13 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=collisions",
+      "+test=limits",
+      "+test=modes",
+      "+test=reset",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
