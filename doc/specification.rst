@@ -356,8 +356,10 @@ register is free and nothing is stored. Otherwise it is stored in the output FIF
 the two top SRAMs used side by side as 256 entries of 128 bits. To give one write and one read
 per cycle on a single-port memory, an entry holds either one word or two short words. A short
 word is a bitmap word with ``out_last`` 1 and ``out_bitmap[63:56]`` zero; it is kept in 62
-bits. Short words come from groups of at most 56 rows, and full words at most once per 14
-cycles, so writes and reads together stay within one access per cycle. ``out_row`` is not
+bits. A backlog of short words therefore drains at one word per cycle while one word per
+cycle still arrives. A full word comes from a group of 57 rows or more, which takes at least
+15 beats, or from a readback after a drain, so full words are too rare to hold the rate
+down. A stream made only of full words would run at one word in two cycles. ``out_row`` is not
 stored. The egress counts it: it starts at zero, steps by 64 after every bitmap word, and
 returns to zero after a word with ``out_last``.
 

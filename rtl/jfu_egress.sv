@@ -53,77 +53,149 @@ module jfu_egress
   assign incoming = '{kind: pw_kind, last: pw_last, count: pw_count, bitmap: pw_bitmap};
 
   // STATE
-  logic                 stage_valid;    // newest word, held for a partner or a clear path
-  word_t                stage_word;
-  logic [FIFO_W:0]      stored;         // FIFO entries written and not yet read
-  logic [FIFO_W-1:0]    write_pointer;
-  logic [FIFO_W-1:0]    read_pointer;
-  logic                 read_pending;   // rd_out carries an entry this cycle
-  logic [FRONT_W:0]     front_count;
-  logic [FRONT_W-1:0]   front_head;
-  logic [FRONT_W-1:0]   front_tail;
+  logic                    older_valid;    // oldest word waiting ahead of the FIFO
+  word_t                   older_word;
+  logic                    newer_valid;    // the word behind it
+  word_t                   newer_word;
+  logic [FIFO_W:0]         stored;         // FIFO entries written and not yet read
+  logic                    fifo_empty;     // stored is zero
+  logic [FIFO_W-1:0]       write_pointer;
+  logic [FIFO_W-1:0]       read_pointer;
+  logic                    read_pending;   // rd_out carries an entry this cycle
+  logic [FRONT_W:0]        front_count;
+  logic [FRONT_W-1:0]      front_head;
+  logic [FRONT_W-1:0]      front_tail;
   word_t [FRONT_DEPTH-1:0] front;
-  logic [ROW_W-1:6]     row_group;      // out_row of the next bitmap word, in groups
+  logic [ROW_W-1:6]        row_group;      // out_row of the next bitmap word, in groups
 
   // FIFO READ DATA
   logic [127:0] read_data;
   logic         read_pair;
   word_t        read_first;
   word_t        read_second;
+  logic [1:0]   read_count;
 
   assign read_pair = read_data[127];
   assign read_first = read_pair ? unpack_short(read_data[SHORT_W-1:0]) : word_t'(read_data[$bits(word_t)-1:0]);
   assign read_second = unpack_short(read_data[2*SHORT_W-1:SHORT_W]);
+  assign read_count = read_pending ? (read_pair ? 2'd2 : 2'd1) : 2'd0;
 
-  // PLACEMENT OF NEW WORDS
-  // A word moves past the FIFO only when nothing is stored in it or read from
-  // it, and only on registered state, so out_ready never reaches the SRAM pins.
-  logic  path_clear;
-  logic  forward;
-  logic  stage_forward;
-  logic  incoming_forward;
-  logic  write_pair;
-  logic  fifo_write;
-  logic  fifo_read;
-  logic  stage_load;
-  logic [1:0] new_count;
-  word_t new_first;
-  word_t new_second;
+  // FIFO ACCESS
+  // An entry is written only from the two staging registers and a read is
+  // decided on registered state, so neither the packer mux nor out_ready
+  // reaches the SRAM pins. A short word is a closing bitmap word of at most
+  // 56 rows, and two of them share an entry.
+  logic path_clear;
+  logic forward;
+  logic older_short;
+  logic newer_short;
+  logic fifo_write;
+  logic write_pair;
+  logic fifo_read;
 
-  assign path_clear = !read_pending && (stored == '0);
+  assign path_clear = !read_pending && fifo_empty;
   assign forward = path_clear && (front_count != (FRONT_W+1)'(FRONT_DEPTH));
-  assign stage_forward = forward && stage_valid;
-  assign incoming_forward = forward && !stage_valid && pw_valid;
+  assign older_short = !older_word.kind && older_word.last && (older_word.bitmap[63:56] == '0);
+  assign newer_short = !newer_word.kind && newer_word.last && (newer_word.bitmap[63:56] == '0);
+  assign fifo_write = !forward && older_valid && newer_valid;
+  assign write_pair = fifo_write && older_short && newer_short;
 
-  // A short word is a closing bitmap word of at most 56 rows.
-  logic stage_short;
-  logic incoming_short;
+  // The words of a read land one edge later, so a read needs room for two
+  // more beside any read still in flight. An empty output register takes one
+  // word this cycle whatever out_ready does.
+  logic [FRONT_W+1:0] front_demand;
 
-  assign stage_short = !stage_word.kind && stage_word.last && (stage_word.bitmap[63:56] == '0);
-  assign incoming_short = !pw_kind && pw_last && (pw_bitmap[63:56] == '0);
-  assign fifo_write = !forward && stage_valid && pw_valid;
-  assign write_pair = fifo_write && stage_short && incoming_short;
-  assign stage_load = pw_valid && !incoming_forward && !write_pair;
+  assign front_demand = (FRONT_W+2)'(front_count) + (FRONT_W+2)'(read_count)
+                        - (FRONT_W+2)'(!out_valid && ((front_count != '0) || read_pending));
+  assign fifo_read = !fifo_write && !fifo_empty && (front_demand <= (FRONT_W+2)'(FRONT_DEPTH - 2));
 
-  // Two words of a read land one edge after the read, so a read needs room
-  // for two more beside any read still in flight.
-  assign fifo_read = !fifo_write && (stored != '0)
-                     && ((front_count + (FRONT_W+1)'(new_count)) <= (FRONT_W+1)'(FRONT_DEPTH - 2));
+  // STAGING
+  logic older_forward;
+  logic incoming_forward;
+  logic older_leaves;
+  logic older_from_newer;
+  logic older_load;
+  logic older_valid_next;
+  logic newer_valid_next;
+
+  assign older_forward = forward && older_valid;
+  assign incoming_forward = forward && !older_valid && pw_valid;
+  assign older_leaves = older_forward || (fifo_write && !write_pair);
 
   always_comb begin
-    new_count = 2'd0;
-    new_first = incoming;
-    new_second = read_second;
-    if (read_pending) begin
-      new_count = read_pair ? 2'd2 : 2'd1;
-      new_first = read_first;
+    older_valid_next = older_valid;
+    newer_valid_next = newer_valid;
+    older_from_newer = 1'b0;
+    older_load = 1'b0;
+    if (write_pair) begin
+      older_valid_next = 1'b0;
+      newer_valid_next = 1'b0;
     end
-    else if (stage_forward) begin
+    else if (older_leaves) begin
+      older_valid_next = newer_valid;
+      older_from_newer = newer_valid;
+      newer_valid_next = 1'b0;
+    end
+    if (pw_valid && !incoming_forward) begin
+      if (!older_valid_next) begin
+        older_valid_next = 1'b1;
+        older_load = 1'b1;
+      end
+      else begin
+        newer_valid_next = 1'b1;
+      end
+    end
+  end
+
+  // Both gates open on any word offered, to keep the late placement decision
+  // off the gate enables. The newer register either takes the word or is
+  // empty afterwards, and the older one keeps its word through the mux.
+  logic older_clk;
+  logic newer_clk;
+
+  jfu_clock_gate u_older_gate (
+    .clk       (clk),
+    .enable    (pw_valid || newer_valid),
+    .scan_en   (scan_en),
+    .gated_clk (older_clk)
+  );
+
+  jfu_clock_gate u_newer_gate (
+    .clk       (clk),
+    .enable    (pw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (newer_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
+    if (older_from_newer) begin
+      older_word <= newer_word;
+    end
+    else if (older_load) begin
+      older_word <= incoming;
+    end
+  end
+
+  always_ff @(posedge newer_clk) begin
+    newer_word <= incoming;
+  end
+
+  // NEW WORDS FOR THE OUTPUT SIDE
+  logic [1:0] new_count;
+  word_t      new_first;
+  word_t      new_second;
+
+  always_comb begin
+    new_count = read_count;
+    new_first = read_first;
+    new_second = read_second;
+    if (older_forward) begin
       new_count = 2'd1;
-      new_first = stage_word;
+      new_first = older_word;
     end
     else if (incoming_forward) begin
       new_count = 2'd1;
+      new_first = incoming;
     end
   end
 
@@ -181,8 +253,10 @@ module jfu_egress
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-      stage_valid <= 1'b0;
+      older_valid <= 1'b0;
+      newer_valid <= 1'b0;
       stored <= '0;
+      fifo_empty <= 1'b1;
       write_pointer <= '0;
       read_pointer <= '0;
       read_pending <= 1'b0;
@@ -193,14 +267,17 @@ module jfu_egress
     end
     else begin
       out_valid <= out_load || (out_valid && !release_word);
-      stage_valid <= stage_load || (stage_valid && !stage_forward && !fifo_write);
+      older_valid <= older_valid_next;
+      newer_valid <= newer_valid_next;
       read_pending <= fifo_read;
       if (fifo_write) begin
         stored <= stored + 1'b1;
+        fifo_empty <= 1'b0;
         write_pointer <= write_pointer + 1'b1;
       end
       if (fifo_read) begin
         stored <= stored - 1'b1;
+        fifo_empty <= stored == (FIFO_W+1)'(1);
         read_pointer <= read_pointer + 1'b1;
       end
       front_count <= front_count + (FRONT_W+1)'(push_count) - (FRONT_W+1)'(out_load && from_front);
@@ -210,22 +287,6 @@ module jfu_egress
         row_group <= out_next.last ? '0 : row_group + 1'b1;
       end
     end
-  end
-
-  // STAGE REGISTER
-  logic stage_clk;
-
-  // The stage register takes every word offered, so its gate does not wait
-  // for the pairing decision; stage_valid says whether the word is kept.
-  jfu_clock_gate u_stage_gate (
-    .clk       (clk),
-    .enable    (pw_valid),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_word <= incoming;
   end
 
   // OUTPUT REGISTER
@@ -249,13 +310,16 @@ module jfu_egress
   end
 
   // OUTPUT FIFO
-  // Entry format: bit 127 set holds two short words, the older in bits 61:0;
-  // bit 127 clear holds one word in bits 72:0.
+  // With bit 127 set an entry holds two short words, each kept as
+  // {count[5:0], bitmap[55:0]}, the older in bits 61:0 and the newer in bits
+  // 123:62. With bit 127 clear it holds one word {kind, last, count, bitmap}
+  // in bits 72:0.
   logic [127:0]      write_data;
   logic [FIFO_W-1:0] fifo_address;
 
-  assign write_data = write_pair ? {1'b1, 3'd0, pw_count[5:0], pw_bitmap[55:0], stage_word.count[5:0], stage_word.bitmap[55:0]}
-                                 : {55'd0, stage_word};
+  assign write_data = write_pair ? {1'b1, 3'd0, newer_word.count[5:0], newer_word.bitmap[55:0],
+                                   older_word.count[5:0], older_word.bitmap[55:0]}
+                                 : {55'd0, older_word};
   assign fifo_address = fifo_write ? write_pointer : read_pointer;
 
   jfu_sram u_fifo_low (
@@ -279,6 +343,9 @@ module jfu_egress
   // INVARIANTS
   always @(posedge clk) begin
     if (!reset) begin
+      assert (!newer_valid || older_valid);
+      assert (fifo_empty == (stored == '0));
+      assert (!(pw_valid && older_valid && newer_valid && !older_leaves && !write_pair));
       assert (!fifo_write || (stored < (FIFO_W+1)'(FIFO_ENTRIES)));
       assert ((front_count + (FRONT_W+1)'(push_count)) <= ((FRONT_W+1)'(FRONT_DEPTH) + (FRONT_W+1)'(out_load && from_front)));
     end
