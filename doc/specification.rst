@@ -334,7 +334,14 @@ result in a hit register, the entries behind it or the result port, and no clear
 captured or running. It is high during reset, so that a low left from reset is never taken
 for the first half of the clear handshake. It is one
 cycle behind the partition's state and shorter than the credit path, so every retired
-request is covered by its credit or by ``idle``. ``idle`` falls two edges after the top
+request is covered by its credit or by ``idle``. The credit-link model in
+:doc:`protocol_models` shows the drain safe with up to three registers between a sub-bank's
+state and the drain decision, and unsafe with four.
+
+In probe mode a partition receives at most one test per cycle and every test issues on
+arrival, so results of one partition never meet at the arbiter when the unit is driven
+through its own ports. The hit queue and the arbiter's hold path are kept because the
+partition is a hardened block whose ports allow any request order. ``idle`` falls two edges after the top
 raises ``clear``: the partition captures ``clear`` at the first and ``idle`` falls at the
 second.
 
