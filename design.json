@@ -44,7 +44,8 @@
       "+test=limits",
       "+test=modes",
       "+test=reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=subbanks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,6 +21,12 @@ The hash is linear in the key, so the model also solves once for 13 key vectors 
 are the unit vectors of the word address. XORing them into a random key moves it onto any
 partition, sub-bank and word, and the tests pick their keys that way.
 
+The 61 rows of the hash matrix are independent, so the model solves in the same way for a key
+with any hash value. ``mask_key`` gives a key on a chosen word whose mask is one to eight
+chosen bits, by naming those bits in its eight bit positions. Its probe hits exactly when all
+of them are set, which lets the bench read a filter word back bit by bit. The model stops the
+run if a solved vector does not hash to its unit vector.
+
 Testbench
 ---------
 
@@ -93,12 +99,16 @@ request in eight cycles. We call these spread beats.
        ``hot_subbank_tests_per_cycle``) must lie within 5% of the lower of the SRAM rate and
        ``QUEUE_DEPTH`` / 6.
    * - ``limits``
-     - ``out_ready`` held low under 64-row and one-beat probe batches until ``in_ready``
-       stays low for 64 cycles. Release with a one-beat batch in every cycle. 600 one- and
+     - ``out_ready`` held low under two 128-row batches of built keys, a readback, and
+       64-row and one-beat probe batches of fresh keys, until ``in_ready`` stays low for 64
+       cycles. The built keys hit, so full words and pairs of short words share the output
+       FIFO. Release with a one-beat batch in every cycle. The output filled again to
+       ``OUT_CAPACITY`` - 1 words, then a readback, which must wait for room. 600 one- and
        two-beat batches back to back. 64 rows, a 20-cycle gap and an empty ``in_last`` beat.
        Empty batches. An empty ``in_last`` beat that closes an open group. Beats without
-       rows inside a batch, batches of 64 and 68 rows, random lane masks. Random stalls on a
-       long batch. ``in_last`` in build and merge mode.
+       rows inside a batch, batches of 64 and 68 rows, random lane masks. Random stalls on
+       batches of 160 rows, whose first words have no ``out_last``. ``in_last`` in build and
+       merge mode.
      - ``stalled_words_held`` is printed. Over 512 cycles after the release,
        ``recovery_words_per_cycle`` and ``recovery_batches_per_cycle`` must be 1.0.
        ``short_batch_keys_per_cycle`` must be 4.0.
@@ -131,6 +141,17 @@ request in eight cycles. We call these spread beats.
        to 30 cycles. It ends with a probe of every key built since the last clear under its
        own seed. The seed comes from ``+seed`` and is printed.
      - Every word.
+   * - ``subbanks``
+     - Merge words into one sub-bank of all four partitions at once, for each sub-bank in
+       turn. Thirteen distinct words at the credit rate, so that each queue entry takes two
+       of them with complementary addresses and data. Two pairs of sets that meet in the
+       pending write. Six groups whose second set meets its twin as the twin issues, one in
+       each entry. Twelve groups whose second set merges into a queued entry, at the head
+       and behind it, with each entry taking the data and its complement. Then every bit of
+       the 35 words written in each sub-bank is probed.
+     - Every probe. A bit at zero in the model is probed alone, so a bit set in error
+       hits, and bits at one are probed eight at a time, so a lost bit makes its probe
+       miss. ``subbank_words_read_back`` is printed.
 
 Every run also prints ``FIGURE cycles``.
 
@@ -177,9 +198,10 @@ Review coverage
      - Same-word sets and duplicate keys, then a mode packet. A lost credit stops the drain,
        and the watchdog fails the run.
    * - R2
-     - ``collisions``
+     - ``collisions``, ``subbanks``
      - The X, K1, K2 sequence in nine timings and random duplicate words, then probes that
-       must hit.
+       must hit. Same-word sets meet in every queue entry, in the issue stage and in the
+       pending write of all 32 sub-banks, and every bit of those words is read back.
    * - R3
      - ``modes``, ``reset``
      - Builds to word 255 of all 32 sub-banks at once after a clear and after each reset,
@@ -243,7 +265,7 @@ takes about 30 s on four threads and is not counted.
    * - ``workload``
      - pass
      - 7,239
-     - 0.73
+     - 0.69
      - 4.00 build, 4.00 merge, 4.00 probe
    * - ``latency``
      - pass
@@ -253,39 +275,45 @@ takes about 30 s on four threads and is not counted.
    * - ``collisions``
      - pass
      - 3,356
-     - 0.43
+     - 0.36
      - hot sub-bank 0.500 sets and 1.000 tests per cycle
    * - ``limits``
      - pass
-     - 3,375
-     - 0.42
+     - 4,047
+     - 0.46
      - 260 words held, recovery 1.00 words and 1.00 batches per cycle, 4.00 keys per cycle
        in short batches
    * - ``modes``
      - pass
      - 1,760
-     - 0.18
+     - 0.19
      -
    * - ``reset``
      - pass
      - 2,450
-     - 0.26
+     - 0.34
      - 283 edges from ``rst_n`` rising to the first beat
    * - ``random``
      - pass
      - 3,339
-     - 0.38
+     - 0.37
      -
+   * - ``subbanks``
+     - pass
+     - 6,757
+     - 0.71
+     - 1,120 words read back
 
-All seven runs take 3.6 s together on a shared machine, against the 40 s allowed. ``random``
-also passed with seeds 1 to 40, and the other runs with seeds 2 to 5. All runs pass in four
-states, and from three random starts of every register and memory with the RTL assertions
-off, as on a netlist. The bench has not yet run on a netlist.
+All eight runs take 4.3 s together on a shared machine, against the 40 s allowed. ``random``
+also passed with seeds 1 to 40, ``subbanks`` with seeds 1 to 8, and the other runs with seeds
+2 to 5. All runs pass in four states, and from three random starts of every register and
+memory with the RTL assertions off, as on a netlist. The bench has not yet run on a netlist.
 
 Checks seen failing
 -------------------
 
-Each of these faults was put into a copy of the RTL and the bench was run on it.
+Each of these faults was put into a copy of the RTL or of the model and the bench was run on
+it.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +338,78 @@ Each of these faults was put into a copy of the RTL and the bench was run on it.
      - ``modes`` and ``random``, readback mismatch
    * - ``out_row`` not restarted after ``out_last``
      - every run, word mismatch
+   * - one bit of one solved hash basis vector flipped in the model
+     - every run, stopped by the model before the first beat
+
+The mutants of the sign-off check below each sit in one instance, most of them in one of the
+32 sub-banks. They survived the bench until ``subbanks`` was added and the stalled batches of
+``limits`` were made longer than one group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - mutant
+     - caught by
+   * - bit 40 of a set that merges into the pending write stuck at 0
+     - ``subbanks``, word mismatch
+   * - test enable of the clock gate of one queue entry stuck at 1, so the entry loads in
+       every cycle
+     - ``subbanks``, word mismatch
+   * - entry 0 loaded in every cycle (``match_entry[0]`` stuck at 1 in its load enable)
+     - ``subbanks``, word mismatch
+   * - bit 7 of the head word stuck at 0 at the issue multiplexer
+     - ``subbanks``, word mismatch
+   * - bit 6 of the word stored in one queue entry inverted
+     - ``subbanks``, word mismatch
+   * - bit 0 of the input register word stuck at 0
+     - ``subbanks``, word mismatch
+   * - bit 1 of the head pointer stuck at 0
+     - ``subbanks``, watchdog
+   * - dequeue without ``head_valid``
+     - ``subbanks``, watchdog
+   * - same-word match without the entry's valid bit
+     - ``subbanks``, watchdog
+   * - issue from the input register while the queue holds entries
+     - ``subbanks``, watchdog
+   * - ``out_row`` group count stepped while the output register holds its word
+     - ``limits``, word mismatch
+
+Mutants and coverage
+--------------------
+
+The sign-off mutants check, run on the RTL with all eight runs, catches 27 of the 30 mutants
+drawn over all modules (26 are needed) and 17 of the 20 drawn in control logic (14 are
+needed). One mutant of each draw was proved equivalent and one control mutant was set aside
+by rule. The run took 673 s on four jobs. The six survivors sit in sub-bank logic that the
+ports never reach (see the limits below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - survivor
+     - reason
+   * - bit 1 of the tag stored in queue entry 5 stuck at 0 (``u_bank1``, sub-bank 4)
+     - only a queued test carries a tag that is read
+   * - bit 7 of the head tag inverted (``u_bank1``, sub-bank 7)
+     - only a queued test carries a tag that is read
+   * - ``head[0]`` stuck at 0 in the head test bit (``u_bank0``, sub-bank 3)
+     - only a queued test sets the bit
+   * - ``!entry_test`` stuck at 1 in the same-word match (``u_bank2``, sub-bank 6)
+     - a set differs only when it meets a queued test
+   * - ``taken`` stuck at 1 as the shift condition of the result tags (``u_bank1``,
+       sub-bank 1)
+     - it changes only result entries that are never read, because no result is held
+   * - ``taken`` stuck at 0 as the shift condition of the result tags (``u_bank0``,
+       sub-bank 5)
+     - it changes only result entries that are never read, because no result is held
+
+Coverage over all runs is 99.7% of the lines (719 of 721) and 99.6% of the branches (280 of
+281) of ``jfu_top``, and 100% of the 146 lines and 58 branches of ``jfu_bank``, against
+bars of 90%. The arm not reached is the default arm of the control state machine, which only
+an unused state code enters. The result shift lines count as covered, since ``taken`` rises
+after every grant, although what they shift is never read. No exclusion is needed.
 
 Limits of the bench
 -------------------
@@ -322,6 +422,18 @@ Limits of the bench
 * The output FIFO has no required fill level. The bench requires ``in_ready`` to fall with
   no word lost and prints how many words were held.
 * Latency is counted in cycles, so a netlist without delays gives the same figures.
+* A partition takes at most one test per cycle from the top, and the test issues in the
+  cycle it reaches its sub-bank, because probe mode holds no sets. So at most one result per
+  cycle reaches the arbiter, no test waits in a queue, and no result is held in the two
+  entries behind the hit register. The queue's test bit and tag, the match of a set against
+  a queued test, and the shift of held results on ``taken`` are therefore not reached from
+  the ports. They need a partition testbench, as ``protocol_held_result.txt`` does.
+* A queue holds at most three entries from the top, since its other credits are then in the
+  dispatch and port registers, the input register and the credit return. Every entry is
+  still used, as the tail moves on each enqueue, but a full queue is never seen. A monitor
+  bound into the sub-banks for one trial of ``subbanks`` (it is not part of the bench) showed
+  three entries at most, nine enqueues into each entry of every sub-bank, and every word
+  bit and data bit at both values in every entry.
 
 Running
 -------

@@ -43,11 +43,13 @@ package jfu_ref_pkg;
     // HASH TABLES
     logic [63:0]     rows [HASH_W];
     logic [63:0]     address_basis [ADDR_W];
+    logic [63:0]     hash_basis [HASH_W];
 
     function new();
       for (int j = 0; j < HASH_W; j++)
         rows[j] = hash_row(j);
       solve_address_basis();
+      solve_hash_basis();
       now = 0;
       reset();
     endfunction
@@ -121,28 +123,31 @@ package jfu_ref_pkg;
     endfunction
 
     // KEY SEARCH
-    // The hash is linear in the key, so a key is moved onto any word address by XORing in
-    // basis vectors whose images are the unit vectors of the 13 address bits. The seed
-    // cancels out of the difference.
-    function void solve_address_basis();
-      logic [ADDR_W-1:0] image [KEY_W];
+    typedef logic [63:0] basis_t [HASH_W];
+
+    // Gaussian elimination over GF(2) on the first `bits` hash rows. Entry j of the result
+    // is a key difference whose image has bit j set and every other of those bits clear.
+    function basis_t solve_basis(int bits);
+      logic [HASH_W-1:0] image [KEY_W];
       logic [63:0] delta [KEY_W];
-      logic [ADDR_W-1:0] swap_image;
+      logic [HASH_W-1:0] swap_image;
       logic [63:0] swap_delta;
+      basis_t basis;
       for (int i = 0; i < KEY_W; i++) begin
         delta[i] = 64'd1 << i;
-        for (int j = 0; j < ADDR_W; j++)
+        image[i] = '0;
+        for (int j = 0; j < bits; j++)
           image[i][j] = rows[j][i];
       end
 
-      for (int bit_index = 0; bit_index < ADDR_W; bit_index++) begin
+      for (int bit_index = 0; bit_index < bits; bit_index++) begin
         int pivot;
         pivot = -1;
         for (int i = bit_index; i < KEY_W; i++)
           if (pivot < 0 && image[i][bit_index])
             pivot = i;
         if (pivot < 0)
-          $fatal(1, "hash rows leave address bit %0d unreachable", bit_index);
+          $fatal(1, "hash rows leave hash bit %0d unreachable", bit_index);
         swap_image = image[pivot];
         swap_delta = delta[pivot];
         image[pivot] = image[bit_index];
@@ -156,10 +161,30 @@ package jfu_ref_pkg;
           end
       end
 
-      for (int bit_index = 0; bit_index < ADDR_W; bit_index++)
-        address_basis[bit_index] = delta[bit_index];
+      for (int j = 0; j < HASH_W; j++)
+        basis[j] = (j < bits) ? delta[j] : '0;
+      return basis;
     endfunction
 
+    function void solve_address_basis();
+      basis_t basis;
+      basis = solve_basis(ADDR_W);
+      for (int bit_index = 0; bit_index < ADDR_W; bit_index++)
+        address_basis[bit_index] = basis[bit_index];
+    endfunction
+
+    // The 61 rows are independent, so every hash value has a key. With all bits solved, a
+    // probe can be aimed at chosen bits of a chosen word.
+    function void solve_hash_basis();
+      hash_basis = solve_basis(HASH_W);
+      for (int j = 0; j < HASH_W; j++)
+        if (hash_with(hash_basis[j], '0) != (HASH_W'(1) << j))
+          $fatal(1, "hash basis vector %0d has the wrong image", j);
+    endfunction
+
+    // The hash is linear in the key, so a key is moved onto any word address by XORing in
+    // basis vectors whose images are the unit vectors of the 13 address bits. The seed
+    // cancels out of the difference.
     function logic [63:0] key_at(logic [ADDR_W-1:0] address, logic [63:0] start,
                                  logic [63:0] hash_seed);
       logic [ADDR_W-1:0] difference;
@@ -170,6 +195,41 @@ package jfu_ref_pkg;
         if (difference[bit_index])
           key ^= address_basis[bit_index];
       return key;
+    endfunction
+
+    // A key with the given hash under the given seed.
+    function logic [63:0] key_of_hash(logic [HASH_W-1:0] value, logic [63:0] hash_seed);
+      logic [63:0] key;
+      key = hash_seed;
+      for (int j = 0; j < HASH_W; j++)
+        if (value[j])
+          key ^= hash_basis[j];
+      return key;
+    endfunction
+
+    // A key on the given word whose mask is exactly the given one, which must have one to
+    // eight bits set. Unused bit positions repeat the lowest bit.
+    function logic [63:0] mask_key(logic [ADDR_W-1:0] address, logic [63:0] mask,
+                                   logic [63:0] hash_seed);
+      logic [HASH_W-1:0] value;
+      int position [8];
+      int count;
+      count = 0;
+      for (int bit_index = 63; bit_index >= 0; bit_index--)
+        if (mask[bit_index]) begin
+          if (count == 8)
+            $fatal(1, "mask %016h has more than eight bits", mask);
+          position[count] = bit_index;
+          count++;
+        end
+      if (count == 0)
+        $fatal(1, "empty mask");
+      for (int k = count; k < 8; k++)
+        position[k] = position[count - 1];
+      value[ADDR_W-1:0] = address;
+      for (int k = 0; k < 8; k++)
+        value[13 + 6 * k +: 6] = 6'(position[k]);
+      return key_of_hash(value, hash_seed);
     endfunction
 
     // MIN AND MAX

@@ -942,14 +942,22 @@ module jfu_tb;
       longint start_beats;
       real word_rate;
       real beat_rate;
+      beat_t built [$];
 
-      for (int count = 0; count < 64; count++)
-        push(spread_beat(count, 1'b0));
+      for (int count = 0; count < 64; count++) begin
+        built.push_back(spread_beat(count, 1'b0));
+        push(built[count]);
+      end
       push_mode(MODE_PROBE);
       drain();
 
       // stall until the output FIFO is full
+      // Built keys hit, so their words and the readback words are full and take a FIFO entry
+      // each. Fresh keys miss, and their closing words are short and share entries.
       ready_policy = READY_NEVER;
+      for (int count = 0; count < 64; count++)
+        push(data_beat(4'b1111, lane_keys_of(built[count]), count % 32 == 31));
+      push_readback();
       for (int batch = 0; batch < 4; batch++)
         for (int count = 0; count < 16; count++)
           push(next_spread(count == 15));
@@ -982,6 +990,20 @@ module jfu_tb;
       beat_rate = real'(beats_in - start_beats) / real'(edge_now - start_edge);
       require_full_rate("recovery_words_per_cycle", word_rate, 1.0);
       require_full_rate("recovery_batches_per_cycle", beat_rate, 1.0);
+      drain();
+
+      // a readback that finds the output full
+      // One-beat batches are offered until OUT_CAPACITY - 1 words are due, so the readback
+      // behind them finds no room for its two words and waits in control until words leave.
+      ready_policy = READY_NEVER;
+      while (model.expected.size() < OUT_CAPACITY - 1) begin
+        push(next_spread(1'b1));
+        flush_input();
+      end
+      push_readback();
+      flush_input();
+      cycles(32);
+      ready_policy = READY_ALWAYS;
       drain();
 
       // one- and two-beat batches back to back
@@ -1032,12 +1054,14 @@ module jfu_tb;
       push(empty_last());
       drain();
 
-      // random stalls on a long batch
+      // random stalls on long batches
+      // Batches of 160 rows give words without out_last, whose out_row must advance only when
+      // a word is loaded into the output register, not while it waits there.
       ready_policy = READY_RANDOM;
       ready_percent = 60;
       stall_max = 12;
       for (int count = 0; count < 400; count++)
-        push(next_spread(count % 7 == 6 || count % 50 == 0));
+        push(next_spread(count % 40 == 39 || count % 50 == 0));
       push(empty_last());
       flush_input();
       ready_policy = READY_ALWAYS;
@@ -1295,6 +1319,180 @@ module jfu_tb;
       $display("FIGURE reset_to_ready_cycles %0d", worst_ready_wait);
     endtask
 
+    // SUB-BANK SWEEP
+    // Merge words go to one sub-bank of every partition at once, lane p to partition p, so
+    // the four partitions see the same timing. Merge mode writes any 64-bit value, so the
+    // data of each meeting can be chosen bit by bit.
+    localparam int SWEEP_GAP = 4;            // idle beats that let a short group drain
+    localparam int SWEEP_DRAIN = 16;         // idle beats that let a full queue drain
+    localparam int SWEEP_BLOCKER = 0;        // word of the sets that keep the memory busy
+    localparam int SWEEP_SECOND = 8'h40;
+    localparam int SWEEP_THIRD = 8'h80;
+
+    typedef logic [PARTS-1:0][63:0] lane_data_t;
+
+    bit              sweep_touched [SUBS][WORDS];
+    int              sweep_words [SUBS][$];   // words written, in order of first write
+    int              sweep_next_fresh = 0;
+
+    function lane_data_t random_lanes();
+      lane_data_t data;
+      for (int part = 0; part < PARTS; part++)
+        data[part] = random64();
+      return data;
+    endfunction
+
+    task sweep_set(int sub, int word, lane_data_t data, int gap = 0);
+      beat_t beat;
+      beat = data_beat(4'b1111, data, 1'b0);
+      for (int part = 0; part < PARTS; part++)
+        beat.addr[part] = jfu_ref::address_of(part, sub, word);
+      push(beat, gap);
+      if (!sweep_touched[sub][word]) begin
+        sweep_touched[sub][word] = 1'b1;
+        sweep_words[sub].push_back(word);
+      end
+    endtask
+
+    // A word of the sub-bank that the sweep has not written yet.
+    function int sweep_fresh(int sub);
+      while (sweep_touched[sub][sweep_next_fresh]
+             || sweep_next_fresh inside {SWEEP_SECOND, SWEEP_THIRD})
+        sweep_next_fresh++;
+      return sweep_next_fresh;
+    endfunction
+
+    task sweep_subbank(int sub);
+      lane_data_t data [QUEUE_DEPTH];
+      lane_data_t first;
+      int word;
+
+      sweep_next_fresh = 0;
+
+      // queue fill
+      // The first set issues on arrival and the next 2 x QUEUE_DEPTH queue behind it, since
+      // the sub-bank writes one word in two cycles and credits return one request per issue.
+      // Enqueues i and i + QUEUE_DEPTH share an entry, so they carry complementary words
+      // and data.
+      sweep_set(sub, SWEEP_BLOCKER, random_lanes(), SWEEP_DRAIN);
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        data[index] = random_lanes();
+        sweep_set(sub, 1 << index, data[index]);
+      end
+      for (int index = 0; index < QUEUE_DEPTH; index++)
+        sweep_set(sub, 8'hFF ^ (1 << index), ~data[index]);
+
+      // merges into the pending write
+      first = random_lanes();
+      for (int order = 0; order < 2; order++) begin
+        word = sweep_fresh(sub);
+        sweep_set(sub, word, first, SWEEP_DRAIN);
+        sweep_set(sub, word, ~first);
+        first = ~first;
+      end
+
+      // merges into the issue stage, one for each entry
+      // The blocker issues at once, the first twin queues behind its write and issues as
+      // the second arrives.
+      for (int group = 0; group < QUEUE_DEPTH; group++) begin
+        if (group % 2 == 0)
+          first = random_lanes();
+        else
+          first = ~first;
+        word = sweep_fresh(sub);
+        sweep_set(sub, SWEEP_BLOCKER, random_lanes(), SWEEP_GAP);
+        sweep_set(sub, word, first);
+        sweep_set(sub, word, ~first);
+      end
+
+      // merges into queue entries, at the head and behind it
+      // Groups of two and three enqueues alternate, so the merged entry visits every
+      // position, and three more enqueues end each round on the entry it started from.
+      // The second round merges the complementary data into the same entries.
+      for (int group = 0; group < QUEUE_DEPTH; group++)
+        data[group] = random_lanes();
+      for (int round = 0; round < 2; round++) begin
+        for (int group = 0; group < QUEUE_DEPTH; group++) begin
+          first = (round == 0) ? data[group] : ~data[group];
+          word = sweep_fresh(sub);
+          sweep_set(sub, SWEEP_BLOCKER, random_lanes(), SWEEP_GAP);
+          sweep_set(sub, SWEEP_SECOND, random_lanes());
+          if (group % 2 == 1)
+            sweep_set(sub, SWEEP_THIRD, random_lanes());
+          sweep_set(sub, word, first);
+          sweep_set(sub, word, ~first);
+        end
+        sweep_set(sub, SWEEP_BLOCKER, random_lanes(), SWEEP_GAP);
+        for (int index = 0; index < 3; index++)
+          sweep_set(sub, 1 << index, random_lanes());
+      end
+    endtask
+
+    // Probes that read back every bit of one word: each bit the model holds at zero alone,
+    // so that a bit set in error makes it hit, and the bits at one in groups of eight,
+    // so that a lost bit makes its group miss.
+    function void word_probes(logic [ADDR_W-1:0] address, ref logic [63:0] keys [$]);
+      logic [63:0] value;
+      logic [63:0] group;
+      value = model.filter[address];
+      group = '0;
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        if (!value[bit_index])
+          keys.push_back(model.mask_key(address, 64'd1 << bit_index, key_seed));
+        else
+          group[bit_index] = 1'b1;
+        if ($countones(group) == 8 || (bit_index == 63 && group != '0)) begin
+          keys.push_back(model.mask_key(address, group, key_seed));
+          group = '0;
+        end
+      end
+    endfunction
+
+    task read_back_sweep();
+      push_seed(random64());
+      push_mode(MODE_PROBE);
+      flush_input();
+      for (int sub = 0; sub < SUBS; sub++) begin
+        logic [63:0] keys [PARTS][$];
+        int longest;
+        longest = 0;
+        for (int part = 0; part < PARTS; part++) begin
+          foreach (sweep_words[sub][index])
+            word_probes(jfu_ref::address_of(part, sub, sweep_words[sub][index]), keys[part]);
+          if (keys[part].size() > longest)
+            longest = keys[part].size();
+        end
+        for (int index = 0; index < longest; index++) begin
+          logic [LANES-1:0][63:0] lane_keys;
+          logic [LANES-1:0] lanes;
+          lanes = '0;
+          lane_keys = '0;
+          for (int part = 0; part < PARTS; part++)
+            if (index < keys[part].size()) begin
+              lanes[part] = 1'b1;
+              lane_keys[part] = keys[part][index];
+            end
+          push(data_beat(lanes, lane_keys, index == longest - 1));
+        end
+      end
+      push_mode(MODE_BUILD);
+      drain();
+    endtask
+
+    task run_subbanks();
+      int words;
+      push_mode(MODE_MERGE);
+      for (int sub = 0; sub < SUBS; sub++) begin
+        sweep_subbank(sub);
+        flush_input();
+      end
+      words = 0;
+      for (int sub = 0; sub < SUBS; sub++)
+        words += sweep_words[sub].size();
+      $display("FIGURE subbank_words_read_back %0d", PARTS * words);
+      read_back_sweep();
+    endtask
+
     // RANDOM
     task random_data(int mode_value, logic [63:0] pool [$]);
       int rows;
@@ -1392,6 +1590,7 @@ module jfu_tb;
         "modes": run_modes();
         "reset": run_reset();
         "random": run_random();
+        "subbanks": run_subbanks();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
