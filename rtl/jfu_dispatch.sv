@@ -245,6 +245,18 @@ module jfu_dispatch
     assign sent_slot[part] = pick_tag[part][TAG_W-1 -: SLOT_W];
   end
 
+  // CHECK ENABLE
+  // The checks start once rst_n has been low for eight edges in a row. Power-up values in the
+  // reset tree can pass for a shorter reset, while a reset of the unit holds rst_n low here for
+  // at least 16 edges. Only assertions read these two variables, so synthesis removes them.
+  bit [7:0] reset_low = '0;     // rst_n low at each of the last eight edges
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= {reset_low[6:0], !rst_n};
+    reset_seen <= reset_seen || (&reset_low);
+  end
+
   // CREDIT COUNTERS
   // A send is taken off its counter from the output registers one edge later, and the lookup
   // subtracts it meanwhile, so the lane select does not feed the counters. A counter takes the
@@ -272,7 +284,8 @@ module jfu_dispatch
       end
 
       // A negative count wraps above the range, so one bound covers both directions.
-      a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_credit_range: assert property (@(posedge clk)
+        disable iff (!reset_seen || rst_n !== 1'b1)
         sum <= (CRD_W + 1)'(QUEUE_DEPTH));
     end
   end
@@ -295,10 +308,12 @@ module jfu_dispatch
   end
 
   // CHECKS
-  a_home_at_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_home_at_packet: assert property (@(posedge clk)
+    disable iff (!reset_seen || rst_n !== 1'b1)
     !pkt_done || all_home);
 
-  a_no_send_under_packet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_send_under_packet: assert property (@(posedge clk)
+    disable iff (!reset_seen || rst_n !== 1'b1)
     !(b_valid && b_config) || (load == '0));
 
 endmodule

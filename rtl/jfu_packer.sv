@@ -196,6 +196,18 @@ module jfu_packer
   assign can_open = (used < (SLOT_W+1)'(SLOTS)) && (reserved < RESERVE_W'(OUT_CAPACITY));
   assign can_readback = reserved <= RESERVE_W'(OUT_CAPACITY - 2);
 
+  // CHECK ENABLE
+  // The checks start once rst_n has been low for eight edges in a row. Power-up values in the
+  // reset tree can pass for a shorter reset, while a reset of the unit holds rst_n low here for
+  // at least 16 edges. Only assertions read these two variables, so synthesis removes them.
+  bit [7:0] reset_low = '0;     // rst_n low at each of the last eight edges
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= {reset_low[6:0], !rst_n};
+    reset_seen <= reset_seen || (&reset_low);
+  end
+
   // SLOTS
   logic [SLOTS-1:0][6:0]  awaiting;         // rows sent and not yet returned
   logic [SLOTS-1:0]       closed;
@@ -292,7 +304,7 @@ module jfu_packer
     // A result never arrives for a slot that has no row outstanding, and a
     // slot is free when it is allocated.
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert ((awaiting[s] + 7'(sent_rows)) >= 7'(returned_rows));
         assert (!opening || ((awaiting[s] == '0) && !closed[s] && !done[s]));
       end
@@ -323,7 +335,7 @@ module jfu_packer
 
   // INVARIANTS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!open || can_open);
       assert (!rb_valid || ((done == '0) && (outstanding == '0) && !staged));
       assert (!rb_valid || (reserved < RESERVE_W'(OUT_CAPACITY)));

@@ -310,9 +310,21 @@ module jfu_subbank
 
   assign busy = arrival_valid || (|entry_valid) || pending_write || pending_test || (|result_valid);
 
+  // CHECK ENABLE
+  // The checks start once rst_n has been low for eight edges in a row. Power-up values in the
+  // reset tree can pass for a shorter reset, while a reset of the unit holds rst_n low here for
+  // at least 16 edges. Only assertions read these two variables, so synthesis removes them.
+  bit [7:0] reset_low = '0;     // rst_n low at each of the last eight edges
+  bit       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_low <= {reset_low[6:0], !rst_n};
+    reset_seen <= reset_seen || (&reset_low);
+  end
+
   // INVARIANTS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(enqueue && |(entry_valid & tail)));
       assert (!(arrival_valid && clearing));
       assert (!(pending_test && (&kept)));

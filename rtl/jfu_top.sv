@@ -399,7 +399,8 @@ module jfu_top
   );
 
   // CHECKS
-  a_closed_while_clearing: assert property (@(posedge clk) disable iff (io_hold !== 1'b0)
+  a_closed_while_clearing: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || io_hold !== 1'b0)
     !clearing || !in_ready);
 
 endmodule
