@@ -307,7 +307,10 @@ takes about 30 s on four threads and is not counted.
 All eight runs take 4.3 s together on a shared machine, against the 40 s allowed. ``random``
 also passed with seeds 1 to 40, ``subbanks`` with seeds 1 to 8, and the other runs with seeds
 2 to 5. All runs pass in four states, and from three random starts of every register and
-memory with the RTL assertions off, as on a netlist. The bench has not yet run on a netlist.
+memory with the RTL assertions on. The assertions arm only once their unit's reset has been
+low for eight edges, which power-up values cannot fake. The partition's sign-off gate
+simulation runs every run on its synthesized and routed netlists from three random starts
+and from all ones.
 
 Checks seen failing
 -------------------
