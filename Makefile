@@ -88,6 +88,7 @@ $(call define_level,jfu_bank)
 
 # CI FOR THE PARTITION
 BANK := $(BUILD)/jfu_bank
+
 EQUIV_REMOVED_PORTS := scan_out
 EQUIV_HELD := scan_en=0
 
@@ -98,10 +99,16 @@ ci-bank-eq: $(BANK)/3_2_detail_place.odb
 	$(call equivalence,jfu_bank,$(jfu_bank_RTL),$(BANK_NETLIST))
 
 ci-bank-early: $(BANK)/3_2_detail_place.odb
-	signoff run -j $(THREADS) signoff/jfu_bank.toml --early $(BANK)/3_2_detail_place.def
+	signoff run -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/jfu_bank.early signoff/jfu_bank.toml \
+	  --early $(BANK)/3_2_detail_place.def
 
 check-floorplan: $(BANK)/3_2_detail_place.odb
 	CHECK_LEVEL=jfu_bank CHECK_DEF=$(BANK)/3_2_detail_place.def CHECK_SETTINGS=flow/jfu_bank/settings.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The same targets on the routed partition.
+check-floorplan-routed: $(BANK)/6_final.def
+	CHECK_LEVEL=jfu_bank CHECK_DEF=$(BANK)/6_final.def CHECK_SETTINGS=flow/jfu_bank/settings.tcl \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must refuse a placement that breaks the floorplan.
@@ -153,14 +160,83 @@ ci-bank: ci-bank-place ci-bank-eq ci-bank-early check-floorplan check-floorplan-
          check-equivalence-negative
 ci: ci-bank
 
-.PHONY: ci ci-bank ci-bank-place ci-bank-eq ci-bank-early check-floorplan \
+.PHONY: ci ci-bank ci-bank-place ci-bank-eq ci-bank-early check-floorplan check-floorplan-routed \
         check-floorplan-negative check-flow-negative check-equivalence-negative FORCE
+
+# PARTITION AFTER PLACEMENT
+# Clock tree, routing and finishing, each a stage like those before it.
+LATE_STAGES := 4_1_clock_tree:clock_tree:3_2_detail_place.odb 5_1_global_route:global_route:4_1_clock_tree.odb \
+               5_2_detail_route:detail_route:5_1_global_route.odb 6_final:finish:5_2_detail_route.odb
+define_late_stages = $(foreach s,$(LATE_STAGES),\
+  $(eval $(call stage_rule,$(1),$(call field,$(s),1),$(call field,$(s),2),$(call field,$(s),3))))
+$(call define_late_stages,jfu_bank)
+$(BANK)/stamps/4_1_clock_tree: flow/scan_reorder.tcl scripts/clock_report.tcl
+$(BANK)/6_final.def: $(BANK)/6_final.odb ;
+
+$(BANK)/6_final.gds: $(BANK)/6_final.def flow/stream_gds.py
+	STREAM_DEF=$(BANK)/6_final.def STREAM_GDS=$@ STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	STREAM_CELLS="$(foreach v,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)" \
+	STREAM_MACROS="$(MACRO_NAMES)" STREAM_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(NICE) klayout -zz -r flow/stream_gds.py > $(BANK)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BANK)/logs/6_final_gds.log; exit 1; }
+	@grep "^STREAM " $(BANK)/logs/6_final_gds.log
+
+jfu_bank-clock-tree: $(BANK)/4_1_clock_tree.odb
+jfu_bank-route: $(BANK)/5_2_detail_route.odb
+jfu_bank-final: $(BANK)/6_final.gds
+
+# The clock report alone, on a saved stage after the tree.
+CLOCK_STAGE ?= 4_1_clock_tree
+jfu_bank-clock-report: $(BANK)/$(CLOCK_STAGE).odb
+	FLOW_LEVEL=jfu_bank FLOW_SDC=sdc/jfu_bank.func.sdc FLOW_INPUT=$< FLOW_DIR=$(BANK) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  $(LAYOUT) scripts/clock_report.tcl > $(BANK)/logs/clock_report.log 2>&1 || { tail -5 $(BANK)/logs/clock_report.log; exit 1; }
+	@grep "^FLOW " $(BANK)/logs/clock_report.log
+
+# The clock report must refuse a placement that has no tree yet.
+check-clock-negative: $(BANK)/3_2_detail_place.odb
+	@mkdir -p $(NEGATIVE)
+	@if FLOW_LEVEL=jfu_bank FLOW_SDC=sdc/jfu_bank.func.sdc FLOW_INPUT=$< FLOW_DIR=$(NEGATIVE) \
+	  $(LAYOUT) scripts/clock_report.tcl > $(NEGATIVE)/clock_report.log 2>&1; then \
+	  echo "NEGATIVE TEST FAILED: the clock report passed a placement without a tree"; exit 1; fi
+	@grep -q "no clock tree" $(NEGATIVE)/clock_report.log || { tail -5 $(NEGATIVE)/clock_report.log; \
+	  echo "NEGATIVE TEST FAILED: the clock report stopped for another reason"; exit 1; }
+	@echo "no tree: $$(grep -m1 'FLOW FAIL' $(NEGATIVE)/clock_report.log | cut -c1-110)"
+
+# PICTURE
+# Cells, macros and signal wires of the routed partition, shrunk for the documents.
+jfu_bank-picture: $(BANK)/6_final.def
+	@mkdir -p doc/images $(BANK)/reports
+	PICTURE_DEF=$(BANK)/6_final.def PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	PICTURE_OUT=$(abspath $(BANK)/reports/layout.png) QT_QPA_PLATFORM=offscreen \
+	  $(NICE) openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BANK)/logs/picture.log 2>&1 \
+	  || { tail -5 $(BANK)/logs/picture.log; exit 1; }
+	convert $(BANK)/reports/layout.png -resize 800x -colors 64 doc/images/jfu_bank.png
+
+# SIGN-OFF
+# The whole run, or the timing and electrical checks alone between layouts. SIGNOFF_BUILD points
+# the configuration at another build folder.
+SIGNOFF_BUILD ?= $(BUILD)
+SIGNOFF_OUT ?= $(BUILD)/signoff/jfu_bank
+SIGNOFF_FLAGS ?=
+SIGNOFF_ARGS = -j $(THREADS) -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+jfu_bank-signoff: $(BANK)/6_final.gds
+	$(NICE) signoff run $(SIGNOFF_ARGS) signoff/jfu_bank.toml
+
+jfu_bank-signoff-timing: $(BANK)/6_final.gds
+	$(NICE) signoff run $(SIGNOFF_ARGS) --only slack,electrical signoff/jfu_bank.toml
+
+.PHONY: jfu_bank-clock-tree jfu_bank-route jfu_bank-final jfu_bank-clock-report check-clock-negative \
+        jfu_bank-picture jfu_bank-signoff jfu_bank-signoff-timing
 
 # TOP LEVEL
 -include flow/jfu_top/jfu_top.mk
+-include scripts/checks.mk
 
 help:
 	@echo "stages:  make jfu_bank-synth | jfu_bank-floorplan | jfu_bank-global-place | jfu_bank-place"
+	@echo "         make jfu_bank-clock-tree | jfu_bank-route | jfu_bank-final | jfu_bank-picture"
+	@echo "signoff: make jfu_bank-signoff | jfu_bank-signoff-timing | jfu_bank-clock-report | check-floorplan-routed"
 	@echo "checks:  make ci-bank-place | ci-bank-eq | ci-bank-early | check-floorplan"
 	@echo "tests:   make check-floorplan-negative | check-flow-negative | check-equivalence-negative"
 	@echo "all CI:  make ci"

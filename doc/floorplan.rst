@@ -8,12 +8,14 @@ east end. Each partition is turned so that its ports meet the band at the inner 
 to the crossbar. The function behind the floorplan is in :doc:`specification`, and the
 partition outline and port budgets are derived in :doc:`budgets`.
 
+.. image:: images/jfu_top.png
+   :width: 100%
+
 Sizes
 -----
 
-The top is sized from the partition outline, not the other way round. We take the
-partition as the trial placements in runs/ left it (runs/bank_outline.rst), then add the
-channel, the band and a pin margin.
+The top is sized from the partition outline, not the other way round. We take the routed
+partition as its runs left it, then add the channel, the band and a pin margin.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +24,11 @@ channel, the band and a pin margin.
      - size (um)
      - derivation
    * - partition
-     - 175.932 x 97.20
-     - expected placed area at 54% utilization (:doc:`budgets`)
+     - 182.952 x 97.20
+     - routed area at 54% utilization (:doc:`budgets`)
    * - channel between the partitions of a row
-     - 10.26
-     - 190 sites, under the 12 um limit
+     - 10.26 planned, 9.72 as placed
+     - under the 12 um limit; the partitions move onto the top's tracks (see Partitions)
    * - band
      - 50.22
      - 186 rows: one FIFO SRAM (42 um) with 4.1 um of rows above and below it
@@ -34,15 +36,14 @@ channel, the band and a pin margin.
      - 1.08
      - room for the top pins outside the core
    * - die width
-     - 364.284
-     - 2 x 1.08 + 2 x 175.932 + 10.26
+     - 378.324
+     - 2 x 1.08 + 2 x 182.952 + 10.26
    * - die height
      - 246.78
      - 2 x 1.08 + 2 x 97.20 + 50.22
 
-The die is 1.48 times as wide as it is tall, so it keeps the 3:2 outline. The plan's
-figure of about 395 x 262 um assumed partitions of 190 x 105 um, and the die shrank with
-them.
+The die is 1.53 times as wide as it is tall, which keeps the 3:2 outline. The plan's
+figure of about 395 x 262 um assumed partitions of 190 x 105 um.
 
 The partition outline is fixed in ``flow/jfu_top/settings.tcl``, and the floorplan stops
 when the partition abstract has another size. A new partition outline therefore needs a new
@@ -51,8 +52,8 @@ top floorplan, and this note changes with it.
 Partitions
 ----------
 
-The partitions sit flush with the core corners. ``u_bank0`` is drawn as the reference, with
-its ports on its south edge in the quarter next to the channel.
+``u_bank0`` is drawn as the reference, with its ports on its south edge in the quarter next
+to the channel. The other copies are mirrored so that their ports also face the band.
 
 .. list-table::
    :header-rows: 1
@@ -65,75 +66,80 @@ its ports on its south edge in the quarter next to the channel.
    * - ``u_bank0``
      - north-west
      - R0
-     - 1.08, 148.50
+     - 1.296, 148.439
      - south edge, east quarter
    * - ``u_bank1``
      - north-east
      - MY
-     - 187.272, 148.50
+     - 193.968, 148.439
      - south edge, west quarter
    * - ``u_bank2``
      - south-west
      - MX
-     - 1.08, 1.08
+     - 1.296, 1.113
      - north edge, east quarter
    * - ``u_bank3``
      - south-east
      - R180
-     - 187.272, 1.08
+     - 193.968, 1.113
      - north edge, west quarter
 
-All four port groups therefore lie on the band edge within 44 um of the channel, and the
-wire from the crossbar to each copy is the same length. The port budgets rely on this.
+All four port groups lie on the band edge within 45.7 um of the channel, so the wire from
+the crossbar to each copy is the same length. The port budgets rely on this.
+
+The copies are not flush with the core corners, for two reasons that the router showed
+(runs/top_route_first.rst):
+
+* The partition pins lie on the partition's own M5 tracks, and the router reaches a pin
+  only from a top track. Each copy therefore moves towards the channel in steps of the
+  placement site until its pins fall on the top's M5 tracks: 0.216 um for the west copies and
+  0.324 um for the east ones. This narrows the channel from 10.26 to 9.72 um.
+* The router lands on a partition pin with a via from M6, and that via covers 27 nm of M5 on
+  each side of its center. Where it crosses the inner end of the pin it meets the partition
+  obstruction. Each copy therefore moves towards the band, by less than one M6 track, until
+  a track lies 27 nm inside the inner end of its pins: 0.033 um up for the south row and
+  0.061 um down for the north row. The y halo of 1.0 um keeps the band rows where they were.
 
 Inside a partition
 ------------------
 
-Drawn as ``u_bank0``, with the band to the south, the partition has a core of 173.772 x
-95.04 um inside a 1.08 um pin margin. Its eight SRAMs stand in a row flush with the north
-edge of the core, in four facing pairs (MY then R0), so that each pair's pin edges face a
-channel of 9.96 um that holds the two merge loops and their hold buffers. The queues and the
-read-modify-write control sit below their SRAMs, and the request bus and the result arbiter
-run along the south side to the port registers in the south-east corner. All ports, the
-clock pin among them, lie in the east quarter of the south edge, on M5.
-
-The partition routes on M1 to M5. It has M1 and M2 rails and M5 straps of 0.12 um at a
-2.16 um pitch, and these straps are its supply pins. The outline derivation and the trial
-figures are in :doc:`budgets` and runs/bank_outline.rst.
+Drawn as ``u_bank0``, with the band to the south, the partition has eight SRAMs in a row at
+its north edge in four facing pairs, the queues and the read-modify-write control below them,
+and the port registers in the south-east corner. It routes on M1 to M5, and its M5 straps
+are its supply pins. The outline derivation and the figures of the routed partition are in
+:doc:`budgets`.
 
 Band
 ----
 
-The band runs from y = 98.28 to y = 148.50 um. A halo of 1.08 um keeps rows away from the
-partition edges, so 178 rows of cells remain. From west to east the band holds:
+The band runs between the two partition rows. A halo of 1.0 um keeps rows away from the
+partition edges, and 178 rows of cells remain (18,078 um2). From west to east the band holds:
 
 * ingress, the four hash lanes and min/max, at the west pins;
 * dispatch, control and the clock root, at the channel;
 * the packer, the egress and the two FIFO SRAMs, at the east pins.
 
 The placer finds this order from the pins and the partition ports. We add no regions or
-fences, because the trial placement already shows it (runs/top_first_placement.rst).
+fences, because the placement already shows it (runs/top_first_placement.rst).
 
 The two FIFO SRAMs stand side by side at the east end, both in R0, so that their pins face
 west towards the egress. The eastern SRAM stands on the core edge, and a gap of 5.4 um in
 front of its pins separates it from the western one. Both are centred in the band height and
-snapped to the rows (y = 102.33 um).
+then moved up 6 nm, onto the M4 tracks of their pins (y = 102.336 um).
 
-The band rows cover 15,443 um2. The trial placement put 4,114 um2 of cells and taps there,
-which is 27%. The low figure leaves room for the 316 west pins to fan into the hash lanes,
-and for the crossbar wires to the four port groups.
+The routed band holds 4,565 um2 of cells and taps, 25.3% of its rows. The low figure leaves
+room for the 316 west pins to fan into the hash lanes, and for the crossbar wires to the four
+port groups.
 
 Channels
 --------
 
 The channel between the partitions of a row is plain: it holds no rows and no cells. The x
-halo of the macros is 5.4 um, more than half the 10.26 um channel, so the rows cut around
-the two partitions meet and nothing is left between them. This also avoids rows too short
-for a tap.
+halo of the macros is 5.4 um, more than half the channel, so the rows cut around the two
+partitions meet and nothing is left between them. This also avoids rows too short for a tap.
 
 The southern channel carries the clock trunk and the scan, reset and scan enable wires from
-the south pins up to the band, on M5 and M7. The northern channel carries only the supply
-mesh.
+the south pins up to the band. The northern channel carries only the supply mesh.
 
 Pins
 ----
@@ -149,17 +155,17 @@ Pins
    * - west
      - ``in_*`` and ``in_ready``
      - 316
-     - the band height, y 98.28 to 148.50
+     - the band height
      - M4
    * - east
      - ``out_*`` and ``out_ready``
      - 107
-     - the band height, y 98.28 to 148.50
+     - the band height
      - M4
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 19
-     - the southern channel, x 177.012 to 187.272
+     - the southern channel, x 184.248 to 193.968
      - M5
 
 The supply pins are the M9 straps of the mesh.
@@ -168,8 +174,8 @@ Routing layers
 --------------
 
 Top signals use M2 to M7, and M1 only inside cells. The partition abstract closes M1 to M5
-over its whole outline, so every top wire that crosses a partition does so on M6 or M7.
-M8 and M9 carry only the supply mesh.
+over its whole outline, so every top wire that crosses a partition does so on M6 or M7, and
+every partition pin is reached from M6. M8 and M9 carry only the supply mesh.
 
 Power grid
 ----------
@@ -194,11 +200,11 @@ The top grid has two parts: rails and straps in the band, and a mesh over the wh
    * - M8
      - mesh, horizontal
      - 1.6
-     - 10.8
+     - 5.4
    * - M9
      - mesh, vertical
      - 1.6
-     - 10.8
+     - 5.4
 
 The mesh reaches down in three places: onto the band straps (M5 to M8), onto the M5 supply
 pins of every partition, and onto the M5 straps over the SRAMs, whose own M4 supply bars
@@ -206,54 +212,90 @@ take the M5 straps. Stacks through V6 use a cut pitch of 0.078 um and the M8 to 
 0.114 um, because the grid generator's default arrays break the V6 spacing and the V8 rules
 of the deck.
 
+The band straps stop 1.0 um short of every partition edge. Without that halo they ran to
+within 0.1 um of the south partitions, covered one port pin in every 2.16 um and left it only
+M6 to escape on, which the router could not close.
+
 The supply arrives through a checkerboard of VDD and VSS bumps 32.4 um apart, so each rail
 has a bump every 45.8 um on the diagonal. Each bump is a 16 um pad on one M9 strap of its
 net, given to the drop analysis as four feed points along that strap
 (``scripts/bump_sources.tcl``, ``make jfu_top-bumps``).
 
-The top may drop 2% of the supply, and each partition 1% inside itself. We estimated the
-top drop on the placed design at SS, with 0.2 toggles per cycle in the top logic, 3 mW per
-FIFO SRAM and 40 mW per partition (eight SRAMs and its logic):
-
-.. list-table::
-   :header-rows: 1
-
-   * - grid and feed
-     - VDD drop
-     - VSS drop
-   * - mesh at 21.6 um, each rail's bumps 43.2 um apart on a staggered array
-     - 4.1%
-     - 4.2%
-   * - mesh at 10.8 um, checkerboard of 43.2 um
-     - 1.6%
-     - 1.5%
-   * - mesh at 10.8 um, checkerboard of 32.4 um (chosen)
-     - 1.2%
-     - 1.0%
-
-These are estimates: the partition power is lumped at its instance, the activity is flat,
-and the SRAM view is typical only. Sign-off repeats the analysis with the workload's power.
+The top may drop 2% of the supply, and each partition 1% inside itself. Sign-off counts
+each partition at the 52.5 mW of its own workload run, 210 mW for the four, over a die of
+0.093 mm2. With the mesh at 10.8 um it read 2.36% on VDD, worst inside ``u_bank1``, so the
+mesh pitch was halved (runs/top_first_signoff.rst). M8 and M9 allow no strap wider than
+2.0 um, and a strap over 1.8 um needs two cuts in every via, so the straps stay at 1.6 um and
+only their pitch changes. The flow's own estimate, with flat activity and 40 mW lumped at
+each partition, reads far less (0.35% and 0.24%) because the kit gives M8 and M9 a far lower
+resistance than sign-off takes. We use it only to compare grids, never as the figure.
 
 Clocking
 --------
 
-There is one clock, ``clk``, and no other domain. It enters on the south edge at the
-southern channel, runs up the channel as a trunk and reaches the clock root at the band
-center, next to dispatch and control. From there the top tree fans out along the band.
+There is one clock, ``clk``, and no other domain. It enters on the south edge in the
+southern channel. The channel has no rows, so the trunk runs up it unbuffered to a repeater
+where it enters the band, and on to the root buffer at the band center, above the channel.
+From there the tree builder fans out along the band.
 
-Each partition builds its own tree from its ``clk`` pin, which sits among its ports at the
-inner corner, and spreads it from the south-east corner over its rows. The SRAM clock pins
-inside the partition hang on the register tree too.
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - cell
+     - place (um)
+   * - trunk repeater
+     - ``BUFx12f``
+     - 190.9, 99.4
+   * - root
+     - ``BUFx12f``
+     - 189.1, 123.4
+   * - FIFO SRAM clock buffer
+     - ``BUFx6f``
+     - 332.3, 143.9
 
 The top tree feeds each partition clock pin earlier than the top registers by that
-partition's own insertion delay, so the registers on both sides of every partition port see
-the same mean clock arrival. The port budgets in :doc:`budgets` count from that mean. The
-insertion delay comes from the partition timing views, which are written one corner a
-session from the partition database (``make jfu_bank-views``).
+partition's own insertion delay, so that the registers on both sides of every partition port
+see the same mean clock arrival. The port budgets in :doc:`budgets` count from that mean.
+This is done in two steps:
 
-The clock pins of the two FIFO SRAMs are taken off the macro tree and hung on the register
-tree, as in the partitions, so that the SRAMs are not clocked far ahead of the egress
-registers.
+* The partition timing views carry the partition tree as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` on the clock pin, and the tree builder feeds each pin early by
+  that amount. The views are written one corner a session from the routed partition
+  (``make jfu_bank-views``).
+* The early end of the view's tree is the partition's SRAM clock, which the partition runs
+  ahead of its registers for hold, so the builder can leave the partition registers early.
+  After the tree each copy is checked against the partition's own mean register arrival,
+  read from the partition's clock report. A copy more than 8 ps early gets a buffer before
+  its clock pin, of the size from the tree's buffers that comes nearest. One partition run
+  came out 19 ps early and got them. The current partition comes out 4.3 ps early and gets
+  none.
+
+The clock pins of the two FIFO SRAMs are taken off the net while the tree is built, and then
+hung together on one buffer. That buffer is fed from the tree net that brings them nearest
+the top register mean, so the SRAMs are not clocked far ahead of the egress registers.
+
+The routed top, with its own extracted wires and the partitions at their views, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - top register insertion, min / mean / max (ps)
+     - 339.1 / 345.3 / 353.4
+     - 198.8 / 203.1 / 208.6
+   * - top register skew (ps)
+     - 14.3
+     - 9.8
+   * - FIFO SRAM clock against the register mean (ps)
+     - -11.2 and -3.2
+     - -10.5 and -3.2
+
+Flat, with both levels as netlists and each with its own extracted wires (the clock levels
+check), each partition's mean register arrival lies from +3.2 to +4.0 ps of the top mean at
+SS and from +5.0 to +5.5 ps at FF.
 
 Scan
 ----
@@ -284,13 +326,19 @@ and ends at its ``scan_out`` pin.
 The partition chains come first in each top chain, straight from the scan input. A chain's
 last flop drives functional logic through its QN as well, and a partition input on that net
 would leave the partition timing model with a scan input and a data input that switch
-together, which the timer refuses. ``scan_en`` is left free during the flow, so that it gets
-a buffer tree and the shift paths get hold repair.
+together, which the timer refuses. After the tree the top flops of each chain are regrouped
+by the clock leaf that reaches them, as in the partition, so that few scan links cross
+between leaves and need hold delay in shift. ``scan_en`` is left free during the flow, so
+that it gets a buffer tree (171 buffers, nine levels, at most 55 loads a net) and the shift
+paths get hold repair.
 
-Not yet done
-------------
+Checks
+------
 
-This note rests on trial placements. The clock trees of both levels, routing, extraction and
-the whole sign-off run have not been done at the top. The partition views come from a placed
-partition with ideal clocks, so the insertion delay they give is zero until the partition
-has its tree.
+``make check-floorplan-top`` holds a placed or routed top DEF and the flow settings to the
+targets of this note: the die between 1.35 and 1.65 times as wide as tall, plain channels of
+at most 12 um, every macro in R0, MY, MX or R180 and fixed, no cell in a macro halo, each
+partition's pins on its band edge in the half nearest the channel, the pin sides above,
+signal wires and pins up to M7 with a supply mesh on M8 and M9, and eight balanced chains
+that each pass two partition chains. ``make check-floorplan-top-negative`` shows it refusing
+a turned partition and settings with a 14 um channel and signals on M8.

@@ -116,3 +116,145 @@ proc check_macros {} {
     flow_fail "illegal macros: [join $faults {; }]"
   }
 }
+
+# FIGURES
+# Cells leave out taps and fill. Utilization counts cells, taps and macros over the core, as
+# the floorplan target does.
+proc placement_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  dict create cells $cells slvt_pct [expr {100.0 * $slvt / $cells}] cell_area $cell_area \
+    utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+}
+
+proc print_placement_figures {figures} {
+  puts [format "FLOW cells %d" [dict get $figures cells]]
+  puts [format "FLOW slvt_pct %.1f" [dict get $figures slvt_pct]]
+  puts [format "FLOW cell_area_um2 %.1f" [dict get $figures cell_area]]
+  puts [format "FLOW utilization_pct %.1f" [dict get $figures utilization]]
+}
+
+# Setup at the slow corner and hold at the fast one, first with the scan enable free as the
+# flow times it, then in functional mode.
+proc print_timing_figures {} {
+  puts [format "FLOW setup_wns_slow_ps %.1f" [worst_slack -max -corner slow]]
+  puts [format "FLOW setup_tns_slow_ps %.1f" [total_negative_slack -max -corner slow]]
+  puts [format "FLOW hold_wns_fast_ps %.1f" [worst_slack -min -corner fast]]
+  puts [format "FLOW hold_tns_fast_ps %.1f" [total_negative_slack -min -corner fast]]
+  set_case_analysis 0 [get_ports $::scan_enable]
+  puts [format "FLOW func_setup_wns_slow_ps %.1f" [worst_slack -max -corner slow]]
+  puts [format "FLOW func_setup_tns_slow_ps %.1f" [total_negative_slack -max -corner slow]]
+  puts [format "FLOW func_hold_wns_fast_ps %.1f" [worst_slack -min -corner fast]]
+  unset_case_analysis [get_ports $::scan_enable]
+}
+
+proc check_budgets {figures} {
+  set over {}
+  if {[dict get $figures cells] > $::cell_budget} {
+    lappend over "[dict get $figures cells] cells against a budget of $::cell_budget"
+  }
+  if {[dict get $figures slvt_pct] > $::slvt_limit} {
+    lappend over [format "%.1f%% SLVT cells against a limit of %.1f%%" [dict get $figures slvt_pct] $::slvt_limit]
+  }
+  if {[llength $over]} {
+    flow_fail "over budget: [join $over {; }]"
+  }
+}
+
+# IR DROP ESTIMATE
+# A flat activity in the logic and each macro at its stated power, fed at the supply pins.
+proc estimate_ir_drop {} {
+  set_power_activity -global -activity $::power_activity
+  foreach macro [macro_insts] {
+    set power $::macro_power
+    if {![string is double -strict $power]} {
+      set power [dict get $::macro_power [[$macro getMaster] getName]]
+    }
+    set_pdnsim_inst_power -inst [$macro getName] -power $power -corner slow
+  }
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -fed_at_ports
+  }
+}
+
+# HOLD-FREE NETS
+# The nets into the macro pins named in hold_free_pins take no buffer, so hold delay lands on
+# the branches before their last gate.
+proc protect_hold_free_nets {} {
+  foreach macro [macro_insts] {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      foreach pattern $::hold_free_pins {
+        if {$net ne "NULL" && [string match $pattern [[$iterm getMTerm] getName]]} {
+          $net setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
+# CLOCK ARRIVAL
+# The rising clock arrival at a pin, midway between early and late, or "" where the clock
+# does not reach it.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($::clock_port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# DEAD LOGIC
+# Removes a net that drives nothing, and its driver when that is a tie, buffer or inverter,
+# then goes on up the driver's inputs.
+proc remove_dead {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq {} || ![regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    remove_dead $input
+  }
+}

@@ -25,7 +25,12 @@ if {[string match *.v $::env(FLOW_INPUT)]} {
 } else {
   read_db $::env(FLOW_INPUT)
 }
+# A stage after the clock tree sets clock_tree_built before it loads, so that the port
+# budgets count from the tree's mean arrival.
 read_constraints $::env(FLOW_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # The flow leaves scan_en free, so that shift paths get hold repair and scan_en gets a tree.
 unset_case_analysis [get_ports $scan_enable]

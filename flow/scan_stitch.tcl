@@ -101,32 +101,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # DEAD TIES
 # The ties and buffers that held the scan outputs low now drive nothing.
-proc remove_dead {net} {
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-    set driver [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  if {$driver eq {} || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $driver
-  foreach input $inputs {
-    remove_dead $input
-  }
-}
 foreach old $tied_nets {
   remove_dead $old
 }

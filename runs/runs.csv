@@ -8,3 +8,17 @@ bank_trial_tree,trial clock tree and hold repair (outside the flow),12995,175.93
 top_place_scan_tail,global placement (stopped: scan chain on a functional net),24118,392.58 x 264.06,west east south,,,,,,,,,not routed,not routed,top_first_placement.rst
 top_place_plan_outline,detailed placement,24118,392.58 x 264.06,west east south,25262,4148,,11.4,,0,0.4,,not routed,not routed,top_first_placement.rst
 top_place_current,detailed placement,23853,364.284 x 246.78,west east south,25076,4114,26.6,52.6,52.6,0,0.2,6.0,not routed,not routed,top_first_placement.rst
+bank_depth6_place,detailed placement,19253,175.932 x 97.20,east quarter,20202,3533.5,55.4,65.0,79.8,0,0.1,2.4,not routed,not routed,bank_queue_depth.rst
+bank_depth6_tree_leaf,clock tree (stopped: over budget),19253,175.932 x 97.20,east quarter,25393,4109.3,58.9,2.0,2.0,0,-96.8,1.2,not routed,not routed,bank_clock_tree.rst
+bank_depth6_tree_pairs,clock tree (stopped: over budget),19253,175.932 x 97.20,east quarter,24963,3987.9,58.2,27.4,27.4,0,5.9,0.7,not routed,not routed,bank_clock_tree.rst
+bank_depth6_tree_advance,clock tree (outside the flow: budget check off),19253,175.932 x 97.20,east quarter,22834,3789.7,57.0,32.7,75.3,0,4.9,1.9,not routed,not routed,bank_clock_tree.rst
+bank_route_first,detailed route (stopped: 3 violations),19253,182.196 x 99.36,east quarter,22974,3774.0,53.7,33.2,33.2,0,6.3,1.3,0,3,bank_first_route.rst
+bank_route_chains_by_leaf,detailed route,19253,182.196 x 99.36,east quarter,20909,3662.2,53.0,49.8,49.8,0,13.2,0.4,0,0,bank_first_route.rst
+bank_depth4_tree,clock tree (RTL copy at depth 4),12995,182.952 x 97.20,east quarter,14116,2779.0,48.9,50.8,50.8,0,5.7,0.3,not routed,not routed,bank_queue_depth.rst
+bank_final_first,GDS and whole sign-off (SIGNOFF FAIL),19253,182.952 x 97.20,east quarter,21372,3687.3,54.2,77.8,94.6,0,11.1,0.3,0,0,bank_first_signoff.rst
+bank_final_port_buffers,GDS and whole sign-off (SIGNOFF OPEN),19253,182.952 x 97.20,east quarter,21162,3678.6,54.1,66.9,71.3,0,10.8,0.3,0,0,bank_first_signoff.rst
+top_route_pin_access,detailed route (stopped: 533 macro pins with no access point),24465,364.284 x 246.78,west east south,28279,4428.2,,-184.8,0.3,-41922.2,6.0,1.7,0,not routed,top_route_first.rst
+top_route_pin_vias,detailed route (stopped: 12 violations at south partition pins),24348,376.812 x 251.10,west east south,28796,4508.6,,16.9,25.0,0,11.6,3.0,0,12,top_route_first.rst
+top_route_band_straps,detailed route (stopped: 21 violations over south partition pins),24348,376.812 x 251.10,west east south,29076,4607.1,,24.1,25.5,0,9.8,7.9,0,21,top_route_first.rst
+top_final_routed_partition,GDS and whole sign-off (stopped after lvs and equiv failed),24325,378.324 x 246.78,west east south,29040,4490.2,24.8,38.8,40.7,0,10.7,2.0,0,0,top_route_first.rst
+top_final_bank_clock_delay,final (partition clock delay buffers),24325,378.324 x 246.78,west east south,28980,4483.9,24.8,37.6,37.6,0,11.5,2.0,0,0,top_route_first.rst

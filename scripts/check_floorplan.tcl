@@ -60,10 +60,13 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} {
+    continue
+  }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {![$master isFiller]} {
+  } else {
     lappend cells $inst
   }
 }

@@ -67,7 +67,68 @@ foreach bank $banks {
   puts "FLAT $tag $bank boundary setup_ps $late hold_ps $early"
 }
 
+# PORT BUDGETS
+# Each copy of the partition was closed for inputs that arrive by 450 ps and outputs that
+# leave by 450 ps before the next edge, both counted from the mean clock arrival (its own
+# constraints). In functional mode every functional pin of every copy is held to them (the
+# scan pins carry data in shift alone, at a period of 10 ns): the latest input
+# arrival at most 450 ps after the mean, the earliest no earlier than the mean, and the latest
+# output arrival no later than the period less 450 ps and the setup uncertainty.
+proc pin_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+    return {}
+  }
+  list [expr {min($rise_early, $fall_early)}] [expr {max($rise_late, $fall_late)}]
+}
+
+set budget_faults {}
+if {$::env(FLAT_MODE) eq "func"} {
+  source /opt/signoff/sdc.tcl
+  set mean [mean_clock_arrival clk]
+  set period [get_property [get_clocks clk] period]
+  set input_budget 450.0
+  set output_limit [expr {$period - 450.0 - 25.0}]
+  foreach bank $banks {
+    set input_late -1e9
+    set input_early 1e9
+    set output_late -1e9
+    # A hierarchical pin has no arrival of its own, so an input is read at the cells inside
+    # that it feeds, and an output at the cell inside that drives it.
+    foreach pin [get_pins $bank/*] {
+      if {[regexp "^$bank/(clk|scan_.*)\$" [get_full_name $pin]]} {
+        continue
+      }
+      set input [expr {[get_property $pin direction] eq "input"}]
+      set inner [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]] \
+        -filter [expr {$input ? "direction == input" : "direction == output"}]]
+      foreach leaf $inner {
+        set times [pin_arrival $leaf]
+        if {![llength $times]} {
+          continue
+        }
+        lassign $times early late
+        if {$input} {
+          set input_late [expr {max($input_late, $late - $mean)}]
+          set input_early [expr {min($input_early, $early - $mean)}]
+        } else {
+          set output_late [expr {max($output_late, $late - $mean)}]
+        }
+      }
+    }
+    puts [format "FLAT %s %s budget input_late_ps %.1f (at most %.0f) input_early_ps %.1f (at least 0) output_late_ps %.1f (at most %.0f)" \
+      $tag $bank $input_late $input_budget $input_early $output_late $output_limit]
+    if {$input_late > $input_budget || $input_early < 0 || $output_late > $output_limit} {
+      lappend budget_faults $bank
+    }
+  }
+}
+
 # VERDICT
+if {[llength $budget_faults]} {
+  puts "FLAT FAIL: $tag port budgets are broken at [join $budget_faults {, }]"
+  exit 1
+}
 if {$setup < 0 || $hold < 0} {
   puts [format "FLAT FAIL: %s misses by %.1f ps setup, %.1f ps hold" $tag [expr {min($setup, 0)}] [expr {min($hold, 0)}]]
   exit 1

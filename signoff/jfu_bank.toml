@@ -1,10 +1,14 @@
 include = "signoff/jfu_bank.limits.toml"
 design = "designs/jfu_bank.json"
 
+# The build folder can be moved with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/jfu_bank/1_synth.v"
-def = "build/jfu_bank/6_final.def"
-gds = "build/jfu_bank/6_final.gds"
+synth = "$build/jfu_bank/1_synth.v"
+def = "$build/jfu_bank/6_final.def"
+gds = "$build/jfu_bank/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["req_op[1]"]
+reason = "bit 1 of req_op is reserved, driven 0 and not read (Sombor-JFU interface, section Partition ports)"

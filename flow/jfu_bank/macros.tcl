@@ -19,12 +19,14 @@ set step [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}
 proc snap {value grid direction} {
   expr {$grid * [tcl::mathfunc::$direction [expr {$value / $grid - 1e-6 * ($direction eq "ceil" ? 1 : -1)}]]}
 }
-set span [snap [expr {$sram_width + ($core_width - 2 * $pairs * $sram_width) / $pairs}] $step floor]
+# Pairs that stand back to back keep macro_gap apart, because their M4 obstructions reach
+# the outline and would break the spacing rule if they nearly touched.
+set span [snap [expr {$sram_width + ($core_width - 2 * $pairs * $sram_width - ($pairs - 1) * $macro_gap) / $pairs}] $step floor]
 set channel [expr {$span - $sram_width}]
-set pitch [snap [expr {2 * $sram_width + $channel}] $step ceil]
+set pitch [snap [expr {2 * $sram_width + $channel + $macro_gap}] $step ceil]
 while {($pairs - 1) * $pitch + 2 * $sram_width + $channel > $core_width} {
   set channel [expr {$channel - $step}]
-  set pitch [snap [expr {2 * $sram_width + $channel}] $step ceil]
+  set pitch [snap [expr {2 * $sram_width + $channel + $macro_gap}] $step ceil]
 }
 set y [snap [expr {$core_top - $sram_height}] 2.16 floor]
 puts [format "FLOW macro_channel_um %.3f" $channel]

@@ -3,7 +3,7 @@ set design jfu_bank
 set site asap7sc7p5t
 
 # OUTLINE
-set die_width 175.932
+set die_width 182.952
 set die_height 97.20
 set core_margin 1.08                           ;# pins sit in the margin, clear of the M5 straps
 set utilization_target 54.0                    ;# percent, cells, taps and macros over the core, after routing
@@ -12,6 +12,7 @@ set utilization_target 54.0                    ;# percent, cells, taps and macro
 set macro_cell fakeram_256x64
 set macro_orientations {MY R0}                 ;# left and right macro of each facing pair
 set macro_halo {1.08 1.08}                     ;# x y, kept free of rows and cells
+set macro_gap 0.54                             ;# between pairs that stand back to back
 set allowed_orientations {R0 MY MX R180}
 
 # PINS
@@ -27,6 +28,23 @@ set tap_distance 25
 set signal_layers {M2 M5}
 set clock_layers {M4 M5}
 set supply_pin_layer M5
+set route_adjustment 0.2                       ;# share of each layer's tracks kept back in global routing
+set antenna_margin 10                          ;# percent under the kit's antenna ratios
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# CLOCK TREE
+set clock_port clk
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30                          ;# ps, the tree builder's bound
+set clock_skew_limit 40                        ;# ps, registers and macros around the register mean
+set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive
+set macro_clock_pin clk
+set macro_clock_buffer BUFx6f_ASAP7_75t_L      ;# one for each facing pair of macros
+set macro_clock_advance 25                     ;# ps ahead of the register mean, for hold at the macro inputs
+set macro_clock_candidates 12                  ;# nearest tree nets tried for each pair
 
 # SCAN
 set scan_chains 4
@@ -40,7 +58,8 @@ set place_density 0.62
 set cell_budget 23000                          ;# placed cells, hold buffers included
 set slvt_limit 28.0                            ;# percent of placed cells
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICGx*}
-set hold_margin 0
+set hold_margin 2                              ;# ps, for the few ps that flat timing loses inside a partition
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_free_pins {wd_in*}                    ;# SRAM write data, the end of the merge loop
 
 # POWER

@@ -23,8 +23,10 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [dict get $mesh_cut_pitch 
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $mesh_cut_pitch M8]
 
 # PARTITION DROPS
-# The mesh lands on the M5 supply pins of every partition through M6 and M7.
-define_pdn_grid -name bank -macro -cells $bank_cell -voltage_domains CORE -grid_over_boundary
+# The mesh lands on the M5 supply pins of every partition through M6 and M7. The halo keeps
+# the band straps off the partition edge, so that the ports can leave their pins on M5.
+define_pdn_grid -name bank -macro -cells $bank_cell -voltage_domains CORE -grid_over_boundary \
+  -halo [lrepeat 4 $bank_grid_halo]
 add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch [dict get $mesh_cut_pitch M5]
 
 # SRAM GRID

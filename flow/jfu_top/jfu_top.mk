@@ -9,11 +9,21 @@ KIT_MACRO_LEFS := $(MACRO_LEFS)
 
 # PARTITION VIEWS
 # The top sees each partition through an abstract and one timing view a corner, written from
-# the latest partition database. A placed database gives ideal clocks and estimated wires; a
-# routed one takes BANK_CLOCK_TREE=1 and its extracted BANK_SPEF_slow, _fast and _typical.
-BANK_SOURCE ?= $(BANK)/3_2_detail_place.odb
-BANK_CLOCK_TREE ?= 0
+# the routed partition with its clock tree and extracted wires. A placed partition
+# (BANK_SOURCE=$(BANK)/3_2_detail_place.odb BANK_CLOCK_TREE=0 BANK_SPEF=) gives ideal clocks
+# and estimated wires, for a start before the partition is routed.
+BANK_SOURCE ?= $(BANK)/6_final.odb
+BANK_FINAL = $(dir $(BANK_SOURCE))
+BANK_CLOCK_TREE ?= 1
+BANK_SPEF ?= $(BANK_FINAL)6_final.spef
+BANK_GDS ?= $(BANK_FINAL)6_final.gds
 BANK_VIEWS := $(TOP)/bank
+# The top tree is judged against the partition's own mean register arrival, which its clock
+# report gives.
+BANK_CLOCK_REPORT ?= $(BANK_FINAL)reports/clock.txt
+export BANK_CLOCK_REPORT
+# The partition's last stage writes these beside its database.
+$(BANK_CLOCK_REPORT) $(BANK_SPEF) $(BANK_FINAL)6_final.v: $(BANK_SOURCE) ;
 BANK_LEF := $(BANK_VIEWS)/jfu_bank.lef
 bank_lib = $(BANK_VIEWS)/jfu_bank_$(1).lib
 
@@ -23,7 +33,7 @@ define bank_view
 	@mkdir -p $(dir $(4)) $(TOP)/logs
 	@echo "jfu_bank $(1) view"
 	@MACRO_LEFS="$(KIT_MACRO_LEFS)" VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_LEF=$(3) VIEW_LIB=$(4) \
-	VIEW_INPUT=$(BANK_SOURCE) VIEW_SDC=sdc/jfu_bank.func.sdc VIEW_SPEF=$(BANK_SPEF_$(1)) \
+	VIEW_INPUT=$(BANK_SOURCE) VIEW_SDC=sdc/jfu_bank.func.sdc VIEW_SPEF=$(BANK_SPEF) \
 	VIEW_CLOCK_TREE=$(BANK_CLOCK_TREE) $(LAYOUT) flow/jfu_top/bank_views.tcl \
 	  > $(TOP)/logs/bank_view_$(1).log 2>&1 || { tail -20 $(TOP)/logs/bank_view_$(1).log; exit 1; }
 endef
@@ -51,6 +61,40 @@ $(call define_level,jfu_top)
 $(TOP)/stamps/1_synth: $(call bank_lib,slow)
 $(TOP)/stamps/2_1_floorplan: $(BANK_VIEW_FILES)
 
+# AFTER PLACEMENT
+# The top builds its own tree around the partitions and the FIFO SRAMs, and routes and
+# finishes with the shared stages.
+TOP_LATE_STAGES := 4_1_clock_tree:jfu_top/clock_tree:3_2_detail_place.odb \
+                   5_1_global_route:global_route:4_1_clock_tree.odb \
+                   5_2_detail_route:detail_route:5_1_global_route.odb \
+                   6_final:finish:5_2_detail_route.odb
+$(foreach s,$(TOP_LATE_STAGES),$(eval $(call stage_rule,jfu_top,$(call field,$(s),1),$(call field,$(s),2),$(call field,$(s),3))))
+
+$(TOP)/stamps/4_1_clock_tree: $(BANK_CLOCK_REPORT) flow/scan_reorder.tcl
+$(TOP)/stamps/6_final: $(BANK_CLOCK_REPORT)
+
+jfu_top-clock-tree: $(TOP)/4_1_clock_tree.odb
+jfu_top-route: $(TOP)/5_2_detail_route.odb
+
+# GDS
+# The top is streamed with the partitions and SRAMs as empty cells, and the partition GDS
+# then fills its cell.
+$(TOP)/6_final_top.gds: $(TOP)/6_final.def flow/stream_gds.py
+	STREAM_DEF=$(TOP)/6_final.def STREAM_GDS=$@ STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	STREAM_CELLS="$(foreach v,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)" \
+	STREAM_MACROS="$(MACRO_NAMES) jfu_bank" STREAM_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(NICE) klayout -zz -r flow/stream_gds.py > $(TOP)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_final_gds.log; exit 1; }
+	@grep "^STREAM " $(TOP)/logs/6_final_gds.log
+
+$(TOP)/6_final.gds: $(TOP)/6_final_top.gds $(TOP)/6_final.def $(BANK_GDS) flow/jfu_top/merge_gds.py
+	MERGE_TOP=$(TOP)/6_final_top.gds MERGE_DEF=$(TOP)/6_final.def MERGE_BLOCK=$(BANK_GDS) MERGE_OUT=$@ \
+	  $(NICE) klayout -zz -r flow/jfu_top/merge_gds.py > $(TOP)/logs/6_final_merge.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_final_merge.log; exit 1; }
+	@grep "^MERGE " $(TOP)/logs/6_final_merge.log
+
+jfu_top-final: $(TOP)/6_final.gds
+
 # EARLY SIGN-OFF
 # CI holds the top constraints to the locked limits on the synthesized netlist. The placed DEF
 # (TOP_EARLY_INPUT=$(TOP)/3_2_detail_place.def) adds the taps.
@@ -61,16 +105,17 @@ ci-top-early: $(TOP_EARLY_INPUT) $(BANK_VIEW_FILES)
 	signoff run -j $(THREADS) signoff/jfu_top.toml --early $(TOP_EARLY_INPUT)
 
 # FLAT TIMING
-# Both levels as netlists, each with its own parasitics, in both modes at both corners. Routed
-# levels take FLAT_CLOCK_TREE=1 and their extracted files in the FLAT_*_SPEF_* variables.
+# Both levels as netlists, each with its own parasitics, in both modes at both corners. The
+# routed levels are the default; placed ones take FLAT_CLOCK_TREE=0, their netlists and the
+# estimated files of the rules below.
 FLAT := $(TOP)/flat
-FLAT_TOP_NETLIST ?= $(TOP)/3_2_detail_place.v
-FLAT_BANK_NETLIST ?= $(BANK)/3_2_detail_place.v
-FLAT_CLOCK_TREE ?= 0
-FLAT_TOP_SPEF_slow ?= $(FLAT)/jfu_top_slow.spef
-FLAT_TOP_SPEF_fast ?= $(FLAT)/jfu_top_fast.spef
-FLAT_BANK_SPEF_slow ?= $(FLAT)/jfu_bank_slow.spef
-FLAT_BANK_SPEF_fast ?= $(FLAT)/jfu_bank_fast.spef
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_BANK_NETLIST ?= $(BANK_FINAL)6_final.v
+FLAT_CLOCK_TREE ?= 1
+FLAT_TOP_SPEF_slow ?= $(TOP)/6_final.spef
+FLAT_TOP_SPEF_fast ?= $(TOP)/6_final.spef
+FLAT_BANK_SPEF_slow ?= $(BANK_SPEF)
+FLAT_BANK_SPEF_fast ?= $(BANK_SPEF)
 
 # $(1) level, $(2) placed database, $(3) SPEF written, one file a corner beside it
 define estimated_spef
@@ -86,7 +131,7 @@ $(FLAT)/jfu_top_slow.spef $(FLAT)/jfu_top_fast.spef &: $(TOP)/3_2_detail_place.o
 $(FLAT)/jfu_bank_slow.spef $(FLAT)/jfu_bank_fast.spef: LIB_SLOW = $(KIT_LIB_SLOW)
 $(FLAT)/jfu_bank_slow.spef $(FLAT)/jfu_bank_fast.spef: LIB_FAST = $(KIT_LIB_FAST)
 $(FLAT)/jfu_bank_slow.spef $(FLAT)/jfu_bank_fast.spef: MACRO_LEFS = $(KIT_MACRO_LEFS)
-$(FLAT)/jfu_bank_slow.spef $(FLAT)/jfu_bank_fast.spef &: $(BANK_SOURCE) scripts/estimate_spef.tcl
+$(FLAT)/jfu_bank_slow.spef $(FLAT)/jfu_bank_fast.spef &: $(BANK)/3_2_detail_place.odb scripts/estimate_spef.tcl
 	$(call estimated_spef,jfu_bank,$<,$(FLAT)/jfu_bank.spef)
 
 FLAT_INPUTS = scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
@@ -110,11 +155,39 @@ flat-timing: $(call FLAT_INPUTS,slow) $(call FLAT_INPUTS,fast)
 	$(call flat_timing,shift,fast,$(KIT_LIB_FAST))
 
 # PICTURE
-jfu_top-picture: $(TOP)/3_2_detail_place.odb
-	@echo "picture in $(TOP)/reports/placement.png"
-	@PICTURE_DEF=$(TOP)/3_2_detail_place.def PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $(KIT_MACRO_LEFS) $(BANK_LEF)" \
-	PICTURE_OUT=$(abspath $(TOP)/reports/placement.png) QT_QPA_PLATFORM=offscreen \
-	  $(NICE) openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1
+jfu_top-picture: $(TOP)/6_final.odb
+	@mkdir -p doc/images
+	PICTURE_DEF=$(TOP)/6_final.def PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $(KIT_MACRO_LEFS) $(BANK_LEF)" \
+	PICTURE_OUT=$(abspath doc/images/jfu_top.png) QT_QPA_PLATFORM=offscreen \
+	  $(NICE) openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1 \
+	  || { tail -5 $(TOP)/logs/picture.log; exit 1; }
+
+# FLOORPLAN CHECK
+# The placed top against its floorplan and scan targets, and the same check refusing a turned
+# partition and settings with a wide channel and signals on M8.
+TOP_CHECK_DEF ?= $(TOP)/3_2_detail_place.def
+TOP_NEGATIVE := $(TOP)/check_negative
+check_top = CHECK_DEF=$(1) CHECK_SETTINGS=$(2) MACRO_LEFS="$(KIT_MACRO_LEFS) $(BANK_LEF)" \
+  openroad -no_init -no_splash -exit scripts/check_top_floorplan.tcl
+
+check-floorplan-top: $(TOP_CHECK_DEF)
+	$(call check_top,$(TOP_CHECK_DEF),flow/jfu_top/settings.tcl)
+
+check-floorplan-top-negative: $(TOP_CHECK_DEF)
+	@mkdir -p $(TOP_NEGATIVE)
+	@sed 's/^\(    - u_bank1 jfu_bank + [A-Z]* ( [0-9-]* [0-9-]* )\) FN ;/\1 N ;/' $(TOP_CHECK_DEF) > $(TOP_NEGATIVE)/turned.def
+	@{ cat flow/jfu_top/settings.tcl; echo 'set channel_width 14.0'; echo 'set signal_layers {M2 M8}'; } \
+	  > $(TOP_NEGATIVE)/settings.tcl
+	@for case in turned:$(TOP_NEGATIVE)/turned.def:flow/jfu_top/settings.tcl:"u_bank1 is turned R0, not MY" \
+	  settings:$(TOP_CHECK_DEF):$(TOP_NEGATIVE)/settings.tcl:"over 12.0 um" \
+	  settings:$(TOP_CHECK_DEF):$(TOP_NEGATIVE)/settings.tcl:"on M8, above M7"; do \
+	  IFS=: read name def settings text <<< "$$case"; \
+	  if $(call check_top,$$def,$$settings) > $(TOP_NEGATIVE)/$$name.log 2>&1; then \
+	    echo "NEGATIVE TEST FAILED: $$name passed the check"; exit 1; fi; \
+	  grep -q "$$text" $(TOP_NEGATIVE)/$$name.log || { tail -5 $(TOP_NEGATIVE)/$$name.log; \
+	    echo "NEGATIVE TEST FAILED: $$name did not report $$text"; exit 1; }; \
+	  echo "$$name: refused as expected ($$text)"; \
+	done
 
 # BUMPS
 # Writes the feed points for the power.sources table of signoff/jfu_top.toml.
@@ -124,4 +197,5 @@ jfu_top-bumps: $(TOP)/3_2_detail_place.odb
 	BUMP_OUT=$(TOP)/reports/bumps.toml $(NICE) openroad -no_init -no_splash -exit scripts/bump_sources.tcl \
 	  > $(TOP)/logs/bumps.log 2>&1 || { tail -5 $(TOP)/logs/bumps.log; exit 1; }
 
-.PHONY: jfu_bank-views ci-top-early flat-timing jfu_top-picture jfu_top-bumps
+.PHONY: jfu_bank-views ci-top-early flat-timing jfu_top-picture jfu_top-bumps jfu_top-clock-tree jfu_top-route \
+        jfu_top-final check-floorplan-top check-floorplan-top-negative

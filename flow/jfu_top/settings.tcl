@@ -4,7 +4,7 @@ set site asap7sc7p5t
 
 # OUTLINE
 # Two partitions and the channel across, two partitions and the band up, and the margin all round.
-set bank_size {175.932 97.20}                  ;# x y, must equal the partition abstract
+set bank_size {182.952 97.20}                  ;# x y, must equal the partition abstract
 set core_margin 1.08                           ;# pins sit in the margin
 set channel_width 10.26                        ;# between the two partitions of a row
 set band_height 50.22                          ;# top logic between the partition rows
@@ -23,7 +23,9 @@ set bank_places {
 set macro_cell fakeram_256x64
 set sram_orientation R0                        ;# pins face west, towards the egress logic
 set sram_gap 5.4                               ;# between the two SRAMs, for the pins of the eastern one
-set macro_halo {5.4 1.08}                      ;# x y; the x halo closes the channels to cells
+set macro_halo {5.4 1.0}                       ;# x y; the x halo closes the channels to cells
+set pin_via_layer M6                           ;# the layer from which the router lands on partition pins
+set pin_via_reach 0.027                        ;# um of M5 that its via covers beyond its center
 set allowed_orientations {R0 MY MX R180}
 
 # PINS
@@ -40,12 +42,35 @@ set tap_distance 25
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_pin_layer M9
+set route_adjustment 0.2                       ;# share of each layer's tracks kept back in global routing
+set antenna_margin 10                          ;# percent under the kit's antenna ratios
+
+# FILL
+# The filler next to a cell must share its threshold implant, so every flavour in use is listed.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # POWER GRID
 set rail_width 0.018
 set band_strap {M5 0.12 2.16}                  ;# layer, width, pitch
-set mesh_straps {M8 1.6 10.8 M9 1.6 10.8}      ;# layer, width, pitch of each mesh layer
+set mesh_straps {M8 1.6 5.4 M9 1.6 5.4}        ;# layer, width, pitch of each mesh layer
 set mesh_cut_pitch {M5 0.078 M8 0.114}         ;# lower layer of a joint and its via cut pitch
+set bank_grid_halo 1.0                         ;# um around each partition kept free of band straps
+
+# CLOCK TREE
+set clock_port clk
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30                          ;# ps, the tree builder's bound
+set clock_skew_limit 40                        ;# ps, top registers and SRAMs around the register mean
+set clock_level_limit 30                       ;# ps, each partition's registers against the top register mean
+set clock_level_tolerance 8                    ;# ps early that a partition may stay without a delay buffer
+set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive
+set macro_clock_pin clk
+set macro_clock_buffer BUFx6f_ASAP7_75t_L      ;# one for both FIFO SRAMs
+set macro_clock_advance 0                      ;# ps ahead of the register mean
+set macro_clock_reach 80                       ;# um from the SRAM clock buffer to the tree net that feeds it
+set scan_enable_fanout 64                      ;# loads of any one net of the scan enable tree
 
 # SCAN
 set scan_chains 8
@@ -61,6 +86,7 @@ set cell_budget 32000                          ;# locked limit; the plan of 16,0
 set slvt_limit 28.0                            ;# percent of placed cells
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICGx*}
 set hold_margin 0
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_free_pins {}                          ;# the FIFO SRAMs close no loop, so every pin may take hold buffers
 
 # POWER

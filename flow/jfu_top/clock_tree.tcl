@@ -1,0 +1,204 @@
+source flow/load.tcl
+source flow/jfu_top/clock_lib.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# FIFO SRAM CLOCK PINS
+# Left on the net, the two SRAMs would get a macro branch of their own, clocked well ahead
+# of the egress registers. Their clock pins leave the net while the tree is built and join
+# the register tree after it.
+set sram_clocks {}
+foreach macro [macro_insts] {
+  if {[[$macro getMaster] getName] ne $macro_cell} {
+    continue
+  }
+  set iterm [$macro findITerm $macro_clock_pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    flow_fail "[$macro getName] has no connected $macro_clock_pin pin"
+  }
+  lappend sram_clocks $iterm
+  $iterm disconnect
+}
+
+# CLOCK ROOT
+# The channel has no rows, so the trunk from the south pin runs up it unbuffered. The root
+# buffer stands at the band center, above the channel, and the tree builder adds one
+# repeater where the trunk enters the band.
+set channel_west [[[$block findInst u_bank2] getBBox] xMax]
+set channel_east [[[$block findInst u_bank3] getBBox] xMin]
+set root_x [expr {($channel_west + $channel_east) / 2.0 / $dbu}]
+set root_y [expr {$core_margin + $bank_height + $band_height / 2}]
+set root [insert_buffer -net [get_full_name [get_nets -of_objects [get_ports $clock_port]]] \
+  -buffer_cell $clock_root_buffer -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root]
+set_dont_touch $root
+
+# TREE
+# The partition clock pins stay on the net. Their timing views carry the partition tree as
+# min and max_clock_tree_path, so the builder feeds each pin earlier than the top
+# registers by that insertion delay.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+
+# SRAM CLOCK BUFFER
+# One buffer in front of the western SRAM's pins drives both SRAM clock pins. It is fed from
+# the net of the ungated tree that brings the pins nearest the register mean less
+# macro_clock_advance. Tree nets whose drivers lie within macro_clock_reach and arrive
+# before the target are tried, those nearest the target first.
+set tree_nets {}
+set nets [list [[$block findBTerm $clock_port] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set target [expr {[mean_clock_arrival $clock_port slow] - $macro_clock_advance}]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+
+set west_sram [lindex [lsort -integer -index 1 [lmap iterm $sram_clocks {
+  list [$iterm getInst] [[[$iterm getInst] getBBox] xMin]
+}]] 0 0]
+lassign [[$west_sram findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
+set x [expr {[[$west_sram getBBox] xMin] - round([lindex $macro_halo 0] * $dbu) - [$buffer_master getWidth]}]
+set y $pin_y
+set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+set output [odb::dbNet_create $block sram_clock]
+$output setSigType CLOCK
+[$buffer findITerm Y] connect $output
+foreach iterm $sram_clocks {
+  $iterm connect $output
+}
+detailed_placement
+lassign [$buffer getLocation] x y
+
+set candidates {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $macro_clock_reach * $dbu} {
+      continue
+    }
+    set time [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
+    if {$time ne "" && $time < $target} {
+      lappend candidates [list $net [expr {$target - $time}]]
+    }
+  }
+}
+set best {}
+foreach candidate [lrange [lsort -real -index 1 $candidates] 0 11] {
+  set net [lindex $candidate 0]
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  set times [lmap iterm $sram_clocks {
+    clock_arrival [get_pins [[$iterm getInst] getName]/$macro_clock_pin] slow
+  }]
+  set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set miss [expr {abs($arrival - $target)}]
+  if {$best eq {} || $miss < [lindex $best 1]} {
+    set best [list $net $miss $arrival]
+  }
+  [$buffer findITerm A] disconnect
+}
+if {$best eq {}} {
+  flow_fail "no tree net within $macro_clock_reach um of the FIFO SRAMs arrives before the target"
+}
+lassign $best net miss arrival
+[$buffer findITerm A] connect $net
+set_dont_touch $buffer
+estimate_parasitics -placement
+puts [format "FLOW sram_clock %s %.1f ps (target %.1f)" [$net getName] $arrival $target]
+
+# PARTITION CLOCK PINS
+# The builder balances each partition pin on the clock tree delays of its view, whose early
+# end is the partition's advanced SRAM clock, so the partition registers come out early.
+# Where they sit more than clock_level_tolerance ahead of the top register mean, a buffer
+# before the pin delays them, of the size from the tree's list that comes nearest.
+set mean [mean_clock_arrival $clock_port slow]
+foreach {name column row orientation} $bank_places {
+  set pin [get_pins $name/$macro_clock_pin]
+  set offset [bank_offset $name slow $mean]
+  if {$offset eq ""} {
+    flow_fail "no insertion delay for $name: BANK_CLOCK_REPORT names no partition clock report"
+  }
+  if {$offset >= -$clock_level_tolerance} {
+    puts [format "FLOW bank_clock %s %+.1f ps, left as built" $name $offset]
+    continue
+  }
+  set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $clock_buffers 0] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock]
+  set best {}
+  foreach cell $clock_buffers {
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set trial [bank_offset $name slow $mean]
+    if {$best eq {} || abs($trial) < abs([lindex $best 1])} {
+      set best [list $cell $trial]
+    }
+  }
+  lassign $best cell trial
+  replace_cell $buffer $cell
+  set_dont_touch $buffer
+  puts [format "FLOW bank_clock %s %+.1f ps, %+.1f ps behind a %s" $name $offset $trial $cell]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SCAN ORDER
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup is repaired in functional mode. With the scan enable free, its paths into the
+# partitions would ask for 889 ps, which they never get: in shift the period is 10 ns.
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup
+unset_case_analysis [get_ports $scan_enable]
+detailed_placement
+estimate_parasitics -placement
+
+# HOLD REPAIR
+protect_hold_free_nets
+set cells_before_hold [llength [$block getInsts]]
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+detailed_placement
+estimate_parasitics -placement
+
+# CHECKS
+global_connect
+check_placement
+check_supplies
+report_to cts_setup_paths.txt {report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew}}
+report_to cts_hold_paths.txt {report_checks -path_delay min -corner fast -group_path_count 20}
+report_to cts_skew.txt {report_clock_skew -include_internal_latency}
+
+# FIGURES
+set figures [placement_figures]
+print_placement_figures $figures
+puts [format "FLOW hold_cells %d" [expr {[llength [$block getInsts]] - $cells_before_hold}]]
+print_timing_figures
+source flow/jfu_top/clock_report.tcl
+check_budgets $figures
+
+write_verilog $::env(FLOW_DIR)/$::env(FLOW_STAGE).v
+save_stage $::env(FLOW_STAGE) 1
