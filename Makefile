@@ -34,6 +34,7 @@ export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LIB_SLOW LIB_FAST
 -include tools/make.inc
 -include model/murphi/Makefile.inc
 -include tb/Makefile.inc
+-include tb/jfu_bank_tb.mk
 
 # CONTENT STAMPS
 # A stage runs again when the contents of its inputs change, not their dates. The stamp

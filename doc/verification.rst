@@ -446,3 +446,292 @@ from the project root, with ``+period_ns`` from the first clock added last. ``ma
 bench-NAME`` runs one (``make bench-latency``), and ``BENCH_START`` passes arguments ahead of
 the run's own, such as a random start. ``make bench-four-state`` runs the same bench in the
 four-state simulator named in ``tools/``.
+
+Partition testbench
+-------------------
+
+The top reaches a partition only as its dispatch drives it: at most one test a cycle, each
+test issuing as it arrives, and sets and tests never in flight together. So the top-level
+bench never leaves a test waiting in a sub-bank queue, never holds a result at the result
+arbiter and never mixes sets and tests in one sub-bank. The partition testbench
+(``tb/jfu_bank_tb.sv``) drives ``jfu_bank`` at its own ports to reach these cases. Like the
+top-level bench it is written from :doc:`specification` (sections Sub-bank and Credits) and
+:doc:`interface` (sections Partition ports and Meeting cases), not from the RTL. It runs as an
+``[[extra_bench]]`` of ``signoff/jfu_bank.toml``, so it counts for the partition's mutants and
+coverage.
+
+Driving and model
+~~~~~~~~~~~~~~~~~
+
+The bench keeps the rules the top keeps and nothing more. It holds one credit counter per
+sub-bank, starting at ``QUEUE_DEPTH``, and sends a request only with a credit. It takes every
+result and credit in the cycle they are offered, and raises ``clear`` for one cycle only on an
+idle partition with every credit home. Within these rules it sends any mix of sets and tests
+to any sub-bank at up to one request per cycle. A returned credit is used at the next edge,
+one cycle earlier than the top can use it.
+
+Inputs change 50 ps after the rising edge, as a register at the top would drive them, and
+outputs are read at the same point. With inputs changed at the falling edge, Verilator took
+the first request after an idle cycle with the sub-bank, word and data of the cycle before,
+while the four-state simulator took it as driven.
+
+The model holds the 256 words of every sub-bank. A set ORs its data into the model word when
+it is sent, and a test expects ``(word & mask) == mask`` on the model word at the time it is
+sent. This is exact for every set sent before the test, because a sub-bank issues in request
+order and a later set can only merge into an earlier one. It is also exact for a later set to
+the same word when no earlier set to that word is in flight, because the later set then waits
+behind the test. The outcome is free only when a later set could merge into an earlier set
+that the test waits behind, so the bench sends no set to a word while a test of that word is
+unanswered that was sent with a set to the word in flight. A word counts as in flight from its
+set until its sub-bank is next seen with every credit home.
+
+Tags are drawn at random among those of no unanswered test, so a result names its sub-bank.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - port
+     - check
+   * - results
+     - The tag belongs to an unanswered test, and results of one sub-bank leave in request
+       order. The hit matches the model. A result comes no earlier than 4 edges after its
+       request (port register, sub-bank input, issue, hit register).
+   * - credits
+     - Each 2-bit field is 0 to 2. No sub-bank returns more credits than requests sent 3 edges
+       before (port register, sub-bank input, retire). Every counter is back at
+       ``QUEUE_DEPTH`` at every drain and at the end of the run.
+   * - credits, exact
+     - Where no result can wait at the arbiter (one sub-bank driven at a time, or tests that
+       never queue), the bench follows every request through the input register, queue, issue
+       stage and pending write by the rules of the Sub-bank section, and the count returned in
+       each cycle must equal the requests retired at the edge before. A set that should merge
+       but waits in the queue changes no word, and only this check sees it.
+   * - ``idle``
+     - Low from the edge after a request is taken to the edge before its credit returns, and
+       for a test to the edge after its result. High from the edge after the last credit
+       returns and the second edge after the last result, when no clear runs. After a clear
+       captured at edge ``c``, low from ``c+1`` to ``c+257`` and high at ``c+258``.
+   * - clear
+     - After a clear, a test of every word set before it misses.
+   * - reset
+     - Requests with random fields are offered at every edge with ``rst_n`` low and at the
+       first edge after it rises, and none may be taken: no credit, no result and no changed
+       word. From the third edge of a reset ``idle`` is high and ``rsp_valid`` and
+       ``crd_return`` are low. After the reset nothing from before it appears. The first
+       request goes at the second edge after ``rst_n`` rises.
+   * - watchdog
+     - 600 edges without a request, credit or result while work is out, or 60,000 edges in
+       all, fail the run.
+
+Where the specification is silent we chose the simplest behaviour consistent with it:
+
+* The outputs at the first two edges of a reset are not judged. The partition passes
+  ``rst_n`` through its own reset registers, as "takes no request at the first edge after it
+  rises" implies, and the interface gives no figure for the outputs.
+* A reset of the partition keeps the SRAM words, since only ``clear`` zeroes them. Words with a
+  set in flight at the reset, and every word when a clear is running, are unknown until the
+  next clear. A test of an unknown word is sent only with a mask that the sets since the
+  reset make a hit.
+* A test counts as held during its SRAM read, between the issue stage and the hit register.
+* No request is sent while a clear runs, because the top never sends one and the interface
+  gives no outcome.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - drives
+     - checks and figures
+   * - ``queues``
+     - One sub-bank at a time, four bursts each: 1 to 5 sets to distinct words, then 4 to 13
+       tests of those words and of words without a set, some followed by a set to the tested
+       word while the test waits in the queue. Then bursts to all eight sub-banks back to
+       back, with 5, 3, 1 and 0 sets ahead so that their tests issue together. Then 16 rounds
+       in which five sets hold back the tests of one sub-bank while two others take 30 tests
+       each, so results are held at the arbiter. The first round starts on sub-bank 5 with
+       the tests of ``tests/cases/protocol_held_result.txt``, so that case of the protocol
+       models is now driven. Then sets and ten tests in every sub-bank at once.
+     - Exact credits in the first part. Every sub-bank must have had all its credits out
+       (``bank_subbanks_full``, 8). ``bank_tests_delayed`` counts results later than 4 edges.
+   * - ``merges``
+     - In each sub-bank: two or three sets to one word 0 to 5 cycles apart behind 0 to 3
+       sets to other words; the design review R2 sequence (X, K1, K2) behind 0 to 3 sets with
+       K2 as K1 issues or a cycle later; 14 sets in every cycle to one word behind 0 to 3
+       sets to others, and to two and three words. Then 40 rounds of tests and sets of two
+       words after their credits are home.
+     - Exact credits throughout. Every zero bit of the merged word is probed alone in the
+       gap and stream cases. At least one cycle must return 2 credits of one sub-bank.
+   * - ``clear``
+     - Sets to up to 14 words of every sub-bank (word 0 and 255 among them), a clear on the idle
+       partition, tests of every word set before it. Sets and tests to word 255 of all eight
+       sub-banks from the first cycle after ``idle`` rises. Two clears back to back. Mixed
+       bursts, then a last clear.
+     - ``idle`` timing of every clear, and misses after it.
+   * - ``reset``
+     - A reset of one edge and of four edges on an idle partition, each followed at the first
+       edge allowed by a test of a word set before. Two resets (2 and 5 edges) in traffic to
+       all eight sub-banks, each followed at once by a set and a test of it. A reset in the
+       middle of a clear, and a clear at the first edge after a reset.
+     - Words kept across a reset, no request taken during one, ``idle`` high after a reset
+       that stopped a clear.
+   * - ``random``
+     - 150 random steps: bursts to one to three sub-banks or all eight, sent in order with
+       gaps or as credits allow, over a pool of four words per sub-bank and random words,
+       masks of 0 to 64 bits and tests of parts of set words; probes, clears, resets and
+       gaps. The seed comes from ``+seed``.
+     - Every result and credit.
+
+Every run also prints ``FIGURE cycles``, and ends with ``BENCH PASS``.
+
+Results
+~~~~~~~
+
+RTL at ``QUEUE_DEPTH`` 6, seed 1, clock 0.889 ns, Verilator 5.046 on one thread. The build
+takes about 20 s on four threads and is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - cycles
+     - time (s)
+     - figures
+   * - ``queues``
+     - pass
+     - 20,885
+     - 0.40
+     - 2,085 results later than 4 edges, longest 12 edges, all 8 sub-banks full
+   * - ``merges``
+     - pass
+     - 16,684
+     - 0.28
+     - 151 cycles returning 2 credits
+   * - ``clear``
+     - pass
+     - 2,817
+     - 0.04
+     -
+   * - ``reset``
+     - pass
+     - 4,055
+     - 0.08
+     -
+   * - ``random``
+     - pass
+     - 7,045
+     - 0.14
+     -
+
+The five runs take about 1 s together. ``random`` also passed with seeds 1 to 40, the other
+runs with seeds 2 to 8, every run from three random starts of every register and memory, and
+every run in the four-state simulator.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each fault was put between the ports and a renamed copy of the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - fault
+     - caught by
+   * - hit of the 20th result inverted
+     - every run, hit mismatch
+   * - bit 3 of the tag of the 20th result inverted
+     - every run, unknown tag or result out of order
+   * - one credit of the 30th return dropped
+     - ``queues`` and ``merges``, exact credit count; the others, ``idle`` high with work out
+   * - one credit returned with nothing sent
+     - every run, more credits than requests
+   * - ``idle`` high for one cycle during the first clear
+     - every run, ``idle`` high with work in the partition
+   * - ``idle`` held low one cycle after it should rise
+     - every run, ``idle`` low with nothing held
+   * - ``rsp_valid`` or a low ``idle`` at the fourth edge of a reset
+     - every run, output during reset
+   * - partition reset two edges longer than ``rst_n``
+     - ``reset`` and ``random``, ``idle`` high while the credit of the request at the first
+       edge allowed is out
+   * - lowest bit of the 40th set dropped
+     - all runs but ``merges``, a probe misses
+   * - lowest zero bit added to every 50th set
+     - ``queues``, ``merges``, ``clear`` and ``random``, a zero-bit probe hits
+   * - requests after the 200th not passed on, ``idle`` held low
+     - ``queues``, exact credit count; ``random``, watchdog
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+With both benches the sign-off mutants check catches 30 of the 30 mutants drawn over all
+modules and 20 of the 20 drawn in control logic, in 168 s on four jobs. The top-level bench
+alone catches 24 and 17 of the same draws. These nine fall to the partition bench only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - mutant
+     - caught by
+   * - ``result_room`` stuck at 1 in the test issue condition (sub-bank 5)
+     - ``queues``, result out of order
+   * - ``taken`` stuck at 0 as the condition of the held-result tag shift (sub-banks 1
+       and 6)
+     - ``queues`` and ``clear``, unknown tag
+   * - bit 3 of the head tag stuck at 0 (sub-bank 3)
+     - ``random``, unknown tag
+   * - bit 9 of the tag in queue entry 4 stuck at 0 (sub-bank 7)
+     - ``reset``, unknown tag
+   * - bit 0 of the tag in result entry 2 stuck at 1 (sub-bank 3)
+     - ``random``, unknown tag
+   * - ``arrival_set`` stuck at 0 (sub-bank 2)
+     - ``merges``, exact credit count
+   * - ``!entry_test`` stuck at 0 in the same-word match (sub-bank 0)
+     - ``merges``, exact credit count
+   * - ``pending_word == arrival_word`` stuck at 0 (sub-bank 0)
+     - ``merges``, exact credit count
+
+A second draw (``--seed 2``) catches 29 of 30 and 18 of 20 with both benches, against 22
+and 11 for the top-level bench alone. Its three survivors fail no check:
+
+* Bit 5 of the round-robin priority mask stuck at 1. It changes only which of two waiting
+  sub-banks is served first, and results of different sub-banks may leave in any order.
+* ``taken`` stuck at 1, and ``taken`` inverted, as the condition of the held-result shift
+  (sub-banks 3 and 5). Every output of the partition bench stays as it is without the
+  mutant, in ``queues`` and ``random`` with seeds 1 to 12, although results are held. The
+  branch may not be reachable from the ports, and the proof did not finish in its time.
+
+Extra benches do not count at a release, where the top-level bench alone must reach the
+bars. Coverage of the partition stays at 100% of its 146 lines and 58 branches.
+
+Limits
+~~~~~~
+
+* The exact credit check runs only where no result can wait at the arbiter. The
+  specification fixes the arbiter as round robin but not its order, so the bench does not
+  predict when a held result leaves.
+* Held results are seen only through their order and through mutants. The bench cannot see
+  whether the hit register or the entries behind it hold a result.
+* Tests of words with a set in flight wait for earlier results before a later set to the same
+  word is sent, so the free order of the interface is never driven.
+* Requests are never sent during a clear.
+
+Running the partition bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bank-bench`` builds the bench under ``build/bank_bench`` with the RTL of
+``designs/jfu_bank.json``, the plain-write SRAM model and the clock-gate cell model, and runs
+every run of its ``[[extra_bench]]`` entry in ``signoff/jfu_bank.toml``, with ``+period_ns``
+added last. ``make bank-bench-NAME`` runs one (``make bank-bench-merges``).
+``BANK_BENCH_START`` passes arguments ahead of the run's own, and ``BANK_BENCH_CONFIG`` names
+another configuration.
