@@ -159,9 +159,20 @@ check-equivalence-negative: $(BANK)/3_2_detail_place.odb
 
 ci-bank: ci-bank-place ci-bank-eq ci-bank-early check-floorplan check-floorplan-negative check-flow-negative \
          check-equivalence-negative
-ci: ci-bank
+# The RTL and testbench checks of both levels, the partition flow through placement with its
+# checks, and the top's constraints on a netlist synthesized against the placed partition.
+ci-function-top:
+	signoff run -j $(THREADS) signoff/jfu_top.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ci_function_top
+ci-function-bank:
+	signoff run -j $(THREADS) signoff/jfu_bank.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ci_function_bank
+ci-top: $(BANK)/3_2_detail_place.odb
+	$(MAKE) --no-print-directory ci-top-early BANK_SOURCE=$(BANK)/3_2_detail_place.odb BANK_CLOCK_TREE=0 BANK_SPEF=
+ci:
+	bash scripts/ci.sh
 
-.PHONY: ci ci-bank ci-bank-place ci-bank-eq ci-bank-early check-floorplan check-floorplan-routed \
+.PHONY: ci ci-function-top ci-function-bank ci-top ci-bank ci-bank-place ci-bank-eq ci-bank-early check-floorplan check-floorplan-routed \
         check-floorplan-negative check-flow-negative check-equivalence-negative FORCE
 
 # PARTITION AFTER PLACEMENT
