@@ -97,11 +97,25 @@ Bench checks
   the gate check alone on the same netlists passed all 16 runs from every start, and its row
   left signoff/pending. The synthesized netlist did not change, since synthesis drops the
   assertion logic.
-* mutants: 20 of 30 drawn mutants caught (66.7%), and 80% of the control draw. This stays in
-  signoff/pending, since the testbench is not complete yet.
+* mutants: 20 of 30 drawn mutants caught (66.7%), and 80% of the control draw, through the
+  top's bench alone. The row stood in signoff/pending, as the testbench was not complete
+  yet, until the partition's own bench joined in the third run.
 
 The bench itself passed in both runs: latency 12 cycles, 13 for a beat that closes two
 groups, and four keys a cycle in build, probe and merge.
+
+Third run
+---------
+
+The same database went through a third whole run once the partition's own bench had joined
+the configuration as an extra bench and the assertions waited for a full reset::
+
+    SIGNOFF PASS jfu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Gate simulation passed all 16 runs from every start, and the mutants were caught 30 of 30
+and 20 of 20 in control logic, with line and branch coverage at 100%. The layout, timing and
+deck figures are those of the second run, since the database did not change, and the run
+renewed runs/signoff.csv. signoff/pending holds no row for the partition.
 
 The scan shift simulation passes on the final netlist, with the chains as ordered after the
 tree: four chains of 1,480 flops, 256 bits each out as shifted in

@@ -22,3 +22,4 @@ top_route_pin_vias,detailed route (stopped: 12 violations at south partition pin
 top_route_band_straps,detailed route (stopped: 21 violations over south partition pins),24348,376.812 x 251.10,west east south,29076,4607.1,,24.1,25.5,0,9.8,7.9,0,21,top_route_first.rst
 top_final_routed_partition,GDS and whole sign-off (stopped after lvs and equiv failed),24325,378.324 x 246.78,west east south,29040,4490.2,24.8,38.8,40.7,0,10.7,2.0,0,0,top_route_first.rst
 top_final_bank_clock_delay,final (partition clock delay buffers),24325,378.324 x 246.78,west east south,28980,4483.9,24.8,37.6,37.6,0,11.5,2.0,0,0,top_route_first.rst
+bank_final_signed_off,whole sign-off (SIGNOFF PASS),19253,182.952 x 97.20,east quarter,21162,3678.6,54.1,66.9,71.3,0,10.8,0.3,0,0,bank_first_signoff.rst

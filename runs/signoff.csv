@@ -15,6 +15,7 @@ jfu_bank,bench_recovery_words_per_cycle,1
 jfu_bank,bench_reset_to_ready_cycles,283
 jfu_bank,bench_short_batch_keys_per_cycle,4
 jfu_bank,bench_stalled_words_held,260
+jfu_bank,bench_subbank_words_read_back,1120
 jfu_bank,cell_area_um2,3610.27
 jfu_bank,core_area_um2,17182.5
 jfu_bank,die_area_um2,17782.9
