@@ -245,6 +245,18 @@ jfu_bank-signoff-timing: $(BANK)/6_final.gds
 -include flow/jfu_top/jfu_top.mk
 -include scripts/checks.mk
 
+# WHOLE SIGN-OFF
+# Both levels from their sources to GDS, the partition's whole run first since the top's
+# levels check reads it, then the top's, flat timing and the project's own checks.
+jfu_top-signoff: $(TOP)/6_final.gds $(BANK)/6_final.gds jfu_bank-signoff
+	$(NICE) signoff run -j $(THREADS) --out $(BUILD)/signoff/jfu_top signoff/jfu_top.toml
+
+signoff: jfu_bank-signoff jfu_top-signoff
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory checks
+
+.PHONY: signoff jfu_top-signoff
+
 help:
 	@echo "stages:  make jfu_bank-synth | jfu_bank-floorplan | jfu_bank-global-place | jfu_bank-place"
 	@echo "         make jfu_bank-clock-tree | jfu_bank-route | jfu_bank-final | jfu_bank-picture"

@@ -127,7 +127,7 @@ west towards the egress. The eastern SRAM stands on the core edge, and a gap of 
 front of its pins separates it from the western one. Both are centred in the band height and
 then moved up 6 nm, onto the M4 tracks of their pins (y = 102.336 um).
 
-The routed band holds 4,565 um2 of cells and taps, 25.3% of its rows. The low figure leaves
+The routed band holds 4,574 um2 of cells and taps, 25.3% of its rows. The low figure leaves
 room for the 316 west pins to fan into the hash lanes, and for the crossbar wires to the four
 port groups.
 
@@ -210,7 +210,9 @@ The mesh reaches down in three places: onto the band straps (M5 to M8), onto the
 pins of every partition, and onto the M5 straps over the SRAMs, whose own M4 supply bars
 take the M5 straps. Stacks through V6 use a cut pitch of 0.078 um and the M8 to M9 vias
 0.114 um, because the grid generator's default arrays break the V6 spacing and the V8 rules
-of the deck.
+of the deck. A stack from M5 to M8 has at most eight rows of cuts. Across a whole M8 strap
+its M6 pad stood 1.54 um tall, over the deck's 0.64 um for M6, and its outer V7 cuts lacked
+M7 around them; with eight rows the pad is 0.60 um.
 
 The band straps stop 1.0 um short of every partition edge. Without that halo they ran to
 within 0.1 um of the south partitions, covered one port pin in every 2.16 um and left it only
@@ -224,11 +226,13 @@ net, given to the drop analysis as four feed points along that strap
 The top may drop 2% of the supply, and each partition 1% inside itself. Sign-off counts
 each partition at the 52.5 mW of its own workload run, 210 mW for the four, over a die of
 0.093 mm2. With the mesh at 10.8 um it read 2.36% on VDD, worst inside ``u_bank1``, so the
-mesh pitch was halved (runs/top_first_signoff.rst). M8 and M9 allow no strap wider than
-2.0 um, and a strap over 1.8 um needs two cuts in every via, so the straps stay at 1.6 um and
-only their pitch changes. The flow's own estimate, with flat activity and 40 mW lumped at
-each partition, reads far less (0.35% and 0.24%) because the kit gives M8 and M9 a far lower
-resistance than sign-off takes. We use it only to compare grids, never as the figure.
+mesh pitch was halved, and it then read 1.21% on VDD and 1.04% on VSS
+(runs/top_first_signoff.rst). With the partition's own 0.13% the rails stay under 3%. M8 and
+M9 allow no strap wider than 2.0 um, and a strap over 1.8 um needs two cuts in every via, so
+the straps stay at 1.6 um and only their pitch changes. The flow's own estimate, with flat
+activity and 40 mW lumped at each partition, reads far less (0.37% and 0.28%) because the kit
+gives M8 and M9 a far lower resistance than sign-off takes. We use it only to compare grids,
+never as the figure.
 
 Clocking
 --------
@@ -284,18 +288,18 @@ The routed top, with its own extracted wires and the partitions at their views, 
      - SS
      - FF
    * - top register insertion, min / mean / max (ps)
-     - 339.1 / 345.3 / 353.4
-     - 198.8 / 203.1 / 208.6
+     - 346.4 / 351.7 / 359.2
+     - 202.8 / 206.7 / 212.2
    * - top register skew (ps)
-     - 14.3
-     - 9.8
+     - 12.8
+     - 9.4
    * - FIFO SRAM clock against the register mean (ps)
-     - -11.2 and -3.2
-     - -10.5 and -3.2
+     - -11.5 and -5.0
+     - -10.8 and -4.8
 
 Flat, with both levels as netlists and each with its own extracted wires (the clock levels
-check), each partition's mean register arrival lies from +3.2 to +4.0 ps of the top mean at
-SS and from +5.0 to +5.5 ps at FF.
+check), each partition's mean register arrival lies from +1.8 to +2.3 ps of the top mean at
+SS and from +3.9 to +4.3 ps at FF.
 
 Scan
 ----
@@ -329,7 +333,7 @@ would leave the partition timing model with a scan input and a data input that s
 together, which the timer refuses. After the tree the top flops of each chain are regrouped
 by the clock leaf that reaches them, as in the partition, so that few scan links cross
 between leaves and need hold delay in shift. ``scan_en`` is left free during the flow, so
-that it gets a buffer tree (171 buffers, nine levels, at most 55 loads a net) and the shift
+that it gets a buffer tree (191 buffers, eight levels, at most 35 loads a net) and the shift
 paths get hold repair.
 
 Checks

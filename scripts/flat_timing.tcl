@@ -70,10 +70,10 @@ foreach bank $banks {
 # PORT BUDGETS
 # Each copy of the partition was closed for inputs that arrive by 450 ps and outputs that
 # leave by 450 ps before the next edge, both counted from the mean clock arrival (its own
-# constraints). In functional mode every functional pin of every copy is held to them (the
-# scan pins carry data in shift alone, at a period of 10 ns): the latest input
-# arrival at most 450 ps after the mean, the earliest no earlier than the mean, and the latest
-# output arrival no later than the period less 450 ps and the setup uncertainty.
+# constraints). In functional mode every functional pin of every copy is held to them: the
+# latest input arrival at most 450 ps after the mean, the earliest no earlier than the mean,
+# and the latest output arrival no later than the period less 450 ps and the setup
+# uncertainty. The scan pins carry data in shift alone, at a period of 10 ns.
 proc pin_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
@@ -93,6 +93,7 @@ if {$::env(FLAT_MODE) eq "func"} {
     set input_late -1e9
     set input_early 1e9
     set output_late -1e9
+    set measured {input 0 output 0}
     # A hierarchical pin has no arrival of its own, so an input is read at the cells inside
     # that it feeds, and an output at the cell inside that drives it.
     foreach pin [get_pins $bank/*] {
@@ -108,6 +109,7 @@ if {$::env(FLAT_MODE) eq "func"} {
           continue
         }
         lassign $times early late
+        dict incr measured [expr {$input ? "input" : "output"}]
         if {$input} {
           set input_late [expr {max($input_late, $late - $mean)}]
           set input_early [expr {min($input_early, $early - $mean)}]
@@ -115,6 +117,10 @@ if {$::env(FLAT_MODE) eq "func"} {
           set output_late [expr {max($output_late, $late - $mean)}]
         }
       }
+    }
+    if {![dict get $measured input] || ![dict get $measured output]} {
+      puts "FLAT FAIL: $tag found no timed input or output pin of $bank"
+      exit 1
     }
     puts [format "FLAT %s %s budget input_late_ps %.1f (at most %.0f) input_early_ps %.1f (at least 0) output_late_ps %.1f (at most %.0f)" \
       $tag $bank $input_late $input_budget $input_early $output_late $output_limit]

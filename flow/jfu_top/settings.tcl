@@ -55,6 +55,7 @@ set rail_width 0.018
 set band_strap {M5 0.12 2.16}                  ;# layer, width, pitch
 set mesh_straps {M8 1.6 5.4 M9 1.6 5.4}        ;# layer, width, pitch of each mesh layer
 set mesh_cut_pitch {M5 0.078 M8 0.114}         ;# lower layer of a joint and its via cut pitch
+set stack_rows 8                               ;# M6 pad of 0.60 um, not a multiple of the 64 nm width
 set bank_grid_halo 1.0                         ;# um around each partition kept free of band straps
 
 # CLOCK TREE
