@@ -94,7 +94,7 @@ OpenROAD, KLayout, Verilator, `jq` and `bc`. The protocol models need Debian's `
 | tb/, model/ | the testbench and its reference model; model/murphi/ holds the protocol models |
 | sdc/ | constraints by level and mode |
 | flow/ | one layout script per stage; flow/jfu_bank/ and flow/jfu_top/ hold each level's settings, floorplan, pins and grid |
-| scripts/ | the project's own checks and helpers |
+| scripts/ | the project's own checks and support scripts |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface, review, budgets, floorplan, verification and checks |
 | runs/ | the table of runs and a record of each run that decided something |
