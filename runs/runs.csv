@@ -23,3 +23,7 @@ top_route_band_straps,detailed route (stopped: 21 violations over south partitio
 top_final_routed_partition,GDS and whole sign-off (stopped after lvs and equiv failed),24325,378.324 x 246.78,west east south,29040,4490.2,24.8,38.8,40.7,0,10.7,2.0,0,0,top_route_first.rst
 top_final_bank_clock_delay,final (partition clock delay buffers),24325,378.324 x 246.78,west east south,28980,4483.9,24.8,37.6,37.6,0,11.5,2.0,0,0,top_route_first.rst
 bank_final_signed_off,whole sign-off (SIGNOFF PASS),19253,182.952 x 97.20,east quarter,21162,3678.6,54.1,66.9,71.3,0,10.8,0.3,0,0,bank_first_signoff.rst
+top_final_port_buffers,GDS and whole sign-off (SIGNOFF FAIL: gatesim ir drc levels record),24334,378.324 x 246.78,west east south,28639,4565.4,25.3,65.3,65.3,0,10.4,2.8,0,1939,top_first_signoff.rst
+top_mesh_halved,GDS and whole sign-off (stopped after ir passed),24334,378.324 x 246.78,west east south,29061,4595.9,25.4,41.4,41.4,0,7.6,3.2,0,not run,top_first_signoff.rst
+top_final_stack_rows,GDS and whole sign-off (SIGNOFF FAIL: gatesim levels),24334,378.324 x 246.78,west east south,28966,4574.0,25.3,42.6,42.6,0,10.1,2.9,0,0,top_first_signoff.rst
+top_levels_partition_pass,whole sign-off (SIGNOFF OPEN: gatesim),24334,378.324 x 246.78,west east south,28966,4574.0,25.3,42.6,42.6,0,10.1,2.9,0,0,top_first_signoff.rst

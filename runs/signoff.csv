@@ -28,3 +28,32 @@ jfu_bank,setup_slack_ns,0.088487
 jfu_bank,synth_cells,19245
 jfu_bank,timed_endpoints,25060
 jfu_bank,wire_length_um,172344
+jfu_top,bench_activity_end_ns,6367
+jfu_top,bench_activity_start_ns,260.5
+jfu_top,bench_build_keys_per_cycle,4
+jfu_top,bench_cycles,7239
+jfu_top,bench_hot_subbank_sets_per_cycle,0.5
+jfu_top,bench_hot_subbank_tests_per_cycle,1
+jfu_top,bench_latency_cycles,13
+jfu_top,bench_latency_single_cycles,12
+jfu_top,bench_latency_two_group_cycles,13
+jfu_top,bench_merge_words_per_cycle,4
+jfu_top,bench_probe_keys_per_cycle,4
+jfu_top,bench_recovery_batches_per_cycle,1
+jfu_top,bench_recovery_words_per_cycle,1
+jfu_top,bench_reset_to_ready_cycles,283
+jfu_top,bench_short_batch_keys_per_cycle,4
+jfu_top,bench_stalled_words_held,260
+jfu_top,bench_subbank_words_read_back,1120
+jfu_top,cell_area_um2,4528.55
+jfu_top,core_area_um2,18078.4
+jfu_top,die_area_um2,93362.8
+jfu_top,excepted_endpoints,0
+jfu_top,exceptions,2
+jfu_top,hold_slack_ns,0.009678
+jfu_top,period_ns,0.889
+jfu_top,power_mw,236.011
+jfu_top,setup_slack_ns,0.050431
+jfu_top,synth_cells,24328
+jfu_top,timed_endpoints,21068
+jfu_top,wire_length_um,276768

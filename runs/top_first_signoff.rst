@@ -1,10 +1,11 @@
 First sign-off runs of the top
 ==============================
 
-Three whole runs of ``signoff run signoff/jfu_top.toml`` judged the routed top of
+Whole runs of ``signoff run signoff/jfu_top.toml`` judged the routed top of
 runs/top_route_first.rst, with the partition at its views and its own GDS merged in. The
-partition came from its final database of 182.952 x 97.20 um with port buffers, and its own
-whole run said OPEN.
+partition came from its final database of 182.952 x 97.20 um with port buffers. Its whole run
+said OPEN at first, and SIGNOFF PASS on the same database once its bench was complete
+(runs/bank_first_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +24,12 @@ whole run said OPEN.
      - gatesim (the rest not run)
    * - ``top_final_stack_rows``
      - mesh at 5.4 um, stacks from M5 to M8 of eight cut rows
-     - not finished when this record was written
-     - gatesim; drc, mutants and levels still running
+     - SIGNOFF FAIL
+     - gatesim, levels (against the OPEN partition run)
+   * - ``top_levels_partition_pass``
+     - the same layout, against the partition's passing run
+     - SIGNOFF OPEN
+     - gatesim (in signoff/pending)
 
 An earlier run on a GDS whose mirrored partitions stood on their origins failed ``lvs``
 (gds/cells) and ``equiv`` (macros), and was stopped. Both are mended in the flow and the
@@ -82,9 +87,8 @@ one row more than the V6 array below it, its outer cut had no M7 above and below
 stack now has at most eight rows of cuts: its M6 pad is 0.600 um, which is also no multiple of
 the 64 nm minimum width that rule M6.W.3 bars, and both cut arrays have eight rows, so M7
 encloses every V7 cut by 11 nm above and below. The drop rose by 0.2 points with the fewer
-cuts.
-
-DRC_RESULT
+cuts. In the third run ``drc`` passed with no marker in a rule that stock blocks keep, and
+the GDS held every cell, wire and via of the database.
 
 Gate simulation
 ---------------
@@ -114,20 +118,46 @@ Levels
            fail jfu_bank: build/flowA2b/signoff/jfu_bank/report.json says OPEN, but changed since:
                 rtl/jfu_subbank.sv, rtl/jfu_dispatch.sv, rtl/jfu_packer.sv
 
-The partition's whole run is OPEN (gate simulation and mutants), and its RTL has changed since
-that run. The check needs a PASS of the partition on the same GDS and RTL. It stands in
-signoff/pending until the partition passes.
+The partition's whole run was OPEN (gate simulation and mutants), and its RTL had changed
+since that run. The check needs a PASS of the partition on the same GDS and RTL. The
+partition's third run passed on the same database (the same GDS, byte for byte) and the
+current RTL, and with that run the check passed (``--only levels``, then the last whole
+run). The row left signoff/pending. The last whole run ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN jfu_top (not signed off): 29 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, faults
 
 Other checks
 ------------
 
-The timing checks passed in both modes at SS, TT and FF with extracted parasitics: setup
-slack +78 ps at SS (``u_minmax.high1[98]`` to ``u_minmax.high2[50]``), hold +10 ps, every port
-register within 7.6 ps of the mean clock arrival (44 ps allowed), clock slew 27.7 ps at TT
-(60 allowed), no slew, capacitance or fanout miss. Routing, LVS, equivalence, crossings,
-grid, power, the bench with its goals (4 keys per cycle, 13 cycles of latency against 14),
+In the third run the timing checks passed in both modes at SS, TT and FF with extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst
+     - where
+   * - setup, func, SS
+     - +50.4 ps
+     - ``u_minmax.low1[1]`` to ``u_minmax.low2[22]``
+   * - hold, func, FF
+     - +9.7 ps
+     - ``u_control.core_stage_n`` to ``u_packer.rb_word_q[59]`` (SI)
+   * - port registers against the mean clock, SS
+     - 7.0 ps
+     - ``u_egress.out_valid``, 44.5 ps allowed
+   * - clock slew, TT
+     - 26.6 ps
+     - 60 ps allowed
+
+No slew, capacitance or fanout limit was missed. Routing, LVS, equivalence, crossings, grid,
+power (236 mW), the bench with its goals (4 keys per cycle, 13 cycles of latency against 14),
 coverage and mutants passed. The ``record`` check failed in the first run only because
-runs/signoff.csv had no row for the top yet. The last run was made with ``--record``.
+runs/signoff.csv had no row for the top. The third run was made with ``--record`` and wrote
+29 figures there.
 
 Equivalence at first failed on the partition scan inputs, which the RTL ties low and the
 flow stitches into the chains:
@@ -144,5 +174,5 @@ Not run or not checked
 
 * The deck ran on 190 of the die's 950 windows of 10 um in each run, as it does for a die of
   this size. The windows it left out were not checked.
-* The partition views and GDS come from the partition database of its last whole run, whose
-  RTL has changed since. The top has not been rebuilt against a partition of the current RTL.
+* Gate simulation of the top still fails from two random starts (above). It stands in
+  signoff/pending with its figure.

@@ -19,7 +19,8 @@ The partition `jfu_bank` is signed off: its whole sign-off run on the routed par
 SIGNOFF PASS (runs/bank_first_signoff.rst). The top `jfu_top` is routed and streamed to GDS with the
 partitions merged in. Its whole sign-off runs (runs/top_first_signoff.rst) pass timing in both
 modes at every corner, IR drop, LVS, routing, equivalence, crossings, power, bench, coverage
-and mutants, and are open on gate simulation, DRC of the supply stacks and the levels check. Flat timing across both levels with extracted parasitics meets
+and mutants. The last run ended SIGNOFF OPEN with 29 checks passed, DRC and the levels check
+among them, and only gate simulation open. Flat timing across both levels with extracted parasitics meets
 setup and hold at SS and FF in both modes, and the partition port budgets hold in all four
 placements. The project is not signed off. Beside the top's open checks, three of the project's own
 checks still fail: the top has 28,966 placed cells against the plan's 16,000, the whole unit
@@ -34,22 +35,22 @@ of `fakeram_256x64`; sign-off derates it by 10%.
 
 | target | measured | run |
 |---|---|---|
-| clock 889 ps at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | partition +88.5 ps; top +65.3 ps (flow, extracted); flat +65.3 ps | bank sign-off run 3; top_final_bank_clock_delay; make flat-timing |
-| hold at SS and FF, 8 ps uncertainty | partition +10.4 ps at FF; flat +10.4 ps at FF, +24.7 ps at SS | bank sign-off run 3; make flat-timing |
+| clock 889 ps at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | partition +88.5 ps; top +50.4 ps (sign-off); flat +42.6 ps | bank sign-off run 3; top_final_bank_clock_delay; make flat-timing |
+| hold at SS and FF, 8 ps uncertainty | partition +10.4 ps, top +9.7 ps at FF; flat +10.1 ps at FF, +24.3 ps at SS | bank sign-off run 3; make flat-timing |
 | scan shift at 100 MHz | met at both levels; 4 chains x 1,480 in each partition, 8 top chains of 3,576 to 3,577 through two partition chains each, shifted in simulation | sign-off slack (shift); make checks |
-| partition port budgets, one set for all four placements | inputs 450 ps outside, 414 ps inside; worst input 188.4 ps, worst output 197.1 ps, earliest input +16.1 ps at FF | doc/budgets.rst; make flat-timing |
+| partition port budgets, one set for all four placements | inputs 450 ps outside, 414 ps inside; worst input 196.7 ps, worst output 197.8 ps, earliest input +17.2 ps at FF | doc/budgets.rst; make flat-timing |
 | throughput 4 keys or words per cycle | build 4.00, merge 4.00, probe 4.00 | bench workload |
 | latency at most 14 cycles | 12 for one group at every sub-bank of every partition, 13 for the second word of a two-group beat | bench latency |
 | partition utilization 54% | 54.1% routed | bank sign-off run 3 |
 | top outline about 3:2, channels at most 12 um | 378.324 x 246.78 um (1.53:1), channels 9.72 um | make checks |
 | SLVT at most 28% of cells | 0.3% partition, 2.9% top | make checks |
 | routing: partitions M1 to M5, top M1 to M7, M8/M9 power | as stated | make checks; sign-off routing |
-| static IR drop 3% (1% partition, 2% top) | partition 0.135% VDD; top estimate 0.41% VDD, 0.69% VSS | bank sign-off run 3; top_final_bank_clock_delay |
+| static IR drop 3% (1% partition, 2% top) | partition 0.135% VDD; top 1.41% VDD, 1.28% VSS (sign-off) | bank sign-off run 3; top_final_bank_clock_delay |
 | cells: 23,000 per partition, 16,000 top, 108,000 in all | 21,162 per partition; top 28,966 (over); 113,614 in all (over) | make checks |
 | 34 SRAMs | 8 per partition, 2 at the top, 34 in all | make checks |
 | mutants (85% and 70%) | top bench 27 of 30 and 17 of 20; partition 30 of 30 and 20 of 20 with its own bench | make ci |
 | coverage 90% lines and branches | top 99.7% and 99.6%; partition 100% | make ci |
-| sign-off | jfu_bank SIGNOFF PASS; jfu_top not signed off: gate simulation fails from two of four starts (in_ready or out_valid high after the first reset edge, netlists only), DRC of the supply stacks and the levels check are open | bank sign-off run 3; top sign-off run F |
+| sign-off | jfu_bank SIGNOFF PASS; jfu_top SIGNOFF OPEN, 29 passed: gate simulation fails from two of four starts (in_ready or out_valid high after the first reset edge, netlists only) | bank sign-off run 3; top sign-off run top_levels_partition_pass |
 
 The figures come from the runs in [runs/runs.csv](runs/runs.csv) and the records beside it,
 all made on the RTL frozen at commit 6516d10 (runs/rtl_freeze.rst).
