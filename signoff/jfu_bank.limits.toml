@@ -25,3 +25,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline frozen with the RTL: 182.952 x 97.20 um at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 17800

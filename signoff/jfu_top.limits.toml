@@ -57,3 +57,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# Outline frozen with the RTL: 378.324 x 246.78 um from partitions at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 93400
