@@ -294,6 +294,9 @@ module jfu_tb;
       bit out_transfer;
       bit dropped;
 
+      // A clock that starts high falls at time 0, before any rising edge. Only a falling edge
+      // that follows a rising one ends a cycle.
+      @(posedge bus.clk);
       @(negedge bus.clk);
       edge_now++;
       check_outputs();
