@@ -167,8 +167,11 @@ ci-function-top:
 ci-function-bank:
 	signoff run -j $(THREADS) signoff/jfu_bank.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_function_bank
+# The top is placed against the placed partition too, and held to its floorplan and scan targets.
+CI_TOP_BANK := BANK_SOURCE=$(BANK)/3_2_detail_place.odb BANK_CLOCK_TREE=0 BANK_SPEF=
 ci-top: $(BANK)/3_2_detail_place.odb
-	$(MAKE) --no-print-directory ci-top-early BANK_SOURCE=$(BANK)/3_2_detail_place.odb BANK_CLOCK_TREE=0 BANK_SPEF=
+	$(MAKE) --no-print-directory ci-top-early $(CI_TOP_BANK)
+	$(MAKE) --no-print-directory check-floorplan-top check-floorplan-top-negative $(CI_TOP_BANK)
 ci:
 	bash scripts/ci.sh
 
