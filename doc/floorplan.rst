@@ -297,9 +297,62 @@ The routed top, with its own extracted wires and the partitions at their views, 
      - -11.5 and -5.0
      - -10.8 and -4.8
 
-Flat, with both levels as netlists and each with its own extracted wires (the clock levels
-check), each partition's mean register arrival lies from +1.8 to +2.3 ps of the top mean at
-SS and from +3.9 to +4.3 ps at FF.
+Flat, with both levels as netlists and each with its own extracted wires, the clock levels
+check measures the registers of every level again. It counts the rising-edge flops,
+including those behind clock gates. The clock gates themselves are nodes of the tree, so
+their clock pins are not counted, and the SRAM clock pins are held to their planned advance
+on their own. Each run lists every sink of every level with its arrival, port role and
+offset from its level's mean.
+
+The limits of that check come from the hold margins that the routed partition keeps at its
+ports. Both levels count the port budgets from their own register mean with zero hold
+budgets, and the partition closes its ports against its own mean. At FF the worst input is
+``scan_in[1]`` into the head of a chain (``stored_tag[2]`` of entry 0 in sub-bank 0), which
+sign-off finds holding by 11.6 ps with its register 4.1 ps ahead of the mean. The worst
+output is ``crd_return[5]``, which holds by 34.5 ps in the flow's timing with its register
+0.8 ps ahead. Both slacks already count the 8 ps of hold uncertainty, and we keep the flow's
+hold margin of 2 ps. From these figures we derive the following limits:
+
+* A partition's register mean may lie at most 9 ps after the top register mean or 32 ps
+  before it. Such an offset moves every crossing of that partition by the same amount, and
+  the inputs then lose what the outputs gain.
+* The port registers may sit from 33.3 ps ahead of the partition mean to 5.5 ps behind it,
+  a window of 38.8 ps. Any leaf of the tree can carry a port register, and a register spread
+  wider than the window leaves some register outside it. We therefore hold the register
+  skew of every level to 38 ps. The check used 40 ps before, the limit of the partition's
+  own clock report, which has no derivation.
+* Each SRAM clock pin must lie within 19 ps (half the skew limit) of its planned advance,
+  which is 25 ps ahead of the register mean in a partition and none at the top.
+
+At SS every margin in this count is about twice as large, so the FF limits are used at both
+corners. The check on the routed top ``build/flowB2f/jfu_top`` and the routed partition
+``build/flowA2b/jfu_bank`` (``make check-clock-levels``) gives the same figures for all four
+copies within 0.5 ps. They are shown here for ``u_bank0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - partition register insertion, min / mean / max (ps)
+     - 343.6 / 353.5 / 366.4
+     - 203.1 / 210.7 / 216.6
+   * - partition register skew (ps)
+     - 22.8
+     - 13.5
+   * - partition mean against the top mean, four copies (ps)
+     - +1.8 to +2.3
+     - +4.0 to +4.3
+   * - port registers against the partition mean (ps)
+     - -7.8 to -2.1
+     - -4.1 to +1.4
+   * - SRAM clock against the partition register mean (ps)
+     - -39.4 to -23.3
+     - -24.3 to -13.3
+
+The top registers read as in the table above. An earlier version of the check counted the SRAM clock pins as registers. In each partition
+the pins of sub-banks 4 and 5, 39 ps ahead of the mean at SS, then set the skew at 52.3 ps.
 
 Scan
 ----
@@ -335,6 +388,144 @@ by the clock leaf that reaches them, as in the partition, so that few scan links
 between leaves and need hold delay in shift. ``scan_en`` is left free during the flow, so
 that it gets a buffer tree (191 buffers, eight levels, at most 35 loads a net) and the shift
 paths get hold repair.
+
+Nearest and farthest sub-banks
+------------------------------
+
+A group's word travels from the partition's request ports to the SRAM of its sub-bank, back
+to the result ports, and from the partition across the band to the east pins. We measure
+each leg as the Manhattan distance between the centres of two pin groups, taken at the pins
+as placed and routed: the request ports (``req_*``) to the SRAM inputs (``addr_in``,
+``wd_in``, ``we_in``, ``ce_in``), the SRAM outputs (``rd_out``) to the result ports
+(``rsp_*``), and each copy's result ports, turned as placed, to the 106 ``out_*`` output
+pins. This is not the routed wire length. The real path also passes the port registers and
+the sub-bank input register, so the figures are a lower bound on its wire.
+
+The figures come from ``scripts/subbank_distance.tcl`` (``make subbank-distance``) on the
+routed partition ``build/flowA2b/jfu_bank/6_final.def`` and the routed top
+``build/flowB2f/jfu_top/6_final.def`` with its abstract ``build/flowB2f/jfu_top/bank/jfu_bank.lef``.
+The script writes its table to ``build/jfu_top/reports/subbank_distance.txt``, and it fails
+when an SRAM or a partition copy is missing (``make subbank-distance-negative``).
+
+Drawn as ``u_bank0``, the request ports are centred at (143.39, 0.04) um and the result
+ports at (146.60, 0.04) um. Every SRAM stands at y = 54.0 um with its inputs centred at
+y = 83.73 um and its outputs at y = 63.13 um, on the pin edge given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sub-bank
+     - orientation
+     - origin (um)
+     - pin edge x (um)
+     - ports to SRAM (um)
+     - SRAM to ports (um)
+     - in the partition (um)
+   * - 0
+     - MY
+     - 1.080, 54.000
+     - 17.79
+     - 209.29
+     - 191.91
+     - 401.20
+   * - 1
+     - R0
+     - 29.106, 54.000
+     - 29.12
+     - 197.96
+     - 180.58
+     - 378.54
+   * - 2
+     - MY
+     - 46.386, 54.000
+     - 63.09
+     - 163.98
+     - 146.60
+     - 310.58
+   * - 3
+     - R0
+     - 74.412, 54.000
+     - 74.42
+     - 152.65
+     - 135.27
+     - 287.92
+   * - 4
+     - MY
+     - 91.692, 54.000
+     - 108.40
+     - 118.68
+     - 101.29
+     - 219.97
+   * - 5
+     - R0
+     - 119.718, 54.000
+     - 119.73
+     - 107.35
+     - 89.96
+     - 197.31
+   * - 6
+     - MY
+     - 136.998, 54.000
+     - 153.71
+     - 94.00
+     - 70.19
+     - 164.19
+   * - 7
+     - R0
+     - 165.024, 54.000
+     - 165.04
+     - 105.33
+     - 81.52
+     - 186.85
+
+The SRAMs face each other in pairs, so the mirrored one of each pair has its pins on its
+east side. Sub-bank 6 is therefore the nearest, with its pins 10.3 um east of the request
+ports, and not sub-bank 7, whose pins face west and lie 21.7 um east of them. Sub-bank 0, at
+the west end of the row, is the farthest.
+
+The copies are one layout turned, so the partition leg of each sub-bank is the same in all
+four, and the copy adds only its leg to the east pins (centred at 378.28, 112.68 um). The
+nearest and farthest sub-bank are then the same in every partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - orientation
+     - result ports (um)
+     - to the east pins (um)
+     - nearest, whole path (um)
+     - farthest, whole path (um)
+   * - ``u_bank0``
+     - R0
+     - 147.90, 148.48
+     - 266.18
+     - sub-bank 6, 430.37
+     - sub-bank 0, 667.38
+   * - ``u_bank1``
+     - MY
+     - 230.32, 148.48
+     - 183.76
+     - sub-bank 6, 347.96
+     - sub-bank 0, 584.96
+   * - ``u_bank2``
+     - MX
+     - 147.90, 98.27
+     - 244.80
+     - sub-bank 6, 408.99
+     - sub-bank 0, 645.99
+   * - ``u_bank3``
+     - R180
+     - 230.32, 98.27
+     - 162.38
+     - sub-bank 6, 326.57
+     - sub-bank 0, 563.58
+
+The longest path is sub-bank 0 of ``u_bank0``, from the north-west copy. The testbench's
+``latency`` run drives sub-banks 6 and 0 of every partition. Every sub-bank has the same
+pipeline stages, so the distance does not change the cycle count. It sets the wire that
+timing must close inside those stages, and a new partition layout that moves the SRAMs or
+the ports needs this table and the testbench's choice of sub-banks again.
 
 Checks
 ------

@@ -454,8 +454,65 @@ The outline is sized from the expected placed area, not the synthesized one. The
 area is the scan-swapped cell area times about 1.2 for the tree and repair, plus up to five
 hold buffers on each flop-launched SRAM input, plus the taps. At 54% utilization of cells
 and macros over the core, eight macros (5,618 um2) and 23,000 cells need a core of about
-190 x 105 um. The trial placement confirms the figure before the outline is frozen
-(runs/).
+190 x 105 um. The trial placements set the frozen outline at 182.952 x 97.20 um, which the
+routed partition fills to 54.1% with 21,162 cells.
+
+The partition accepts any order of requests that the credits allow. Tests and sets may go to
+any sub-bank in any cycle, a test may wait in a queue behind other requests, and results of
+several sub-banks may be due in the same cycle. The top uses only part of this freedom (see
+Credits), but we do not build the partition around the top's present order. A hardened block
+is signed off at its own ports, and its own testbench drives it there with any mix of
+credited requests (:doc:`verification`, section Partition testbench). The block therefore stays correct when
+dispatch changes its order, and no proof about the top is needed to trust it.
+
+At depth 6 the contract costs the registers below in each partition. The flops are counted
+by register name in the routed netlist. The logic is what the cell breakdown (Sizes) gives to
+those registers, because they are its main loads. The read multiplexer of the queued tags
+feeds the issue-stage tag, which stays, so its cells are the logic of the breakdown's issue
+tag part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - registers
+     - flops
+     - logic cells
+     - cells
+   * - test bit and tag of each queue entry
+     - ``stored_test``, ``stored_tag``
+     - 528
+     - 88
+     - 616
+   * - read multiplexer of the queued tags
+     - none
+     - 0
+     - 323
+     - 323
+   * - two held-result entries behind each hit register, and the grant register
+     - ``result_valid``, ``result_hit`` and ``result_tag`` of entries 1 and 2, ``taken``
+     - 200
+     - 708
+     - 908
+   * - round-robin order of the result arbiter
+     - ``priority_mask``
+     - 8
+     - 23
+     - 31
+   * - per partition
+     -
+     - 736
+     - 1,142
+     - 1,878
+
+That is 12% of the partition's 5,920 flops and 8.9% of its 21,162 cells, or 7,512 cells in
+the four partitions (6.6% of the unit). The figure leaves out hold and repair buffers on these
+paths, which the breakdown counts apart, and logic shared with what would stay, such as the
+shift from entry 1 into the hit register and the test bit's share of the issue decision. It
+is therefore a lower estimate. Without the contract the queues would hold sets alone, each
+sub-bank would keep one hit register, and the arbiter would OR the eight results. That needs
+the top's order written into the partition's port contract and verified at the top, and is
+left for a later area-recovery release.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -485,7 +542,7 @@ Sizes
    * - item
      - plan
    * - cells as placed
-     - 23,000 per partition (hold buffers included), 16,000 top, 108,000 in all
+     - 22,270 per partition, 30,470 top, 119,550 in all (see Cell plan)
    * - partition utilization
      - 54%
    * - SLVT
@@ -501,4 +558,211 @@ Sizes
 the partition synthesized to 12,439 cells and reached about 16,400 placed with a trial clock
 tree and its hold buffers, well under the 23,000 budgeted, so we took the largest accepted
 depth, which comes nearest the budget and lets a sub-bank take a test in every cycle. The
-counts are in runs/.
+counts are in the run record Queue depth of jfu_bank.
+
+Cell plan
+~~~~~~~~~
+
+The requirements first estimated 23,000 cells per partition and 16,000 at the top, 108,000
+in all.
+The routed levels hold 21,162 and 28,966 cells, 113,614 in all. The design stays as it is,
+with ``QUEUE_DEPTH`` at 6 and no logic added or removed, and the plan is rebuilt from the
+routed count of each unit. The counts come from the routed partition of run
+``bank_final_signed_off`` and the routed top of run ``top_final_stack_rows`` (runs table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - plan
+     - routed
+   * - ``jfu_bank``
+     - 23,000
+     - 22,270
+     - 21,162
+   * - ``jfu_top``
+     - 16,000
+     - 30,470
+     - 28,966
+   * - unit (four partitions and the top)
+     - 108,000
+     - 119,550
+     - 113,614
+
+``make check-cell-breakdown`` counts the placed cells of each routed level by unit and writes
+build/checks/cell_breakdown.txt. Registers, clock gates and macros keep their hierarchical
+names, which give their unit. Synthesis flattens the logic, so each logic cell takes the unit
+of the registers it drives, as the mean share of its loads with buffers passed through and
+scan pins left out. Logic that drives no register takes the unit of its drivers. A cell that
+feeds several units goes to the one with the largest share, which is the case for 2,250 of
+13,252 logic cells in the partition and 1,524 of 19,446 at the top. Clock tree, hold, repair
+and port buffers and tie cells are added by the flow and counted apart. Taps, fill and decap
+cells are not placed cells, as in the target check. The check fails when an instance name
+matches no unit or a unit has no instance.
+
+Each row of the plan is the routed count plus 5%, rounded up to 10 cells, and a level's plan
+is the sum of its rows. The margin is for the repair steps, which run again after every
+layout change. On unchanged RTL, three routed layouts of the top gave 28,639 to 29,061 cells
+and two of the partition gave 21,162 and 21,372, a spread of 1.5% and 1.0%. The cells that the
+flow adds are 16% of the top and 9% of the partition. A margin of 5% covers three times the
+largest spread seen and leaves room for the hold buffers of an ECO. The plan stays under the size
+limits that sign-off holds (46,000 per partition, 32,000 at the top).
+
+Top
+^^^
+
+The top misses its first estimate mostly in two units, the packer and the hash lanes, which
+alone hold 14,445 cells. The estimate also did not carry the 2,833 hold buffers. Most of them
+sit on register inputs, and 953 come from the hold repair on global routes, which pads ends
+that meet hold narrowly against coupling (run record First routed top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - routed
+     - plan
+     - size comes from
+   * - ingress
+     - 720
+     - 1,562
+     - 1,650
+     - input register and skid buffer for four 64-bit keys and 13-bit addresses, packet
+       decode, row numbering
+   * - hash lanes (4)
+     - 816
+     - 7,311
+     - 7,680
+     - 61 parity trees over the 64 seeded key bits in each lane, about 1,600 logic cells a
+       lane
+   * - min/max
+     - 644
+     - 2,594
+     - 2,730
+     - 32-bit compare trees for the minimum and maximum of two columns over four rows a beat
+   * - dispatch
+     - 460
+     - 2,539
+     - 2,670
+     - four 87-bit partition request registers with their lane selection, 32 credit
+       counters
+   * - control
+     - 158
+     - 518
+     - 550
+     - seed and readback registers, reset stretch, drain and clear handshake
+   * - packer
+     - 1,525
+     - 7,134
+     - 7,500
+     - sixteen slots of 64 hit bits, each bit written from any of four result ports in one
+       cycle (5,226 cells in the slots)
+   * - FIFO
+     - 175
+     - 1,241
+     - 1,310
+     - two staging words, packing of two short words into one 128-bit entry, pointers
+       (the two SRAMs are macros)
+   * - egress
+     - 431
+     - 1,526
+     - 1,610
+     - four-entry front buffer, output register, ``out_row`` counter
+   * - added by the flow
+     -
+     - 4,541
+     - 4,770
+     - 2,833 hold buffers, 810 repair buffers, 444 clock tree buffers, 441 port buffers,
+       13 tie cells
+   * - ``jfu_top``
+     - 4,929
+     - 28,966
+     - 30,470
+     -
+
+Partition
+^^^^^^^^^
+
+The partition is under its first estimate although its queues grew from four entries to six
+(1,376 flops more). The estimate allowed up to five hold buffers on every flop-launched SRAM
+input. With the SRAM clocks advanced and the scan chains ordered by clock leaf, the routed
+partition needs 742 hold buffers in all (run record Clock tree of jfu_bank). The sub-bank
+rows are totals over the eight sub-banks, and only the whole sub-bank has a plan row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - routed
+     - plan
+   * - sub-bank queue words, masks and merge compare (six entries)
+     - 3,600
+     - 11,338
+     -
+   * - sub-bank queue test bits and tags
+     - 528
+     - 616
+     -
+   * - sub-bank input register
+     - 672
+     - 785
+     -
+   * - sub-bank issue-stage tag
+     - 80
+     - 403
+     -
+   * - sub-bank read-modify-write (head multiplexer, pending write, SRAM write data)
+     - 592
+     - 4,362
+     -
+   * - sub-bank hit register
+     - 96
+     - 384
+     -
+   * - sub-bank held results (two entries and the grant register)
+     - 200
+     - 908
+     -
+   * - sub-bank retire count
+     - 16
+     - 54
+     -
+   * - sub-banks (8)
+     - 5,784
+     - 18,850
+     - 19,800
+   * - port registers
+     - 88
+     - 92
+     - 100
+   * - result arbiter with its round-robin order and result port
+     - 20
+     - 184
+     - 200
+   * - clear engine
+     - 9
+     - 41
+     - 50
+   * - credit port
+     - 16
+     - 48
+     - 60
+   * - idle and reset
+     - 3
+     - 22
+     - 30
+   * - added by the flow
+     -
+     - 1,925
+     - 2,030
+   * - ``jfu_bank``
+     - 5,920
+     - 21,162
+     - 22,270
+
+The queues hold 56% of the partition. The request-order contract (Partition, in Floorplan)
+accounts for 1,878 of its cells. The added cells are 742 hold buffers, 651 repair buffers,
+405 clock tree buffers and 127 port buffers.

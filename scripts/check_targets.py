@@ -5,7 +5,9 @@ import re
 import sys
 
 # TARGETS
-# Cell figures are the plan's estimates, so they are reported and fail only when exceeded.
+# The cell plan is the routed breakdown by unit with 5% for repair, as the specification
+# derives it, and fails only when exceeded. The requirements' first estimates are reported
+# beside it.
 PARTITIONS = 4
 SRAM = "fakeram_256x64"
 BANK = "jfu_bank"
@@ -14,7 +16,9 @@ UTILIZATION_TOLERANCE = {"placed": 5.0, "routed": 2.0}
 ASPECT = (1.4, 1.6)
 CHANNEL_MAX_UM = 12.0
 SLVT_MAX_PCT = 28.0
-CELLS = {"jfu_bank": 23000, "jfu_top": 16000, "all": 108000}
+CELLS = {"jfu_bank": 22270, "jfu_top": 30470}
+CELLS["all"] = PARTITIONS * CELLS["jfu_bank"] + CELLS["jfu_top"]
+ESTIMATES = {"jfu_bank": 23000, "jfu_top": 16000, "all": 108000}
 SRAMS = {"jfu_bank": 8, "jfu_top": 2, "all": 34}
 TOP_LAYER = {"jfu_bank": "M5", "jfu_top": "M7"}
 SUPPLY_TOP_LAYER = {"jfu_bank": "M5", "jfu_top": "M9"}
@@ -197,7 +201,7 @@ def check_level(level, design, masters, layers, site, stage):
 
     # Cells and SLVT
     cells = figures["cells"]
-    report(f"{level} cells {cells} (plan {CELLS[level]})")
+    report(f"{level} cells {cells} (plan {CELLS[level]}, first estimate {ESTIMATES[level]})")
     if cells > CELLS[level]:
         fault(f"{level} has {cells} placed cells, over the plan of {CELLS[level]}")
     slvt = 100.0 * figures["slvt"] / cells if cells else 0.0
@@ -338,7 +342,8 @@ def main():
         cells = PARTITIONS * bank["cells"] + top["cells"]
         srams = PARTITIONS * bank["macros"].get(SRAM, 0) + top["macros"].get(SRAM, 0)
         slvt = 100.0 * (PARTITIONS * bank["slvt"] + top["slvt"]) / cells
-        report(f"all cells {cells} (plan {CELLS['all']}), srams {srams} (exactly {SRAMS['all']}), slvt_pct {slvt:.1f}")
+        report(f"all cells {cells} (plan {CELLS['all']}, first estimate {ESTIMATES['all']}), "
+               f"srams {srams} (exactly {SRAMS['all']}), slvt_pct {slvt:.1f}")
         if cells > CELLS["all"]:
             fault(f"{cells} placed cells in all, over the plan of {CELLS['all']}")
         if srams != SRAMS["all"]:

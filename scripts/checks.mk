@@ -116,12 +116,15 @@ check-targets:
 	@mkdir -p $(CHECKS)
 	@$(call target_check,routed,$(TARGET_BANK_ROUTED),$(TARGET_TOP_ROUTED)) | tee $(CHECKS)/targets_routed.log
 
-# Twice the cells in the partition, a top that breaks every outline and layer target, and a
-# routed DEF that is not there.
+# Twice the cells in the partition or at the top, a top that breaks every outline and layer
+# target, and a routed DEF that is not there.
 TARGET_NEGATIVE := $(CHECKS)/targets_negative
 TARGET_DOUBLED_RUN = $(call target_check,placed,$(TARGET_NEGATIVE)/doubled.def,$(TOP)/3_2_detail_place.def) \
   > $(TARGET_NEGATIVE)/doubled.log 2>&1
-TARGET_DOUBLED_FAULTS = over the plan of 23000|jfu_bank utilization|in all$(comma) over the plan of 108000
+TARGET_DOUBLED_FAULTS = jfu_bank has [0-9]* placed cells$(comma) over the plan of 22270|jfu_bank utilization|\
+  in all$(comma) over the plan of 119550
+TARGET_DOUBLED_TOP_RUN = $(call target_check,placed,$(BANK)/3_2_detail_place.def,$(TARGET_NEGATIVE)/doubled_top.def) \
+  > $(TARGET_NEGATIVE)/doubled_top.log 2>&1
 TARGET_TOP_RUN = $(call target_check,placed,$(BANK)/3_2_detail_place.def,tests/cases/targets_bad_top.def) \
   > $(TARGET_NEGATIVE)/top.log 2>&1
 TARGET_TOP_FAULTS = not about 3:2|wide$(comma) over 12.0 um|is not plain|fakeram_256x64$(comma) not 2|in all$(comma) not 34|\
@@ -133,31 +136,76 @@ check-targets-negative:
 	@mkdir -p $(TARGET_NEGATIVE)
 	@sed -f tests/cases/targets_doubled_cells.sed $(BANK)/3_2_detail_place.def > $(TARGET_NEGATIVE)/doubled.def
 	$(call expect_refusal,doubled cells,$(TARGET_DOUBLED_RUN),$(TARGET_NEGATIVE)/doubled.log,$(TARGET_DOUBLED_FAULTS))
+	@sed -f tests/cases/targets_doubled_cells.sed $(TOP)/3_2_detail_place.def > $(TARGET_NEGATIVE)/doubled_top.def
+	$(call expect_refusal,doubled top cells,$(TARGET_DOUBLED_TOP_RUN),$(TARGET_NEGATIVE)/doubled_top.log,\
+	  jfu_top has [0-9]* placed cells$(comma) over the plan of 30470)
 	$(call expect_refusal,bad top,$(TARGET_TOP_RUN),$(TARGET_NEGATIVE)/top.log,$(TARGET_TOP_FAULTS))
 	$(call expect_refusal,missing routed DEF,$(TARGET_MISSING_RUN),$(TARGET_NEGATIVE)/missing.log,no DEF $(TARGET_NEGATIVE)/6_final.def)
 
+# CELL BREAKDOWN
+# Placed cells of both routed levels by unit, with the cells that the flow adds counted apart.
+BREAKDOWN_LEFS = $(TECH_LEF) $(SC_LEFS) $(KIT_MACRO_LEFS) $(BANK_LEF)
+
+# $(1) DEF, $(2) log
+cell_breakdown = BREAKDOWN_DEF=$(1) BREAKDOWN_LEFS="$(BREAKDOWN_LEFS)" $(LAYOUT) scripts/cell_breakdown.tcl > $(2) 2>&1
+
+check-cell-breakdown:
+	@mkdir -p $(CHECKS)
+	@status=0; for level_def in bank:$(TARGET_BANK_ROUTED) top:$(TARGET_TOP_ROUTED); do \
+	  level=$${level_def%%:*}; \
+	  $(call cell_breakdown,$${level_def#*:},$(CHECKS)/cell_breakdown_$$level.log) || { status=1; \
+	    grep -q "^BREAKDOWN .* FAILED" $(CHECKS)/cell_breakdown_$$level.log || tail -5 $(CHECKS)/cell_breakdown_$$level.log; }; \
+	done; \
+	grep -hE "^(BREAKDOWN|FAIL|  )" $(CHECKS)/cell_breakdown_bank.log $(CHECKS)/cell_breakdown_top.log \
+	  > $(CHECKS)/cell_breakdown.txt || true; \
+	cat $(CHECKS)/cell_breakdown.txt; exit $$status
+
+# A partition whose arbiter register has lost its name must fail, both as an unknown name
+# and as a missing part.
+BREAKDOWN_NEGATIVE := $(CHECKS)/breakdown_negative
+BREAKDOWN_RENAMED_RUN = $(call cell_breakdown,$(BREAKDOWN_NEGATIVE)/renamed.def,$(BREAKDOWN_NEGATIVE)/renamed.log)
+BREAKDOWN_RENAMED_FAULTS = instance order_mask.* matches no unit|no instance of result arbiter round-robin order
+
+check-cell-breakdown-negative:
+	@mkdir -p $(BREAKDOWN_NEGATIVE)
+	@sed 's/priority_mask/order_mask/g' $(TARGET_BANK_ROUTED) > $(BREAKDOWN_NEGATIVE)/renamed.def
+	@! cmp -s $(TARGET_BANK_ROUTED) $(BREAKDOWN_NEGATIVE)/renamed.def || { echo "NEGATIVE TEST FAILED: the case changed nothing"; exit 1; }
+	$(call expect_refusal,renamed arbiter register,$(BREAKDOWN_RENAMED_RUN),$(BREAKDOWN_NEGATIVE)/renamed.log,$(BREAKDOWN_RENAMED_FAULTS))
+
 # CLOCK ACROSS LEVELS
 # Both levels flat with their own parasitics, from the files that flat timing reads. The
-# target checks finds them at the finished layouts.
-# $(1) top netlist, $(2) partition netlist, $(3) log
-clock_levels = CLOCK_TOP_NETLIST=$(1) CLOCK_BANK_NETLIST=$(2) \
+# target checks finds them at the finished layouts. Each run lists every sink of every level
+# in its folder.
+CLOCK_LEVELS := $(CHECKS)/clock_levels
+
+# $(1) top netlist, $(2) partition netlist, $(3) folder for the log and the sink lists
+clock_levels = mkdir -p $(3) && CLOCK_TOP_NETLIST=$(1) CLOCK_BANK_NETLIST=$(2) CLOCK_REPORTS=$(3) \
   CLOCK_TOP_SPEF_slow=$(FLAT_TOP_SPEF_slow) CLOCK_TOP_SPEF_fast=$(FLAT_TOP_SPEF_fast) \
   CLOCK_BANK_SPEF_slow=$(FLAT_BANK_SPEF_slow) CLOCK_BANK_SPEF_fast=$(FLAT_BANK_SPEF_fast) \
   LIB_SLOW="$(KIT_LIB_SLOW)" LIB_FAST="$(KIT_LIB_FAST)" MACRO_LEFS="$(KIT_MACRO_LEFS)" \
-  $(LAYOUT) scripts/check_clock_levels.tcl > $(3) 2>&1
+  $(LAYOUT) scripts/check_clock_levels.tcl > $(3)/run.log 2>&1
 
 check-clock-levels:
-	@mkdir -p $(CHECKS)
-	@$(call clock_levels,$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(CHECKS)/clock_levels.log); status=$$?; \
-	grep -E "^(CLOCK|FAIL)" $(CHECKS)/clock_levels.log; \
-	[ $$status -eq 0 ] || { grep -q "^CLOCK LEVELS CHECK FAILED" $(CHECKS)/clock_levels.log || tail -5 $(CHECKS)/clock_levels.log; exit 1; }
+	@$(call clock_levels,$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(CLOCK_LEVELS)); status=$$?; \
+	grep -E "^(CLOCK|FAIL)" $(CLOCK_LEVELS)/run.log; \
+	[ $$status -eq 0 ] || { grep -q "^CLOCK LEVELS CHECK FAILED" $(CLOCK_LEVELS)/run.log || tail -5 $(CLOCK_LEVELS)/run.log; exit 1; }
 
-# The placed netlists have no tree at either level and must fail.
-CLOCK_NEGATIVE_RUN = $(call clock_levels,$(TOP)/3_2_detail_place.v,$(BANK)/3_2_detail_place.v,$(CHECKS)/clock_levels_negative.log)
+# The placed netlists have no tree at either level. A routed partition whose root buffer is
+# shrunk to BUFx2, and whose root net also clocks one output register and one SRAM, must fail
+# on the offset, the skew and the SRAM.
+CLOCK_NEGATIVE := $(CHECKS)/clock_levels_negative
+CLOCK_PLACED_RUN = $(call clock_levels,$(TOP)/3_2_detail_place.v,$(BANK)/3_2_detail_place.v,$(CLOCK_NEGATIVE)/placed)
+CLOCK_MOVED_RUN = $(call clock_levels,$(FLAT_TOP_NETLIST),$(CLOCK_NEGATIVE)/jfu_bank.v,$(CLOCK_NEGATIVE)/moved)
+CLOCK_MOVED_FAULTS = u_bank0 registers are +[0-9.]* ps from the top mean|u_bank0 register skew|\
+  u_bank0/sub_bank\[0\].u_subbank.u_sram.u_macro/clk is .* planned -25.0
 
 check-clock-levels-negative:
-	@mkdir -p $(CHECKS)
-	$(call expect_refusal,no clock tree,$(CLOCK_NEGATIVE_RUN),$(CHECKS)/clock_levels_negative.log,no clock tree in top|no clock tree in u_bank0)
+	@mkdir -p $(CLOCK_NEGATIVE)
+	$(call expect_refusal,no clock tree,$(CLOCK_PLACED_RUN),$(CLOCK_NEGATIVE)/placed/run.log,no clock tree in top|no clock tree in u_bank0)
+	@sed -f tests/cases/clock_levels_root_net.sed $(FLAT_BANK_NETLIST) > $(CLOCK_NEGATIVE)/jfu_bank.v
+	@[ $$(diff $(FLAT_BANK_NETLIST) $(CLOCK_NEGATIVE)/jfu_bank.v | grep -c '^>') -eq 3 ] || \
+	  { echo "NEGATIVE TEST FAILED: the case did not change three lines"; exit 1; }
+	$(call expect_refusal,root buffer and root net,$(CLOCK_MOVED_RUN),$(CLOCK_NEGATIVE)/moved/run.log,$(CLOCK_MOVED_FAULTS))
 
 # ALL
 # Sign-off runs every check on the finished layouts. Their extraction writes one file a
@@ -169,9 +217,48 @@ checks: FLAT_TOP_SPEF_slow = $(TOP)/6_final.spef
 checks: FLAT_TOP_SPEF_fast = $(TOP)/6_final.spef
 checks: FLAT_BANK_SPEF_slow = $(BANK)/6_final.spef
 checks: FLAT_BANK_SPEF_fast = $(BANK)/6_final.spef
-checks: check-scan check-x-reset check-targets check-clock-levels
-checks-negative: check-scan-negative check-x-reset-negative check-targets-negative check-clock-levels-negative
+checks: check-scan check-x-reset check-targets check-cell-breakdown check-clock-levels subbank-distance
+checks-negative: check-scan-negative check-x-reset-negative check-targets-negative check-cell-breakdown-negative \
+                 check-clock-levels-negative subbank-distance-negative
 
 .PHONY: check-scan-bank check-scan-top check-scan check-scan-negative check-x-reset check-x-reset-negative \
-        check-targets-placed check-targets check-targets-negative check-clock-levels check-clock-levels-negative \
+        check-targets-placed check-targets check-targets-negative check-cell-breakdown check-cell-breakdown-negative \
+        check-clock-levels check-clock-levels-negative \
         checks checks-negative
+
+# SUB-BANK DISTANCE
+# The partition path to each SRAM and every copy's wire to the east pins, from the finished
+# layouts of both levels. The latency run of the testbench takes its sub-banks from this.
+DISTANCE_BANK_DEF ?= $(BANK)/6_final.def
+DISTANCE_TOP_DEF ?= $(TOP)/6_final.def
+DISTANCE_BANK_LEF ?= $(BANK_LEF)
+DISTANCE_REPORT ?= $(TOP)/reports/subbank_distance.txt
+
+# $(1) partition DEF, $(2) top DEF, $(3) report, $(4) log
+subbank_distance = DISTANCE_BANK_DEF=$(1) DISTANCE_TOP_DEF=$(2) DISTANCE_REPORT=$(3) \
+  DISTANCE_BANK_LEF=$(DISTANCE_BANK_LEF) MACRO_LEFS="$(KIT_MACRO_LEFS)" \
+  openroad -no_init -no_splash -exit scripts/subbank_distance.tcl > $(4) 2>&1
+
+subbank-distance:
+	@mkdir -p $(dir $(DISTANCE_REPORT)) $(CHECKS)
+	@$(call subbank_distance,$(DISTANCE_BANK_DEF),$(DISTANCE_TOP_DEF),$(DISTANCE_REPORT),$(CHECKS)/subbank_distance.log); \
+	status=$$?; grep -E "^(FAIL|SUBBANK|DISTANCE)" $(CHECKS)/subbank_distance.log; \
+	[ $$status -eq 0 ] || { grep -q "^SUBBANK DISTANCE FAILED" $(CHECKS)/subbank_distance.log || tail -5 $(CHECKS)/subbank_distance.log; exit 1; }
+	@echo "table in $(DISTANCE_REPORT)"
+
+# A partition with the SRAM of sub-bank 5 taken out, and a top without u_bank2.
+DISTANCE_NEGATIVE := $(CHECKS)/distance_negative
+NO_SRAM := $(DISTANCE_NEGATIVE)/no_sram
+NO_PARTITION := $(DISTANCE_NEGATIVE)/no_partition
+DISTANCE_SRAM_RUN = $(call subbank_distance,$(NO_SRAM).def,$(DISTANCE_TOP_DEF),$(NO_SRAM).txt,$(NO_SRAM).log)
+DISTANCE_PARTITION_RUN = $(call subbank_distance,$(DISTANCE_BANK_DEF),$(NO_PARTITION).def,$(NO_PARTITION).txt,\
+  $(NO_PARTITION).log)
+
+subbank-distance-negative:
+	@mkdir -p $(DISTANCE_NEGATIVE)
+	@sed -f tests/cases/distance_no_sram.sed $(DISTANCE_BANK_DEF) > $(NO_SRAM).def
+	@sed -f tests/cases/distance_no_partition.sed $(DISTANCE_TOP_DEF) > $(NO_PARTITION).def
+	$(call expect_refusal,SRAM taken out,$(DISTANCE_SRAM_RUN),$(NO_SRAM).log,no SRAM for sub-bank 5)
+	$(call expect_refusal,partition taken out,$(DISTANCE_PARTITION_RUN),$(NO_PARTITION).log,no partition u_bank2 in the top)
+
+.PHONY: subbank-distance subbank-distance-negative

@@ -39,7 +39,7 @@ set clock_port clk
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30                          ;# ps, the tree builder's bound
-set clock_skew_limit 40                        ;# ps, registers and macros around the register mean
+set clock_skew_limit 38                        ;# ps, registers and macros around the register mean
 set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive
 set macro_clock_pin clk
 set macro_clock_buffer BUFx6f_ASAP7_75t_L      ;# one for each facing pair of macros

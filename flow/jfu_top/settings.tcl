@@ -63,7 +63,7 @@ set clock_port clk
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30                          ;# ps, the tree builder's bound
-set clock_skew_limit 40                        ;# ps, top registers and SRAMs around the register mean
+set clock_skew_limit 38                        ;# ps, top registers and SRAMs around the register mean
 set clock_level_limit 30                       ;# ps, each partition's registers against the top register mean
 set clock_level_tolerance 8                    ;# ps early that a partition may stay without a delay buffer
 set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive

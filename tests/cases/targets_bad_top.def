@@ -11,7 +11,7 @@ COMPONENTS 8 ;
     - u_bank2 jfu_bank + FIXED ( 1080 1080 ) FS ;
     - u_bank3 jfu_bank + FIXED ( 197080 1080 ) S ;
     - u_egress.u_fifo_low.u_macro fakeram_256x64 + FIXED ( 300000 150120 ) N ;
-    - channel_buffer BUFx2_ASAP7_75t_SL + PLACED ( 180000 50000 ) N ;
+    - channel_buffer BUFx2_ASAP7_75t_SL + PLACED ( 190000 50000 ) N ;
     - band_buffer BUFx2_ASAP7_75t_SL + PLACED ( 100000 150120 ) N ;
     - band_inverter INVx1_ASAP7_75t_L + PLACED ( 110000 150120 ) N ;
 END COMPONENTS
