@@ -135,6 +135,8 @@ module jfu_tb;
     int              log_keys [$];
     bit              measuring = 1'b0;
     int              latencies [$];
+    longint          last_row_edge = 0;      // edge that accepted the last beat with rows
+    int              row_latencies [$];      // the same words counted from that edge
     int              spread_index = 0;       // next beat of the spread pattern
     longint          worst_ready_wait = 0;
 
@@ -257,8 +259,10 @@ module jfu_tb;
       if (bus.out_kind == 1'b0 && bus.out_count != 7'($countones(bus.out_bitmap)))
         fail($sformatf("out_count %0d does not match out_bitmap %016h", bus.out_count,
                        bus.out_bitmap));
-      if (measuring)
+      if (measuring) begin
         latencies.push_back(int'(edge_now - due));
+        row_latencies.push_back(int'(edge_now - last_row_edge));
+      end
     endtask
 
     task accept_beat(beat_t beat);
@@ -273,6 +277,8 @@ module jfu_tb;
       end
       else begin
         beats_in++;
+        if (beat.lane_valid != '0)
+          last_row_edge = edge_now;
         if (logging) begin
           if (log_edge.size() == 0)
             log_start_ns = $realtime;
@@ -663,24 +669,83 @@ module jfu_tb;
     endtask
 
     // LATENCY
+    // The nearest and farthest sub-bank by the routed layouts: from the partition ports to
+    // the SRAM and back, and from the partition to the east pins (Floorplan and clocking,
+    // Nearest and farthest sub-banks). The four copies are one layout turned, so the same two
+    // sub-banks are the ends in every partition.
+    localparam int NEAREST_SUB = 6;
+    localparam int FARTHEST_SUB = 0;
+
+    int              worst_latency = 0;
+    int              section_worst = 0;
+
+    function string end_name(int sub);
+      return (sub == NEAREST_SUB) ? "nearest" : "farthest";
+    endfunction
+
+    // Latencies of the words of one beat sequence, measured on an idle unit.
+    task measure(string name, int words);
+      drain(16);
+      if (latencies.size() != words) begin
+        fail($sformatf("%s gave %0d words, not %0d", name, latencies.size(), words));
+        return;
+      end
+      foreach (latencies[index]) begin
+        if (latencies[index] > worst_latency)
+          worst_latency = latencies[index];
+        if (latencies[index] > section_worst)
+          section_worst = latencies[index];
+        if (latencies[index] > LATENCY_BOUND)
+          fail($sformatf("%s: latency %0d cycles exceeds the bound of %0d", name,
+                         latencies[index], LATENCY_BOUND));
+      end
+    endtask
+
     task run_latency();
       logic [63:0] probe_key [PARTS][SUBS];
-      int worst;
-      int worst_single;
-      int worst_double;
+      int ends [2];
       string line;
 
+      ends[0] = NEAREST_SUB;
+      ends[1] = FARTHEST_SUB;
       for (int part = 0; part < PARTS; part++)
         for (int sub = 0; sub < SUBS; sub++) begin
+          logic [ADDR_W-1:0] address;
           probe_key[part][sub] = random_key_at(part, sub);
+          address = model.address_with(probe_key[part][sub], key_seed);
+          if (jfu_ref::part_of(address) != part || jfu_ref::sub_of(address) != sub)
+            fail($sformatf("key %016h hashes to partition %0d sub-bank %0d, not %0d and %0d",
+                           probe_key[part][sub], jfu_ref::part_of(address),
+                           jfu_ref::sub_of(address), part, sub));
           push(data_beat(4'b0001, {192'd0, probe_key[part][sub]}, 1'b0));
         end
       push_mode(MODE_PROBE);
       drain();
 
-      // single groups
-      worst_single = 0;
+      // nearest and farthest sub-bank, one group each
       measuring = 1'b1;
+      section_worst = 0;
+      for (int part = 0; part < PARTS; part++)
+        foreach (ends[end_index]) begin
+          logic [LANES-1:0][63:0] keys;
+          int sub;
+          int lane;
+          string name;
+          sub = ends[end_index];
+          lane = (part + end_index) % LANES;
+          name = $sformatf("partition %0d %s sub-bank %0d", part, end_name(sub), sub);
+          keys = '0;
+          keys[lane] = probe_key[part][sub];
+          latencies.delete();
+          push(data_beat(4'(1 << lane), keys, 1'b1));
+          measure(name, 1);
+          if (latencies.size() == 1)
+            $display("latency %s, lane %0d: %0d cycles", name, lane, latencies[0]);
+        end
+      $display("FIGURE latency_nearest_farthest_cycles %0d", section_worst);
+
+      // every sub-bank, one group each
+      section_worst = 0;
       for (int part = 0; part < PARTS; part++) begin
         line = $sformatf("latency partition %0d, sub-banks 0 to 7:", part);
         for (int sub = 0; sub < SUBS; sub++) begin
@@ -691,26 +756,23 @@ module jfu_tb;
           keys[lane] = probe_key[part][sub];
           latencies.delete();
           push(data_beat(4'(1 << lane), keys, 1'b1));
-          drain(16);
-          if (latencies.size() != 1)
-            fail($sformatf("partition %0d sub-bank %0d gave %0d words", part, sub,
-                           latencies.size()));
-          else begin
+          measure($sformatf("partition %0d sub-bank %0d", part, sub), 1);
+          if (latencies.size() == 1)
             line = {line, $sformatf(" %0d", latencies[0])};
-            if (latencies[0] > worst_single)
-              worst_single = latencies[0];
-          end
         end
         $display("%s", line);
       end
+      $display("FIGURE latency_single_cycles %0d", section_worst);
 
-      // beats that close two groups, nearest and farthest sub-bank ends
-      worst_double = 0;
+      // beats that close two groups, ending in the nearest and the farthest sub-bank
+      // Rows 62 to 65 of a batch: lanes 0 and 1 close the first group at its 64th row, and
+      // in_last closes the second on lane 3. Every lane goes to another partition.
+      section_worst = 0;
       for (int part = 0; part < PARTS; part++)
-        for (int end_index = 0; end_index < 2; end_index++) begin
+        foreach (ends[end_index]) begin
           logic [LANES-1:0][63:0] keys;
           int sub;
-          sub = end_index * (SUBS - 1);
+          sub = ends[end_index];
           measuring = 1'b0;
           for (int index = 0; index < 15; index++)
             push(spread_beat(index, 1'b0));
@@ -723,26 +785,47 @@ module jfu_tb;
             keys[lane] = (lane == LANES - 1) ? probe_key[part][sub]
                                              : random_key_at((part + 1 + lane) % PARTS, sub);
           push(data_beat(4'b1111, keys, 1'b1));
-          drain(16);
-          if (latencies.size() != 2)
-            fail($sformatf("two-group beat on partition %0d gave %0d words", part,
-                           latencies.size()));
-          else begin
-            $display("latency partition %0d, two groups ending in sub-bank %0d: %0d %0d",
-                     part, sub, latencies[0], latencies[1]);
-            foreach (latencies[index])
-              if (latencies[index] > worst_double)
-                worst_double = latencies[index];
-          end
+          measure($sformatf("two-group beat ending in partition %0d sub-bank %0d", part, sub), 2);
+          if (latencies.size() == 2)
+            $display("latency partition %0d %s sub-bank %0d, two groups in one beat: %0d %0d",
+                     part, end_name(sub), sub, latencies[0], latencies[1]);
+        end
+      $display("FIGURE latency_two_group_cycles %0d", section_worst);
+
+      // groups closed by an empty in_last beat right behind their only key
+      // The word is due from the empty beat, which the model stamps. The bound also holds
+      // from the key, one edge earlier.
+      section_worst = 0;
+      for (int part = 0; part < PARTS; part++)
+        foreach (ends[end_index]) begin
+          logic [LANES-1:0][63:0] keys;
+          int sub;
+          int lane;
+          sub = ends[end_index];
+          lane = (part + end_index + 2) % LANES;
+          keys = '0;
+          keys[lane] = probe_key[part][sub];
+          latencies.delete();
+          row_latencies.delete();
+          push(data_beat(4'(1 << lane), keys, 1'b0));
+          push(empty_last());
+          measure($sformatf("empty in_last after partition %0d sub-bank %0d", part, sub), 1);
+          if (latencies.size() != 1)
+            continue;
+          $display("latency partition %0d %s sub-bank %0d, empty in_last: %0d, from the key %0d",
+                   part, end_name(sub), sub, latencies[0], row_latencies[0]);
+          if (row_latencies[0] > worst_latency)
+            worst_latency = row_latencies[0];
+          if (row_latencies[0] > section_worst)
+            section_worst = row_latencies[0];
+          if (row_latencies[0] > LATENCY_BOUND)
+            fail($sformatf("partition %0d sub-bank %0d: %0d cycles from the key exceeds %0d",
+                           part, sub, row_latencies[0], LATENCY_BOUND));
         end
       measuring = 1'b0;
+      $display("FIGURE latency_empty_last_cycles %0d", section_worst);
 
-      worst = (worst_single > worst_double) ? worst_single : worst_double;
-      $display("FIGURE latency_single_cycles %0d", worst_single);
-      $display("FIGURE latency_two_group_cycles %0d", worst_double);
-      $display("FIGURE latency_cycles %0d", worst);
-      if (worst > LATENCY_BOUND)
-        fail($sformatf("latency %0d cycles exceeds the bound of %0d", worst, LATENCY_BOUND));
+      $display("FIGURE latency_cycles %0d", worst_latency);
     endtask
 
     // COLLISIONS
