@@ -181,7 +181,8 @@ ci:
 # PARTITION AFTER PLACEMENT
 # Clock tree, routing and finishing, each a stage like those before it.
 LATE_STAGES := 4_1_clock_tree:clock_tree:3_2_detail_place.odb 5_1_global_route:global_route:4_1_clock_tree.odb \
-               5_2_detail_route:detail_route:5_1_global_route.odb 6_final:finish:5_2_detail_route.odb
+               5_2_detail_route:detail_route:5_1_global_route.odb 5_3_eco:eco:5_2_detail_route.odb \
+               6_final:finish:5_3_eco.odb
 define_late_stages = $(foreach s,$(LATE_STAGES),\
   $(eval $(call stage_rule,$(1),$(call field,$(s),1),$(call field,$(s),2),$(call field,$(s),3))))
 $(call define_late_stages,jfu_bank)
@@ -246,19 +247,28 @@ jfu_bank-signoff-timing: $(BANK)/6_final.gds
 
 # TOP LEVEL
 -include flow/jfu_top/jfu_top.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 # WHOLE SIGN-OFF
 # Both levels from their sources to GDS, the partition's whole run first since the top's
 # levels check reads it, then the top's, flat timing and the project's own checks.
+# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
 jfu_top-signoff: $(TOP)/6_final.gds $(BANK)/6_final.gds jfu_bank-signoff
-	$(NICE) signoff run -j $(THREADS) --out $(BUILD)/signoff/jfu_top signoff/jfu_top.toml
+	$(NICE) signoff run -j $(THREADS) --out $(BUILD)/signoff/jfu_top $(SIGNOFF_FLAGS) signoff/jfu_top.toml
 
 signoff: jfu_bank-signoff jfu_top-signoff
 	$(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory checks
 
-.PHONY: signoff jfu_top-signoff
+# RELEASE
+# The release bars on the layouts of the last make signoff, which this target does not
+# rebuild. The top's levels check reads the partition's whole run of that make signoff.
+release:
+	$(NICE) signoff run -j $(THREADS) --release --out $(BUILD)/signoff/jfu_bank_release signoff/jfu_bank.toml
+	$(NICE) signoff run -j $(THREADS) --release --out $(BUILD)/signoff/jfu_top_release signoff/jfu_top.toml
+
+.PHONY: signoff jfu_top-signoff release
 
 help:
 	@echo "stages:  make jfu_bank-synth | jfu_bank-floorplan | jfu_bank-global-place | jfu_bank-place"

@@ -67,7 +67,8 @@ $(TOP)/stamps/2_1_floorplan: $(BANK_VIEW_FILES)
 TOP_LATE_STAGES := 4_1_clock_tree:jfu_top/clock_tree:3_2_detail_place.odb \
                    5_1_global_route:global_route:4_1_clock_tree.odb \
                    5_2_detail_route:detail_route:5_1_global_route.odb \
-                   6_final:finish:5_2_detail_route.odb
+                   5_3_eco:eco:5_2_detail_route.odb \
+                   6_final:finish:5_3_eco.odb
 $(foreach s,$(TOP_LATE_STAGES),$(eval $(call stage_rule,jfu_top,$(call field,$(s),1),$(call field,$(s),2),$(call field,$(s),3))))
 
 $(TOP)/stamps/4_1_clock_tree: $(BANK_CLOCK_REPORT) flow/scan_reorder.tcl
