@@ -21,32 +21,20 @@
     "sync": true
   },
   "bench": {
-    "top": "jfu_tb",
+    "top": "jfu_bank_tb",
     "files": [
-      "rtl/jfu_ingress.sv",
-      "rtl/jfu_hash.sv",
-      "rtl/jfu_minmax.sv",
-      "rtl/jfu_dispatch.sv",
-      "rtl/jfu_control.sv",
-      "rtl/jfu_packer.sv",
-      "rtl/jfu_egress.sv",
-      "rtl/jfu_top.sv",
-      "model/jfu_ref_pkg.sv",
-      "tb/jfu_tb.sv"
+      "tb/jfu_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=collisions",
-      "+test=limits",
-      "+test=modes",
+      "+test=queues",
+      "+test=merges",
+      "+test=clear",
       "+test=reset",
-      "+test=random +seed=1",
-      "+test=subbanks"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,11 +79,16 @@ request in eight cycles. We call these spread beats.
        (``build_keys_per_cycle``, ``merge_words_per_cycle``, ``probe_keys_per_cycle``) must
        be 4.0. ``activity_start_ns`` and ``activity_end_ns`` bound the window for power.
    * - ``latency``
-     - One key built in each of the 32 sub-banks. On an idle unit, a one-row probe group
-       closed by ``in_last`` for each sub-bank. Then, on each partition, a beat that closes
-       two groups (rows 62 to 65 of a batch) with its last key in sub-bank 0 and in sub-bank 7.
-     - Edges from the edge that accepts the beat to the edge that accepts each word, printed
-       per sub-bank (``latency_single_cycles``, ``latency_two_group_cycles``,
+     - The hand-over test. On an idle unit, for every partition, a one-row probe group on its
+       nearest sub-bank (6) and one on its farthest (0), with no conflict and ``out_ready``
+       high, each key checked against the reference hash for its partition and sub-bank.
+       Then the same for all 32 sub-banks, a beat on each partition that closes two groups
+       (rows 62 to 65 of a batch) ending in sub-banks 6 and 0, and a group closed by an empty
+       ``in_last`` beat right behind its key.
+     - Edges from the edge that accepts the group's last key to the edge that accepts each
+       word, printed for each of the eight hand-over cases and per sub-bank
+       (``latency_nearest_farthest_cycles``, ``latency_single_cycles``,
+       ``latency_two_group_cycles``, ``latency_empty_last_cycles``, and the worst as
        ``latency_cycles``). The run fails above 14.
    * - ``collisions``
      - The protocol cases below. Same-word sets in every cycle into one sub-bank
@@ -223,7 +228,8 @@ Review coverage
        ``in_ready`` is high.
    * - R8
      - ``latency``
-     - The two-group beat on every partition, ending in sub-bank 0 and in sub-bank 7.
+     - The two-group beat on every partition, ending in sub-bank 6 (nearest) and in
+       sub-bank 0 (farthest).
    * - R9
      - none
      - Physical. Covered by the routed hold sign-off and the merge-loop timing report.
@@ -244,9 +250,11 @@ Review coverage
      - ``reset``
      - A one-edge reset pulse in probe traffic, and a reset with words stored.
 
-The partitions place their SRAMs by instance name from west to east, so in every placement
-sub-bank 0 is the farthest from the port corner and sub-bank 7 the nearest. ``latency``
-measures all eight sub-banks of every partition.
+The partitions place their SRAMs by instance name from west to east in facing pairs, so the
+mirrored SRAM of each pair has its pins on its east side. In every placement sub-bank 0 is
+the farthest from the partition ports and sub-bank 6 the nearest (the floorplan note,
+section Nearest and farthest sub-banks). ``latency`` drives those two in every partition
+and measures all eight sub-banks of every partition.
 
 Results
 -------
@@ -269,9 +277,10 @@ takes about 30 s on four threads and is not counted.
      - 4.00 build, 4.00 merge, 4.00 probe
    * - ``latency``
      - pass
-     - 1,902
-     - 0.21
-     - 12 for every sub-bank, 12 and 13 for the two-group beat, worst 13
+     - 2,366
+     - 0.25
+     - 12 for each of the eight hand-over cases and every sub-bank, 12 and 13 for the
+       two-group beat, 12 for the group closed by an empty beat, worst 13
    * - ``collisions``
      - pass
      - 3,356
@@ -308,9 +317,9 @@ All eight runs take 4.3 s together on a shared machine, against the 40 s allowed
 also passed with seeds 1 to 40, ``subbanks`` with seeds 1 to 8, and the other runs with seeds
 2 to 5. All runs pass in four states, and from three random starts of every register and
 memory with the RTL assertions on. The assertions arm only once their unit's reset has been
-low for eight edges, which power-up values cannot fake. The partition's sign-off gate
-simulation runs every run on its synthesized and routed netlists from three random starts
-and from all ones.
+low for eight edges, which power-up values cannot fake. The top's sign-off gate simulation
+runs every run on its synthesized and routed netlists from three random starts and from all
+ones. The partition's own sign-off runs its partition testbench instead (see below).
 
 Checks seen failing
 -------------------
@@ -409,9 +418,9 @@ ports never reach (see the limits below):
      - it changes only result entries that are never read, because no result is held
 
 Coverage over all runs is 99.7% of the lines (719 of 721) and 99.6% of the branches (280 of
-281) of ``jfu_top``, and 100% of the 146 lines and 58 branches of ``jfu_bank``, against
-bars of 90%. The arm not reached is the default arm of the control state machine, which only
-an unused state code enters. The result shift lines count as covered, since ``taken`` rises
+281) of ``jfu_top``, against bars of 90%. The partition's coverage in its own sign-off comes
+from the partition testbench. The arm not reached is the default arm of the control state
+machine, which only an unused state code enters. The result shift lines count as covered, since ``taken`` rises
 after every grant, although what they shift is never read. No exclusion is needed.
 
 Limits of the bench
@@ -456,9 +465,11 @@ bench never leaves a test waiting in a sub-bank queue, never holds a result at t
 arbiter and never mixes sets and tests in one sub-bank. The partition testbench
 (``tb/jfu_bank_tb.sv``) drives ``jfu_bank`` at its own ports to reach these cases. Like the
 top-level bench it is written from :doc:`specification` (sections Sub-bank and Credits) and
-:doc:`interface` (sections Partition ports and Meeting cases), not from the RTL. It runs as an
-``[[extra_bench]]`` of ``signoff/jfu_bank.toml``, so it counts for the partition's mutants and
-coverage.
+:doc:`interface` (sections Partition ports and Meeting cases), not from the RTL.
+
+It is the bench of ``designs/jfu_bank.json``, so the partition's sign-off runs it for the
+bench, gate simulation, coverage, mutants and power checks, at a release too. The top-level
+bench tests the partition as it stands in ``jfu_top``, through the top's sign-off.
 
 Driving and model
 ~~~~~~~~~~~~~~~~~
@@ -499,7 +510,10 @@ Checks
    * - results
      - The tag belongs to an unanswered test, and results of one sub-bank leave in request
        order. The hit matches the model. A result comes no earlier than 4 edges after its
-       request (port register, sub-bank input, issue, hit register).
+       request (port register, sub-bank input, issue, hit register). Where only one other
+       sub-bank has results, a test that issues on arrival returns within 5 edges, because
+       round robin serves it after at most one of theirs. In ``workload`` every result comes
+       exactly 4 edges after its request.
    * - credits
      - Each 2-bit field is 0 to 2. No sub-bank returns more credits than requests sent 3 edges
        before (port register, sub-bank input, retire). Every counter is back at
@@ -550,6 +564,19 @@ Runs
    * - run
      - drives
      - checks and figures
+   * - ``workload``
+     - The heaviest load that the top gives one partition, which is a request in every cycle
+       to sub-bank ``n % 8`` at cycle ``n``. Three phases with a drain between them, as a
+       mode packet makes at the top. Build has 2,400 sets of one to eight bits to random
+       words. Merge ORs a word with about one bit in eight set into each of the 2,048 words
+       in address order. Probe has 2,400 tests of up to eight bits, half of them with the
+       mask of a built word.
+     - Exact credits throughout, and every result exactly 4 edges after its test. Each phase
+       must carry one request per cycle from its first request to its last
+       (``build_requests_per_cycle``, ``merge_requests_per_cycle``,
+       ``probe_requests_per_cycle``). ``activity_start_ns`` and ``activity_end_ns`` bound
+       the power window from the first build request to the last probe request, so the
+       reset and the first clear are left out.
    * - ``queues``
      - One sub-bank at a time, four bursts each: 1 to 5 sets to distinct words, then 4 to 13
        tests of those words and of words without a set, some followed by a set to the tested
@@ -558,9 +585,14 @@ Runs
        in which five sets hold back the tests of one sub-bank while two others take 30 tests
        each, so results are held at the arbiter. The first round starts on sub-bank 5 with
        the tests of ``tests/cases/protocol_held_result.txt``, so that case of the protocol
-       models is now driven. Then sets and ten tests in every sub-bank at once.
+       models is now driven. For every ordered pair of sub-banks, a lone test in one whose
+       result meets a burst of five queued tests in the other. Then, for each sub-bank, six
+       sets ahead of a stream of 60 tests to it and the next two, so that all three keep
+       full result entries and lose the arbiter several times in a row (see below). Then
+       sets and ten tests in every sub-bank at once.
      - Exact credits in the first part. Every sub-bank must have had all its credits out
-       (``bank_subbanks_full``, 8). ``bank_tests_delayed`` counts results later than 4 edges.
+       (``bank_subbanks_full``, 8). The lone test must return within 5 edges.
+       ``bank_tests_delayed`` counts results later than 4 edges.
    * - ``merges``
      - In each sub-bank: two or three sets to one word 0 to 5 cycles apart behind 0 to 3
        sets to other words; the design review R2 sequence (X, K1, K2) behind 0 to 3 sets with
@@ -605,11 +637,17 @@ takes about 20 s on four threads and is not counted.
      - cycles
      - time (s)
      - figures
+   * - ``workload``
+     - pass
+     - 7,166
+     - 0.13
+     - 1.00 requests per cycle in build, merge and probe, every result after 4 edges,
+       window 239.6 to 6,335.5 ns
    * - ``queues``
      - pass
-     - 20,885
-     - 0.40
-     - 2,085 results later than 4 edges, longest 12 edges, all 8 sub-banks full
+     - 24,801
+     - 0.50
+     - 2,527 results later than 4 edges, longest 12 edges, all 8 sub-banks full
    * - ``merges``
      - pass
      - 16,684
@@ -631,14 +669,28 @@ takes about 20 s on four threads and is not counted.
      - 0.14
      -
 
-The five runs take about 1 s together. ``random`` also passed with seeds 1 to 40, the other
-runs with seeds 2 to 8, every run from three random starts of every register and memory, and
-every run in the four-state simulator.
+The six runs take about 2 s together. ``random`` also passed with seeds 1 to 40, the other
+runs with seeds 2 to 8, every run from three random starts of every register and memory and
+from all ones (``make bank-bench-starts``), and every run in the four-state simulator.
+
+The bench counts a cycle at each rising edge and reads the outputs 50 ps after it. From a
+random or all-ones start the interface's copy of the clock falls at time 0, but it never
+rises there, so no cycle is counted twice. The outputs are judged from the fourth edge of
+the power-up reset, one edge after the partition's two reset registers have reset the
+output registers. A copy of the sub-bank whose queue valid bits had no reset passed from a
+zero start and failed from all ones, with credits returned before any request.
+
+The partition's sign-off gate simulation and power checks (``--only gatesim,power``) were
+run with this bench on the synthesized and routed netlists of a clean build of the frozen
+RTL. Every run passed on both netlists from three random starts and from all ones (12 of 12
+items). The power over the ``workload`` window is 52.67 mW, of which 49.34 mW is in the SRAMs.
+It is an estimate, because the SRAM power rests on the kit's typical-only view of the macro.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
-Each fault was put between the ports and a renamed copy of the partition.
+Each fault was put between the ports and a renamed copy of the partition, and run with the
+five runs that came before ``workload``.
 
 .. list-table::
    :header-rows: 1
@@ -670,12 +722,25 @@ Each fault was put between the ports and a renamed copy of the partition.
    * - requests after the 200th not passed on, ``idle`` held low
      - ``queues``, exact credit count; ``random``, watchdog
 
+The checks of ``workload`` were seen failing on changed copies of the bench. With a gap of
+one cycle after every 100th merge request, ``merge_requests_per_cycle`` fell to 0.99 and the
+run failed. With the probe phase started without its drain, and one sub-bank behind the
+merge order so that its first test met a set of the last merge cycle, 300 results came later
+than 4 edges and the run failed.
+
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-With both benches the sign-off mutants check catches 30 of the 30 mutants drawn over all
-modules and 20 of the 20 drawn in control logic, in 168 s on four jobs. The top-level bench
-alone catches 24 and 17 of the same draws. These nine fall to the partition bench only:
+With this bench alone the partition's sign-off mutants check (``--only
+lock,design,bench,coverage,mutants`` on four jobs) catches 30 of the 30 mutants drawn over
+all modules and 20 of the 20 drawn in control logic, against bars of 26 and 14. One mutant of
+the first draw (``clearing`` stuck at 1 in a memory enable) was set aside by rule and drawn
+again. A second draw (``--seed 2``) also gives 30 of 30 and 20 of 20. Coverage is 100% of the
+146 lines and 58 branches. A release runs every check, so it could not be combined with
+``--only``. Since the partition has no other bench, a release judges exactly these runs.
+
+When the partition bench was an extra bench beside the top-level bench, the top-level bench
+alone caught 24 and 17 of the first draw. These nine fell to the partition bench only:
 
 .. list-table::
    :header-rows: 1
@@ -701,27 +766,39 @@ alone catches 24 and 17 of the same draws. These nine fall to the partition benc
    * - ``pending_word == arrival_word`` stuck at 0 (sub-bank 0)
      - ``merges``, exact credit count
 
-A second draw (``--seed 2``) catches 29 of 30 and 18 of 20 with both benches, against 22
-and 11 for the top-level bench alone. Its three survivors fail no check:
+The second draw first left three survivors, each of which now fails ``queues``:
 
-* Bit 5 of the round-robin priority mask stuck at 1. It changes only which of two waiting
-  sub-banks is served first, and results of different sub-banks may leave in any order.
-* ``taken`` stuck at 1, and ``taken`` inverted, as the condition of the held-result shift
-  (sub-banks 3 and 5). Every output of the partition bench stays as it is without the
-  mutant, in ``queues`` and ``random`` with seeds 1 to 12, although results are held. The
-  branch may not be reachable from the ports, and the proof did not finish in its time.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-Extra benches do not count at a release, where the top-level bench alone must reach the
-bars. Coverage of the partition stays at 100% of its 146 lines and 58 branches.
+   * - mutant
+     - caught by
+   * - bit 5 of the round-robin priority mask stuck at 1, so sub-bank 5 is never ahead of
+       a lower sub-bank
+     - the lone test in sub-bank 5 against a burst in sub-banks 0 to 4, 7 to 9 edges
+   * - ``taken`` stuck at 1 as the condition of the shift of result entry 2 (sub-bank 3)
+     - the stream behind six sets, a result with tag 0
+   * - ``taken`` inverted as the same condition for the hit bit (sub-bank 5)
+     - the stream behind six sets, hit 0 where 1 was expected
+
+The two shift mutants change only a third result that waits behind two others while its
+sub-bank has lost the arbiter in the cycle before. The bench sends at most one request per
+cycle, so results pile up only where tests queued behind sets are released together. A
+monitor bound into the sub-banks for one trial (it is not part of the bench) found entry 2
+full after such a loss in no run before the stream behind six sets was added. In that
+stream the tests delayed behind the sets leave their arbiter cycles unused, and because a
+test enters and a result leaves in every cycle, the backlog they leave stays to the end of
+the stream.
 
 Limits
 ~~~~~~
 
 * The exact credit check runs only where no result can wait at the arbiter. The
-  specification fixes the arbiter as round robin but not its order, so the bench does not
-  predict when a held result leaves.
-* Held results are seen only through their order and through mutants. The bench cannot see
-  whether the hit register or the entries behind it hold a result.
+  specification fixes the arbiter as round robin but not its order, so the bench bounds
+  when a held result leaves only where two sub-banks have results.
+* Held results are seen only through their order, their hit and tag, and that bound. The
+  bench cannot see whether the hit register or the entries behind it hold a result.
 * Tests of words with a set in flight wait for earlier results before a later set to the same
   word is sent, so the free order of the interface is never driven.
 * Requests are never sent during a clear.
@@ -731,7 +808,9 @@ Running the partition bench
 
 ``make bank-bench`` builds the bench under ``build/bank_bench`` with the RTL of
 ``designs/jfu_bank.json``, the plain-write SRAM model and the clock-gate cell model, and runs
-every run of its ``[[extra_bench]]`` entry in ``signoff/jfu_bank.toml``, with ``+period_ns``
-added last. ``make bank-bench-NAME`` runs one (``make bank-bench-merges``).
-``BANK_BENCH_START`` passes arguments ahead of the run's own, and ``BANK_BENCH_CONFIG`` names
-another configuration.
+every run listed there, with ``+period_ns`` added last. ``make bank-bench-NAME`` runs one
+(``make bank-bench-merges``). ``BANK_BENCH_START`` passes arguments ahead of the run's own,
+and ``make bank-bench-starts`` repeats every run from three random starts and from all ones.
+
+The partition's sign-off takes its power from ``workload`` between ``activity_start_ns`` and
+``activity_end_ns`` (the ``[power]`` table of ``signoff/jfu_bank.toml``).

@@ -130,6 +130,91 @@ if {$::env(FLAT_MODE) eq "func"} {
   }
 }
 
+# FARTHEST SUB-BANK
+# A word from the farthest sub-bank of the west pair (sub-bank 0 of u_bank0 and u_bank2, see
+# the floorplan note) crosses five register stages on its way east. Each stage is reported
+# on its own, since no single timing path spans them: the SRAM read, the partition from the
+# sub-bank to its result registers, the result ports into the packer, the packer into the egress,
+# and the egress to out_*.
+proc cells_named {patterns} {
+  set found {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    set name [string map {\\ {}} [get_full_name $cell]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $cell
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc stage_slack {tag name paths file} {
+  if {![llength $paths]} {
+    puts "FLAT FAIL: $tag no timed path for the farthest sub-bank stage $name"
+    exit 1
+  }
+  set slack [sta::format_time [[lindex $paths 0] slack] 1]
+  set path [lindex $paths 0]
+  puts [format "FLAT %s farthest %s slack_ps %s from %s to %s" $tag $name $slack \
+    [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]]]
+  return $slack
+}
+
+if {$::env(FLAT_MODE) eq "func"} {
+  # The west pair as the top floorplan places it.
+  set settings [interp create]
+  $settings eval [list source flow/jfu_top/settings.tcl]
+  set west {}
+  foreach {bank side row orientation} [$settings eval {set bank_places}] {
+    if {$side eq "west"} {
+      lappend west $bank
+    }
+  }
+  interp delete $settings
+  if {[llength $west] != 2} {
+    puts "FLAT FAIL: $tag [llength $west] partitions on the west side, two expected"
+    exit 1
+  }
+  set far_file $reports/farthest_subbank.txt
+  file delete $far_file
+  set far_worst 1e9
+  foreach bank $west {
+    set sram [cells_named [list "$bank/sub_bank\\\[0\\\].*u_macro"]]
+    set subbank [cells_named [list "$bank/sub_bank\\\[0\\\].*"]]
+    set arbiter {}
+    foreach cell [cells_named [list "$bank/*"]] {
+      if {![string match "$bank/sub_bank*" [string map {\\ {}} [get_full_name $cell]]]} {
+        lappend arbiter $cell
+      }
+    }
+    set packer [cells_named {u_packer.*}]
+    set egress [cells_named {u_egress.*}]
+    if {[llength $sram] != 1 || ![llength $subbank] || ![llength $packer] || ![llength $egress]} {
+      puts "FLAT FAIL: $tag the farthest sub-bank of $bank, the packer or the egress was not found"
+      exit 1
+    }
+    set stages [list \
+      sram_read [find_timing_paths -path_delay max -through [get_pins -of_objects $sram -filter "direction == output"]] \
+      partition [find_timing_paths -path_delay max -from $subbank -to $arbiter] \
+      crossbar [find_timing_paths -path_delay max -through [get_pins $bank/rsp_*] -to $packer] \
+      packer [find_timing_paths -path_delay max -from $packer -to $egress] \
+      egress [find_timing_paths -path_delay max -from $egress -to [get_ports out_*]]]
+    foreach {name paths} $stages {
+      set slack [stage_slack $tag "$bank $name" $paths $far_file]
+      set far_worst [expr {min($far_worst, $slack)}]
+    }
+    report_checks -path_delay max -through [get_pins -of_objects $sram -filter "direction == output"] >> $far_file
+    report_checks -path_delay max -through [get_pins $bank/rsp_*] -to $packer >> $far_file
+  }
+  report_checks -path_delay max -from [cells_named {u_egress.*}] -to [get_ports out_*] >> $far_file
+  puts [format "FLAT %s farthest worst_slack_ps %.1f" $tag $far_worst]
+}
+
 # VERDICT
 if {[llength $budget_faults]} {
   puts "FLAT FAIL: $tag port budgets are broken at [join $budget_faults {, }]"

@@ -40,9 +40,8 @@ what = "unread_input"
 names = ["req_op[1]"]
 reason = "bit 1 of req_op is reserved, driven 0 and not read (Sombor-JFU interface, section Partition ports)"
 
-# The partition's own bench reaches what the top's ports cannot: tests queued behind sets,
-# results held at the arbiter, and every credit count of 0 to 2.
-[[extra_bench]]
-top = "jfu_bank_tb"
-files = ["tb/jfu_bank_tb.sv"]
-plusargs = ["+test=queues", "+test=merges", "+test=clear", "+test=reset", "+test=random +seed=1"]
+# Power from the full-rate phases of the workload run, after reset and the first clear.
+[power]
+workload = "test=workload"
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"

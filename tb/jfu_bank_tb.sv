@@ -89,6 +89,7 @@ module jfu_bank_tb;
       logic [WORD_W-1:0] word;
       logic [63:0]       data;
       logic [7:0]        gap;                // idle cycles ahead of the request when sent in order
+      logic [7:0]        deadline;           // edges from a test to its result at most, 0 for any
     } request_t;
 
     typedef struct packed {
@@ -97,6 +98,7 @@ module jfu_bank_tb;
       logic              locking;            // sent while a set to its word was in flight
       logic [WORD_W-1:0] word;
       logic [31:0]       edge_sent;
+      logic [7:0]        deadline;
     } test_t;
 
     virtual jfu_bank_bench_if bus;
@@ -435,6 +437,9 @@ module jfu_bank_tb;
       if (edge_now - wanted.edge_sent < RESULT_EDGES)
         fail($sformatf("tag %h returned %0d edges after its request", wanted.tag,
                        edge_now - wanted.edge_sent));
+      if (wanted.deadline != 0 && edge_now - wanted.edge_sent > wanted.deadline)
+        fail($sformatf("sub-bank %0d tag %h returned %0d edges after its request, not %0d",
+                       sub, wanted.tag, edge_now - wanted.edge_sent, wanted.deadline));
       if (edge_now - wanted.edge_sent > RESULT_EDGES)
         delayed_tests++;
       if (edge_now - wanted.edge_sent > longest_result)
@@ -492,7 +497,8 @@ module jfu_bank_tb;
     // Inputs change shortly after the rising edge, as a top register would drive them, and
     // outputs are read there. Driven at the falling edge, the first request after an idle
     // cycle was taken with the fields of the cycle before in Verilator, though not in the
-    // four-state simulator.
+    // four-state simulator. Only a rising edge counts, because from a random or all-ones start
+    // the interface's copy of the clock falls at time 0.
     task cycle();
       longint now;
       @(posedge bus.clk);
@@ -688,6 +694,7 @@ module jfu_bank_tb;
         entry.locking = dirty(sub, word);
         entry.word = request.word;
         entry.edge_sent = 32'(edge_now + 1);
+        entry.deadline = request.deadline;
         if (entry.locking)
           locks[sub][word]++;
         waiting[sub].push_back(entry);
@@ -706,13 +713,14 @@ module jfu_bank_tb;
     endtask
 
     // SEQUENCE HELPERS
-    task add(bit test, int sub, int word, logic [63:0] data, int gap = 0);
+    task add(bit test, int sub, int word, logic [63:0] data, int gap = 0, int deadline = 0);
       request_t request;
       request.test = test;
       request.sub = SUB_W'(sub);
       request.word = WORD_W'(word);
       request.data = data;
       request.gap = 8'(gap);
+      request.deadline = 8'(deadline);
       plan.push_back(request);
     endtask
 
@@ -843,6 +851,87 @@ module jfu_bank_tb;
       end
     endtask
 
+    // WORKLOAD
+    // The heaviest load that the top puts on one partition is a request in every cycle to
+    // sub-bank n % 8 at cycle n, from spread build and probe beats and from the merge of a
+    // whole filter in address order. Phases are separated by a drain, as a mode packet does.
+    task stream(string name, output real start_ns, output real end_ns);
+      longint first_sent;
+      longint first_edge;
+      real rate;
+      first_sent = requests_sent;
+      first_edge = -1;
+      start_ns = 0.0;
+      while (plan.size() > 0) begin
+        cycle();
+        if (first_edge < 0 && requests_sent > first_sent) begin
+          first_edge = edge_now;
+          start_ns = $realtime;
+        end
+      end
+      end_ns = $realtime;
+      rate = real'(requests_sent - first_sent) / real'(edge_now - first_edge + 1);
+      $display("FIGURE %s_requests_per_cycle %.2f", name, rate);
+      if (rate < 0.995)
+        fail($sformatf("%s: %.3f requests per cycle, wanted 1.00", name, rate));
+    endtask
+
+    task run_workload();
+      localparam int BUILD_SETS = 2400;
+      localparam int PROBE_TESTS = 2400;
+      int          built_word [SUBS][$];
+      logic [63:0] built_mask [SUBS][$];
+      real         activity_start;
+      real         activity_end;
+      real         phase_start;
+      int          delayed_before;
+
+      in_order = 1'b1;
+      exact_from_here(1'b1);
+
+      // build
+      for (int index = 0; index < BUILD_SETS; index++) begin
+        int sub;
+        int word;
+        logic [63:0] mask;
+        sub = index % SUBS;
+        word = random_below(WORDS);
+        mask = random_bits(8);
+        built_word[sub].push_back(word);
+        built_mask[sub].push_back(mask);
+        add(1'b0, sub, word, mask);
+      end
+      stream("build", activity_start, activity_end);
+      settle();
+
+      // merge
+      for (int index = 0; index < SUBS * WORDS; index++)
+        add(1'b0, index % SUBS, index / SUBS, random64() & random64() & random64());
+      stream("merge", phase_start, activity_end);
+      settle();
+
+      // probe, half of it on built keys
+      for (int index = 0; index < PROBE_TESTS; index++) begin
+        int sub;
+        int pick;
+        sub = index % SUBS;
+        pick = random_below(built_word[sub].size());
+        if (chance(50))
+          add(1'b1, sub, built_word[sub][pick], built_mask[sub][pick]);
+        else
+          add(1'b1, sub, random_below(WORDS), random_bits(8));
+      end
+      delayed_before = delayed_tests;
+      stream("probe", phase_start, activity_end);
+      settle();
+      if (delayed_tests != delayed_before)
+        fail($sformatf("%0d probe results later than %0d edges", delayed_tests - delayed_before,
+                       RESULT_EDGES));
+      exact_from_here(1'b0);
+      $display("FIGURE activity_start_ns %.1f", activity_start);
+      $display("FIGURE activity_end_ns %.1f", activity_end);
+    endtask
+
     // QUEUES
     task run_queues();
       int leads [4] = '{5, 3, 1, 0};
@@ -900,6 +989,49 @@ module jfu_bank_tb;
           sub = (target + helper * (1 + round / SUBS)) % SUBS;
           for (int count = 0; count < 30; count++)
             add(1'b1, sub, random_below(WORDS), chance(50) ? '0 : random_bits(1));
+        end
+        settle();
+      end
+
+      // A lone test whose result meets a burst of results from one other sub-bank. Round
+      // robin must serve it after at most one of them, whichever sub-banks the two are.
+      in_order = 1'b1;
+      for (int busy_sub = 0; busy_sub < SUBS; busy_sub++)
+        for (int lone_sub = 0; lone_sub < SUBS; lone_sub++) begin
+          int list [$];
+          int place;
+          if (lone_sub == busy_sub)
+            continue;
+          pick_words(2, list);
+          add(1'b0, busy_sub, list[0], random_data());
+          add(1'b0, busy_sub, list[1], random_data());
+          place = 2 + random_below(3);
+          for (int count = 0; count < 5; count++) begin
+            int word;
+            if (count == place)
+              add(1'b1, lone_sub, random_below(WORDS), random_bits(2), 0, RESULT_EDGES + 1);
+            word = list[count % 2];
+            add(1'b1, busy_sub, word, chance(50) ? part_of(words[busy_sub][word]) : random_bits(2));
+          end
+          settle();
+        end
+      in_order = 1'b0;
+
+      // Six sets hold back the first tests of a stream to three sub-banks. The results they
+      // delay miss their turn at the arbiter, and with a test in every cycle and a result in
+      // every cycle the backlog stays until the stream ends. Each of the three then loses the
+      // arbiter several times in a row with all three of its result entries full.
+      for (int first = 0; first < SUBS; first++) begin
+        int list [$];
+        pick_words(6, list);
+        foreach (list[index])
+          add(1'b0, first, list[index], random_data());
+        for (int count = 0; count < 60; count++) begin
+          int sub;
+          int word;
+          sub = (first + count % 3) % SUBS;
+          word = random_below(WORDS);
+          add(1'b1, sub, word, chance(50) ? part_of(words[sub][word]) : random_bits(2));
         end
         settle();
       end
@@ -1219,6 +1351,7 @@ module jfu_bank_tb;
       settle();
 
       case (test_name)
+        "workload": run_workload();
         "queues": run_queues();
         "merges": run_merges();
         "clear": run_clear();
