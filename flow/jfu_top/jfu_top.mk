@@ -157,11 +157,12 @@ flat-timing: $(call FLAT_INPUTS,slow) $(call FLAT_INPUTS,fast)
 
 # PICTURE
 jfu_top-picture: $(TOP)/6_final.odb
-	@mkdir -p doc/images
+	@mkdir -p doc/images $(TOP)/reports
 	PICTURE_DEF=$(TOP)/6_final.def PICTURE_LEFS="$(TECH_LEF) $(SC_LEFS) $(KIT_MACRO_LEFS) $(BANK_LEF)" \
-	PICTURE_OUT=$(abspath doc/images/jfu_top.png) QT_QPA_PLATFORM=offscreen \
+	PICTURE_OUT=$(abspath $(TOP)/reports/layout.png) QT_QPA_PLATFORM=offscreen \
 	  $(NICE) openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(TOP)/logs/picture.log 2>&1 \
 	  || { tail -5 $(TOP)/logs/picture.log; exit 1; }
+	convert $(TOP)/reports/layout.png -resize 800x -colors 64 doc/images/jfu_top.png
 
 # FLOORPLAN CHECK
 # The placed top against its floorplan and scan targets, and the same check refusing a turned
