@@ -1,0 +1,458 @@
+Integration notes
+=================
+
+The chip places eight copies of ``jfu_top``, one for each query pipeline. Each copy is a hard
+block of 378.324 x 246.78 um with one clock, one synchronous reset and eight scan chains. Keys
+enter on its west edge from the scan engine, bitmap words leave on its east edge to the join
+engine, and clock, reset and scan use the south edge. Inside, four copies of the
+partition ``jfu_bank`` sit above and below a band of top logic (:doc:`floorplan`). The
+function is in :doc:`specification` and the ports are in :doc:`interface`.
+
+We give here what the chip needs to place, supply, clock, time and test a copy. Sizes, pins,
+budgets and contracts are design values. Figures measured on the layout name their run:
+
+* ``top_final_stack_rows`` is the routed top and ``top_levels_partition_pass`` its last whole
+  sign-off run (SIGNOFF OPEN, gate simulation open).
+* ``bank_final_signed_off`` is the partition's third sign-off run (SIGNOFF PASS).
+* The hand-off run is ``make handoff`` on the routed databases of those two layouts.
+
+The unit is not signed off. Every measured figure below will be replaced by the release run,
+which repeats ``make signoff`` and ``make handoff``.
+
+Outline and pins
+----------------
+
+The abstract is 378.324 um wide and 246.78 um tall, with its origin at the lower left corner,
+and describes the unit in R0. The timing views do not depend on orientation. A copy mirrored
+about the x axis (MX) keeps its key pins on the west edge, and one mirrored about the y axis
+swaps west and east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+     - layer
+     - pin centres along the edge (um)
+   * - west
+     - ``in_valid``, ``in_config``, ``in_lane_valid[3:0]``, ``in_key[255:0]``,
+       ``in_addr[51:0]``, ``in_last``, ``in_ready``
+     - 316
+     - M4
+     - y 105.612 to 138.636
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_kind``, ``out_bitmap[63:0]``, ``out_row[31:0]``,
+       ``out_count[6:0]``, ``out_last``
+     - 107
+     - M4
+     - y 98.316 to 147.372
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+     - M5
+     - x 184.428 to 193.932
+   * - whole face
+     - ``VDD``, ``VSS``
+     - 69 and 70 straps
+     - M9
+     - over the whole outline
+
+Each signal pin is 0.024 um wide and reaches 0.084 um into the outline from its edge. The west
+pins stand on every second M4 track (0.096 um apart), so the chip must fan 316 wires out of
+33 um of edge. The clock pin is at x = 190.86 um in the southern channel between the two lower
+partitions.
+
+Keep-outs and routing layers
+----------------------------
+
+The abstract closes every layer from M1 to M9 over the whole outline. The unit routes its
+signals on M2 to M7 (the partitions on M1 to M5), and M8 and M9 hold its own supply mesh, so
+no layer is left for chip wires across a copy. Chip wires end at the pins on the edges, on
+the pin's own layer, and chip cells stay outside the outline.
+
+The supply mesh is the only connection through the face:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of one net (um)
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+   * - M9
+     - vertical, VDD and VSS alternating 2.7 um apart
+     - 1.6
+     - 5.4
+
+Supply and bumps
+----------------
+
+``VDD`` and ``VSS`` are the M9 straps, and the chip feeds them through bumps. The static drop
+limit of 3% per rail is shared between the top and the partitions (:doc:`budgets`, section IR
+drop). The sign-off analysis that met it assumed this bump pattern:
+
+* a checkerboard of VDD and VSS bumps 32.4 um apart, 12 columns by 8 rows, 48 of each net;
+* the south-west bump is VDD, centred at (10.962, 9.990) um;
+* each bump is a 16 um pad on the nearest M9 strap of its net, fed at four points along that
+  strap.
+
+A sparser pattern, or bumps that miss the straps of their net, voids the figures below. The
+drop ahead of the bumps, in the package and the chip's own distribution, is not part of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - top
+     - 1.41%
+     - 1.28%
+     - ``top_levels_partition_pass``
+   * - inside a partition
+     - 0.135%
+     - 0.126%
+     - ``bank_final_signed_off``
+   * - both levels
+     - 1.55%
+     - 1.41%
+     -
+
+Clock
+-----
+
+``clk`` is the only clock, at 889 ps, with no other domain. It enters at the south pin, runs up
+the southern channel to a ``BUFx12f`` repeater at (190.9, 99.4) um where it meets the band,
+and on to the root ``BUFx12f`` at (189.1, 123.4) um. The tree fans out along the band from
+there, and each partition gets its clock early by its own insertion delay, so that the
+registers on both sides of every partition port see the same mean arrival. The unit was closed
+with a ``BUFx4_ASAP7_75t_L`` driving the clock pin, 25 ps of setup and 8 ps of hold
+uncertainty.
+
+The figures count from the clock pin to the top registers, from the top's clock report of
+``top_final_stack_rows``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion, least / mean / most (ps)
+     - 346.4 / 351.7 / 359.2
+     - 202.8 / 206.7 / 212.2
+   * - skew of the top registers (ps)
+     - 12.8
+     - 9.4
+   * - partition register mean after the top mean (ps)
+     - +3.7 to +4.1
+     - +4.9 to +5.2
+
+Sign-off of ``top_levels_partition_pass`` read a latency of 351.8 ps at SS and 207.7 ps at FF
+and a skew of 11.2 ps. The timing views carry the spread of the tree on the clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``. At an ideal input slew these are 283 to
+351 ps at SS, 214 to 262 ps at TT and 174 to 212 ps at FF (hand-off run), and a chip tree
+builder can read them to balance a copy against its own sinks.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous, and is the unit's only reset. It is timed as a data
+input with the same 355 ps budget as the west inputs. A low level of any length resets the
+whole unit.
+
+The root in the control block stretches the reset. While ``rst_n`` is low a counter is loaded
+with 15, and it counts down once ``rst_n`` is high. The ingress and egress are held until it
+reaches zero, so every other register has been reset by then. The partitions leave reset first,
+control three edges later, and control then clears the filter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - while in reset
+     - after reset
+   * - ingress
+     - ``in_ready`` low from the first edge that samples ``rst_n`` low; a beat offered at that
+       edge is dropped
+     - ``in_ready`` rises once the clear of the filter has ended
+   * - egress
+     - ``out_valid`` low from the same edge; words not yet taken are lost, and a word taken
+       at that edge counts as taken
+     - empty output
+   * - hash lanes, dispatch, packer
+     - registers cleared; keys accepted but not yet sent are lost
+     - ready before the ingress opens
+   * - partitions
+     - registers cleared, no request taken; the SRAM contents stay as they were
+     - every word zeroed by the clear, one word of each sub-bank a cycle
+   * - control
+     - mode back to build, seed back to zero
+     - runs the clear, then opens the ingress
+
+The first beat offered once ``in_ready`` is high is accepted at that edge and is processed
+against the empty filter, with seed 0 in build mode. Over its resets the testbench measures at
+most 283 edges from the rise of ``rst_n`` to the first accepted beat
+(``top_levels_partition_pass``).
+
+Port timing
+-----------
+
+We closed the unit to these budgets in the constraints of each mode. Every delay counts from
+the mean clock arrival at the top registers, each input is driven by a ``BUFx4_ASAP7_75t_L``,
+and each output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - functional mode, latest / earliest (ps)
+     - scan shift, latest / earliest (ps)
+   * - ``in_*`` (not ``in_ready``), ``out_ready``
+     - west, east
+     - input delay 355 / 0
+     - input delay 4,000 / 0
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - south
+     - input delay 355 / 0
+     - input delay 4,000 / 0
+   * - ``in_ready``, ``out_*``
+     - west, east
+     - output delay 400 / 0
+     - output delay 4,500 / 0
+   * - ``scan_out``
+     - south
+     - output delay 400 / 0
+     - output delay 4,500 / 0
+
+The chip sees the same paths against the edge at the clock pin. The table gives them from the
+hand-off run, with the 5% derates, no uncertainty, an ideal input slew and 10 fF on each
+output. A setup figure is how long before the clock edge an input must be stable, and a
+negative one lets it arrive after the edge. A hold figure is how long after the edge it must
+stay stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS (ps)
+     - FF (ps)
+   * - ``in_*`` (west inputs)
+     - setup, worst
+     - 43.6
+     - 6.0
+   * - ``in_*`` (west inputs)
+     - hold, worst
+     - 239.3
+     - 153.2
+   * - ``out_ready``
+     - setup / hold
+     - 71.4 / 241.4
+     - 26.5 / 148.3
+   * - ``rst_n``
+     - setup / hold
+     - 37.0 / 252.2
+     - 7.8 / 150.7
+   * - ``scan_en``
+     - setup / hold
+     - 77.7 / 243.7
+     - 48.3 / 146.2
+   * - ``scan_in``
+     - setup / hold, worst
+     - -66.2 / 221.4
+     - -65.8 / 146.5
+   * - ``out_*`` (east outputs)
+     - clock to output, earliest / latest
+     - 418.5 / 579.1
+     - 242.2 / 321.3
+   * - ``in_ready``
+     - clock to output, earliest / latest
+     - 527.2 / 625.2
+     - 314.8 / 366.2
+   * - ``scan_out``
+     - clock to output, earliest / latest
+     - 430.7 / 617.1
+     - 264.3 / 362.6
+
+The hold figures are large because the insertion delay of the unit lies inside them. A chip
+that clocks its launching registers near the unit's mean arrival sees the budgets of the first
+table instead.
+
+Note that the setup and hold arcs of the timing views already carry the unit's 5% derates,
+while their arcs from the clock to the outputs are nominal. The chip's own derates apply to
+those arcs as to any cell, and must not be applied to the setup and hold arcs a second time.
+
+Latency
+-------
+
+A bitmap word leaves within 14 cycles of its group's last key, counted from the edge that
+accepts that key to the edge that accepts the word, with ``out_ready`` high and no partition or
+sub-bank conflict. The join engine may schedule on that bound for every sub-bank. The testbench's
+``latency`` run, which drives the nearest and the farthest sub-bank of every partition,
+measures 12 cycles everywhere and 13 for the second word of a beat that closes two groups
+(``top_levels_partition_pass``). The unit takes four keys or four filter words in every cycle
+without conflicts.
+
+Scan
+----
+
+The unit has eight chains, from ``scan_in[c]`` to ``scan_out[c]``. ``scan_en`` high selects
+the scan input of every flop and opens every clock gate, and it must be low in mission mode.
+Shift runs at 100 MHz (10 ns), with the port budgets of the scan column above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - length (flops)
+     - made of
+   * - 0 to 6
+     - 3,576
+     - two partition chains of 1,480, then 616 top flops
+   * - 7
+     - 3,577
+     - two partition chains of 1,480, then 617 top flops
+
+Chains 0 and 1 pass ``u_bank0``, 2 and 3 ``u_bank2``, 4 and 5 ``u_bank3``, 6 and 7 ``u_bank1``
+(:doc:`floorplan`, section Scan). The scan flop ``SDFHx1`` has only an inverting output, so
+every stage inverts. Chain 7, of odd length, returns the complement of what was shifted in,
+and the other chains return it as it was. The lengths come from the shift simulation of the
+routed netlists (``make checks``, on the layouts of ``top_final_stack_rows`` and
+``bank_final_signed_off``), which shifted 256 bits through every chain.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - whole unit, workload at the typical corner
+     - 236.0 mW
+     - ``top_levels_partition_pass``
+   * - four partitions and the two FIFO SRAMs
+     - 222.2 mW
+     - ``top_levels_partition_pass``
+   * - clock, registers and other logic of the top
+     - 2.6, 6.0 and 5.2 mW
+     - ``top_levels_partition_pass``
+   * - one partition
+     - 52.5 mW, of which 49.3 mW in its eight SRAMs
+     - ``bank_final_signed_off``
+
+The workload is the testbench's ``workload`` run, which builds, merges and probes at four keys
+or words per cycle. Sign-off counts each partition at the figure of its own run. Eight copies
+take 1.89 W, about 2.5 W/mm2 over their outlines, and the drop figures above were taken at that
+density.
+
+SRAM model
+----------
+
+The kit's ``fakeram_256x64`` has a typical timing view only. Timing derates its delays by 10%
+early and late at every corner, and its power comes from the same view. Every figure here that
+rests on the SRAM is therefore an estimate. This holds for the timing of paths through it, for
+the power of the partition and of the unit, and for the IR drop.
+
+Views
+-----
+
+``make signoff`` builds both levels from a clean checkout to GDS and signs them off.
+``make handoff`` then writes the views from the routed databases of that run, without laying
+out anything again, into one folder per level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in build/handoff/LEVEL/
+     - content
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - routed database and DEF; tools other than the layout flow read the DEF
+   * - ``LEVEL.gds``
+     - GDS; the top's holds the partitions
+   * - ``LEVEL.lef``
+     - abstract with outline, signal pins, supply pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF; the top's take the partitions as ``jfu_bank`` cells
+       through the partition views
+   * - ``LEVEL.v``
+     - final netlist, with fill and tap cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode as one file
+   * - ``README.txt``
+     - sign-off verdict, checksums, the checks below and what they left out
+
+The chip needs the top's abstract and its three timing views. Each timing view is written in a
+session of its own, from the functional constraints without their driving cells, with the
+scan enable left free so that one view carries both modes. The partition views handed over
+equal, byte for byte, those that the top was laid out and signed off with (hand-off run). The
+kit has one set of extraction rules, so the three SPEF files of a level are one extraction
+under three names.
+
+The constraints are the project's files with everything they source taken in, the mean clock
+arrival resolved to one register clock pin of the routed tree, and ``set_propagated_clock`` at
+the end. In the functional mode that pin is the one the project's file picks. In shift it is
+the one nearest the mean among the registers that the clock reaches through buffers alone,
+because timers differ on clock gates held open by the scan enable.
+
+``HANDOFF_BUILD`` (or ``BUILD``) moves the whole hand-off to another build folder, and
+``HANDOFF_SOURCE_jfu_bank``, ``HANDOFF_SOURCE_jfu_top`` and ``HANDOFF_REPORT_LEVEL`` name the
+routed files and the sign-off report of each level.
+
+Checks
+~~~~~~
+
+``make handoff`` fails unless every check passes, and ``make handoff-negative`` shows each one
+refusing a bad view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - checked against
+     - result in the hand-off run
+     - refuses
+   * - DEF and GDS
+     - the files that the level's sign-off run read, by checksum
+     - both levels match
+     - the top's GDS against the partition's run
+   * - abstract
+     - the ports of the routed DEF (names, directions, use, layers, shapes and edges), and
+       every routing layer closed over the outline
+     - both levels match
+     - the clock pin moved to M4
+   * - timing views
+     - the netlists with their parasitics at the same corner, the top with the partition
+       netlist in all four copies; setup and hold of every input, earliest and latest change
+       of every output, within 2 ps
+     - 882 top figures and 254 partition figures at each corner; worst difference 0.88 ps
+       (top, SS)
+     - the top's FF view offered as its SS view
+   * - constraints
+     - the project's own file of the mode, read by the timer on the routed netlist with its
+       parasitics at SS and FF; worst slack in all, from the inputs and to the outputs,
+       within 3 ps in the functional mode and 10 ps in shift
+     - all four files at both corners; worst difference 1.3 ps in the functional mode and
+       4.8 ps in shift
+     - a functional file without its reference pin
+
+The constraints need a tolerance because the project's files let each timer pick its own
+register nearest the mean, and two registers at the mean differ by a few ps in their early and
+late arrivals, as their trees differ in depth. In shift the timer also passes no clock through
+a gate held open by the scan enable, so its own mean comes from the ungated registers alone.
+The shift budgets are 4 ns.
+
+We did not check the GDS and the netlist beyond what sign-off judged on them (DRC, LVS and
+equivalence), the power, pin capacitances and limits in the timing views, or the constraints
+at TT.
