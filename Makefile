@@ -262,13 +262,16 @@ signoff: jfu_bank-signoff jfu_top-signoff
 	$(MAKE) --no-print-directory checks
 
 # RELEASE
-# The release bars on the layouts of the last make signoff, which this target does not
-# rebuild. The top's levels check reads the partition's whole run of that make signoff.
-release:
+# The release bars on the layouts of the last make signoff, which these targets do not
+# rebuild. The top's levels check reads the partition's whole run of that make signoff, so
+# the two runs can go side by side (make -j 2 release).
+release-bank:
 	$(NICE) signoff run -j $(THREADS) --release --out $(BUILD)/signoff/jfu_bank_release signoff/jfu_bank.toml
+release-top:
 	$(NICE) signoff run -j $(THREADS) --release --out $(BUILD)/signoff/jfu_top_release signoff/jfu_top.toml
+release: release-bank release-top
 
-.PHONY: signoff jfu_top-signoff release
+.PHONY: signoff jfu_top-signoff release release-bank release-top
 
 help:
 	@echo "stages:  make jfu_bank-synth | jfu_bank-floorplan | jfu_bank-global-place | jfu_bank-place"
