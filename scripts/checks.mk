@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # The checks that sign-off does not make. Each one reads what the flow has left in the build
-# folder and fails when that is missing. Needs the names of the Makefile and of
+# folder and fails when that is missing. Needs the names of the Makefile, tb/Makefile.inc and
 # flow/jfu_top/jfu_top.mk.
 -include tools/checks.mk
 
@@ -217,9 +217,10 @@ checks: FLAT_TOP_SPEF_slow = $(TOP)/6_final.spef
 checks: FLAT_TOP_SPEF_fast = $(TOP)/6_final.spef
 checks: FLAT_BANK_SPEF_slow = $(BANK)/6_final.spef
 checks: FLAT_BANK_SPEF_fast = $(BANK)/6_final.spef
-checks: check-scan check-x-reset check-targets check-cell-breakdown check-clock-levels subbank-distance
+checks: check-scan check-x-reset check-targets check-cell-breakdown check-clock-levels subbank-distance \
+        check-latency-netlists
 checks-negative: check-scan-negative check-x-reset-negative check-targets-negative check-cell-breakdown-negative \
-                 check-clock-levels-negative subbank-distance-negative
+                 check-clock-levels-negative subbank-distance-negative check-latency-netlists-negative
 
 .PHONY: check-scan-bank check-scan-top check-scan check-scan-negative check-x-reset check-x-reset-negative \
         check-targets-placed check-targets check-targets-negative check-cell-breakdown check-cell-breakdown-negative \
@@ -262,3 +263,71 @@ subbank-distance-negative:
 	$(call expect_refusal,partition taken out,$(DISTANCE_PARTITION_RUN),$(NO_PARTITION).log,no partition u_bank2 in the top)
 
 .PHONY: subbank-distance subbank-distance-negative
+
+# LATENCY ON THE NETLISTS
+# The latency run of the testbench on the synthesized and on the routed netlists, each top
+# netlist with the partition netlist of the same stage in its four copies. Sign-off's gate
+# simulation keeps the partitions as RTL, so only this run has both levels as gates.
+LATENCY_TOP_SYNTH ?= $(TOP)/1_synth.v
+LATENCY_BANK_SYNTH ?= $(BANK)/1_synth.v
+LATENCY_TOP_ROUTED ?= $(TOP)/6_final.v
+LATENCY_BANK_ROUTED ?= $(BANK)/6_final.v
+LATENCY_SOURCES := rtl/jfu_pkg.sv model/jfu_ref_pkg.sv tb/jfu_tb.sv sim/fakeram_256x64.v
+LATENCY_HANDOVER := ^latency partition [0-3] (nearest|farthest) sub-bank [0-7], lane
+
+# $(1) netlist, $(2) copy for simulation, with RVT cell names as in the scan copies
+latency_netlist = { { test -f $(1) || { echo "LATENCY FAIL: no netlist $(1)"; false; }; } && mkdir -p $(dir $(2)) && \
+  sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /g' $(1) > $(2); }
+
+# $(1) work folder holding jfu_top.v and jfu_bank.v
+latency_run = $(call simulation,$(1),$(LATENCY_SOURCES) $(1)/jfu_top.v $(1)/jfu_bank.v,jfu_tb,$(CELL_MODELS),,\
+  $(SIMULATION_START_ONES) +test=latency +period_ns=$(BENCH_PERIOD_NS))
+
+# The bench exits cleanly on BENCH FAIL, so its last verdict decides, and all eight hand-over
+# lines must be there.
+latency_passed = { [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1)/run.log | tail -1)" = "BENCH PASS" ] && \
+  [ $$(grep -cE '$(LATENCY_HANDOVER)' $(1)/run.log) -eq 8 ]; }
+
+# $(1) work folder, $(2) top netlist, $(3) partition netlist
+define latency_check
+	@$(call latency_netlist,$(2),$(1)/jfu_top.v) && $(call latency_netlist,$(3),$(1)/jfu_bank.v)
+	@echo "latency run on $(2) with $(3)"
+	@start=$$(date +%s.%N); $(call latency_run,$(1)); status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -E "^ERROR" $(1)/run.log | cut -c1-160 | head -10; \
+	grep -E "$(LATENCY_HANDOVER)|^FIGURE latency" $(1)/run.log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ] || ! $(call latency_passed,$(1)); then \
+	  tail -3 $(1)/run.log; echo "LATENCY FAIL: see $(1)/run.log"; exit 1; fi; \
+	printf "LATENCY PASS in %.1f s\n" $$seconds
+endef
+
+LATENCY_SYNTH := $(CHECKS)/latency_synth
+LATENCY_ROUTED := $(CHECKS)/latency_routed
+
+check-latency-synth:
+	$(call latency_check,$(LATENCY_SYNTH),$(LATENCY_TOP_SYNTH),$(LATENCY_BANK_SYNTH))
+
+check-latency-routed:
+	$(call latency_check,$(LATENCY_ROUTED),$(LATENCY_TOP_ROUTED),$(LATENCY_BANK_ROUTED))
+
+check-latency-netlists: check-latency-synth check-latency-routed
+
+# A routed partition whose first result register of sub-bank 0 never loads, so that no result
+# of that sub-bank leaves, and a partition netlist that is not there.
+LATENCY_NEGATIVE := $(CHECKS)/latency_negative
+LATENCY_HELD_RUN = $(call latency_run,$(LATENCY_NEGATIVE)) && $(call latency_passed,$(LATENCY_NEGATIVE))
+LATENCY_MISSING_RUN = $(call latency_netlist,$(LATENCY_NEGATIVE)/missing.v,$(LATENCY_NEGATIVE)/missing_copy.v) \
+  > $(LATENCY_NEGATIVE)/missing.log 2>&1
+
+check-latency-netlists-negative:
+	@$(call latency_netlist,$(LATENCY_TOP_ROUTED),$(LATENCY_NEGATIVE)/jfu_top.v) && \
+	  $(call latency_netlist,$(LATENCY_BANK_ROUTED),$(LATENCY_NEGATIVE)/routed.v)
+	@sed -f tests/cases/latency_result_held.sed $(LATENCY_NEGATIVE)/routed.v > $(LATENCY_NEGATIVE)/jfu_bank.v
+	@[ $$(diff $(LATENCY_NEGATIVE)/routed.v $(LATENCY_NEGATIVE)/jfu_bank.v | grep -c '^>') -eq 1 ] || \
+	  { echo "NEGATIVE TEST FAILED: the case did not change one line"; exit 1; }
+	$(call expect_refusal,result of sub-bank 0 held,$(LATENCY_HELD_RUN),$(LATENCY_NEGATIVE)/run.log,\
+	  no transfer for [0-9]* edges with 0 beats and 1 words pending|BENCH FAIL)
+	$(call expect_refusal,missing partition netlist,$(LATENCY_MISSING_RUN),$(LATENCY_NEGATIVE)/missing.log,\
+	  no netlist $(LATENCY_NEGATIVE)/missing.v)
+
+.PHONY: check-latency-synth check-latency-routed check-latency-netlists check-latency-netlists-negative
