@@ -8,3 +8,8 @@
 # The whole output goes to $(1)/run.log, and the exit status is poppy's.
 simulation = mkdir -p $(1) && $(NICE) poppy sim $(2) $(foreach model,$(4),-v $(model)) $(addprefix -D ,$(5)) \
   -nospecify --timescale 1ns/1ps --top $(3) --threads $(THREADS) --cache $(1)/cache $(6) > $(1)/run.log 2>&1
+
+# The latency run on the netlists starts every flop and latch of the cell models at 1, as gate
+# simulation starts them from all ones. The SRAM model's array and the bench's own variables
+# are not sequential tables, so they keep their declared or unknown start.
+SIMULATION_START_ONES := -initreg 1
