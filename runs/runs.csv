@@ -27,3 +27,6 @@ top_final_port_buffers,GDS and whole sign-off (SIGNOFF FAIL: gatesim ir drc leve
 top_mesh_halved,GDS and whole sign-off (stopped after ir passed),24334,378.324 x 246.78,west east south,29061,4595.9,25.4,41.4,41.4,0,7.6,3.2,0,not run,top_first_signoff.rst
 top_final_stack_rows,GDS and whole sign-off (SIGNOFF FAIL: gatesim levels),24334,378.324 x 246.78,west east south,28966,4574.0,25.3,42.6,42.6,0,10.1,2.9,0,0,top_first_signoff.rst
 top_levels_partition_pass,whole sign-off (SIGNOFF OPEN: gatesim),24334,378.324 x 246.78,west east south,28966,4574.0,25.3,42.6,42.6,0,10.1,2.9,0,0,top_first_signoff.rst
+bank_eco_forced,ECO with a 14 ps hold margin then final (sign-off timing and layout checks passed),19245,182.952 x 97.20,east quarter,21652,,54.3,67.0,71.2,0,15.4,,0,0,eco_stage.rst
+closure_clean_bank,clean make signoff (SIGNOFF PASS; release SIGNOFF PASS),19245,182.952 x 97.20,east quarter,21162,3678.6,54.1,66.9,71.3,0,10.8,0.3,0,0,closure_clean.rst
+closure_clean_top,clean make signoff (SIGNOFF PASS),24328,378.324 x 246.78,west east south,28966,4574.0,25.3,42.6,42.6,0,10.1,2.9,0,0,closure_clean.rst

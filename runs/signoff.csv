@@ -1,21 +1,16 @@
 name,figure,value
-jfu_bank,bench_activity_end_ns,6367
-jfu_bank,bench_activity_start_ns,260.5
-jfu_bank,bench_build_keys_per_cycle,4
-jfu_bank,bench_cycles,7239
-jfu_bank,bench_hot_subbank_sets_per_cycle,0.5
-jfu_bank,bench_hot_subbank_tests_per_cycle,1
-jfu_bank,bench_latency_cycles,13
-jfu_bank,bench_latency_single_cycles,12
-jfu_bank,bench_latency_two_group_cycles,13
-jfu_bank,bench_merge_words_per_cycle,4
-jfu_bank,bench_probe_keys_per_cycle,4
-jfu_bank,bench_recovery_batches_per_cycle,1
-jfu_bank,bench_recovery_words_per_cycle,1
-jfu_bank,bench_reset_to_ready_cycles,283
-jfu_bank,bench_short_batch_keys_per_cycle,4
-jfu_bank,bench_stalled_words_held,260
-jfu_bank,bench_subbank_words_read_back,1120
+jfu_bank,bench_activity_end_ns,6335.5
+jfu_bank,bench_activity_start_ns,239.6
+jfu_bank,bench_bank_double_credit_cycles,0
+jfu_bank,bench_bank_full_credit_sends,0
+jfu_bank,bench_bank_longest_result_edges,4
+jfu_bank,bench_bank_requests,6848
+jfu_bank,bench_bank_subbanks_full,0
+jfu_bank,bench_bank_tests_delayed,0
+jfu_bank,bench_build_requests_per_cycle,1
+jfu_bank,bench_cycles,7166
+jfu_bank,bench_merge_requests_per_cycle,1
+jfu_bank,bench_probe_requests_per_cycle,1
 jfu_bank,cell_area_um2,3610.27
 jfu_bank,core_area_um2,17182.5
 jfu_bank,die_area_um2,17782.9
@@ -23,7 +18,7 @@ jfu_bank,excepted_endpoints,0
 jfu_bank,exceptions,2
 jfu_bank,hold_slack_ns,0.010387
 jfu_bank,period_ns,0.889
-jfu_bank,power_mw,52.4708
+jfu_bank,power_mw,52.6687
 jfu_bank,setup_slack_ns,0.088487
 jfu_bank,synth_cells,19245
 jfu_bank,timed_endpoints,25060
@@ -35,6 +30,8 @@ jfu_top,bench_cycles,7239
 jfu_top,bench_hot_subbank_sets_per_cycle,0.5
 jfu_top,bench_hot_subbank_tests_per_cycle,1
 jfu_top,bench_latency_cycles,13
+jfu_top,bench_latency_empty_last_cycles,12
+jfu_top,bench_latency_nearest_farthest_cycles,12
 jfu_top,bench_latency_single_cycles,12
 jfu_top,bench_latency_two_group_cycles,13
 jfu_top,bench_merge_words_per_cycle,4
@@ -52,7 +49,7 @@ jfu_top,excepted_endpoints,0
 jfu_top,exceptions,2
 jfu_top,hold_slack_ns,0.009678
 jfu_top,period_ns,0.889
-jfu_top,power_mw,236.011
+jfu_top,power_mw,236.802
 jfu_top,setup_slack_ns,0.050431
 jfu_top,synth_cells,24328
 jfu_top,timed_endpoints,21068

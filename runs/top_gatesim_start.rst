@@ -80,4 +80,6 @@ buffer's valid bit) passed the ``latency`` run from all ones as well as from zer
 RTL build those flops started at 0 from every start, while other registers of the same
 module took the start value. We did not find out why. Gate simulation in the whole sign-off
 runs the netlists from the same four starts and is the check of record. The whole sign-off
-on both netlists is recorded in the closure run.
+of the closure run (runs/closure_clean.rst) passed gate simulation on both netlists, 16 of 16
+items, every run from the three random starts and from all ones, and the row left
+signoff/pending.
