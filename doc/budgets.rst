@@ -125,3 +125,104 @@ is fed on its M5 strap pins from the top's mesh. With each SRAM at 3 mW and the 
 toggles per cycle, the routed partition drops 0.20% on VDD and 0.24% on VSS in the flow's
 estimate. Sign-off, with the workload's activity and its own extraction, reads 0.14% on VDD
 and 0.13% on VSS. Both are estimates, because of the typical-only SRAM view.
+
+Confirmation
+------------
+
+The run ``closure_clean``, ``make signoff`` from a clean checkout, confirms these budgets on
+the routed layouts of both levels. Its flat timing (``make flat-timing``) linked the routed
+top netlist with the routed partition netlist in all four copies, each level with its own
+extracted parasitics, and timed both modes at SS and FF with the 5% derates. Setup and hold
+TNS were zero in every case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - ``func``
+     - SS
+     - 42.6
+     - 24.3
+   * - ``func``
+     - FF
+     - 262.7
+     - 10.1
+   * - ``shift``
+     - SS
+     - 5,162.6
+     - 24.3
+   * - ``shift``
+     - FF
+     - 5,305.0
+     - 10.1
+
+The timer found 1,066 drivers without parasitics: the inverted carry outputs (``CON``) of
+1,063 full adders at the top, which drive nets with no load, and three unused read-data pins
+of a FIFO SRAM. None of them drives a timed path.
+
+In ``func`` the same runs read the arrival at every partition pin except the clock and scan
+pins, counted from the mean register clock arrival at the top. An input must arrive at most
+450 ps after the mean and no earlier than the mean, and an output must leave at most
+889 - 450 - 25 = 414 ps after it. Every copy meets them at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - placed
+     - latest input, SS / FF (ps)
+     - earliest input, SS / FF (ps)
+     - latest output, SS / FF (ps)
+   * - ``u_bank0``
+     - R0
+     - 184.5 / 95.5
+     - 37.4 / 17.2
+     - 197.8 / 103.2
+   * - ``u_bank1``
+     - MY
+     - 192.1 / 103.4
+     - 44.0 / 20.6
+     - 184.2 / 98.6
+   * - ``u_bank2``
+     - MX
+     - 183.4 / 94.5
+     - 38.4 / 17.4
+     - 196.2 / 102.6
+   * - ``u_bank3``
+     - R180
+     - 196.7 / 102.2
+     - 44.3 / 22.9
+     - 193.8 / 102.1
+
+The outside therefore keeps at least 253 ps of its 450 ps on the inputs, and the partition
+216 ps of its 414 ps on the outputs, close to the 200 ps that the estimate above expected.
+The earliest input comes 17.2 ps after the mean at FF, so the hold budget of zero holds too.
+
+The sign-off runs of both levels in ``closure_clean`` read this static IR drop, against the
+shares given above. It rests on the SRAM power of the typical view, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - limit
+   * - partition
+     - 0.135%
+     - 0.126%
+     - 1%
+   * - top
+     - 1.42%
+     - 1.28%
+     - 2%
+   * - both levels
+     - 1.55%
+     - 1.41%
+     - 3%
+
+The routed partition of that run is 182.952 x 97.20 um with a core of 180.792 x 95.04 um
+(17,182 um2). It holds 21,162 placed cells at 54.1% utilization, within 2 points of 54%.

@@ -325,8 +325,8 @@ hold margin of 2 ps. From these figures we derive the following limits:
   which is 25 ps ahead of the register mean in a partition and none at the top.
 
 At SS every margin in this count is about twice as large, so the FF limits are used at both
-corners. The check on the routed top ``build/flowB2f/jfu_top`` and the routed partition
-``build/flowA2b/jfu_bank`` (``make check-clock-levels``) gives the same figures for all four
+corners. The check on the routed layouts of the run ``closure_clean``
+(``make check-clock-levels``, part of ``make checks``) gives the same figures for all four
 copies within 0.5 ps. They are shown here for ``u_bank0``:
 
 .. list-table::
@@ -402,10 +402,11 @@ pins. This is not the routed wire length. The real path also passes the port reg
 the sub-bank input register, so the figures are a lower bound on its wire.
 
 The figures come from ``scripts/subbank_distance.tcl`` (``make subbank-distance``) on the
-routed partition ``build/flowA2b/jfu_bank/6_final.def`` and the routed top
-``build/flowB2f/jfu_top/6_final.def`` with its abstract ``build/flowB2f/jfu_top/bank/jfu_bank.lef``.
-The script writes its table to ``build/jfu_top/reports/subbank_distance.txt``, and it fails
-when an SRAM or a partition copy is missing (``make subbank-distance-negative``).
+layouts of the run ``closure_clean``: the routed partition ``build/jfu_bank/6_final.def`` and
+the routed top ``build/jfu_top/6_final.def`` with its abstract
+``build/jfu_top/bank/jfu_bank.lef``. The script writes its table to
+``build/jfu_top/reports/subbank_distance.txt``, and it fails when an SRAM or a partition copy
+is missing (``make subbank-distance-negative``).
 
 Drawn as ``u_bank0``, the request ports are centred at (143.39, 0.04) um and the result
 ports at (146.60, 0.04) um. Every SRAM stands at y = 54.0 um with its inputs centred at

@@ -9,15 +9,16 @@ partition ``jfu_bank`` sit above and below a band of top logic (:doc:`floorplan`
 function is in :doc:`specification` and the ports are in :doc:`interface`.
 
 We give here what the chip needs to place, supply, clock, time and test a copy. Sizes, pins,
-budgets and contracts are design values. Figures measured on the layout name their run:
+budgets and contracts are design values. Figures measured on the layout come from these runs:
 
-* ``top_final_stack_rows`` is the routed top and ``top_levels_partition_pass`` its last whole
-  sign-off run (SIGNOFF OPEN, gate simulation open).
-* ``bank_final_signed_off`` is the partition's third sign-off run (SIGNOFF PASS).
-* The hand-off run is ``make handoff`` on the routed databases of those two layouts.
+* ``closure_clean`` is ``make signoff`` from a clean checkout. It built both levels to GDS,
+  ran sign-off on each, flat timing across both levels and the project checks.
+* The hand-off run is ``make handoff`` on the routed databases of ``closure_clean``.
 
-The unit is not signed off. Every measured figure below will be replaced by the release run,
-which repeats ``make signoff`` and ``make handoff``.
+Sign-off in ``closure_clean`` ended ``SIGNOFF PASS`` at both levels, with 28 checks passed
+for ``jfu_bank`` and 29 for ``jfu_top``. Flat timing met setup and hold in both modes at SS
+and FF, and every project check passed (:doc:`checks`). The partition's release run on the
+same layout also ended ``SIGNOFF PASS``, with 29 checks passed.
 
 Outline and pins
 ----------------
@@ -112,13 +113,13 @@ drop ahead of the bumps, in the package and the chip's own distribution, is not 
      - VSS
      - run
    * - top
-     - 1.41%
+     - 1.42%
      - 1.28%
-     - ``top_levels_partition_pass``
+     - ``closure_clean``
    * - inside a partition
      - 0.135%
      - 0.126%
-     - ``bank_final_signed_off``
+     - ``closure_clean``
    * - both levels
      - 1.55%
      - 1.41%
@@ -136,7 +137,7 @@ with a ``BUFx4_ASAP7_75t_L`` driving the clock pin, 25 ps of setup and 8 ps of h
 uncertainty.
 
 The figures count from the clock pin to the top registers, from the top's clock report of
-``top_final_stack_rows``:
+``closure_clean``:
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +155,7 @@ The figures count from the clock pin to the top registers, from the top's clock 
      - +3.7 to +4.1
      - +4.9 to +5.2
 
-Sign-off of ``top_levels_partition_pass`` read a latency of 351.8 ps at SS and 207.7 ps at FF
+Sign-off of the top in ``closure_clean`` read a latency of 351.8 ps at SS and 207.7 ps at FF
 and a skew of 11.2 ps. The timing views carry the spread of the tree on the clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. At an ideal input slew these are 283 to
 351 ps at SS, 214 to 262 ps at TT and 174 to 212 ps at FF (hand-off run), and a chip tree
@@ -199,7 +200,7 @@ control three edges later, and control then clears the filter.
 The first beat offered once ``in_ready`` is high is accepted at that edge and is processed
 against the empty filter, with seed 0 in build mode. Over its resets the testbench measures at
 most 283 edges from the rise of ``rst_n`` to the first accepted beat
-(``top_levels_partition_pass``).
+(``closure_clean``).
 
 Port timing
 -----------
@@ -298,7 +299,8 @@ accepts that key to the edge that accepts the word, with ``out_ready`` high and 
 sub-bank conflict. The join engine may schedule on that bound for every sub-bank. The testbench's
 ``latency`` run, which drives the nearest and the farthest sub-bank of every partition,
 measures 12 cycles everywhere and 13 for the second word of a beat that closes two groups
-(``top_levels_partition_pass``). The unit takes four keys or four filter words in every cycle
+(``closure_clean``). The same run on the synthesized and on the routed netlists of both
+levels gives the same counts. The unit takes four keys or four filter words in every cycle
 without conflicts.
 
 Scan
@@ -325,8 +327,8 @@ Chains 0 and 1 pass ``u_bank0``, 2 and 3 ``u_bank2``, 4 and 5 ``u_bank3``, 6 and
 (:doc:`floorplan`, section Scan). The scan flop ``SDFHx1`` has only an inverting output, so
 every stage inverts. Chain 7, of odd length, returns the complement of what was shifted in,
 and the other chains return it as it was. The lengths come from the shift simulation of the
-routed netlists (``make checks``, on the layouts of ``top_final_stack_rows`` and
-``bank_final_signed_off``), which shifted 256 bits through every chain.
+routed netlists (``make checks`` in ``closure_clean``), which shifted 256 bits through every
+chain.
 
 Power
 -----
@@ -338,17 +340,17 @@ Power
      - value
      - run
    * - whole unit, workload at the typical corner
-     - 236.0 mW
-     - ``top_levels_partition_pass``
+     - 236.8 mW
+     - ``closure_clean``
    * - four partitions and the two FIFO SRAMs
-     - 222.2 mW
-     - ``top_levels_partition_pass``
+     - 223.0 mW
+     - ``closure_clean``
    * - clock, registers and other logic of the top
      - 2.6, 6.0 and 5.2 mW
-     - ``top_levels_partition_pass``
+     - ``closure_clean``
    * - one partition
-     - 52.5 mW, of which 49.3 mW in its eight SRAMs
-     - ``bank_final_signed_off``
+     - 52.7 mW, of which 49.3 mW in its eight SRAMs
+     - ``closure_clean``
 
 The workload is the testbench's ``workload`` run, which builds, merges and probes at four keys
 or words per cycle. Sign-off counts each partition at the figure of its own run. Eight copies

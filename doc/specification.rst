@@ -568,7 +568,8 @@ in all.
 The routed levels hold 21,162 and 28,966 cells, 113,614 in all. The design stays as it is,
 with ``QUEUE_DEPTH`` at 6 and no logic added or removed, and the plan is rebuilt from the
 routed count of each unit. The counts come from the routed partition of run
-``bank_final_signed_off`` and the routed top of run ``top_final_stack_rows`` (runs table).
+``bank_final_signed_off`` and the routed top of run ``top_final_stack_rows`` (runs table),
+and the clean rebuild of run ``closure_clean`` gave the same layouts cell for cell.
 
 .. list-table::
    :header-rows: 1

@@ -259,8 +259,10 @@ and measures all eight sub-banks of every partition.
 Results
 -------
 
-RTL at ``QUEUE_DEPTH`` 6, seed 1, clock 0.889 ns, Verilator 5.046 on one thread. The build
-takes about 30 s on four threads and is not counted.
+RTL at ``QUEUE_DEPTH`` 6, seed 1, clock 0.889 ns, Verilator 5.046 on one thread. The
+results, cycles and figures are those of the sign-off bench check in the run
+``closure_clean``. The times come from ``make bench``, whose build takes about 30 s on four
+threads and is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +392,11 @@ The mutants of the sign-off check below each sit in one instance, most of them i
 Mutants and coverage
 --------------------
 
-The sign-off mutants check, run on the RTL with all eight runs, catches 27 of the 30 mutants
-drawn over all modules (26 are needed) and 17 of the 20 drawn in control logic (14 are
-needed). One mutant of each draw was proved equivalent and one control mutant was set aside
-by rule. The run took 673 s on four jobs. The six survivors sit in sub-bank logic that the
-ports never reach (see the limits below):
+In the run ``closure_clean`` the sign-off mutants check, run on the RTL with all eight runs,
+catches 27 of the 30 mutants drawn over all modules (26 are needed) and 17 of the 20 drawn in
+control logic (14 are needed). One mutant of each draw was proved equivalent and one control
+mutant was set aside by rule. An earlier run of the check alone took 673 s on four jobs. The
+six survivors sit in sub-bank logic that the ports never reach (see the limits below):
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +419,9 @@ ports never reach (see the limits below):
        sub-bank 5)
      - it changes only result entries that are never read, because no result is held
 
-Coverage over all runs is 99.7% of the lines (719 of 721) and 99.6% of the branches (280 of
-281) of ``jfu_top``, against bars of 90%. The partition's coverage in its own sign-off comes
-from the partition testbench. The arm not reached is the default arm of the control state
+Coverage over all runs in ``closure_clean`` is 99.7% of the lines (719 of 721) and 99.6% of
+the branches (280 of 281) of ``jfu_top``, against bars of 90%. The partition's coverage in
+its own sign-off comes from the partition testbench. The arm not reached is the default arm of the control state
 machine, which only an unused state code enters. The result shift lines count as covered, since ``taken`` rises
 after every grant, although what they shift is never read. No exclusion is needed.
 
@@ -626,8 +628,10 @@ Every run also prints ``FIGURE cycles``, and ends with ``BENCH PASS``.
 Results
 ~~~~~~~
 
-RTL at ``QUEUE_DEPTH`` 6, seed 1, clock 0.889 ns, Verilator 5.046 on one thread. The build
-takes about 20 s on four threads and is not counted.
+RTL at ``QUEUE_DEPTH`` 6, seed 1, clock 0.889 ns, Verilator 5.046 on one thread. The
+results, cycles and figures are those of the partition's sign-off bench check in the run
+``closure_clean``. The times come from ``make bank-bench``, whose build takes about 20 s on
+four threads and is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -680,10 +684,10 @@ the power-up reset, one edge after the partition's two reset registers have rese
 output registers. A copy of the sub-bank whose queue valid bits had no reset passed from a
 zero start and failed from all ones, with credits returned before any request.
 
-The partition's sign-off gate simulation and power checks (``--only gatesim,power``) were
-run with this bench on the synthesized and routed netlists of a clean build of the frozen
-RTL. Every run passed on both netlists from three random starts and from all ones (12 of 12
-items). The power over the ``workload`` window is 52.67 mW, of which 49.34 mW is in the SRAMs.
+The partition's sign-off gate simulation and power checks ran with this bench on the
+synthesized and routed netlists in the run ``closure_clean``. Every run passed on both
+netlists from three random starts and from all ones (12 of 12 items). The power over the
+``workload`` window is 52.67 mW, of which 49.34 mW is in the SRAMs.
 It is an estimate, because the SRAM power rests on the kit's typical-only view of the macro.
 
 Checks seen failing
@@ -731,13 +735,12 @@ than 4 edges and the run failed.
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-With this bench alone the partition's sign-off mutants check (``--only
-lock,design,bench,coverage,mutants`` on four jobs) catches 30 of the 30 mutants drawn over
-all modules and 20 of the 20 drawn in control logic, against bars of 26 and 14. One mutant of
-the first draw (``clearing`` stuck at 1 in a memory enable) was set aside by rule and drawn
-again. A second draw (``--seed 2``) also gives 30 of 30 and 20 of 20. Coverage is 100% of the
-146 lines and 58 branches. A release runs every check, so it could not be combined with
-``--only``. Since the partition has no other bench, a release judges exactly these runs.
+With this bench alone the partition's sign-off mutants check in the run ``closure_clean``
+catches 30 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic,
+against bars of 26 and 14. One mutant of the first draw (``clearing`` stuck at 1 in a memory
+enable) was set aside by rule and drawn again. An earlier second draw (``--seed 2``) also
+gave 30 of 30 and 20 of 20. Coverage is 100% of the 146 lines and 58 branches. Since the
+partition has no other bench, its sign-off and its release judge exactly these runs.
 
 When the partition bench was an extra bench beside the top-level bench, the top-level bench
 alone caught 24 and 17 of the first draw. These nine fell to the partition bench only:

@@ -95,9 +95,9 @@ partition stage from sub-bank 0 to the result registers has +89.7 ps and the egr
 ``out_bitmap[56]`` +197.6 ps.
 
 The timer found 1,066 drivers without parasitics: the inverted carry outputs (``CON``) of
-1,062 full adders at the top, and three read-data pins of a FIFO SRAM. Of the carry outputs,
-1,060 were looked up in the netlist, and each drives a net with no load; the others were not
-traced. A driver without a load has no timed path.
+1,063 full adders at the top, and three read-data pins of a FIFO SRAM. Of the carry outputs,
+1,060 were looked up in the netlist by name, and each drives a net with no load; the other
+three were not traced. A driver without a load has no timed path.
 
 Project checks
 --------------
