@@ -127,7 +127,15 @@ Release runs
 .. code-block:: text
 
    SIGNOFF PASS jfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   TOP_RELEASE
+   SIGNOFF PASS jfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars count the main bench of each level alone: the partition bench caught 30 of
+30 and 20 of 20 mutants, the top bench 27 of 30 and 17 of 20. ``record`` compared every
+figure with runs/signoff.csv and passed (26 and 33 items). The runs took 27 and 87 minutes.
+
+``make handoff`` then packed both levels under build/handoff/ in 7 minutes, and every check
+of the views passed (the abstract against the DEF ports, the Liberty arcs against both
+netlists with their parasitics, and the written constraints read back).
 
 Open and unchecked
 ------------------
