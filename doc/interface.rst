@@ -211,20 +211,81 @@ the half nearest the crossbar.
      - 4 each
      - scan chains, stitched by the flow
 
-The partition has no flow control on requests. The top sends a request only with a credit
-for its sub-bank, and takes every result and every credit in the cycle they are offered.
-Tests return one result each, sets return none. Results of one sub-bank leave in the order
-of their requests; results of different sub-banks may leave in any order.
-
 ``idle`` is high at edge ``n+1`` only if, in the cycle before edge ``n+1``, there was no
 request in the port register, in any sub-bank's input register, queue, issue stage or
-pending write, no result in a hit register, in the two entries behind it or in the result
-port, and no clear captured or running. ``idle`` is high during reset. When ``clear`` is high at edge ``c`` (driven by a top register that changed at edge
-``c-1``), the partition captures it at ``c``, ``idle`` is low from edge ``c+1``, the last
-word is written at ``c+257`` and ``idle`` rises at ``c+258``.
+pending write, no result in a hit register or in the result port, and no clear captured or
+running. ``idle`` is high during reset. When ``clear`` is high at edge ``c`` (driven by a
+top register that changed at edge ``c-1``), the partition captures it at ``c``, ``idle`` is
+low from edge ``c+1``, the last word is written at ``c+257`` and ``idle`` rises at
+``c+258``.
 
-While the partition's ``rst_n`` is low, and at the first edge after it rises, the partition
-takes no request; the top sends none then, since it is in reset itself for longer.
+Port contract
+~~~~~~~~~~~~~
+
+The partition has no flow control on requests. It is built for the orders that dispatch
+sends and for no others, and the top must keep the rules below. A drain of the partition is
+a cycle in which every request sent to it has returned its credit on ``crd_return`` and
+``idle`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - rule
+     - statement
+   * - credits
+     - For each sub-bank, the requests sent less the count returned on ``crd_return`` never
+       exceed ``QUEUE_DEPTH`` (6).
+   * - one kind
+     - The requests in flight are all sets or all tests. A request of the other kind than
+       the last one sent is sent only after a drain that follows that last request.
+   * - clear
+     - ``clear`` is high for one cycle, only after a drain that follows the last request.
+       No request is sent from that cycle until ``idle`` has been seen low and then high
+       again.
+   * - reset
+     - No request is sent while ``rst_n`` is low, nor at the first edge after it rises.
+   * - results
+     - Every result and every credit is taken in the cycle it is offered.
+
+These are the orders that dispatch and control can send. Build and merge send sets and probe
+sends tests, and the mode changes only after a drain of the whole unit, in which every
+credit counter is home and every partition's ``idle`` is high in one cycle. A clear starts
+after the same drain and ends with the ``idle`` handshake. The crossbar sends at most one
+request to a partition in a cycle, and only with a credit.
+
+Under these rules a test always finds its sub-bank's queue empty and its SRAM free, so it
+issues at the edge after it enters the sub-bank. Its result leaves on ``rsp_*`` four edges
+after the edge at which the port takes the test, results leave in the order of their tests,
+and no two results are ever due in one cycle. Sets return no result.
+
+The orders below lie outside the contract. The partition's outcome is given so that a fault
+at the top can be recognized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - order
+     - outcome
+   * - A test reaches a sub-bank that holds a queued set or a pending write
+     - The test is dropped. It returns no result and no credit, and the filter is not
+       changed. Dispatch's counter for the sub-bank never comes home again, so the unit's
+       next drain never ends.
+   * - A test reaches a sub-bank that holds no set while sets are in flight in other
+       sub-banks, or a set is sent while tests are in flight
+     - Served as inside the contract, since a set never waits for a result. Only the rule
+       of one kind is broken.
+   * - Results of several sub-banks due in one cycle
+     - This cannot occur, because a test either issues as it arrives or is dropped. A
+       partition that held a test back would have its results ORed by the result arbiter,
+       and one of them would be lost.
+   * - More than ``QUEUE_DEPTH`` requests in flight at one sub-bank, a request while a clear
+       runs, or a request during reset
+     - Undefined. Requests, results or filter bits can be lost.
+
+A checker on the partition ports, ``tb/jfu_bank_contract.sv``, holds every simulation of the
+unit and of the partition to these rules, and to the four-edge result timing above.
 
 Meeting cases
 -------------
@@ -256,9 +317,9 @@ These are the cases that the testbench drives.
    * - Requests to one sub-bank faster than its sustained rate (hot sub-bank)
      - Dispatch waits for credits; no request is lost and the beat behind waits. Sets are
        sustained at one per two cycles, tests at ``QUEUE_DEPTH / 6`` per cycle.
-   * - Two sub-banks of one partition with a result in the same cycle
-     - The result arbiter sends one per cycle, round robin; the other is held and stops only
-       its own sub-bank from issuing tests.
+   * - Tests to several sub-banks of one partition in consecutive cycles
+     - Each test issues as it arrives, so the results leave one per cycle in the order of
+       the tests, four edges after the partition port takes each one.
    * - Results of one group from several partitions in one cycle
      - All are taken in that cycle; the slot gathers them in any order.
    * - A probe row in lane 3 of group ``g`` and lane 0 of group ``g+1`` in one beat
