@@ -97,7 +97,6 @@ module jfu_bank
   end
 
   // SUB-BANKS
-  logic [SUBS-1:0]            grant;
   logic [SUBS-1:0]            hit_valid;
   logic [SUBS-1:0]            hit;
   logic [SUBS-1:0][TAG_W-1:0] hit_tag;
@@ -116,7 +115,6 @@ module jfu_bank
       .load_tag   (port_tag),
       .clearing   (clearing),
       .clear_word (clear_word),
-      .hit_taken  (grant[sub]),
       .hit_valid  (hit_valid[sub]),
       .hit        (hit[sub]),
       .hit_tag    (hit_tag[sub]),
@@ -126,40 +124,23 @@ module jfu_bank
   end
 
   // RESULT ARBITER
-  // Round robin: the sub-banks above the last grant come first.
-  logic [SUBS-1:0]  priority_mask;
-  logic [SUBS-1:0]  masked_request;
+  // Under the port contract every test issues as it arrives, so at most one
+  // hit register is valid in a cycle, and an empty one holds zero.
   logic             result_hit;
   logic [TAG_W-1:0] result_tag;
-
-  assign masked_request = hit_valid & priority_mask;
-
-  always_comb begin
-    if (|masked_request)
-      grant = masked_request & (~masked_request + 1'b1);
-    else
-      grant = hit_valid & (~hit_valid + 1'b1);
-  end
 
   always_comb begin
     result_hit = 1'b0;
     result_tag = '0;
     for (int sub = 0; sub < SUBS; sub++) begin
-      result_hit = result_hit | (grant[sub] & hit[sub]);
-      result_tag = result_tag | (grant[sub] ? hit_tag[sub] : '0);
+      result_hit = result_hit | hit[sub];
+      result_tag = result_tag | hit_tag[sub];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_core_n)
-      priority_mask <= '1;
-    else if (|hit_valid)
-      priority_mask <= ~(grant | (grant - 1'b1));
-  end
-
   // RESULT PORT
-  // rsp_hit and rsp_tag are zero whenever rsp_valid is low, since an empty
-  // grant selects nothing, so they need no reset.
+  // Once a reset has passed, rsp_hit and rsp_tag are zero whenever rsp_valid
+  // is low, so they need no reset.
   always_ff @(posedge clk) begin
     if (!reset_core_n)
       rsp_valid <= 1'b0;

@@ -15,7 +15,6 @@ module jfu_subbank
   input  logic              clearing,
   input  logic [WORD_W-1:0] clear_word,
 
-  input  logic              hit_taken,     // result arbiter takes the offered hit at this edge
   output logic              hit_valid,
   output logic              hit,
   output logic [TAG_W-1:0]  hit_tag,
@@ -54,11 +53,11 @@ module jfu_subbank
   end
 
   // QUEUE STATE
+  // The queue holds sets only. Under the port contract a test always finds the
+  // queue empty and the SRAM free, and issues from the input register.
   logic [QUEUE_DEPTH-1:0]             entry_valid;
-  logic [QUEUE_DEPTH-1:0]             entry_test;
   logic [QUEUE_DEPTH-1:0][WORD_W-1:0] entry_word;
   logic [QUEUE_DEPTH-1:0][63:0]       entry_data;
-  logic [QUEUE_DEPTH-1:0][TAG_W-1:0]  entry_tag;
   logic [QUEUE_DEPTH-1:0]             head;          // one-hot
   logic [QUEUE_DEPTH-1:0]             tail;          // one-hot
 
@@ -69,41 +68,21 @@ module jfu_subbank
   logic [63:0]       pending_mask;
   logic [TAG_W-1:0]  pending_tag;
 
-  // RESULT STATE
-  // Entry 0 is the hit register. The two entries behind it take results of
-  // tests issued while it waits, so the issue decision never waits for the
-  // arbiter.
-  localparam int RESULT_DEPTH = 3;
-
-  logic [RESULT_DEPTH-1:0]            result_valid;  // thermometer
-  logic [RESULT_DEPTH-1:0]            result_hit;
-  logic [RESULT_DEPTH-1:0][TAG_W-1:0] result_tag;
-  logic                               taken;         // entry 0 leaves at this edge
-  logic [RESULT_DEPTH-1:0]            kept;
-
-  assign kept = taken ? (result_valid >> 1) : result_valid;
-
   // QUEUE HEAD
   // Valid entries always run from the head, so head_valid is taken as the OR
   // of the valid bits to keep the head multiplexer out of the issue decision.
   logic              head_valid;
-  logic              head_test;
   logic [WORD_W-1:0] head_word;
   logic [63:0]       head_data;
-  logic [TAG_W-1:0]  head_tag;
 
   assign head_valid = |entry_valid;
 
   always_comb begin
-    head_test = 1'b0;
     head_word = '0;
     head_data = '0;
-    head_tag = '0;
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      head_test = head_test | (head[index] & entry_test[index]);
       head_word = head_word | (head[index] ? entry_word[index] : '0);
       head_data = head_data | (head[index] ? entry_data[index] : '0);
-      head_tag = head_tag | (head[index] ? entry_tag[index] : '0);
     end
   end
 
@@ -112,28 +91,21 @@ module jfu_subbank
   logic              candidate_test;
   logic [WORD_W-1:0] candidate_word;
   logic [63:0]       candidate_data;
-  logic [TAG_W-1:0]  candidate_tag;
   logic              memory_free;
-  logic              result_room;
   logic              issue;
   logic              issue_arrival;
   logic              dequeue;
 
   assign candidate_valid = head_valid || arrival_valid;
-  assign candidate_test = head_valid ? head_test : arrival_test;
+  assign candidate_test = !head_valid && arrival_test;
   assign candidate_word = head_valid ? head_word : arrival_word;
   assign candidate_data = head_valid ? head_data : arrival_data;
-  assign candidate_tag = head_valid ? head_tag : arrival_tag;
 
   // A clear runs only while the partition is idle, so it never has to hold
   // back an issue. It takes the memory port below by priority.
   assign memory_free = !pending_write;
 
-  // A test issues only while the results kept and in flight leave an entry
-  // free, whatever the arbiter takes next.
-  assign result_room = !kept[RESULT_DEPTH-1] && !(kept[RESULT_DEPTH-2] && pending_test);
-
-  assign issue = memory_free && candidate_valid && (!candidate_test || result_room);
+  assign issue = memory_free && candidate_valid;
   assign issue_arrival = issue && !head_valid;
   assign dequeue = issue && head_valid;
 
@@ -148,23 +120,24 @@ module jfu_subbank
   assign arrival_set = arrival_valid && !arrival_test;
 
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : entry_match
-    assign match_entry[index] = arrival_set && entry_valid[index] && !entry_test[index] && entry_word[index] == arrival_word;
+    assign match_entry[index] = arrival_set && entry_valid[index] && entry_word[index] == arrival_word;
   end
 
   assign match_pending = arrival_set && pending_write && pending_word == arrival_word;
   assign match_issue = |(head & match_entry);
   assign merged = match_pending || (|match_entry);
-  assign enqueue = arrival_valid && !merged && !issue_arrival;
+
+  // A test that cannot issue as it arrives lies outside the port contract. It is
+  // dropped rather than queued, so that it never writes its mask as a set.
+  assign enqueue = arrival_set && !merged && !issue_arrival;
 
   // QUEUE ENTRIES
   logic [QUEUE_DEPTH-1:0] entry_load;
 
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : queue_entry
     logic              entry_clk;
-    logic              stored_test;
     logic [WORD_W-1:0] stored_word;
     logic [63:0]       stored_data;
-    logic [TAG_W-1:0]  stored_tag;
 
     assign entry_load[index] = (enqueue && tail[index]) || match_entry[index];
 
@@ -176,16 +149,12 @@ module jfu_subbank
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_test <= arrival_test;
       stored_word <= arrival_word;
       stored_data <= arrival_data | (match_entry[index] ? stored_data : '0);
-      stored_tag <= arrival_tag;
     end
 
-    assign entry_test[index] = stored_test;
     assign entry_word[index] = stored_word;
     assign entry_data[index] = stored_data;
-    assign entry_tag[index] = stored_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -227,7 +196,7 @@ module jfu_subbank
   always_ff @(posedge pending_clk) begin
     pending_word <= candidate_word;
     pending_mask <= candidate_data | (match_issue ? arrival_data : '0);
-    pending_tag <= candidate_tag;
+    pending_tag <= arrival_tag;
   end
 
   // MEMORY
@@ -258,47 +227,29 @@ module jfu_subbank
     .rdata (memory_rdata)
   );
 
-  // TEST RESULT
-  // The grant is registered in taken, and the granted result leaves entry 0
-  // one edge later. Meanwhile entry 1 is offered, so results can still leave
-  // in every cycle.
-  logic                               test_hit;
-  logic [RESULT_DEPTH-1:0]            landing;
-  logic [RESULT_DEPTH-1:0]            shifted_hit;
-  logic [RESULT_DEPTH-1:0][TAG_W-1:0] shifted_tag;
-
-  assign test_hit = &(memory_rdata | ~pending_mask);
-  assign landing = pending_test ? (~kept & {kept[RESULT_DEPTH-2:0], 1'b1}) : '0;
-  assign shifted_hit = result_hit >> 1;
-  assign shifted_tag = result_tag >> TAG_W;
+  // HIT REGISTER
+  // Results never wait, because at most one result per cycle is due in the
+  // partition. The register is zero when it holds no result, so the result
+  // arbiter is an OR.
+  logic result_valid;
+  logic result_hit;
+  logic [TAG_W-1:0] result_tag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= '0;
-      taken <= 1'b0;
-    end
-    else begin
-      result_valid <= kept | landing;
-      taken <= hit_taken;
-    end
+    if (!rst_n)
+      result_valid <= 1'b0;
+    else
+      result_valid <= pending_test;
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < RESULT_DEPTH; index++) begin
-      if (landing[index]) begin
-        result_hit[index] <= test_hit;
-        result_tag[index] <= pending_tag;
-      end
-      else if (taken) begin
-        result_hit[index] <= shifted_hit[index];
-        result_tag[index] <= shifted_tag[index];
-      end
-    end
+    result_hit <= pending_test && (&(memory_rdata | ~pending_mask));
+    result_tag <= pending_test ? pending_tag : '0;
   end
 
-  assign hit_valid = taken ? result_valid[1] : result_valid[0];
-  assign hit = taken ? result_hit[1] : result_hit[0];
-  assign hit_tag = taken ? result_tag[1] : result_tag[0];
+  assign hit_valid = result_valid;
+  assign hit = result_hit;
+  assign hit_tag = result_tag;
 
   // CREDIT RETURN
   always_ff @(posedge clk) begin
@@ -308,7 +259,7 @@ module jfu_subbank
       retired <= {1'b0, issue} + {1'b0, merged};
   end
 
-  assign busy = arrival_valid || (|entry_valid) || pending_write || pending_test || (|result_valid);
+  assign busy = arrival_valid || (|entry_valid) || pending_write || pending_test || result_valid;
 
   // CHECK ENABLE
   // The checks start once rst_n has been low for eight edges in a row. Power-up values in the
@@ -327,13 +278,11 @@ module jfu_subbank
     if (reset_seen && rst_n) begin
       assert (!(enqueue && |(entry_valid & tail)));
       assert (!(arrival_valid && clearing));
-      assert (!(pending_test && (&kept)));
-      assert (!(hit_taken && !hit_valid));
+      assert (!(arrival_valid && arrival_test && !issue_arrival));
       for (int first = 0; first < QUEUE_DEPTH; first++) begin
-        assert (!(pending_write && entry_valid[first] && !entry_test[first] && entry_word[first] == pending_word));
+        assert (!(pending_write && entry_valid[first] && entry_word[first] == pending_word));
         for (int second = first + 1; second < QUEUE_DEPTH; second++) begin
-          assert (!(entry_valid[first] && entry_valid[second] && !entry_test[first] && !entry_test[second]
-                    && entry_word[first] == entry_word[second]));
+          assert (!(entry_valid[first] && entry_valid[second] && entry_word[first] == entry_word[second]));
         end
       end
     end
