@@ -10,8 +10,13 @@ global_route -congestion_report_file $::env(FLOW_DIR)/reports/congestion.rpt
 estimate_parasitics -global_routing
 
 # TIMING REPAIR ON ROUTED WIRES
+# Setup is repaired in functional mode, as after the tree. With the scan enable free, its
+# paths would be buffered to meet 889 ps, which they never need: in shift the period is 10 ns.
+# Hold is repaired with the enable free, so that the shift paths get their delay.
 global_route -start_incremental
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
+unset_case_analysis [get_ports $scan_enable]
 protect_hold_free_nets
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
