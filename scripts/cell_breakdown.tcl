@@ -17,21 +17,15 @@ set rules {
     {^u_egress\.}                                              egress              {}
   }
   jfu_bank {
-    {^sub_bank\[\d\]\.u_subbank\.queue_entry\[\d\]\.stored_(test|tag)}
-                                                               sub-banks           {queue test and tag}
     {^sub_bank\[\d\]\.u_subbank\.(queue_entry|entry_valid|head|tail)}
                                                                sub-banks           queue
     {^sub_bank\[\d\]\.u_subbank\.(arrival_|u_arrival_gate)}    sub-banks           {input register}
     {^sub_bank\[\d\]\.u_subbank\.pending_tag}                 sub-banks           {issue tag}
     {^sub_bank\[\d\]\.u_subbank\.(pending_|u_pending_gate|u_sram)}
                                                                sub-banks           read-modify-write
-    {^sub_bank\[\d\]\.u_subbank\.(result_(valid|hit)\[0\]|result_tag\[\d\])\$}
-                                                               sub-banks           {hit register}
-    {^sub_bank\[\d\]\.u_subbank\.(result_(valid|hit)\[[12]\]|result_tag\[[12]\d\]|taken)\$}
-                                                               sub-banks           {held results}
+    {^sub_bank\[\d\]\.u_subbank\.result_}                  sub-banks           {hit register}
     {^sub_bank\[\d\]\.u_subbank\.retired}                      sub-banks           {retire count}
     {^(port_|u_port_gate)}                                     {port registers}    {}
-    {^priority_mask}                                           {result arbiter}    {round-robin order}
     {^rsp_}                                                    {result arbiter}    {result port}
     {^(clearing|clear_word)}                                   {clear engine}      {}
     {^crd_return}                                              {credit port}       {}
@@ -49,7 +43,7 @@ set child_blocks {
 # Cells that the flow adds carry a name of their step and have no unit. Logic from synthesis
 # and from restructuring has a bare number and gets its unit from the registers it drives.
 set flow_rules {
-  {^(clkbuf_|clkload|clock_root|macro_clock_buffer_|sram_clock_buffer$)} {clock tree}
+  {^(clkbuf_|clkload|clock_root|macro_clock_buffer_|sram_clock_buffer$|u_bank\d_clock_delay)} {clock tree}
   {^hold\d+$}                                                          {hold buffers}
   {^(load_slew|rebuffer|max_length|max_cap)\d+$}                       {repair buffers}
   {^(input|output)\d+$}                                                {port buffers}

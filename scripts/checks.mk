@@ -160,17 +160,17 @@ check-cell-breakdown:
 	  > $(CHECKS)/cell_breakdown.txt || true; \
 	cat $(CHECKS)/cell_breakdown.txt; exit $$status
 
-# A partition whose arbiter register has lost its name must fail, both as an unknown name
-# and as a missing part.
+# A partition whose retire count registers have lost their name must fail, both as an
+# unknown name and as a missing part.
 BREAKDOWN_NEGATIVE := $(CHECKS)/breakdown_negative
 BREAKDOWN_RENAMED_RUN = $(call cell_breakdown,$(BREAKDOWN_NEGATIVE)/renamed.def,$(BREAKDOWN_NEGATIVE)/renamed.log)
-BREAKDOWN_RENAMED_FAULTS = instance order_mask.* matches no unit|no instance of result arbiter round-robin order
+BREAKDOWN_RENAMED_FAULTS = instance .*returned.* matches no unit|no instance of sub-banks retire count
 
 check-cell-breakdown-negative:
 	@mkdir -p $(BREAKDOWN_NEGATIVE)
-	@sed 's/priority_mask/order_mask/g' $(TARGET_BANK_ROUTED) > $(BREAKDOWN_NEGATIVE)/renamed.def
+	@sed 's/u_subbank\.retired/u_subbank.returned/g' $(TARGET_BANK_ROUTED) > $(BREAKDOWN_NEGATIVE)/renamed.def
 	@! cmp -s $(TARGET_BANK_ROUTED) $(BREAKDOWN_NEGATIVE)/renamed.def || { echo "NEGATIVE TEST FAILED: the case changed nothing"; exit 1; }
-	$(call expect_refusal,renamed arbiter register,$(BREAKDOWN_RENAMED_RUN),$(BREAKDOWN_NEGATIVE)/renamed.log,$(BREAKDOWN_RENAMED_FAULTS))
+	$(call expect_refusal,renamed retire count,$(BREAKDOWN_RENAMED_RUN),$(BREAKDOWN_NEGATIVE)/renamed.log,$(BREAKDOWN_RENAMED_FAULTS))
 
 # CLOCK ACROSS LEVELS
 # Both levels flat with their own parasitics, from the files that flat timing reads. The
