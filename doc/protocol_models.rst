@@ -32,23 +32,25 @@ edge  register                        model variable
 ====  ==============================  ================
 
 A credit taken by a send at edge 3 can be spent again by a send at edge 9.
-Behind the input register the model keeps the queue (operations only), the
-pending write, the test read, the hit register with its skid register and
-the partition result port.
+Behind the input register the model keeps the queue (a count of sets), the
+pending write, the test read, the hit register and the partition result port.
+A test sent at edge 3 issues at 6, and its result is in the hit register at 7
+and in the result port at 8.
 
 Words and masks are left out. Whether an arriving set has a twin in flight is
 a free choice, allowed only while a set is queued or in the pending write.
-Whether the oldest request issues in a cycle is also free, within the rules:
-one issue per cycle, none while the SRAM writes, no test while the hit
-register is held. The partition arbiter takes the hit register or not as it
-likes. The link is therefore checked against every word pattern and every
-issue schedule.
+Whether the oldest set issues is also free, with one issue per cycle and none
+while the SRAM writes, so the link is checked against every word pattern and
+every issue schedule of sets. A test issues at the edge after it enters the
+sub-bank. The partition would drop a test that finds a set queued or in the
+pending write, and the model stops on one. The arbiter takes the hit register
+in every cycle, since the partition ORs the eight results and holds none.
 
 The top changes the mode between sets and tests with a configuration packet.
 It may take effect only in a cycle in which the counter equals
 ``QUEUE_DEPTH`` and the registered ``idle`` is high. ``idle`` is the AND of an
-empty input register, queue, pending write, test read, hit and skid registers
-and result port, seen through ``IDLE_STAGES`` registers (1 in the design).
+empty input register, queue, pending write, test read, hit register and result
+port, seen through ``IDLE_STAGES`` registers (1 in the design).
 
 ===============================  =============================================
 check                            holds when
@@ -62,8 +64,10 @@ drain leaves no work             when the top sees the counter home and
                                  ``idle`` high, no request and no result is
                                  left anywhere
 sets and tests never meet        no set and no test are in flight together
-test result lost (assertion)     a completed read always finds a free result
-                                 register
+test behind a set (assertion)    a test in the input register finds no set
+                                 queued or in the pending write
+test result lost (assertion)     the arbiter takes every result in the cycle
+                                 it reaches the hit register
 drain reachable (liveness)       from every state a state with nothing in
                                  flight and the counter home can be reached
 counter range                    the counter type is 0 to ``QUEUE_DEPTH``, so
@@ -71,21 +75,21 @@ counter range                    the counter type is 0 to ``QUEUE_DEPTH``, so
 ===============================  =============================================
 
 Covers confirm that the run reaches a full queue, an issue and a merge in one
-cycle, a used skid register and probe traffic. Rumur's own deadlock check
-(no state whose only successor is itself) is left on.
+cycle, results on consecutive edges and probe traffic. Rumur's own deadlock
+check (no state whose only successor is itself) is left on.
 
 Sub-bank pipeline
 -----------------
 
 The pipeline model is one sub-bank cycle by cycle, with words and masks. It
-holds the input register, a FIFO queue of ``QUEUE_DEPTH`` entries with word
-and mask, the pending write with its mask register, ``rd_out``, the test
-read, the hit and skid registers and the SRAM. A set issued at edge t reads
-the word at t and writes ``rd_out | mask`` at t+1, so the next issue is at
-t+2. The issue stage is the oldest queue entry, or the input register when
-the queue is empty and the SRAM is free. ``rd_out`` is defined only in the
-cycle after its read, as in the SRAM model, whose output is unknown after a
-cycle without an access.
+holds the input register, a FIFO queue of ``QUEUE_DEPTH`` sets with word and
+mask, the pending write with its mask register, ``rd_out``, the test read, the
+hit register and the SRAM. A set issued at edge t reads the word at t and
+writes ``rd_out | mask`` at t+1, so the next issue is at t+2. The issue stage
+is the oldest queue entry, or the input register when the queue is empty, and
+it issues whenever the SRAM is free. ``rd_out`` is defined only in the cycle
+after its read, as in the SRAM model, whose output is unknown after a cycle
+without an access.
 
 An arriving set merges into the place that holds its word, as the design
 states:
@@ -97,175 +101,145 @@ states:
 
 An arrival needs a free credit, and a credit is free again at the edge after
 its request retires. That is the credit loop without its delay, which allows
-every arrival sequence of the 6-cycle loop and more. We chose it because the
-real loop at this depth keeps the queue almost empty. The array ``arrived``
+every arrival sequence of the 6-cycle loop and more. The array ``arrived``
 holds the OR of every set mask that arrived for each word.
 
-=========================================  ===================================
-check                                      holds when
-=========================================  ===================================
-SRAM and words in flight hold exactly the  for every word, the SRAM word ORed
-arrived sets                               with the masks of that word in the
-                                           input register, the queue and the
-                                           pending write equals ``arrived``,
-                                           so with nothing in flight the SRAM
-                                           word equals it
-word in one place                          a word is in at most one queue
-                                           entry or the pending write
-credits home when drained                  with nothing in flight every
-                                           credit is free
-queue overflow (assertion)                 no request arrives while the input
-                                           register waits for a full queue
-test misses an earlier set (assertion)     each hit equals the test of its
-                                           mask against ``arrived``
-test result lost (assertion)               a completed read always finds a
-                                           free result register
-drain reachable (liveness)                 a drained state with every credit
-                                           free is reachable from every state
-=========================================  ===================================
+======================================================  ====================================
+check                                                   holds when
+======================================================  ====================================
+SRAM and words in flight hold exactly the arrived sets  for every word, the SRAM word ORed
+                                                        with the masks of that word in the
+                                                        input register, the queue and the
+                                                        pending write equals ``arrived``,
+                                                        so with nothing in flight the SRAM
+                                                        word equals it
+word in one place                                       a word is in at most one queue
+                                                        entry or the pending write
+credits home when drained                               with nothing in flight every credit
+                                                        is free
+queue overflow (assertion)                              no request arrives while the input
+                                                        register waits for a full queue
+test behind a set (assertion)                           a test in the input register issues
+                                                        at the next edge
+test misses an earlier set (assertion)                  each hit equals the test of its mask
+                                                        against ``arrived``
+test result lost (assertion)                            the arbiter takes every result in
+                                                        the cycle it reaches the hit register
+drain reachable (liveness)                              a drained state with every credit
+                                                        free is reachable from every state
+======================================================  ====================================
 
 The base run has sets only, at ``QUEUE_DEPTH`` 3, two words and 2-bit masks
-(1 to 3). A second run takes the default depth of 4 (``jfu_pkg``) with three words. The run
-with tests lets a configuration packet change the mode when the sub-bank is
-drained and every credit is free. Sets and tests are never in flight
-together, as in the design, so every set that arrived before a test has
-retired before that test issues, and the hit is compared with ``arrived``.
-Covers confirm that a set meets a waiting entry, its twin as it issues and
-the pending write, and that the run with tests fills the queue and the skid
-register.
+(1 to 3). The run with tests lets a configuration packet change the mode when
+the sub-bank is drained, its hit register included, and every credit is free.
+A third run takes the design depth of 6 (``jfu_pkg``) with three words and
+tests. Covers confirm that a set meets a waiting entry, its twin as it issues
+and the pending write, and that tests give results on consecutive edges.
 
 Results
 -------
 
-These are the figures of one ``make model`` on a 15-core machine shared with other jobs
-with four threads a run. Rumur reports whole seconds. The whole target took
-64 s, most of it compiling the fifteen checkers.
+These are the figures of one ``make model`` on a 15-core machine shared with
+other jobs, with four threads a run. Rumur reports whole seconds. The whole
+target took 73 s, most of it compiling the eighteen checkers.
 
-========================  =====================  =======  =========  ======
-run                       size                   states   rules      time
-========================  =====================  =======  =========  ======
-``credit_link``           depth 2                    127        996  0 s
-``subbank_pipe``          depth 3, 2 words         2,800     19,600  0 s
-``subbank_pipe_depth4``   depth 4, 3 words       141,400  1,414,000  10 s
-``subbank_pipe_tests``    depth 3, 2 words,       35,776    257,504  2 s
-                          tests
-========================  =====================  =======  =========  ======
+=========================  ======================  =======  =========  ======
+run                        size                    states   rules      time
+=========================  ======================  =======  =========  ======
+``credit_link``            depth 2                      56        328  0 s
+``credit_link_depth6``     depth 6                     376      2,696  0 s
+``credit_link_no_idle``    depth 2, mode change         57        348  0 s
+                           on counters alone
+``subbank_pipe``           depth 3, 2 words          2,800     19,600  0 s
+``subbank_pipe_tests``     depth 3, 2 words,         4,368     30,608  0 s
+                           tests
+``subbank_pipe_depth6``    depth 6, 3 words,       154,200  1,542,128  12 s
+                           tests
+=========================  ======================  =======  =========  ======
 
 Every design run ends with no error, every invariant and the liveness
 property proved, and every cover hit. With ``IDLE_STAGES`` 2 and 3 the credit
-link also passes (154 and 213 states).
+link also passes (78 and 121 states).
 
 Fault runs
 ----------
 
-Each fault run changes one or two constants, puts a fault back, and passes
-only when the checker reports the named check. Fault runs use one thread, so
-their traces are the shortest and repeat from run to run.
+Each fault run changes constants to put a fault back, and passes only when the
+checker reports the named check. Fault runs use one thread, so their traces
+are the shortest and repeat from run to run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - change
-     - check that fails
-     - states
-     - testbench case
-   * - ``credit_link_r1``
-     - ``RETURN_RULE`` 1
-     - credits home when drained
-     - 48
-     - ``protocol_r1.txt``
-   * - ``credit_link_r1_count``
-     - ``RETURN_RULE`` 2
-     - credits home when drained
-     - 64
-     - ``protocol_r1_count.txt``
-   * - ``credit_link_early_return``
-     - ``RETURN_RULE`` 3
-     - requests within queue depth
-     - 171
-     - ``protocol_queue_full.txt``
-   * - ``credit_link_late_idle``
-     - ``IDLE_STAGES`` 4
-     - drain leaves no work
-     - 98
-     - ``protocol_drain_after_probe.txt``
-   * - ``credit_link_no_idle``
-     - ``IDLE_IN_DRAIN`` 0
-     - sets and tests never meet
-     - 84
-     - ``protocol_drain_after_probe.txt``
-   * - ``credit_link_no_skid``
-     - ``RESULT_REGISTERS`` 1
-     - test result lost
-     - 62
-     - ``protocol_held_result.txt``
-   * - ``subbank_pipe_r2``
-     - ``MERGE_RULE`` 1
-     - SRAM and words in flight hold exactly the arrived sets
-     - 322
-     - ``protocol_r2.txt``
-   * - ``subbank_pipe_no_queue_compare``
-     - ``MERGE_RULE`` 2
-     - word in one place
-     - 322
-     - ``protocol_r2.txt``
-   * - ``subbank_pipe_r1``
-     - ``RETURN_RULE`` 1
-     - credits home when drained
-     - 56
-     - ``protocol_r1.txt``
-   * - ``subbank_pipe_early_return``
-     - ``RETURN_RULE`` 2, with tests
-     - queue overflow
-     - 11,621
-     - ``protocol_queue_full.txt``
-   * - ``subbank_pipe_no_skid``
-     - ``RESULT_REGISTERS`` 1, with tests
-     - test result lost
-     - 1,470
-     - ``protocol_held_result.txt``
-
-The testbench cases are in ``tests/cases``. Each lists the requests at the
-partition input port, one per cycle, and what the testbench must see.
+=================================  ======================  =============================  ======
+run                                change                  check that fails               states
+=================================  ======================  =============================  ======
+``credit_link_r1``                 ``RETURN_RULE`` 1       credits home when drained          41
+``credit_link_r1_count``           ``RETURN_RULE`` 2       credits home when drained          50
+``credit_link_early_return``       ``RETURN_RULE`` 3       requests within queue depth        94
+``credit_link_late_idle``          ``IDLE_STAGES`` 4       drain leaves no work               74
+``credit_link_no_counter``         ``COUNTER_IN_DRAIN`` 0  sets and tests never meet          13
+``credit_link_arbiter_holds``      ``ARBITER_HOLDS`` 1     test result lost                   44
+``subbank_pipe_r2``                ``MERGE_RULE`` 1        SRAM and words in flight hold     322
+                                                           exactly the arrived sets
+``subbank_pipe_no_queue_compare``  ``MERGE_RULE`` 2        word in one place                 322
+``subbank_pipe_r1``                ``RETURN_RULE`` 1       credits home when drained          56
+``subbank_pipe_early_return``      ``RETURN_RULE`` 2,      queue overflow                  2,120
+                                   depth 2, 4 words,
+                                   1-bit masks
+``subbank_pipe_no_drain``          ``DRAIN_RULE`` 2,       test behind a set                 568
+                                   with tests
+``subbank_pipe_arbiter_holds``     ``ARBITER_HOLDS`` 1,    test result lost                1,428
+                                   with tests
+=================================  ======================  =============================  ======
 
 Counterexamples
 ---------------
 
-Credit of a merged set (design review R1). Two sets to one word are sent at
-edges 3 and 4. The first issues from the input register at edge 6. The second
+Each counterexample names its testbench case. The ``.txt`` cases in
+``tests/cases`` list the requests at the partition input port and what the
+testbench must see. The last two break the port contract (:doc:`interface`,
+section Port contract), so they are negative runs of the partition testbench.
+
+Credit of a merged set (design review R1, ``protocol_r1.txt``). Two sets to
+one word are sent at edges 3 and 4. The first issues at edge 6. The second
 arrives during the pending write, merges into ``wd_in`` and frees no entry, so
 with a credit per freed entry it returns none. At edge 8 nothing is in flight
-and the counter is 1. The pipeline model finds the same with two sets to one
-word.
+and the counter is 1.
 
-Two retirements in one cycle (design review R1, second case). The first set
-waits one cycle in the queue and issues in the cycle in which the second
-merges into it. A one-bit return gives one credit for the two requests.
+Two retirements in one cycle (design review R1, second case,
+``protocol_r1_count.txt``). The first set waits one cycle in the queue and
+issues in the cycle in which the second merges into it. A one-bit return gives
+one credit for the two requests.
 
-Twin that issues (design review R2). Sets X (word 0, mask 01), K1 (word 1,
-mask 01) and K2 (word 1, mask 10) reach the input register on consecutive
-edges. X issues at once, K1 waits one cycle behind the pending write of X, and
-K2 arrives as K1 issues. With the mask ORed into the leaving entry, the
-pending write carries 01 only and bit 10 of word 1 is lost at the next edge.
+Twin that issues (design review R2, ``protocol_r2.txt``). Sets X (word 0, mask
+01), K1 (word 1, mask 01) and K2 (word 1, mask 10) reach the input register on
+consecutive edges. X issues at once, K1 waits one cycle behind the pending
+write of X, and K2 arrives as K1 issues. With the mask ORed into the leaving
+entry, the pending write carries 01 only and bit 10 of word 1 is lost at the
+next edge. Without the queue comparison, the same X, K1, K2 puts K2 into the
+queue while K1 is the pending write of word 1.
 
-Word in two places. Without the queue comparison, the same X, K1, K2 puts K2
-into the queue while K1 is the pending write of word 1.
+Credit at the input register (``protocol_queue_full.txt``). Returning the
+credit when a request enters the queue lets dispatch send two more requests
+while the first still waits there, so three requests are held at a depth of 2.
+In the pipeline model at depth 2 the queue holds two words, a third is in the
+pending write, a set to the fourth waits in the input register, and the next
+arrival overflows the queue.
 
-Credit at the input register. Returning the credit when a request enters the
-queue lets dispatch send two more requests while the first still waits there,
-so three requests are held at a depth of 2. In the pipeline model, tests held
-behind the arbiter fill the queue and the next arrival overflows it.
+Idle seen late (``protocol_drain_after_probe.txt``). A test issues at edge 6,
+and its result is in the result port when its credit reaches the counter at
+edge 8. With four registers on ``idle`` the top still sees the high level from
+before the test, and the drain passes while the result is in the partition.
 
-Idle seen late. A test issues at edge 6 and its result is still in the hit
-register when its credit reaches the counter at edge 8. With four registers
-on ``idle`` the top still sees the high level from before the test, and the
-drain would pass. With ``idle`` left out of the drain, the next packet
-switches to sets while the result of the test is still held.
+Mode change on ``idle`` alone (``contract_test_into_write``). A set is sent at
+edge 3, the packet switches to tests at edge 4 while ``idle`` is still high,
+and a test is sent at edge 5. In the pipeline model, with no drain at all, the
+test enters the input register as the set issues and cannot issue at the next
+edge, when the set writes.
 
-Held hit register. Two tests issue on consecutive edges. The arbiter does not
-take the first result in the cycle in which the second read completes, and
-with one result register the second result has nowhere to go.
+Result held by the arbiter (``contract_results_together``). The arbiter does
+not take the result of a single test in the cycle it reaches the hit register,
+and the empty read of the next edge overwrites it. In the partition this is
+two sub-banks with a result in one cycle, which the OR of the results cannot
+keep apart.
 
 Checks seen failing on their own
 --------------------------------
@@ -273,79 +247,75 @@ Checks seen failing on their own
 A few checks are never the first to fail in a fault run. Each was seen to
 fail once on a one-off edit of a copy of the model.
 
-===========================  ========================================  =================================
-check                        edit                                      outcome
-===========================  ========================================  =================================
-drain reachable              ``RETURN_RULE`` 1 with the invariant      liveness violated, 128 states
-                             "credits home when drained" and the
-                             cover on two retirements removed
-counter range                every issue or merge returns two          counter out of range, 48 states
-                             credits
-test misses an earlier set   hit taken as any mask bit set             assertion fails, 4,349 states
-===========================  ========================================  =================================
+=================================  ========================================  =================================
+check                              edit                                      outcome
+=================================  ========================================  =================================
+drain reachable                    ``RETURN_RULE`` 1 with the invariant      liveness violated, 57 states
+                                   "credits home when drained" and the
+                                   cover on two retirements removed
+counter range                      every issue or merge returns two          counter out of range, 41 states
+                                   credits
+test misses an earlier set         hit taken as any mask bit set, with       assertion fails, 3,250 states
+                                   tests
+test behind a set, credit model    ``COUNTER_IN_DRAIN`` 0 with the           assertion fails, 90 states
+                                   invariant "sets and tests never meet"
+                                   removed
+=================================  ========================================  =================================
 
-The assertion on queue overflow in the credit model cannot fail while
-"requests within queue depth" holds. The same check fails in
+The queue overflow assertion of the credit model cannot fail while "requests
+within queue depth" holds. The same check fails in
 ``subbank_pipe_early_return``.
 
 What the models leave out
 -------------------------
 
-* One sub-bank only. The other sub-banks of the partition appear only as the
-  arbiter taking or not taking the hit register.
+* One sub-bank only. Two results of a partition due in one cycle appear only
+  as the arbiter that may hold a result in the ``ARBITER_HOLDS`` runs.
 * The credit model has no words or masks, and the pipeline model has no
   delay in the credit loop, no partition ports and no ``idle`` register.
-* Sets and tests are never mixed between drains, so the models say nothing
-  about their order in one sub-bank.
+* Orders outside the port contract are followed only to the first error.
 * The clear engine, reset, scan, configuration packets other than mode, the
-  packer with its open slots and the return register at the top. The drain
-  at the top also waits for open packer slots, which covers a result after
-  it has left the partition.
-* Masks have two bits. The run with tests stays at depth 3 with two words.
-  At depth 4 with three words it found no error, but it took 372 s for
-  3,919,576 states, past the five-minute limit.
+  packer and the return register at the top. The drain at the top also waits
+  for open packer slots, which covers a result after it has left the
+  partition.
+* Masks have two bits, and the design depth runs with three words. At depth 6
+  with four words and tests the pipeline run was stopped after 300 s.
 * Throughput. The models show that nothing is lost or stuck, not that a
   sub-bank keeps its rate.
 
 Decisions for the specification
---------------------------------
+-------------------------------
 
-* As first drawn, a sub-bank has one hit register, and a held hit register
-  stops tests. The SRAM output is valid only in the cycle after the read, so
-  the read cannot wait. A test that issues while the previous result is in the
-  hit register loses its result if the arbiter does not take that register at
-  the next edge (``credit_link_no_skid``, ``subbank_pipe_no_skid``). We added
-  a skid register behind the hit register and let a test issue at an edge only
-  if the hit register is not held at that edge, that is, valid and not taken
-  by the arbiter at the same edge. That keeps one test per cycle, but the
-  arbiter grant then reaches the issue select in the same cycle. With three
-  result registers a test may instead issue whenever the results waiting and
-  the read in flight leave a register free, which keeps the grant out of the
-  issue select (one-off run, 36,560 states, no error). The specification must
-  state the number of result registers and the issue rule.
-* No result is held while traffic comes through the partition ports. In
-  probe mode each test reaches its sub-bank one cycle after the port, at most
-  one a cycle per partition, and issues in the next cycle, so no two hit
-  registers of a partition are valid in the same cycle. The hold matters only
-  if that latency ever differs between sub-banks, and the case
-  ``protocol_held_result.txt`` drives one sub-bank on its own for that
-  reason. An assertion that a hit register is never held is worth adding to
-  the partition testbench.
+* The partition needs every counter home before a mode change
+  (``credit_link_no_counter``, ``subbank_pipe_no_drain``) and never two
+  results of a partition due in one cycle (the ``ARBITER_HOLDS`` runs). With
+  the first, a test always issues as it arrives, so one hit register per
+  sub-bank is enough.
+* ``idle`` is not needed for the mode change. ``credit_link_no_idle`` passes,
+  because the last credit reaches the counter at edge 8, as the last result
+  enters the result port, and the next request reaches the partition port at
+  edge 11. The pipeline model, whose credits come back without delay, also
+  passes with the packet on free credits alone (``DRAIN_RULE`` 1, 4,768
+  states). We keep ``idle`` in the drain, because a clear starts after the
+  same drain and its handshake is not modelled.
 * The drain is safe with up to three registers between the sub-bank state and
   the drain decision at the top, counting the ``idle`` port register, and
   fails with four. The design has one.
 * A merge and an issue retire together, so ``crd_return`` carries a count of 0
   to 2 per sub-bank, as the interface states. A one-bit return loses credits.
-* The merge into the pending write is not needed to keep bits. With the
-  comparison against the pending write removed, the set runs and the run
-  with tests pass (4,816 and 37,792 states), because the set then waits in
-  the queue and reads the word after the write. We keep the merge.
-  It saves an SRAM access, and its effect on throughput is not checked here.
-* At ``QUEUE_DEPTH`` 2 a set never meets a waiting queue entry, since a set
-  waits only behind a pending write and a third outstanding request would be
-  needed. The run at depth 2 misses that cover (1,504 states), so the
-  pipeline model runs at depth 3 and 4. With sets alone every queued word is
-  distinct, so with two words the queue fills only in the run with tests.
+* When a set issues whenever the SRAM is free, as in the RTL, the credits run
+  out before the queue fills. A one-off credit run at depth 6 with that issue
+  rule never holds more than three sets (248 states), and the pipeline model
+  misses a full queue even at depth 3 with four words and 1-bit masks (2,360
+  states), so its overflow assertion fails only with the early credit return.
+  A queue shorter than ``QUEUE_DEPTH`` would need its own run.
+* The merge into the pending write is not needed to keep bits. Without it
+  the set run and the run with tests pass (4,816 and 6,384 states), because
+  the set waits in the queue and reads the word after the write. We keep the
+  merge, since it saves an SRAM access.
+* At ``QUEUE_DEPTH`` 2 a set never meets a waiting queue entry, and the run
+  misses that cover (1,504 states), so the pipeline model runs at depth 3
+  and 6.
 
 Running
 -------

@@ -1,8 +1,9 @@
 const
   QUEUE_DEPTH : 2;
-  RESULT_REGISTERS : 2;            -- hit register and its skid register
   IDLE_STAGES : 1;                 -- registers from the sub-bank state to the drain decision
   IDLE_IN_DRAIN : 1;               -- 0 lets a packet take effect on counters alone
+  COUNTER_IN_DRAIN : 1;            -- 0 lets a packet take effect on idle alone
+  ARBITER_HOLDS : 0;               -- 1 lets the arbiter leave a result in the hit register
 
   -- Credit return rule. 0 is the design: one credit for each retired request,
   -- counted on two bits. 1 returns a credit only when a request issues, so a
@@ -28,33 +29,20 @@ var
   -- PARTITION
   port_in : request_t;             -- edge 4
   crd_return : 0..2;               -- edge 7
-  result_port : boolean;
+  result_port : boolean;           -- edge 8 for a test
 
   -- SUB-BANK
   input_reg : request_t;           -- edge 5
-  queue : array [0..QUEUE_DEPTH - 1] of op_t;
-  count : 0..QUEUE_DEPTH;
+  count : 0..QUEUE_DEPTH;          -- queued sets
   pending_write : boolean;
-  test_read : boolean;
-  results : 0..RESULT_REGISTERS;
+  test_read : boolean;             -- edge 6 for a test
+  hit_reg : boolean;               -- edge 7 for a test
   retired : 0..2;                  -- edge 6
-
-function queued_sets() : boolean;
-begin
-  for i : 0..QUEUE_DEPTH - 1 do
-    if i < count then
-      if queue[i] = SET then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
 
 function subbank_idle() : boolean;
 begin
   return !input_reg.valid & count = 0 & !pending_write & !test_read
-         & results = 0 & !result_port;
+         & !hit_reg & !result_port;
 end;
 
 function nothing_in_flight() : boolean;
@@ -68,15 +56,10 @@ begin
   if dispatch_out.valid & dispatch_out.op = op then return true; end;
   if port_in.valid & port_in.op = op then return true; end;
   if input_reg.valid & input_reg.op = op then return true; end;
-  for i : 0..QUEUE_DEPTH - 1 do
-    if i < count then
-      if queue[i] = op then return true; end;
-    end;
-  end;
   if op = SET then
-    return pending_write;
+    return count > 0 | pending_write;
   else
-    return test_read | results > 0 | result_port;
+    return test_read | hit_reg | result_port;
   end;
 end;
 
@@ -85,7 +68,6 @@ begin
   undefine dispatch_out;
   undefine port_in;
   undefine input_reg;
-  undefine queue;
   mode := SET;
   counter := QUEUE_DEPTH;
   dispatch_out.valid := false;
@@ -94,7 +76,7 @@ begin
   count := 0;
   pending_write := false;
   test_read := false;
-  results := 0;
+  hit_reg := false;
   result_port := false;
   retired := 0;
   crd_return := 0;
@@ -103,23 +85,24 @@ begin
   end;
 end;
 
--- One rule is one clock edge. The choices stand for the traffic, the partition
--- arbiter, the words of the requests and the SRAM schedule, none of which the
--- credit link may depend on.
+-- One rule is one clock edge. The choices stand for the traffic, the words of
+-- the requests and the SRAM schedule of sets, none of which the credit link
+-- may depend on. The arbiter has a choice only in the fault run that lets it
+-- hold a result.
 ruleset send : boolean; issue_allowed : boolean; same_word : boolean;
         grant : boolean; configure : boolean do
 rule "clock edge"
   (!send | counter > 0)
-  & (!configure | (!send & counter = QUEUE_DEPTH
+  & (!configure | (!send
+                    & (counter = QUEUE_DEPTH | COUNTER_IN_DRAIN = 0)
                     & (idle_seen[IDLE_STAGES] | IDLE_IN_DRAIN = 0)))
-  & (!grant | results > 0)
+  & (ARBITER_HOLDS = 1 ? (!grant | hit_reg) : grant = hit_reg)
 ==>
 var
   candidate : request_t;
   from_queue : boolean;
   pop : boolean;
   enters_queue : boolean;
-  held : boolean;
   issue : boolean;
   merge : boolean;
   input_moves : boolean;
@@ -132,31 +115,34 @@ begin
   from_queue := false;
   if count > 0 then
     candidate.valid := true;
-    candidate.op := queue[0];
+    candidate.op := SET;
     from_queue := true;
   elsif input_reg.valid then
     candidate := input_reg;
   end;
 
-  -- A held hit register stops tests only. The skid register takes the read
-  -- that is already in flight.
-  held := results > 0 & !grant;
-  issue := candidate.valid & issue_allowed & !pending_write;
-  if issue & candidate.op = TEST then
-    issue := !held;
+  -- A test issues as it arrives. The partition drops one that cannot, which
+  -- the port contract must rule out.
+  if input_reg.valid then
+    if input_reg.op = TEST then
+      assert count = 0 & !pending_write "test behind a set";
+    end;
   end;
+  issue := candidate.valid & !pending_write
+           & (issue_allowed | candidate.op = TEST);
 
   -- MERGE
   merge := false;
   if input_reg.valid & input_reg.op = SET & same_word then
     if !(issue & !from_queue) then
-      merge := queued_sets() | pending_write;
+      merge := count > 0 | pending_write;
     end;
   end;
 
   -- CREDIT RETURN
   pop := issue & from_queue;
-  input_moves := input_reg.valid & !merge & !(issue & !from_queue);
+  input_moves := input_reg.valid & input_reg.op = SET & !merge
+                 & !(issue & !from_queue);
   enters_queue := input_moves & count - (pop ? 1 : 0) < QUEUE_DEPTH;
   returned := 0;
   if RETURN_RULE = 0 then
@@ -180,32 +166,20 @@ begin
   end;
 
   -- RESULT PATH
+  -- The hit register loads the read of every edge, so a result that the
+  -- arbiter leaves behind is gone.
+  assert grant | !hit_reg "test result lost";
   result_port := grant;
-  if grant then
-    results := results - 1;
-  end;
-  if test_read then
-    assert results < RESULT_REGISTERS "test result lost";
-    results := results + 1;
-  end;
+  hit_reg := test_read;
 
   -- QUEUE
   if pop then
-    for i : 0..QUEUE_DEPTH - 2 do
-      if i + 1 < count then
-        queue[i] := queue[i + 1];
-      else
-        undefine queue[i];
-      end;
-    end;
-    undefine queue[QUEUE_DEPTH - 1];
     count := count - 1;
   end;
   pending_write := issue & candidate.op = SET;
   test_read := issue & candidate.op = TEST;
 
   if enters_queue then
-    queue[count] := input_reg.op;
     count := count + 1;
     undefine input_reg;
     input_reg.valid := false;
@@ -258,5 +232,5 @@ liveness "drain reachable"
 
 cover "queue full" count = QUEUE_DEPTH;
 cover "issue and merge in one cycle" retired = 2;
-cover "skid register used" results = RESULT_REGISTERS;
+cover "results on consecutive edges" test_read & hit_reg;
 cover "probe traffic" in_flight(TEST);

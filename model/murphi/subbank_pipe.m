@@ -3,8 +3,12 @@ const
   WORDS : 2;
   MASK_BITS : 2;
   MASK_MAX : (1 << MASK_BITS) - 1;
-  RESULT_REGISTERS : 2;            -- hit register and its skid register
   WITH_TESTS : 0;                  -- 1 lets the mode change to tests at a drain
+  ARBITER_HOLDS : 0;               -- 1 lets the arbiter leave a result in the hit register
+
+  -- Drain rule for a mode change. 0 is the design: the sub-bank drained and
+  -- every credit free. 1 waits for the credits alone. 2 does not wait.
+  DRAIN_RULE : 0;
 
   -- Merge rule. 0 is the design. 1 ORs the mask of a set that meets its twin
   -- as the twin issues into the queue entry that is leaving. 2 does not
@@ -34,6 +38,11 @@ type
     mask : 0..MASK_MAX;
   end;
 
+  entry_t : record
+    word : word_t;
+    mask : 0..MASK_MAX;
+  end;
+
 var
   -- SOURCE
   mode : op_t;
@@ -42,18 +51,18 @@ var
 
   -- SUB-BANK
   input_reg : request_t;
-  queue : array [0..QUEUE_DEPTH - 1] of request_t;
+  queue : array [0..QUEUE_DEPTH - 1] of entry_t;   -- sets only
   count : 0..QUEUE_DEPTH;
   pending_write : access_t;        -- set read at the last edge, written at the next
   test_read : access_t;            -- test read at the last edge
   rd_out : 0..MASK_MAX;
-  results : 0..RESULT_REGISTERS;
+  hit_reg : boolean;
   sram : array [word_t] of 0..MASK_MAX;
 
 function drained() : boolean;
 begin
   return !input_reg.valid & count = 0 & !pending_write.valid
-         & !test_read.valid & results = 0;
+         & !test_read.valid & !hit_reg;
 end;
 
 function covered(word : word_t) : 0..MASK_MAX;
@@ -68,7 +77,7 @@ begin
   end;
   for i : 0..QUEUE_DEPTH - 1 do
     if i < count then
-      if queue[i].op = SET & queue[i].word = word then
+      if queue[i].word = word then
         bits := bits | queue[i].mask;
       end;
     end;
@@ -88,7 +97,7 @@ begin
   found := 0;
   for i : 0..QUEUE_DEPTH - 1 do
     if i < count then
-      if queue[i].op = SET & queue[i].word = word then
+      if queue[i].word = word then
         found := found + 1;
       end;
     end;
@@ -106,8 +115,7 @@ begin
   if !input_reg.valid | index >= count then
     return false;
   end;
-  return input_reg.op = SET & queue[index].op = SET
-         & queue[index].word = input_reg.word;
+  return input_reg.op = SET & queue[index].word = input_reg.word;
 end;
 
 startstate
@@ -123,7 +131,7 @@ begin
   count := 0;
   pending_write.valid := false;
   test_read.valid := false;
-  results := 0;
+  hit_reg := false;
   for w : word_t do
     arrived[w] := 0;
     sram[w] := 0;
@@ -133,18 +141,19 @@ end;
 -- One rule is one clock edge. A request is offered to the input register
 -- whenever a credit is free, and a credit is free again at the edge after its
 -- request retires. That admits every arrival order of the real credit loop
--- and more.
+-- and more. The arbiter has a choice only in the fault run that lets it hold
+-- a result.
 ruleset arrive : boolean; word : word_t; mask : 1..MASK_MAX; grant : boolean do
 rule "clock edge"
   (arrive ? credits > 0 : word = 0 & mask = 1)
-  & (!grant | results > 0)
+  & (ARBITER_HOLDS = 1 ? (!grant | hit_reg) : grant = hit_reg)
 ==>
 var
   candidate : request_t;
   from_queue : boolean;
-  held : boolean;
   issue : boolean;
   issue_input : boolean;
+  input_set : boolean;
   target : target_t;
   target_index : 0..QUEUE_DEPTH - 1;
   merge : boolean;
@@ -159,22 +168,31 @@ begin
   candidate.valid := false;
   from_queue := false;
   if count > 0 then
-    candidate := queue[0];
+    candidate.valid := true;
+    candidate.op := SET;
+    candidate.word := queue[0].word;
+    candidate.mask := queue[0].mask;
     from_queue := true;
   elsif input_reg.valid then
     candidate := input_reg;
   end;
-  -- A held hit register stops tests only. The skid register takes the read
-  -- that is already in flight.
-  held := results > 0 & !grant;
-  issue := candidate.valid & !pending_write.valid
-           & (candidate.op = SET | !held);
+  issue := candidate.valid & !pending_write.valid;
   issue_input := issue & !from_queue;
+
+  -- A test issues as it arrives. The sub-bank drops one that cannot, which
+  -- the port contract must rule out.
+  input_set := false;
+  if input_reg.valid then
+    input_set := input_reg.op = SET;
+    if !input_set then
+      assert issue_input "test behind a set";
+    end;
+  end;
 
   -- MERGE
   target := NONE;
   undefine target_index;
-  if input_reg.valid & input_reg.op = SET & !issue_input then
+  if input_set & !issue_input then
     for i : 0..QUEUE_DEPTH - 1 do
       if input_set_meets(i) & MERGE_RULE != 2 then
         if i = 0 & issue then
@@ -195,7 +213,7 @@ begin
   if issue then
     read_data := sram[candidate.word];
   end;
-  enters_queue := input_reg.valid & !merge & !issue_input
+  enters_queue := input_set & !merge & !issue_input
                   & count - (issue & from_queue ? 1 : 0) < QUEUE_DEPTH;
 
   -- WRITE
@@ -208,15 +226,14 @@ begin
   end;
 
   -- RESULTS
-  if grant then
-    results := results - 1;
-  end;
+  -- The hit register loads the read of every edge, so a result that the
+  -- arbiter leaves behind is gone.
+  assert grant | !hit_reg "test result lost";
+  hit_reg := test_read.valid;
   if test_read.valid then
     hit := (rd_out & test_read.mask) = test_read.mask;
     assert hit = ((arrived[test_read.word] & test_read.mask) = test_read.mask)
       "test misses an earlier set";
-    assert results < RESULT_REGISTERS "test result lost";
-    results := results + 1;
   end;
 
   -- READ
@@ -260,11 +277,12 @@ begin
     count := count - 1;
   end;
   if enters_queue then
-    queue[count] := input_reg;
+    queue[count].word := input_reg.word;
+    queue[count].mask := input_reg.mask;
     count := count + 1;
     undefine input_reg;
     input_reg.valid := false;
-  elsif input_reg.valid & !merge & !issue_input then
+  elsif input_set & !merge & !issue_input then
     assert !arrive "queue overflow";
   else
     undefine input_reg;
@@ -295,7 +313,9 @@ end;
 end;
 
 rule "configuration packet"
-  WITH_TESTS = 1 & drained() & credits = QUEUE_DEPTH
+  WITH_TESTS = 1
+  & (DRAIN_RULE = 2 | credits = QUEUE_DEPTH)
+  & (DRAIN_RULE != 0 | drained())
 ==>
 begin
   mode := (mode = SET ? TEST : SET);
@@ -328,9 +348,6 @@ cover "set meets the pending write"
   input_reg.valid & pending_write.valid
   & input_reg.op = SET & input_reg.word = pending_write.word;
 
--- The queue fills and results wait only in the run with tests.
-cover "queue full"
-  WITH_TESTS = 0 | count = QUEUE_DEPTH;
 
-cover "skid register used"
-  WITH_TESTS = 0 | results = RESULT_REGISTERS;
+cover "results on consecutive edges"
+  WITH_TESTS = 0 | test_read.valid & hit_reg;
