@@ -5,6 +5,7 @@
     "rtl/jfu_clock_gate.sv",
     "rtl/jfu_sram.sv",
     "rtl/jfu_subbank.sv",
+    "rtl/jfu_bank_contract.sv",
     "rtl/jfu_bank.sv",
     "rtl/jfu_ingress.sv",
     "rtl/jfu_hash.sv",

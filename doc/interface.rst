@@ -244,7 +244,9 @@ a cycle in which every request sent to it has returned its credit on ``crd_retur
        No request is sent from that cycle until ``idle`` has been seen low and then high
        again.
    * - reset
-     - No request is sent while ``rst_n`` is low, nor at the first edge after it rises.
+     - No request is sent at the first edge after ``rst_n`` rises. A request that meets
+       ``rst_n`` low is dropped. Dispatch can offer one at the first edge of a reset,
+       because its own reset falls at the same edge.
    * - results
      - Every result and every credit is taken in the cycle it is offered.
 
@@ -281,11 +283,12 @@ at the top can be recognized.
        partition that held a test back would have its results ORed by the result arbiter,
        and one of them would be lost.
    * - More than ``QUEUE_DEPTH`` requests in flight at one sub-bank, a request while a clear
-       runs, or a request during reset
+       runs, or a request at the first edge after a reset
      - Undefined. Requests, results or filter bits can be lost.
 
-A checker on the partition ports, ``tb/jfu_bank_contract.sv``, holds every simulation of the
-unit and of the partition to these rules, and to the four-edge result timing above.
+The assertions of ``rtl/jfu_bank_contract.sv`` hold the partition ports to these rules and to
+the four-edge result timing above. Every partition instantiates them, so they run in every
+simulation of the RTL, and synthesis removes them.
 
 Meeting cases
 -------------

@@ -42,6 +42,8 @@ module jfu_bank
   end
 
   // PORT REGISTERS
+  // A request that meets rst_n low is dropped, because the partition is then in reset. The
+  // top can still send one at its first reset edge.
   logic              port_valid;
   logic              port_test;
   logic [SUB_W-1:0]  port_sub;
@@ -57,7 +59,7 @@ module jfu_bank
       port_clear <= 1'b0;
     end
     else begin
-      port_valid <= req_valid;
+      port_valid <= req_valid && rst_n;
       port_clear <= clear;
     end
   end
@@ -160,6 +162,21 @@ module jfu_bank
     else
       crd_return <= retired;
   end
+
+  // PORT CONTRACT
+  jfu_bank_contract u_contract (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid),
+    .req_op     (req_op),
+    .req_sub    (req_sub),
+    .req_tag    (req_tag),
+    .rsp_valid  (rsp_valid),
+    .rsp_tag    (rsp_tag),
+    .crd_return (crd_return),
+    .clear      (clear),
+    .idle       (idle)
+  );
 
   // IDLE PORT
   // idle resets high. A low left over from reset could be taken for the low
