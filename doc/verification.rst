@@ -183,10 +183,6 @@ of ``collisions``, with keys in lane 0 of consecutive beats that the hash sends 
      - ``collisions``, sets to words 0 to 2 x ``QUEUE_DEPTH`` - 1, tests of the first and last
    * - ``protocol_drain_after_probe.txt``
      - ``collisions``, a test of the zero word 0x33, a mode packet, a set of the same key
-   * - ``protocol_held_result.txt``
-     - not driven. In probe mode each test reaches its sub-bank one cycle after the port and
-       issues at once, so the results of one partition never meet at the arbiter. The case
-       needs a partition testbench.
 
 Review coverage
 ---------------
@@ -437,11 +433,9 @@ Limits of the bench
   no word lost and prints how many words were held.
 * Latency is counted in cycles, so a netlist without delays gives the same figures.
 * A partition takes at most one test per cycle from the top, and the test issues in the
-  cycle it reaches its sub-bank, because probe mode holds no sets. So at most one result per
-  cycle reaches the arbiter, no test waits in a queue, and no result is held in the two
-  entries behind the hit register. The queue's test bit and tag, the match of a set against
-  a queued test, and the shift of held results on ``taken`` are therefore not reached from
-  the ports. They need a partition testbench, as ``protocol_held_result.txt`` does.
+  cycle it reaches its sub-bank, because probe mode holds no sets. The partition keeps no
+  logic for other orders, and the port contract checker in every partition would report one
+  (section Partition testbench).
 * A queue holds at most three entries from the top, since its other credits are then in the
   dispatch and port registers, the input register and the credit return. Every entry is
   still used, as the tail moves on each enqueue, but a full queue is never seen. A monitor
@@ -461,27 +455,76 @@ four-state simulator named in ``tools/``.
 Partition testbench
 -------------------
 
-The top reaches a partition only as its dispatch drives it: at most one test a cycle, each
-test issuing as it arrives, and sets and tests never in flight together. So the top-level
-bench never leaves a test waiting in a sub-bank queue, never holds a result at the result
-arbiter and never mixes sets and tests in one sub-bank. The partition testbench
-(``tb/jfu_bank_tb.sv``) drives ``jfu_bank`` at its own ports to reach these cases. Like the
-top-level bench it is written from :doc:`specification` (sections Sub-bank and Credits) and
+The partition is built only for the orders that dispatch sends (:doc:`interface`, section
+Port contract). A request is sent only with a credit, the requests in flight are all sets or
+all tests, a change of kind and a clear wait for a drain, and no request is sent at the first
+edge after a reset. The partition testbench (``tb/jfu_bank_tb.sv``) drives
+``jfu_bank`` at its own ports with every order that the contract allows, which is more than
+the top produces: any sub-bank in any cycle, sets in every cycle to one sub-bank until its
+credits run out, and a change of kind at the first edge after a drain. Like the top-level
+bench it is written from :doc:`specification` (sections Sub-bank, Credits and Reset) and
 :doc:`interface` (sections Partition ports and Meeting cases), not from the RTL.
 
 It is the bench of ``designs/jfu_bank.json``, so the partition's sign-off runs it for the
 bench, gate simulation, coverage, mutants and power checks, at a release too. The top-level
 bench tests the partition as it stands in ``jfu_top``, through the top's sign-off.
 
+Port contract checker
+~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/jfu_bank_contract.sv`` holds the assertions of the port contract. It reads the ports of
+one partition and nothing else. ``jfu_bank`` instantiates it, so it runs in all four
+partitions in every run of the top-level bench, in the top's gate simulation (where the
+partition is RTL) and in the partition bench. Only the assertions read its registers, and
+synthesis removes it. The partition bench puts a second instance on the ports of its
+``dut``, which is the one that checks the partition's netlist in gate simulation.
+
+Every port is read at the rising edge, before the edge changes it. The checker arms once
+``rst_n`` has been low at eight edges in a row, as the sub-bank assertions do, and starts its
+bookkeeping again at every reset edge, since a reset loses every request in flight. Outputs
+are not judged during a reset or at the two edges after it, because the partition passes
+``rst_n`` through two registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - rule
+     - the assertion fails when
+   * - credits
+     - A sub-bank has more than ``QUEUE_DEPTH`` requests without a credit back, or returns
+       more credits than requests taken four edges or more before.
+   * - one kind
+     - A request is of the other kind than the last one, with no drain since the last one.
+       A drain is an edge at which every credit is home and ``idle`` is high.
+   * - clear
+     - ``clear`` is high with no drain since the last request or clear, or a request comes
+       from the clear edge until ``idle`` has been seen low and then high.
+   * - reset
+     - A request comes at the first edge after ``rst_n`` rises.
+   * - results
+     - A test taken at edge ``p`` has no result with its tag set at edge ``p+4``, or a result
+       comes without such a test.
+
+Each assertion is named after its rule and fails with a message that names the rule, so the
+run fails in Verilator and in the four-state simulator. A request at the first edge of a
+reset is allowed and dropped by the partition. The reset of dispatch and ``rst_n`` of the
+partitions fall together, so dispatch's request register is cleared only at that edge and can
+still offer a request there. The top-level ``reset`` run does this at three of its four
+resets, and the partition bench offers requests at random at every edge of its resets.
+
 Driving and model
 ~~~~~~~~~~~~~~~~~
 
-The bench keeps the rules the top keeps and nothing more. It holds one credit counter per
-sub-bank, starting at ``QUEUE_DEPTH``, and sends a request only with a credit. It takes every
-result and credit in the cycle they are offered, and raises ``clear`` for one cycle only on an
-idle partition with every credit home. Within these rules it sends any mix of sets and tests
-to any sub-bank at up to one request per cycle. A returned credit is used at the next edge,
-one cycle earlier than the top can use it.
+The bench keeps the port contract and nothing more. It holds one credit counter per
+sub-bank, starting at ``QUEUE_DEPTH``, and sends a request only with a credit. It sends a
+request of the other kind than the last one only after it has seen a drain, and then at the
+next edge. Out of order, a request of the same kind in another sub-bank may pass one that
+waits for the drain, while each sub-bank keeps its own order. It takes every result and
+credit in the cycle they are offered, and raises ``clear`` for one cycle only after a drain.
+During a reset ``req_valid`` is high at random, and at the first edge after it
+``req_valid`` is low, with random values in the other request fields. A returned credit is used at the next edge, one cycle earlier
+than the top can use it.
 
 Inputs change 50 ps after the rising edge, as a register at the top would drive them, and
 outputs are read at the same point. With inputs changed at the falling edge, Verilator took
@@ -490,18 +533,16 @@ while the four-state simulator took it as driven.
 
 The model holds the 256 words of every sub-bank. A set ORs its data into the model word when
 it is sent, and a test expects ``(word & mask) == mask`` on the model word at the time it is
-sent. This is exact for every set sent before the test, because a sub-bank issues in request
-order and a later set can only merge into an earlier one. It is also exact for a later set to
-the same word when no earlier set to that word is in flight, because the later set then waits
-behind the test. The outcome is free only when a later set could merge into an earlier set
-that the test waits behind, so the bench sends no set to a word while a test of that word is
-unanswered that was sent with a set to the word in flight. A word counts as in flight from its
-set until its sub-bank is next seen with every credit home.
+sent. This is exact, because every set before a test has been written when the test is sent.
+The bench also follows every request through the port register, input register, queue,
+issue stage and pending write by the rules of the Sub-bank section.
 
 Tags are drawn at random among those of no unanswered test, so a result names its sub-bank.
 
 Checks
 ~~~~~~
+
+The checker adds its own rules to these.
 
 .. list-table::
    :header-rows: 1
@@ -511,50 +552,42 @@ Checks
      - check
    * - results
      - The tag belongs to an unanswered test, and results of one sub-bank leave in request
-       order. The hit matches the model. A result comes no earlier than 4 edges after its
-       request (port register, sub-bank input, issue, hit register). Where only one other
-       sub-bank has results, a test that issues on arrival returns within 5 edges, because
-       round robin serves it after at most one of theirs. In ``workload`` every result comes
-       exactly 4 edges after its request.
+       order. The hit matches the model. Every result comes exactly 4 edges after its request
+       (port register, sub-bank input, issue, hit register), and a test without a result
+       by then fails the run.
    * - credits
      - Each 2-bit field is 0 to 2. No sub-bank returns more credits than requests sent 3 edges
-       before (port register, sub-bank input, retire). Every counter is back at
-       ``QUEUE_DEPTH`` at every drain and at the end of the run.
-   * - credits, exact
-     - Where no result can wait at the arbiter (one sub-bank driven at a time, or tests that
-       never queue), the bench follows every request through the input register, queue, issue
-       stage and pending write by the rules of the Sub-bank section, and the count returned in
-       each cycle must equal the requests retired at the edge before. A set that should merge
-       but waits in the queue changes no word, and only this check sees it.
+       before (port register, sub-bank input, retire). The count returned in each cycle must
+       equal the requests that the bench's pipeline retired at the edge before. A set that
+       should merge but waits in the queue changes no word, and only this check sees it.
+       Every counter is back at ``QUEUE_DEPTH`` at every drain and at the end of the run.
    * - ``idle``
-     - Low from the edge after a request is taken to the edge before its credit returns, and
-       for a test to the edge after its result. High from the edge after the last credit
-       returns and the second edge after the last result, when no clear runs. After a clear
-       captured at edge ``c``, low from ``c+1`` to ``c+257`` and high at ``c+258``.
+     - Low from the edge after a request is taken to the edge before its credit returns, for
+       a set that issued also at the edge after its issue, and for a test to the edge after
+       its result. High from the edge after the last credit returns and the second edge
+       after the last result, when no clear runs. After a clear captured at edge ``c``, low
+       from ``c+1`` to ``c+257`` and high at ``c+258``.
    * - clear
      - After a clear, a test of every word set before it misses.
    * - reset
-     - Requests with random fields are offered at every edge with ``rst_n`` low and at the
-       first edge after it rises, and none may be taken: no credit, no result and no changed
+     - Requests offered during a reset are not taken: no credit, no result and no changed
        word. From the third edge of a reset ``idle`` is high and ``rsp_valid`` and
-       ``crd_return`` are low. After the reset nothing from before it appears. The first
-       request goes at the second edge after ``rst_n`` rises.
+       ``crd_return`` are low. After the reset nothing from before it appears, and words
+       without a set in flight keep their value. The first request goes at the second edge
+       after ``rst_n`` rises.
    * - watchdog
      - 600 edges without a request, credit or result while work is out, or 60,000 edges in
        all, fail the run.
 
 Where the specification is silent we chose the simplest behaviour consistent with it:
 
-* The outputs at the first two edges of a reset are not judged. The partition passes
-  ``rst_n`` through its own reset registers, as "takes no request at the first edge after it
-  rises" implies, and the interface gives no figure for the outputs.
+* The outputs at the first two edges of a reset are not judged, as the partition passes
+  ``rst_n`` through its own reset registers and the interface gives no figure for them.
 * A reset of the partition keeps the SRAM words, since only ``clear`` zeroes them. Words with a
   set in flight at the reset, and every word when a clear is running, are unknown until the
   next clear. A test of an unknown word is sent only with a mask that the sets since the
   reset make a hit.
 * A test counts as held during its SRAM read, between the issue stage and the hit register.
-* No request is sent while a clear runs, because the top never sends one and the interface
-  gives no outcome.
 
 Runs
 ~~~~
@@ -573,65 +606,117 @@ Runs
        words. Merge ORs a word with about one bit in eight set into each of the 2,048 words
        in address order. Probe has 2,400 tests of up to eight bits, half of them with the
        mask of a built word.
-     - Exact credits throughout, and every result exactly 4 edges after its test. Each phase
-       must carry one request per cycle from its first request to its last
+     - Each phase must carry one request per cycle from its first request to its last
        (``build_requests_per_cycle``, ``merge_requests_per_cycle``,
        ``probe_requests_per_cycle``). ``activity_start_ns`` and ``activity_end_ns`` bound
        the power window from the first build request to the last probe request, so the
        reset and the first clear are left out.
    * - ``queues``
      - One sub-bank at a time, four bursts each: 1 to 5 sets to distinct words, then 4 to 13
-       tests of those words and of words without a set, some followed by a set to the tested
-       word while the test waits in the queue. Then bursts to all eight sub-banks back to
-       back, with 5, 3, 1 and 0 sets ahead so that their tests issue together. Then 16 rounds
-       in which five sets hold back the tests of one sub-bank while two others take 30 tests
-       each, so results are held at the arbiter. The first round starts on sub-bank 5 with
-       the tests of ``tests/cases/protocol_held_result.txt``, so that case of the protocol
-       models is now driven. For every ordered pair of sub-banks, a lone test in one whose
-       result meets a burst of five queued tests in the other. Then, for each sub-bank, six
-       sets ahead of a stream of 60 tests to it and the next two, so that all three keep
-       full result entries and lose the arbiter several times in a row (see below). Then
-       sets and ten tests in every sub-bank at once.
-     - Exact credits in the first part. Every sub-bank must have had all its credits out
-       (``bank_subbanks_full``, 8). The lone test must return within 5 edges.
-       ``bank_tests_delayed`` counts results later than 4 edges.
+       tests of those words and of words without a set, some followed by another set to the
+       tested word. Then bursts to all eight sub-banks back to back, with 5, 3, 1 and 0 sets
+       ahead. Then, for each sub-bank, 14 sets in consecutive cycles to distinct words, so
+       that its credits run out, and from the first edge after the drain 42 tests in
+       consecutive cycles to it and the next two. Tests in alternate cycles to every ordered
+       pair of sub-banks, so that each hit register empties while another takes a result.
+       Then sets and ten tests in every sub-bank at once.
+     - Every sub-bank must have had all its credits out (``bank_subbanks_full``, 8).
    * - ``merges``
      - In each sub-bank: two or three sets to one word 0 to 5 cycles apart behind 0 to 3
        sets to other words; the design review R2 sequence (X, K1, K2) behind 0 to 3 sets with
        K2 as K1 issues or a cycle later; 14 sets in every cycle to one word behind 0 to 3
        sets to others, and to two and three words. Then 40 rounds of tests and sets of two
-       words after their credits are home.
-     - Exact credits throughout. Every zero bit of the merged word is probed alone in the
-       gap and stream cases. At least one cycle must return 2 credits of one sub-bank.
+       words in turn.
+     - Every zero bit of the merged word is probed alone in the gap and stream cases. At
+       least one cycle must return 2 credits of one sub-bank.
    * - ``clear``
      - Sets to up to 14 words of every sub-bank (word 0 and 255 among them), a clear on the idle
-       partition, tests of every word set before it. Sets and tests to word 255 of all eight
-       sub-banks from the first cycle after ``idle`` rises. Two clears back to back. Mixed
-       bursts, then a last clear.
+       partition, tests of every word set before it. Sets to word 255 of all eight sub-banks
+       from the first cycle after ``idle`` rises, then tests of them. Two clears back to back.
+       Mixed bursts, then a last clear.
      - ``idle`` timing of every clear, and misses after it.
    * - ``reset``
      - A reset of one edge and of four edges on an idle partition, each followed at the first
        edge allowed by a test of a word set before. Two resets (2 and 5 edges) in traffic to
-       all eight sub-banks, each followed at once by a set and a test of it. A reset in the
-       middle of a clear, and a clear at the first edge after a reset.
-     - Words kept across a reset, no request taken during one, ``idle`` high after a reset
-       that stopped a clear.
+       all eight sub-banks, each followed at the first edge allowed by a set, then a test of
+       it. A reset in the middle of a clear, and a clear at the first edge after a reset.
+     - Words kept across a reset, ``idle`` high after a reset that stopped a clear.
    * - ``random``
      - 150 random steps: bursts to one to three sub-banks or all eight, sent in order with
-       gaps or as credits allow, over a pool of four words per sub-bank and random words,
-       masks of 0 to 64 bits and tests of parts of set words; probes, clears, resets and
-       gaps. The seed comes from ``+seed``.
+       gaps or as credits and the kind of request allow, over a pool of four words per
+       sub-bank and random words, masks of 0 to 64 bits and tests of parts of set words;
+       probes, clears, resets and gaps. The seed comes from ``+seed``.
      - Every result and credit.
 
 Every run also prints ``FIGURE cycles``, and ends with ``BENCH PASS``.
 
+Contract cases
+~~~~~~~~~~~~~~
+
+``make bank-contract-negative`` runs each case below and passes only when every run fails
+and its log holds the checker's message for each rule listed. The bench cases are selected
+by ``+test=contract_NAME`` and are not listed in ``designs/jfu_bank.json``. Each breaks one
+rule on a settled partition. The port faults sit between the ports and a renamed copy of the
+partition (``tests/cases/jfu_bank_port_faults.sv``) and are run with ``clear``. The error
+limit is raised for these runs, so that every message up to the checker's own stop is
+printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - case
+     - order
+     - rules reported
+   * - ``test_behind_set``
+     - Two sets to sub-bank 2, then a test to it in the next cycle, which finds the second
+       set queued and is dropped.
+     - one kind, results
+   * - ``test_into_write``
+     - A set to sub-bank 2, then a test to it in the next cycle, which meets the pending
+       write and is dropped.
+     - one kind, results
+   * - ``results_together``
+     - A set to sub-bank 2, a test to it and a test to sub-bank 5 in the next two cycles.
+       A partition that queued the first test would have had both results due in one cycle.
+     - one kind, results
+   * - ``set_after_test``
+     - A test to sub-bank 2, then a set to sub-bank 5 in the next cycle. Both are served.
+     - one kind
+   * - ``clear_busy``
+     - A set, then ``clear`` in the next cycle.
+     - clear
+   * - ``request_in_clear``
+     - A clear after a drain, then a set in the next cycle.
+     - clear
+   * - ``credit_overflow``
+     - 14 sets to distinct words of sub-bank 2 in consecutive cycles, without credits.
+     - credits
+   * - ``request_in_reset``
+     - A request with random fields at the second edge of a four-edge reset and at the first
+       edge after it.
+     - reset
+   * - ``fault_extra_credit``
+     - A single credit of sub-bank 0 from its 30th return on is returned as two.
+     - credits
+   * - ``fault_wrong_tag``
+     - Bit 3 of the tag of the 20th result is inverted.
+     - results
+   * - ``fault_late_result``
+     - The 20th result leaves one edge late.
+     - results
+
+The sub-bank assertion on a dropped test also fires in the first three cases, and the bench
+reports the missing results and credits. In the runs on the RTL both instances of the
+checker report, the one inside the partition and the one in the bench. On the partition's
+netlist only the bench's instance remains.
+
 Results
 ~~~~~~~
 
-RTL at ``QUEUE_DEPTH`` 6, seed 1, clock 0.889 ns, Verilator 5.046 on one thread. The
-results, cycles and figures are those of the partition's sign-off bench check in the run
-``closure_clean``. The times come from ``make bank-bench``, whose build takes about 20 s on
-four threads and is not counted.
+RTL at ``QUEUE_DEPTH`` 6, seed 1, clock 0.889 ns, Verilator 5.046 on one thread, from
+``make bank-bench`` with the checker. The build takes about 20 s on four threads and is not
+counted.
 
 .. list-table::
    :header-rows: 1
@@ -644,38 +729,39 @@ four threads and is not counted.
    * - ``workload``
      - pass
      - 7,166
-     - 0.13
-     - 1.00 requests per cycle in build, merge and probe, every result after 4 edges,
-       window 239.6 to 6,335.5 ns
+     - 0.14
+     - 1.00 requests per cycle in build, merge and probe, window 239.6 to 6,335.5 ns
    * - ``queues``
      - pass
-     - 24,801
-     - 0.50
-     - 2,527 results later than 4 edges, longest 12 edges, all 8 sub-banks full
+     - 27,223
+     - 0.53
+     - all 8 sub-banks full, 56 sends with the last credit
    * - ``merges``
      - pass
-     - 16,684
-     - 0.28
-     - 151 cycles returning 2 credits
+     - 19,769
+     - 0.39
+     - 145 cycles returning 2 credits
    * - ``clear``
      - pass
-     - 2,817
-     - 0.04
+     - 2,849
+     - 0.06
      -
    * - ``reset``
      - pass
-     - 4,055
-     - 0.08
+     - 4,069
+     - 0.09
      -
    * - ``random``
      - pass
-     - 7,045
-     - 0.14
+     - 14,035
+     - 0.28
      -
 
 The six runs take about 2 s together. ``random`` also passed with seeds 1 to 40, the other
 runs with seeds 2 to 8, every run from three random starts of every register and memory and
-from all ones (``make bank-bench-starts``), and every run in the four-state simulator.
+from all ones (``make bank-bench-starts``), and every run in the four-state simulator. The
+waits for a drain at each change of kind make ``random`` about twice as long as it was under
+the wider contract.
 
 The bench counts a cycle at each rising edge and reads the outputs 50 ps after it. From a
 random or all-ones start the interface's copy of the clock falls at time 0, but it never
@@ -684,17 +770,18 @@ the power-up reset, one edge after the partition's two reset registers have rese
 output registers. A copy of the sub-bank whose queue valid bits had no reset passed from a
 zero start and failed from all ones, with credits returned before any request.
 
-The partition's sign-off gate simulation and power checks ran with this bench on the
-synthesized and routed netlists in the run ``closure_clean``. Every run passed on both
-netlists from three random starts and from all ones (12 of 12 items). The power over the
-``workload`` window is 52.67 mW, of which 49.34 mW is in the SRAMs.
-It is an estimate, because the SRAM power rests on the kit's typical-only view of the macro.
+The partition's sign-off gate simulation ran every run with the checker on the synthesized
+netlist of this RTL, from three random starts and from all ones (6 of 6 items). The routed
+netlist and the power over the ``workload`` window were not run again for this RTL.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
 Each fault was put between the ports and a renamed copy of the partition, and run with the
-five runs that came before ``workload``.
+five runs that came before ``workload``. This was done with the bench of the wider contract
+and has not been repeated since, apart from the three port faults of the contract cases,
+which the bench's own checks also reported (an exact credit count and more credits than
+requests, an unknown tag, and a missing result).
 
 .. list-table::
    :header-rows: 1
@@ -735,76 +822,28 @@ than 4 edges and the run failed.
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-With this bench alone the partition's sign-off mutants check in the run ``closure_clean``
-catches 30 of the 30 mutants drawn over all modules and 20 of the 20 drawn in control logic,
-against bars of 26 and 14. One mutant of the first draw (``clearing`` stuck at 1 in a memory
-enable) was set aside by rule and drawn again. An earlier second draw (``--seed 2``) also
-gave 30 of 30 and 20 of 20. Coverage is 100% of the 146 lines and 58 branches. Since the
-partition has no other bench, its sign-off and its release judge exactly these runs.
+With this bench alone the partition's sign-off mutants check catches 30 of the 30 mutants
+drawn over all modules and 20 of the 20 drawn in control logic, against bars of 26 and 14.
+One mutant of the first draw (``clearing`` stuck at 1 in a memory enable) was set aside by
+rule and drawn again. A second draw (``--seed 2``) also gives 30 of 30 and 20 of 20. Coverage
+is 100% of the 115 lines and 38 branches. Since the partition has no other bench, its
+sign-off and its release judge exactly these runs.
 
-When the partition bench was an extra bench beside the top-level bench, the top-level bench
-alone caught 24 and 17 of the first draw. These nine fell to the partition bench only:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - mutant
-     - caught by
-   * - ``result_room`` stuck at 1 in the test issue condition (sub-bank 5)
-     - ``queues``, result out of order
-   * - ``taken`` stuck at 0 as the condition of the held-result tag shift (sub-banks 1
-       and 6)
-     - ``queues`` and ``clear``, unknown tag
-   * - bit 3 of the head tag stuck at 0 (sub-bank 3)
-     - ``random``, unknown tag
-   * - bit 9 of the tag in queue entry 4 stuck at 0 (sub-bank 7)
-     - ``reset``, unknown tag
-   * - bit 0 of the tag in result entry 2 stuck at 1 (sub-bank 3)
-     - ``random``, unknown tag
-   * - ``arrival_set`` stuck at 0 (sub-bank 2)
-     - ``merges``, exact credit count
-   * - ``!entry_test`` stuck at 0 in the same-word match (sub-bank 0)
-     - ``merges``, exact credit count
-   * - ``pending_word == arrival_word`` stuck at 0 (sub-bank 0)
-     - ``merges``, exact credit count
-
-The second draw first left three survivors, each of which now fails ``queues``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - mutant
-     - caught by
-   * - bit 5 of the round-robin priority mask stuck at 1, so sub-bank 5 is never ahead of
-       a lower sub-bank
-     - the lone test in sub-bank 5 against a burst in sub-banks 0 to 4, 7 to 9 edges
-   * - ``taken`` stuck at 1 as the condition of the shift of result entry 2 (sub-bank 3)
-     - the stream behind six sets, a result with tag 0
-   * - ``taken`` inverted as the same condition for the hit bit (sub-bank 5)
-     - the stream behind six sets, hit 0 where 1 was expected
-
-The two shift mutants change only a third result that waits behind two others while its
-sub-bank has lost the arbiter in the cycle before. The bench sends at most one request per
-cycle, so results pile up only where tests queued behind sets are released together. A
-monitor bound into the sub-banks for one trial (it is not part of the bench) found entry 2
-full after such a loss in no run before the stream behind six sets was added. In that
-stream the tests delayed behind the sets leave their arbiter cycles unused, and because a
-test enters and a result leaves in every cycle, the backlog they leave stays to the end of
-the stream.
+The second draw first left one survivor, ``pending_write`` stuck at 0 in the ``busy`` term of
+sub-bank 6. It raises ``idle`` one edge early after the last set's issue, while that set is
+written. The bench then required ``idle`` low only until the edge before a credit returns.
+It now also requires it at the edge after each issue of a set, from its own pipeline, and
+``clear`` catches the mutant.
 
 Limits
 ~~~~~~
 
-* The exact credit check runs only where no result can wait at the arbiter. The
-  specification fixes the arbiter as round robin but not its order, so the bench bounds
-  when a held result leaves only where two sub-banks have results.
-* Held results are seen only through their order, their hit and tag, and that bound. The
-  bench cannot see whether the hit register or the entries behind it hold a result.
-* Tests of words with a set in flight wait for earlier results before a later set to the same
-  word is sent, so the free order of the interface is never driven.
-* Requests are never sent during a clear.
+* The bench and the checker see only the ports. Held work is seen through ``idle``, the
+  credits and the results, and the bench's pipeline is compared with the credits.
+* Requests are never sent during a clear or a reset, and tests never wait for sets, so the
+  partition's outcome for those orders is seen only in the contract cases.
+* The top-level bench carries the checker in ``make bench`` and its four-state runs, but
+  not in the top's sign-off bench and gate simulation checks.
 
 Running the partition bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -814,6 +853,8 @@ Running the partition bench
 every run listed there, with ``+period_ns`` added last. ``make bank-bench-NAME`` runs one
 (``make bank-bench-merges``). ``BANK_BENCH_START`` passes arguments ahead of the run's own,
 and ``make bank-bench-starts`` repeats every run from three random starts and from all ones.
+``make bank-contract-negative`` runs the contract cases, and prints one line for each with
+its rules and whether they tripped. CI runs it after the random and all-ones starts.
 
 The partition's sign-off takes its power from ``workload`` between ``activity_start_ns`` and
 ``activity_end_ns`` (the ``[power]`` table of ``signoff/jfu_bank.toml``).

@@ -79,3 +79,56 @@ bank-bench-starts: $(BANK_BENCH_BIN)
 	exit $$failed
 
 .PHONY: bank-bench bank-bench-starts
+
+# PORT CONTRACT CASES
+# Each case breaks one rule of the partition's port contract, or puts a fault at the ports of a
+# renamed copy of the partition, and passes only when its run fails with the checker's message
+# for each rule listed. The error limit is raised so that the checker, which stops the run six
+# edges after its first error, can also report the missing result of a dropped test.
+BANK_CONTRACT_DIR := $(BANK_BENCH_DIR)/contract
+BANK_CONTRACT_CASES := test_behind_set:one_kind,results test_into_write:one_kind,results \
+                       results_together:one_kind,results set_after_test:one_kind \
+                       clear_busy:clear request_in_clear:clear credit_overflow:credits \
+                       request_in_reset:reset fault_extra_credit:credits \
+                       fault_wrong_tag:results fault_late_result:results
+
+BANK_FAULTS_DIR := $(BANK_BENCH_DIR)/port_faults
+BANK_FAULTS_BIN := $(BANK_FAULTS_DIR)/obj/jfu_bank_tb
+BANK_FAULTS_SOURCES = $(subst rtl/jfu_bank.sv,$(BANK_FAULTS_DIR)/jfu_bank_core.sv,$(BANK_BENCH_SOURCES)) \
+                      tests/cases/jfu_bank_port_faults.sv
+
+$(BANK_FAULTS_BIN): $(BANK_BENCH_SOURCES) $(BANK_BENCH_DESIGN) tests/cases/jfu_bank_port_faults.sv tb/jfu_bank_tb.mk
+	@mkdir -p $(BANK_FAULTS_DIR)
+	@sed 's/^module jfu_bank$$/module jfu_bank_core/' rtl/jfu_bank.sv > $(BANK_FAULTS_DIR)/jfu_bank_core.sv
+	@! cmp -s rtl/jfu_bank.sv $(BANK_FAULTS_DIR)/jfu_bank_core.sv || { echo "NEGATIVE TEST FAILED: the partition was not renamed"; exit 1; }
+	@verilator --binary --timing -j $(THREADS) $(BANK_BENCH_WARNINGS) --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique --top-module jfu_bank_tb \
+	  $(BANK_FAULTS_SOURCES) -v $(BANK_BENCH_CELLS) --Mdir $(BANK_FAULTS_DIR)/obj -o jfu_bank_tb \
+	  > $(BANK_FAULTS_DIR)/build.log 2>&1 || { grep -E "%Error" $(BANK_FAULTS_DIR)/build.log | head -20; exit 1; }
+
+bank-contract-negative: $(BANK_BENCH_BIN) $(BANK_FAULTS_BIN)
+	@mkdir -p $(BANK_CONTRACT_DIR); \
+	failed=0; \
+	for item in $(BANK_CONTRACT_CASES); do \
+	  name=$${item%%:*}; \
+	  rules=$$(echo $${item#*:} | tr , ' '); \
+	  log=$(BANK_CONTRACT_DIR)/$$name.log; \
+	  if [ "$${name#fault_}" != "$$name" ]; then \
+	    command="$(BANK_FAULTS_BIN) +test=clear +fault=$${name#fault_}"; \
+	  else \
+	    command="$(BANK_BENCH_BIN) +test=contract_$$name"; \
+	  fi; \
+	  $$command +verilator+error+limit+100 +period_ns=$(BANK_BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v "^- " $$log | tail -1); \
+	  verdict=tripped; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict="not tripped"; fi; \
+	  for rule in $$rules; do \
+	    grep -q "port contract, $${rule//_/ } rule" $$log || verdict="not tripped"; \
+	  done; \
+	  printf "%-20s %-20s %s\n" "$$name" "$$(echo $${item#*:} | tr _ ' ' | sed 's/,/, /g')" "$$verdict"; \
+	  [ "$$verdict" = tripped ] || failed=1; \
+	done; \
+	exit $$failed
+
+.PHONY: bank-contract-negative

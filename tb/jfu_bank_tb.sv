@@ -66,6 +66,21 @@ module jfu_bank_tb;
     .idle       (bus.idle)
   );
 
+  // PORT CONTRACT
+  jfu_bank_contract u_contract (
+    .clk        (clk),
+    .rst_n      (bus.rst_n),
+    .req_valid  (bus.req_valid),
+    .req_op     (bus.req_op),
+    .req_sub    (bus.req_sub),
+    .req_tag    (bus.req_tag),
+    .rsp_valid  (bus.rsp_valid),
+    .rsp_tag    (bus.rsp_tag),
+    .crd_return (bus.crd_return),
+    .clear      (bus.clear),
+    .idle       (bus.idle)
+  );
+
   // BENCH
   class bench;
 
@@ -89,16 +104,13 @@ module jfu_bank_tb;
       logic [WORD_W-1:0] word;
       logic [63:0]       data;
       logic [7:0]        gap;                // idle cycles ahead of the request when sent in order
-      logic [7:0]        deadline;           // edges from a test to its result at most, 0 for any
     } request_t;
 
     typedef struct packed {
       logic [TAG_W-1:0]  tag;
       logic              hit;
-      logic              locking;            // sent while a set to its word was in flight
       logic [WORD_W-1:0] word;
       logic [31:0]       edge_sent;
-      logic [7:0]        deadline;
     } test_t;
 
     virtual jfu_bank_bench_if bus;
@@ -113,7 +125,6 @@ module jfu_bank_tb;
     int          set_epoch [SUBS][WORDS];    // epoch of the last set sent to the word
     int          epoch [SUBS];               // moves on whenever the sub-bank is seen empty
     bit          touched [SUBS];             // a set was sent in the current epoch
-    int          locks [SUBS][WORDS];        // unanswered tests sent behind a set to their word
     int          watched [$];                // sub-bank * WORDS + word, set since the last clear
     bit          is_watched [SUBS][WORDS];
 
@@ -138,7 +149,6 @@ module jfu_bank_tb;
       logic [WORD_W-1:0] word;
     } slot_t;
 
-    bit          exact_credits = 1'b0;       // one sub-bank driven alone, so no result waits
     slot_t       port_next = '0;             // request offered for the coming edge
     slot_t       port_slot = '0;
     slot_t       input_slot [SUBS];
@@ -150,6 +160,12 @@ module jfu_bank_tb;
     // PLAN
     request_t    plan [$];
     bit          in_order = 1'b1;
+
+    // KIND OF REQUEST
+    bit          kind_known = 1'b0;          // a request was sent since the last reset
+    bit          last_test = 1'b0;
+    bit          drained = 1'b1;             // every credit home and idle high since the last request
+    bit          contract_kept = 1'b1;       // cleared only by the contract cases
 
     // RESET AND CLEAR
     int          reset_edges_left = 0;
@@ -168,8 +184,6 @@ module jfu_bank_tb;
     int          double_credits = 0;
     int          full_credit_sends = 0;
     bit          full_seen [SUBS];           // every credit of the sub-bank was out at once
-    int          delayed_tests = 0;          // results later than an unstalled test's
-    int          longest_result = 0;
     int          quiet_edges = 0;
 
     function new(virtual jfu_bank_bench_if bus_handle);
@@ -178,7 +192,6 @@ module jfu_bank_tb;
         words[sub][word] = '0;
         known[sub][word] = 1'b0;
         set_epoch[sub][word] = -1;
-        locks[sub][word] = 0;
         is_watched[sub][word] = 1'b0;
       end
       foreach (epoch[sub]) begin
@@ -243,11 +256,9 @@ module jfu_bank_tb;
     task finish_bench();
       $display("FIGURE cycles %0d", edge_now);
       $display("FIGURE bank_requests %0d", requests_sent);
-      $display("FIGURE bank_tests_delayed %0d", delayed_tests);
       $display("FIGURE bank_full_credit_sends %0d", full_credit_sends);
       $display("FIGURE bank_subbanks_full %0d", full_seen.sum() with (int'(item)));
       $display("FIGURE bank_double_credit_cycles %0d", double_credits);
-      $display("FIGURE bank_longest_result_edges %0d", longest_result);
       if (errors == 0)
         $display("BENCH PASS");
       else begin
@@ -284,6 +295,8 @@ module jfu_bank_tb;
       end
       tests_sent = 0;
       results = 0;
+      kind_known = 1'b0;
+      drained = 1'b1;
       empty_pipeline();
     endfunction
 
@@ -294,7 +307,6 @@ module jfu_bank_tb;
           words[sub][word] = '0;
           known[sub][word] = 1'b0;
         end
-        locks[sub][word] = 0;
       end
       foreach (epoch[sub]) begin
         epoch[sub]++;
@@ -310,8 +322,7 @@ module jfu_bank_tb;
     endtask
 
     // Follows every request from the port register to the edge that retires it, by issue or
-    // by merge. Tests are taken to issue whenever they reach the head, which holds only while
-    // no other sub-bank has results.
+    // by merge. A test issues as it arrives, because none is sent while a set is in flight.
     task step_pipeline();
       for (int sub = 0; sub < SUBS; sub++) begin
         slot_t arriving;
@@ -371,13 +382,6 @@ module jfu_bank_tb;
       end
     endfunction
 
-    // Only on a settled partition, whose pipeline is empty.
-    task exact_from_here(bit on);
-      settle();
-      empty_pipeline();
-      exact_credits = on;
-    endtask
-
     function bit dirty(int sub, int word);
       return touched[sub] && set_epoch[sub][word] == epoch[sub];
     endfunction
@@ -387,7 +391,7 @@ module jfu_bank_tb;
       for (int sub = 0; sub < SUBS; sub++) begin
         int count;
         count = int'(bus.crd_return[2*sub +: 2]);
-        if (exact_credits && count != credit_due[sub])
+        if (count != credit_due[sub])
           fail($sformatf("sub-bank %0d returned %0d credits, the pipeline retired %0d at edge %0d",
                          sub, count, credit_due[sub], edge_now - 1));
         if (count == 0)
@@ -434,27 +438,32 @@ module jfu_bank_tb;
       if (bus.rsp_hit != wanted.hit)
         fail($sformatf("sub-bank %0d word %0d tag %h: hit %b, expected %b (test sent at edge %0d)",
                        sub, wanted.word, wanted.tag, bus.rsp_hit, wanted.hit, wanted.edge_sent));
-      if (edge_now - wanted.edge_sent < RESULT_EDGES)
-        fail($sformatf("tag %h returned %0d edges after its request", wanted.tag,
-                       edge_now - wanted.edge_sent));
-      if (wanted.deadline != 0 && edge_now - wanted.edge_sent > wanted.deadline)
-        fail($sformatf("sub-bank %0d tag %h returned %0d edges after its request, not %0d",
-                       sub, wanted.tag, edge_now - wanted.edge_sent, wanted.deadline));
-      if (edge_now - wanted.edge_sent > RESULT_EDGES)
-        delayed_tests++;
-      if (edge_now - wanted.edge_sent > longest_result)
-        longest_result = int'(edge_now - wanted.edge_sent);
+      if (edge_now - wanted.edge_sent != RESULT_EDGES)
+        fail($sformatf("tag %h returned %0d edges after its request, not %0d", wanted.tag,
+                       edge_now - wanted.edge_sent, RESULT_EDGES));
 
       waiting[sub].delete(place);
       tag_owner[bus.rsp_tag] = -1;
-      if (wanted.locking)
-        locks[sub][wanted.word]--;
       results++;
     endtask
 
+    // A test without its result when it is due counts as answered, so that one lost result
+    // is reported once.
+    task check_missing();
+      for (int sub = 0; sub < SUBS; sub++)
+        while (waiting[sub].size() > 0 && edge_now - waiting[sub][0].edge_sent >= RESULT_EDGES) begin
+          fail($sformatf("sub-bank %0d tag %h: no result %0d edges after its request", sub,
+                         waiting[sub][0].tag, RESULT_EDGES));
+          tag_owner[waiting[sub][0].tag] = -1;
+          void'(waiting[sub].pop_front());
+          results++;
+        end
+    endtask
+
     // idle at edge k reflects the cycle before it. A request sent at edge e is held until the
-    // cycle before its credit is seen, and a test until its result has left the port.
-    task check_idle();
+    // cycle before its credit is seen, a set that issued until its write, and a test until its
+    // result has left the port.
+    task check_idle(bit writing);
       bit busy;
       bit empty;
       longint previous;
@@ -469,7 +478,7 @@ module jfu_bank_tb;
         if (sent_history[previous][sub] != returned_history[previous][sub])
           empty = 1'b0;
       end
-      if (tests_history[previous] > results_history[earlier])
+      if (writing || tests_history[previous] > results_history[earlier])
         busy = 1'b1;
       if (tests_history[previous] != results_history[earlier])
         empty = 1'b0;
@@ -501,6 +510,8 @@ module jfu_bank_tb;
     // the interface's copy of the clock falls at time 0.
     task cycle();
       longint now;
+      bit outputs_read;
+      bit writing;
       @(posedge bus.clk);
       #(DRIVE_DELAY);
       edge_now++;
@@ -508,8 +519,12 @@ module jfu_bank_tb;
       for (int sub = 0; sub < SUBS; sub++)
         sent_history[now][sub] = sent[sub];
       tests_history[now] = tests_sent;
+      writing = 1'b0;
+      foreach (write_slot[sub])
+        writing |= write_slot[sub].valid;
       step_pipeline();
 
+      outputs_read = edge_now >= reset_edge + RESET_GRACE && rst_sampled;
       if (edge_now < reset_edge + RESET_GRACE)
         ;
       else if (!rst_sampled)
@@ -520,7 +535,8 @@ module jfu_bank_tb;
                          bus.crd_return, bus.idle));
         read_credits();
         read_result();
-        check_idle();
+        check_missing();
+        check_idle(writing);
       end
       for (int sub = 0; sub < SUBS; sub++)
         returned_history[now][sub] = returned[sub];
@@ -540,6 +556,10 @@ module jfu_bank_tb;
         else if (clear_seen_low)
           clearing = 1'b0;
       end
+
+      // A request of the other kind than the last may go from here.
+      if (outputs_read && idle_now && !clearing && !work_out())
+        drained = 1'b1;
 
       // WATCHDOG
       quiet_edges++;
@@ -601,9 +621,10 @@ module jfu_bank_tb;
       bus.req_tag = TAG_W'(random64());
 
       if (!rst_next || edge_now + 1 < first_request_edge) begin
-        bus.req_valid = chance(70);
-        if (!rst_next)
+        if (!rst_next) begin
+          bus.req_valid = chance(70);
           reset_state();
+        end
       end
       else if (clear_next) begin
         bus.clear = 1'b1;
@@ -619,7 +640,7 @@ module jfu_bank_tb;
         end
         watched.delete();
       end
-      else if (!clearing) begin
+      else if (!clearing || !contract_kept) begin
         pick = choose();
         if (pick >= 0) begin
           send(plan[pick]);
@@ -630,7 +651,9 @@ module jfu_bank_tb;
     endtask
 
     function bit can_send(request_t request);
-      return credits[request.sub] > 0 && (request.test || locks[request.sub][request.word] == 0);
+      if (!contract_kept)
+        return 1'b1;
+      return credits[request.sub] > 0 && (!kind_known || request.test == last_test || drained);
     endfunction
 
     // In order, only the head may go, after its gap. Otherwise the first request that can go,
@@ -679,6 +702,9 @@ module jfu_bank_tb;
       requests_sent++;
       port_next = '{valid: 1'b1, test: request.test, sub: request.sub, word: request.word};
       quiet_edges = 0;
+      kind_known = 1'b1;
+      last_test = request.test;
+      drained = 1'b0;
 
       if (request.test) begin
         test_t entry;
@@ -691,12 +717,8 @@ module jfu_bank_tb;
           tag++;
         entry.tag = tag;
         entry.hit = (words[sub][word] & request.data) == request.data;
-        entry.locking = dirty(sub, word);
         entry.word = request.word;
         entry.edge_sent = 32'(edge_now + 1);
-        entry.deadline = request.deadline;
-        if (entry.locking)
-          locks[sub][word]++;
         waiting[sub].push_back(entry);
         tag_owner[tag] = sub;
         tests_sent++;
@@ -713,14 +735,13 @@ module jfu_bank_tb;
     endtask
 
     // SEQUENCE HELPERS
-    task add(bit test, int sub, int word, logic [63:0] data, int gap = 0, int deadline = 0);
+    task add(bit test, int sub, int word, logic [63:0] data, int gap = 0);
       request_t request;
       request.test = test;
       request.sub = SUB_W'(sub);
       request.word = WORD_W'(word);
       request.data = data;
       request.gap = 8'(gap);
-      request.deadline = 8'(deadline);
       plan.push_back(request);
     endtask
 
@@ -884,10 +905,8 @@ module jfu_bank_tb;
       real         activity_start;
       real         activity_end;
       real         phase_start;
-      int          delayed_before;
 
       in_order = 1'b1;
-      exact_from_here(1'b1);
 
       // build
       for (int index = 0; index < BUILD_SETS; index++) begin
@@ -921,34 +940,28 @@ module jfu_bank_tb;
         else
           add(1'b1, sub, random_below(WORDS), random_bits(8));
       end
-      delayed_before = delayed_tests;
       stream("probe", phase_start, activity_end);
       settle();
-      if (delayed_tests != delayed_before)
-        fail($sformatf("%0d probe results later than %0d edges", delayed_tests - delayed_before,
-                       RESULT_EDGES));
-      exact_from_here(1'b0);
       $display("FIGURE activity_start_ns %.1f", activity_start);
       $display("FIGURE activity_end_ns %.1f", activity_end);
     endtask
 
     // QUEUES
+    // Each burst holds sets and then tests of their words. The bench waits for a drain at every
+    // change of kind, so tests find their sub-banks empty.
     task run_queues();
       int leads [4] = '{5, 3, 1, 0};
       in_order = 1'b0;
 
       // one sub-bank at a time
-      exact_from_here(1'b1);
       for (int sub = 0; sub < SUBS; sub++)
         for (int variant = 0; variant < 4; variant++) begin
-          settle();
           burst(sub, 1 + (sub + variant) % 5, 4 + variant * 3);
           settle();
           probe_watched();
         end
-      exact_from_here(1'b0);
 
-      // sub-banks with fewer sets ahead start later, so their tests issue together
+      // bursts to all eight sub-banks back to back, with 5, 3, 1 and 0 sets ahead
       for (int round = 0; round < 8; round++) begin
         for (int index = 0; index < SUBS; index++) begin
           int sub;
@@ -959,82 +972,50 @@ module jfu_bank_tb;
           probe_watched();
       end
 
-      // Five sets hold back the tests of one sub-bank while two others take tests from the
-      // port, so when the sets are written the three compete at the arbiter and results are
-      // held. The first round starts with the tests of tests/cases/protocol_held_result.txt.
-      clear_filter();
-      add(1'b0, 5, 'h11, 64'd1);
-      settle();
-      for (int round = 0; round < 2 * SUBS; round++) begin
-        int target;
-        int list [$];
-        logic [63:0] planned [5];
-        target = (5 + round) % SUBS;
-        if (round == 0)
-          list = '{'h20, 'h21, 'h22, 'h23, 'h24};
-        else
-          pick_words(5, list);
-        foreach (list[index]) begin
-          planned[index] = words[target][list[index]] | random_data();
-          add(1'b0, target, list[index], planned[index]);
-        end
-        if (round == 0)
-          for (int word = 'h10; word <= 'h12; word++)
-            add(1'b1, target, word, 64'd1);
-        for (int count = 0; count < 14; count++)
-          add(1'b1, target, list[count % 5], chance(50) ? part_of(planned[count % 5])
-                                                        : random_bits(2));
-        for (int helper = 1; helper <= 2; helper++) begin
-          int sub;
-          sub = (target + helper * (1 + round / SUBS)) % SUBS;
-          for (int count = 0; count < 30; count++)
-            add(1'b1, sub, random_below(WORDS), chance(50) ? '0 : random_bits(1));
-        end
-        settle();
-      end
-
-      // A lone test whose result meets a burst of results from one other sub-bank. Round
-      // robin must serve it after at most one of them, whichever sub-banks the two are.
+      // A set in every cycle to distinct words of one sub-bank runs out of credits, since the
+      // sub-bank writes one word per two cycles. A test in every cycle follows, spread over that
+      // sub-bank and the next two, and the first test goes at the first edge after the drain.
       in_order = 1'b1;
-      for (int busy_sub = 0; busy_sub < SUBS; busy_sub++)
-        for (int lone_sub = 0; lone_sub < SUBS; lone_sub++) begin
-          int list [$];
-          int place;
-          if (lone_sub == busy_sub)
-            continue;
-          pick_words(2, list);
-          add(1'b0, busy_sub, list[0], random_data());
-          add(1'b0, busy_sub, list[1], random_data());
-          place = 2 + random_below(3);
-          for (int count = 0; count < 5; count++) begin
-            int word;
-            if (count == place)
-              add(1'b1, lone_sub, random_below(WORDS), random_bits(2), 0, RESULT_EDGES + 1);
-            word = list[count % 2];
-            add(1'b1, busy_sub, word, chance(50) ? part_of(words[busy_sub][word]) : random_bits(2));
-          end
-          settle();
-        end
-      in_order = 1'b0;
-
-      // Six sets hold back the first tests of a stream to three sub-banks. The results they
-      // delay miss their turn at the arbiter, and with a test in every cycle and a result in
-      // every cycle the backlog stays until the stream ends. Each of the three then loses the
-      // arbiter several times in a row with all three of its result entries full.
       for (int first = 0; first < SUBS; first++) begin
         int list [$];
-        pick_words(6, list);
-        foreach (list[index])
-          add(1'b0, first, list[index], random_data());
-        for (int count = 0; count < 60; count++) begin
+        logic [63:0] planned [$];
+        pick_words(2 * QUEUE_DEPTH + 2, list);
+        foreach (list[index]) begin
+          planned.push_back(words[first][list[index]] | random_data());
+          add(1'b0, first, list[index], planned[index]);
+        end
+        for (int count = 0; count < 3 * list.size(); count++) begin
           int sub;
           int word;
           sub = (first + count % 3) % SUBS;
-          word = random_below(WORDS);
-          add(1'b1, sub, word, chance(50) ? part_of(words[sub][word]) : random_bits(2));
+          if (sub == first) begin
+            word = list[count / 3];
+            add(1'b1, sub, word, chance(50) ? part_of(planned[count / 3]) : random_bits(2));
+          end
+          else begin
+            word = random_below(WORDS);
+            add(1'b1, sub, word, chance(50) ? part_of(words[sub][word]) : random_bits(2));
+          end
         end
         settle();
       end
+
+      // Tests of two sub-banks in alternate cycles, for every ordered pair, so that every hit
+      // register empties while another takes a result.
+      for (int one = 0; one < SUBS; one++)
+        for (int other = 0; other < SUBS; other++) begin
+          if (other == one)
+            continue;
+          for (int count = 0; count < 4; count++) begin
+            int sub;
+            int word;
+            sub = count % 2 == 0 ? one : other;
+            word = random_below(WORDS);
+            add(1'b1, sub, word, chance(50) ? part_of(words[sub][word]) : random_bits(1));
+          end
+        end
+      settle();
+      in_order = 1'b0;
 
       // sets, then tests of the same words, in every sub-bank at once
       for (int round = 0; round < 4; round++) begin
@@ -1059,7 +1040,6 @@ module jfu_bank_tb;
     // Sets to one word meet the first set in the queue, as it issues and in its pending write.
     task run_merges();
       in_order = 1'b1;
-      exact_from_here(1'b1);
       for (int sub = 0; sub < SUBS; sub++) begin
         for (int ahead = 0; ahead < 4; ahead++)
           for (int gap = 0; gap < 6; gap++) begin
@@ -1130,7 +1110,7 @@ module jfu_bank_tb;
         settle();
       end
 
-      // tests between the sets once their credits are home
+      // tests and sets in turn, each after a drain
       in_order = 1'b0;
       for (int round = 0; round < 40; round++) begin
         int sub;
@@ -1148,7 +1128,6 @@ module jfu_bank_tb;
         probe_word(sub, list[0]);
         probe_word(sub, list[1]);
       end
-      exact_from_here(1'b0);
       if (double_credits == 0)
         fail("no cycle returned two credits of one sub-bank");
       clear_filter();
@@ -1222,8 +1201,8 @@ module jfu_bank_tb;
     task run_reset();
       int list [$];
 
-      // a reset with nothing in flight keeps the words, and requests offered during it and at
-      // the first edge after it are not taken
+      // a reset with nothing in flight keeps the words, and requests offered during it are not
+      // taken
       for (int pulse = 1; pulse <= 4; pulse += 3) begin
         fill(6);
         probe_watched(1);
@@ -1236,7 +1215,7 @@ module jfu_bank_tb;
         settle();
       end
 
-      // reset in mid-traffic, then a set and a test of it at the first edge allowed
+      // reset in mid-traffic, then a set at the first edge allowed and a test of it
       for (int pulse = 2; pulse <= 5; pulse += 3) begin
         for (int sub = 0; sub < SUBS; sub++)
           burst(sub, 1 + random_below(5), 6 + random_below(6));
@@ -1333,6 +1312,63 @@ module jfu_bank_tb;
       probe_watched();
     endtask
 
+    // CONTRACT CASES
+    // Each case breaks one rule of the port contract on a settled partition. The checker on the
+    // partition ports must stop the run, so a case that reaches its end has failed.
+    task run_contract();
+      int list [$];
+      contract_kept = 1'b0;
+      in_order = 1'b1;
+      pick_words(2 * QUEUE_DEPTH + 2, list);
+      case (test_name)
+        "contract_test_behind_set": begin
+          add(1'b0, 2, list[0], random_data());
+          add(1'b0, 2, list[1], random_data());
+          add(1'b1, 2, list[2], random_bits(1));
+        end
+        "contract_test_into_write": begin
+          add(1'b0, 2, list[0], random_data());
+          add(1'b1, 2, list[1], random_bits(1));
+        end
+        // In a partition that queued the test behind the set, its result and that of the test
+        // to sub-bank 5 would both be due at the result port in one cycle.
+        "contract_results_together": begin
+          add(1'b0, 2, list[0], random_data());
+          add(1'b1, 2, list[1], random_bits(1));
+          add(1'b1, 5, list[1], random_bits(1));
+        end
+        "contract_set_after_test": begin
+          add(1'b1, 2, list[0], random_bits(1));
+          add(1'b0, 5, list[1], random_data());
+        end
+        "contract_clear_busy": begin
+          add(1'b0, 2, list[0], random_data());
+          flush();
+          clear_next = 1'b1;
+        end
+        "contract_request_in_clear": begin
+          start_clear();
+          add(1'b0, 2, list[0], random_data());
+        end
+        "contract_credit_overflow":
+          foreach (list[index])
+            add(1'b0, 2, list[index], random_data());
+        // a request with random fields at the second edge of a reset and at the first edge after it
+        "contract_request_in_reset": begin
+          reset_edges_left = 4;
+          for (int count = 0; count < 5; count++) begin
+            cycle();
+            if (count == 1 || count == 4)
+              bus.req_valid = 1'b1;
+          end
+        end
+      endcase
+      flush();
+      cycles(4 * RESULT_EDGES);
+      fail("bench: the order outside the port contract was not reported");
+      finish_bench();
+    endtask
+
     // MAIN
     task run();
       int seed_value;
@@ -1357,6 +1393,9 @@ module jfu_bank_tb;
         "clear": run_clear();
         "reset": run_reset();
         "random": run_random();
+        "contract_test_behind_set", "contract_test_into_write", "contract_results_together",
+        "contract_set_after_test", "contract_clear_busy", "contract_request_in_clear",
+        "contract_credit_overflow", "contract_request_in_reset": run_contract();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
