@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work, by readers who had only the requirements and the
 plan. Each finding below was shown with a concrete case, and the plan was fixed for each.
 A second reading of the plan and the requirements gave cases S1 to S5, which were settled in
-the specification. The last column names the test or run that covers the case. Bench runs are
-described in :doc:`verification`.
+the specification. Case S6 records what the narrowed partition contract of release 1.1 can
+break, and the check that covers it. The last column names the test or run that covers the
+case. Bench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,19 @@ described in :doc:`verification`.
      - The reset is stretched at its root beyond the tree depth, and ingress and egress are
        held until every other register has been reset.
      - bench ``reset`` (one-cycle reset pulse in mid-probe traffic)
+   * - S6
+     - Release 1.1 narrows the partition to the orders that dispatch sends. A later change to
+       dispatch or control that sends a test while a set is still in flight in a partition,
+       for example a mode change whose drain leaves out the partitions' ``idle``, makes the
+       test find a queued set or a pending write. The partition drops it, its row never
+       returns, and the unit stops at its next drain.
+     - high
+     - The port contract is written in :doc:`interface` (section Port contract) and checked
+       at the partition ports in every simulation of the unit and of the partition.
+     - port checker ``tb/jfu_bank_contract.sv`` on all four partitions in every unit bench
+       run and on the partition in its own bench, on RTL and in gate simulation; negative
+       runs of the partition bench in CI (``make bank-contract-negative``); protocol model
+       runs ``credit_link_no_counter`` and ``subbank_pipe_no_drain``
 
 Noted without a failing case: the split of the IR-drop limit (1% partition, 2% top) depends
 on the top's feed points, and the SRAM rows draw about 3.3 W/mm2 locally. Both are checked

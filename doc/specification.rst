@@ -292,13 +292,14 @@ register that takes at most one request per cycle. The SRAM does one access per 
   loop is one cycle. A clear writes zero through the same gate, whose registered write
   qualifier forces the data low. The SRAM is busy with the write, so the next issue is one cycle later.
 * The issuing request is the oldest queue entry, or the input register when the queue is
-  empty. A request in the input register that does not issue and does not merge enters the
+  empty. A set in the input register that does not issue and does not merge enters the
   queue.
-* Test results wait in the hit register and two entries behind it. A test issues only while
-  the results held plus the test in flight leave one of the three free, so a result is never
-  lost when the arbiter holds the hit register, and the issue decision does not wait for the
-  arbiter of its own cycle. A held result therefore stops only its own sub-bank, and tests
-  still issue every cycle while results are taken.
+* The queue holds sets only. A test issues from the input register at the edge after it
+  arrives, because the port contract never sends one while a set is in flight. A test that
+  finds a queued set or a pending write is dropped, and returns neither a result nor a
+  credit.
+* The hit register takes a result in every cycle and is zero when it holds none. Results are
+  never held, since at most one is due in the partition in any cycle.
 
 A set to a word is in flight from its arrival until its write. It is in exactly one of four
 places: the input register, a queue entry, the issue stage (the request that issues this
@@ -330,7 +331,7 @@ so the credit can serve a send at edge 9.
 
 ``idle`` is a registered output that is high when, in the previous cycle, the partition held
 no request in its port register, input registers, queues, issue stage or pending writes, no
-result in a hit register, the entries behind it or the result port, and no clear was
+result in a hit register or the result port, and no clear was
 captured or running. It is high during reset, so that a low left from reset is never taken
 for the first half of the clear handshake. It is one
 cycle behind the partition's state and shorter than the credit path, so every retired
@@ -339,9 +340,8 @@ request is covered by its credit or by ``idle``. The credit-link model in
 state and the drain decision, and unsafe with four.
 
 In probe mode a partition receives at most one test per cycle and every test issues on
-arrival, so results of one partition never meet at the arbiter when the unit is driven
-through its own ports. The hit queue and the arbiter's hold path are kept because the
-partition is a hardened block whose ports allow any request order. ``idle`` falls two edges after the top
+arrival, so results of one partition never meet at the result arbiter, which is an OR of the
+eight hit registers. ``idle`` falls two edges after the top
 raises ``clear``: the partition captures ``clear`` at the first and ``idle`` falls at the
 second.
 
