@@ -3,8 +3,8 @@ set design jfu_bank
 set site asap7sc7p5t
 
 # OUTLINE
-set die_width 182.952
-set die_height 97.20
+set die_width 178.632
+set die_height 94.77
 set core_margin 1.08                           ;# pins sit in the margin, clear of the M5 straps
 set utilization_target 54.0                    ;# percent, cells, taps and macros over the core, after routing
 

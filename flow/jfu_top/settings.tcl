@@ -4,7 +4,7 @@ set site asap7sc7p5t
 
 # OUTLINE
 # Two partitions and the channel across, two partitions and the band up, and the margin all round.
-set bank_size {182.952 97.20}                  ;# x y, must equal the partition abstract
+set bank_size {178.632 94.77}                  ;# x y, must equal the partition abstract
 set core_margin 1.08                           ;# pins sit in the margin
 set channel_width 10.26                        ;# between the two partitions of a row
 set band_height 50.22                          ;# top logic between the partition rows
