@@ -110,11 +110,8 @@ estimate_parasitics -placement
 # HOLD REPAIR
 # The delay cells are barred from every other repair and freed for this one only, because
 # one of them gives the delay of two or three buffers.
-protect_hold_free_nets
 set cells_before_hold [llength [$block getInsts]]
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
+repair_hold
 detailed_placement
 estimate_parasitics -placement
 

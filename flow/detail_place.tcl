@@ -16,20 +16,15 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 
-# HOLD REPAIR
-# Hold delay stays off the nets into the macro pins named in hold_free_pins. A level that
-# clocks its macros early after the tree has that advance already here, so that placement
-# pads no macro input that the tree will cure.
-protect_hold_free_nets
+# HOLD
+# Hold is left to the clock tree stage, since the clocks are still ideal here. A level that
+# clocks its macros early after the tree has that advance already in the hold figures.
 if {[info exists macro_clock_advance]} {
   foreach macro [macro_insts] {
     set_clock_latency -[expr {double($macro_clock_advance)}] \
       [get_pins -of_objects [get_cells [$macro getName]] -filter "name == $macro_clock_pin"]
   }
 }
-set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
 
 # CHECKS
 check_placement
@@ -45,7 +40,6 @@ unset_case_analysis [get_ports $scan_enable]
 # FIGURES
 set figures [placement_figures]
 print_placement_figures $figures
-puts [format "FLOW hold_cells %d" [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]]
 print_timing_figures
 estimate_ir_drop
 check_budgets $figures

@@ -132,10 +132,7 @@ if {"setup" in $repairs} {
   repair_timing -setup
 }
 if {"hold" in $repairs} {
-  protect_hold_free_nets
-  unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_delay_cells
+  repair_hold
 }
 
 # CHANGED CELLS

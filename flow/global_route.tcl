@@ -17,10 +17,7 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
 unset_case_analysis [get_ports $scan_enable]
-protect_hold_free_nets
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_incremental.rpt
 estimate_parasitics -global_routing

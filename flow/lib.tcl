@@ -218,6 +218,20 @@ proc protect_hold_free_nets {} {
   }
 }
 
+# HOLD REPAIR
+# Hold is repaired to the level's margin with the delay cells, which every other repair is
+# barred from. HOLD_REPAIR_OPTIONS carries the layout tool's own options for it.
+proc repair_hold {} {
+  protect_hold_free_nets
+  unset_dont_use $::hold_delay_cells
+  set options {}
+  if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    set options $::env(HOLD_REPAIR_OPTIONS)
+  }
+  repair_timing -hold -hold_margin $::hold_margin {*}$options
+  set_dont_use $::hold_delay_cells
+}
+
 # CLOCK ARRIVAL
 # The rising clock arrival at a pin, midway between early and late, or "" where the clock
 # does not reach it.

@@ -166,6 +166,16 @@ estimate_parasitics -placement
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
 
+# HOLD BEFORE SETUP
+# Setup repair also mends the hold misses that it meets, with plain buffers, since the delay
+# cells are barred for it. The input ports miss hold by up to 33 ps here, so hold is repaired
+# first, with the delay cells.
+set cells_before_hold [llength [$block getInsts]]
+repair_hold
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup is repaired in functional mode. With the scan enable free, its paths into the
 # partitions would ask for 889 ps, which they never get: in shift the period is 10 ns.
@@ -176,11 +186,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # HOLD REPAIR
-protect_hold_free_nets
 set cells_before_hold [llength [$block getInsts]]
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
+repair_hold
 detailed_placement
 estimate_parasitics -placement
 
@@ -195,7 +202,7 @@ report_to cts_skew.txt {report_clock_skew -include_internal_latency}
 # FIGURES
 set figures [placement_figures]
 print_placement_figures $figures
-puts [format "FLOW hold_cells %d" [expr {[llength [$block getInsts]] - $cells_before_hold}]]
+puts [format "FLOW hold_cells %d" [expr {$hold_cells + [llength [$block getInsts]] - $cells_before_hold}]]
 print_timing_figures
 source flow/jfu_top/clock_report.tcl
 check_budgets $figures

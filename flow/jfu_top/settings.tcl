@@ -86,7 +86,7 @@ set place_density 0.55
 set cell_budget 32000                          ;# locked limit; the plan of 16,000 is tracked in runs/
 set slvt_limit 28.0                            ;# percent of placed cells
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICGx*}
-set hold_margin 0
+set hold_margin 3                              ;# ps, for what detailed routing moves after the last repair
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_free_pins {}                          ;# the FIFO SRAMs close no loop, so every pin may take hold buffers
 
