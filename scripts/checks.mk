@@ -172,6 +172,20 @@ check-cell-breakdown-negative:
 	@! cmp -s $(TARGET_BANK_ROUTED) $(BREAKDOWN_NEGATIVE)/renamed.def || { echo "NEGATIVE TEST FAILED: the case changed nothing"; exit 1; }
 	$(call expect_refusal,renamed retire count,$(BREAKDOWN_RENAMED_RUN),$(BREAKDOWN_NEGATIVE)/renamed.log,$(BREAKDOWN_RENAMED_FAULTS))
 
+# HOLD CELLS BY CLASS
+# The path class of every hold cell in both routed levels (runs/hold_cells.rst).
+hold-classes:
+	@mkdir -p $(CHECKS)
+	@status=0; for level_def in jfu_bank:$(TARGET_BANK_ROUTED) jfu_top:$(TARGET_TOP_ROUTED); do \
+	  level=$${level_def%%:*}; \
+	  lefs="$(TECH_LEF) $(SC_LEFS) $(KIT_MACRO_LEFS)"; \
+	  [ $$level = jfu_top ] && lefs="$$lefs $(BANK_LEF)"; \
+	  HOLD_DEF=$${level_def#*:} HOLD_LEFS="$$lefs" HOLD_SETTINGS=flow/$$level/settings.tcl \
+	    openroad -no_init -no_splash -exit scripts/hold_classes.tcl > $(CHECKS)/hold_classes_$$level.log 2>&1 \
+	    || { status=1; tail -3 $(CHECKS)/hold_classes_$$level.log; }; \
+	  grep -E "^HOLD (level|class)" $(CHECKS)/hold_classes_$$level.log; \
+	done; exit $$status
+
 # CLOCK ACROSS LEVELS
 # Both levels flat with their own parasitics, from the files that flat timing reads. The
 # target checks finds them at the finished layouts. Each run lists every sink of every level
@@ -222,7 +236,7 @@ checks: check-scan check-x-reset check-targets check-cell-breakdown check-clock-
 checks-negative: check-scan-negative check-x-reset-negative check-targets-negative check-cell-breakdown-negative \
                  check-clock-levels-negative subbank-distance-negative check-latency-netlists-negative
 
-.PHONY: check-scan-bank check-scan-top check-scan check-scan-negative check-x-reset check-x-reset-negative \
+.PHONY: hold-classes check-scan-bank check-scan-top check-scan check-scan-negative check-x-reset check-x-reset-negative \
         check-targets-placed check-targets check-targets-negative check-cell-breakdown check-cell-breakdown-negative \
         check-clock-levels check-clock-levels-negative \
         checks checks-negative
