@@ -124,3 +124,7 @@ to refuse the placed partition, whose clock port still drives 538 sinks directly
 
 Not checked here: the clock report uses the flow's own extraction. Sign-off's figures for
 the same database are in runs/bank_first_signoff.rst.
+
+Later finding: the 450 hold buffers added on global routes were not caused by moved leaf
+arrivals. No endpoint was under the margin there, and the buffers were padding by the hold
+repair beyond its margin (runs/hold_cells.rst).

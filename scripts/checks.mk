@@ -121,8 +121,8 @@ check-targets:
 TARGET_NEGATIVE := $(CHECKS)/targets_negative
 TARGET_DOUBLED_RUN = $(call target_check,placed,$(TARGET_NEGATIVE)/doubled.def,$(TOP)/3_2_detail_place.def) \
   > $(TARGET_NEGATIVE)/doubled.log 2>&1
-TARGET_DOUBLED_FAULTS = jfu_bank has [0-9]* placed cells$(comma) over the plan of 22270|jfu_bank utilization|\
-  in all$(comma) over the plan of 119550
+TARGET_DOUBLED_FAULTS = jfu_bank has [0-9]* placed cells$(comma) over the plan of 16650|jfu_bank utilization|\
+  in all$(comma) over the plan of 95130
 TARGET_DOUBLED_TOP_RUN = $(call target_check,placed,$(BANK)/3_2_detail_place.def,$(TARGET_NEGATIVE)/doubled_top.def) \
   > $(TARGET_NEGATIVE)/doubled_top.log 2>&1
 TARGET_TOP_RUN = $(call target_check,placed,$(BANK)/3_2_detail_place.def,tests/cases/targets_bad_top.def) \
@@ -138,7 +138,7 @@ check-targets-negative:
 	$(call expect_refusal,doubled cells,$(TARGET_DOUBLED_RUN),$(TARGET_NEGATIVE)/doubled.log,$(TARGET_DOUBLED_FAULTS))
 	@sed -f tests/cases/targets_doubled_cells.sed $(TOP)/3_2_detail_place.def > $(TARGET_NEGATIVE)/doubled_top.def
 	$(call expect_refusal,doubled top cells,$(TARGET_DOUBLED_TOP_RUN),$(TARGET_NEGATIVE)/doubled_top.log,\
-	  jfu_top has [0-9]* placed cells$(comma) over the plan of 30470)
+	  jfu_top has [0-9]* placed cells$(comma) over the plan of 28530)
 	$(call expect_refusal,bad top,$(TARGET_TOP_RUN),$(TARGET_NEGATIVE)/top.log,$(TARGET_TOP_FAULTS))
 	$(call expect_refusal,missing routed DEF,$(TARGET_MISSING_RUN),$(TARGET_NEGATIVE)/missing.log,no DEF $(TARGET_NEGATIVE)/6_final.def)
 
