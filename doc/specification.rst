@@ -454,65 +454,62 @@ The outline is sized from the expected placed area, not the synthesized one. The
 area is the scan-swapped cell area times about 1.2 for the tree and repair, plus up to five
 hold buffers on each flop-launched SRAM input, plus the taps. At 54% utilization of cells
 and macros over the core, eight macros (5,618 um2) and 23,000 cells need a core of about
-190 x 105 um. The trial placements set the frozen outline at 182.952 x 97.20 um, which the
-routed partition fills to 54.1% with 21,162 cells.
+190 x 105 um. The trial placements of release 1.0 set the outline at 182.952 x 97.20 um.
+Release 1.1 narrows the port contract (below), and the routed partition then filled only
+51.3% of that core. Its outline is 178.632 x 94.77 um, which keeps the macro pairs, their
+10.2 um channels and the pin corner, and which the routed partition fills to 54.1% with
+16,350 cells.
 
-The partition accepts any order of requests that the credits allow. Tests and sets may go to
-any sub-bank in any cycle, a test may wait in a queue behind other requests, and results of
-several sub-banks may be due in the same cycle. The top uses only part of this freedom (see
-Credits), but we do not build the partition around the top's present order. A hardened block
-is signed off at its own ports, and its own testbench drives it there with any mix of
-credited requests (:doc:`verification`, section Partition testbench). The block therefore stays correct when
-dispatch changes its order, and no proof about the top is needed to trust it.
+The partition is built for the orders that dispatch sends, which its port contract states
+(:doc:`interface`, section Port contract). Requests in flight are all sets or all tests, a
+change of kind waits for a drain, and the crossbar sends at most one request a cycle. A test
+therefore always finds its sub-bank's queue empty and its SRAM free, and issues at the edge
+after it reaches the sub-bank. The queues hold sets only, each sub-bank keeps one hit
+register, and the result arbiter is an OR of the eight hit registers. Assertions on the
+partition ports hold every simulation to the contract (:doc:`verification`, section
+Partition testbench).
 
-At depth 6 the contract costs the registers below in each partition. The flops are counted
-by register name in the routed netlist. The logic is what the cell breakdown (Sizes) gives to
-those registers, because they are its main loads. The read multiplexer of the queued tags
-feeds the issue-stage tag, which stays, so its cells are the logic of the breakdown's issue
-tag part.
+Release 1.0 accepted any credited order: a test could wait in a queue behind sets, and
+results of several sub-banks could be due in one cycle. We measured what that cost from the
+per-unit breakdown of the routed levels (Sizes, Cell plan). Its cost table counted 736 flops
+and 1,878 cells per partition, from the registers that only the wider contract needed and
+their main loads, and called the figure a lower estimate. The removal saved more, because the
+queue's word, mask and compare logic also shrank, although it lost no flop. Its match no
+longer checks a test bit, and the issue decision no longer weighs a test against the room
+for its result.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - registers
-     - flops
-     - logic cells
-     - cells
-   * - test bit and tag of each queue entry
-     - ``stored_test``, ``stored_tag``
+   * - item, per partition
+     - release 1.0
+     - release 1.1
+   * - test bit and tag of each queue entry (flops)
      - 528
-     - 88
-     - 616
-   * - read multiplexer of the queued tags
-     - none
      - 0
-     - 323
-     - 323
-   * - two held-result entries behind each hit register, and the grant register
-     - ``result_valid``, ``result_hit`` and ``result_tag`` of entries 1 and 2, ``taken``
+   * - held-result entries behind each hit register, and the grant register (flops)
      - 200
-     - 708
-     - 908
-   * - round-robin order of the result arbiter
-     - ``priority_mask``
+     - 0
+   * - round-robin order of the result arbiter (flops)
      - 8
-     - 23
-     - 31
-   * - per partition
-     -
-     - 736
-     - 1,142
-     - 1,878
+     - 0
+   * - flops
+     - 5,920
+     - 5,184
+   * - queue part of the sub-banks (cells)
+     - 11,338
+     - 7,926
+   * - cells of the units (synthesis, without added cells)
+     - 19,237
+     - 14,290
+   * - cells as placed
+     - 21,162
+     - 16,350
+   * - cells as placed in the unit (four partitions and the top)
+     - 113,614
+     - 94,023
 
-That is 12% of the partition's 5,920 flops and 8.9% of its 21,162 cells, or 7,512 cells in
-the four partitions (6.6% of the unit). The figure leaves out hold and repair buffers on these
-paths, which the breakdown counts apart, and logic shared with what would stay, such as the
-shift from entry 1 into the hit register and the test bit's share of the issue decision. It
-is therefore a lower estimate. Without the contract the queues would hold sets alone, each
-sub-bank would keep one hit register, and the arbiter would OR the eight results. That needs
-the top's order written into the partition's port contract and verified at the top, and is
-left for a later area-recovery release.
+The unit is 19,591 cells smaller, 17%, of which 19,248 are in the partitions.
 
 Timing budgets
 ~~~~~~~~~~~~~~
