@@ -40,5 +40,5 @@ reason = "the scan chains are stitched after global placement through the partit
 # A checkerboard of VDD and VSS bumps 32.4 um apart, four points under each 16 um pad, as
 # scripts/bump_sources.tcl writes them from the placed DEF.
 [power]
-sources.VDD = [["M9", 10.530, 3.990], ["M9", 10.530, 7.990], ["M9", 10.530, 11.990], ["M9", 10.530, 15.990], ["M9", 75.330, 3.990], ["M9", 75.330, 7.990], ["M9", 75.330, 11.990], ["M9", 75.330, 15.990], ["M9", 140.130, 3.990], ["M9", 140.130, 7.990], ["M9", 140.130, 11.990], ["M9", 140.130, 15.990], ["M9", 204.930, 3.990], ["M9", 204.930, 7.990], ["M9", 204.930, 11.990], ["M9", 204.930, 15.990], ["M9", 269.730, 3.990], ["M9", 269.730, 7.990], ["M9", 269.730, 11.990], ["M9", 269.730, 15.990], ["M9", 334.530, 3.990], ["M9", 334.530, 7.990], ["M9", 334.530, 11.990], ["M9", 334.530, 15.990], ["M9", 42.930, 36.390], ["M9", 42.930, 40.390], ["M9", 42.930, 44.390], ["M9", 42.930, 48.390], ["M9", 107.730, 36.390], ["M9", 107.730, 40.390], ["M9", 107.730, 44.390], ["M9", 107.730, 48.390], ["M9", 172.530, 36.390], ["M9", 172.530, 40.390], ["M9", 172.530, 44.390], ["M9", 172.530, 48.390], ["M9", 237.330, 36.390], ["M9", 237.330, 40.390], ["M9", 237.330, 44.390], ["M9", 237.330, 48.390], ["M9", 302.130, 36.390], ["M9", 302.130, 40.390], ["M9", 302.130, 44.390], ["M9", 302.130, 48.390], ["M9", 366.930, 36.390], ["M9", 366.930, 40.390], ["M9", 366.930, 44.390], ["M9", 366.930, 48.390], ["M9", 10.530, 68.790], ["M9", 10.530, 72.790], ["M9", 10.530, 76.790], ["M9", 10.530, 80.790], ["M9", 75.330, 68.790], ["M9", 75.330, 72.790], ["M9", 75.330, 76.790], ["M9", 75.330, 80.790], ["M9", 140.130, 68.790], ["M9", 140.130, 72.790], ["M9", 140.130, 76.790], ["M9", 140.130, 80.790], ["M9", 204.930, 68.790], ["M9", 204.930, 72.790], ["M9", 204.930, 76.790], ["M9", 204.930, 80.790], ["M9", 269.730, 68.790], ["M9", 269.730, 72.790], ["M9", 269.730, 76.790], ["M9", 269.730, 80.790], ["M9", 334.530, 68.790], ["M9", 334.530, 72.790], ["M9", 334.530, 76.790], ["M9", 334.530, 80.790], ["M9", 42.930, 101.190], ["M9", 42.930, 105.190], ["M9", 42.930, 109.190], ["M9", 42.930, 113.190], ["M9", 107.730, 101.190], ["M9", 107.730, 105.190], ["M9", 107.730, 109.190], ["M9", 107.730, 113.190], ["M9", 172.530, 101.190], ["M9", 172.530, 105.190], ["M9", 172.530, 109.190], ["M9", 172.530, 113.190], ["M9", 237.330, 101.190], ["M9", 237.330, 105.190], ["M9", 237.330, 109.190], ["M9", 237.330, 113.190], ["M9", 302.130, 101.190], ["M9", 302.130, 105.190], ["M9", 302.130, 109.190], ["M9", 302.130, 113.190], ["M9", 366.930, 101.190], ["M9", 366.930, 105.190], ["M9", 366.930, 109.190], ["M9", 366.930, 113.190], ["M9", 10.530, 133.590], ["M9", 10.530, 137.590], ["M9", 10.530, 141.590], ["M9", 10.530, 145.590], ["M9", 75.330, 133.590], ["M9", 75.330, 137.590], ["M9", 75.330, 141.590], ["M9", 75.330, 145.590], ["M9", 140.130, 133.590], ["M9", 140.130, 137.590], ["M9", 140.130, 141.590], ["M9", 140.130, 145.590], ["M9", 204.930, 133.590], ["M9", 204.930, 137.590], ["M9", 204.930, 141.590], ["M9", 204.930, 145.590], ["M9", 269.730, 133.590], ["M9", 269.730, 137.590], ["M9", 269.730, 141.590], ["M9", 269.730, 145.590], ["M9", 334.530, 133.590], ["M9", 334.530, 137.590], ["M9", 334.530, 141.590], ["M9", 334.530, 145.590], ["M9", 42.930, 165.990], ["M9", 42.930, 169.990], ["M9", 42.930, 173.990], ["M9", 42.930, 177.990], ["M9", 107.730, 165.990], ["M9", 107.730, 169.990], ["M9", 107.730, 173.990], ["M9", 107.730, 177.990], ["M9", 172.530, 165.990], ["M9", 172.530, 169.990], ["M9", 172.530, 173.990], ["M9", 172.530, 177.990], ["M9", 237.330, 165.990], ["M9", 237.330, 169.990], ["M9", 237.330, 173.990], ["M9", 237.330, 177.990], ["M9", 302.130, 165.990], ["M9", 302.130, 169.990], ["M9", 302.130, 173.990], ["M9", 302.130, 177.990], ["M9", 366.930, 165.990], ["M9", 366.930, 169.990], ["M9", 366.930, 173.990], ["M9", 366.930, 177.990], ["M9", 10.530, 198.390], ["M9", 10.530, 202.390], ["M9", 10.530, 206.390], ["M9", 10.530, 210.390], ["M9", 75.330, 198.390], ["M9", 75.330, 202.390], ["M9", 75.330, 206.390], ["M9", 75.330, 210.390], ["M9", 140.130, 198.390], ["M9", 140.130, 202.390], ["M9", 140.130, 206.390], ["M9", 140.130, 210.390], ["M9", 204.930, 198.390], ["M9", 204.930, 202.390], ["M9", 204.930, 206.390], ["M9", 204.930, 210.390], ["M9", 269.730, 198.390], ["M9", 269.730, 202.390], ["M9", 269.730, 206.390], ["M9", 269.730, 210.390], ["M9", 334.530, 198.390], ["M9", 334.530, 202.390], ["M9", 334.530, 206.390], ["M9", 334.530, 210.390], ["M9", 42.930, 230.790], ["M9", 42.930, 234.790], ["M9", 42.930, 238.790], ["M9", 42.930, 242.790], ["M9", 107.730, 230.790], ["M9", 107.730, 234.790], ["M9", 107.730, 238.790], ["M9", 107.730, 242.790], ["M9", 172.530, 230.790], ["M9", 172.530, 234.790], ["M9", 172.530, 238.790], ["M9", 172.530, 242.790], ["M9", 237.330, 230.790], ["M9", 237.330, 234.790], ["M9", 237.330, 238.790], ["M9", 237.330, 242.790], ["M9", 302.130, 230.790], ["M9", 302.130, 234.790], ["M9", 302.130, 238.790], ["M9", 302.130, 242.790], ["M9", 366.930, 230.790], ["M9", 366.930, 234.790], ["M9", 366.930, 238.790], ["M9", 366.930, 242.790]]
-sources.VSS = [["M9", 45.630, 3.990], ["M9", 45.630, 7.990], ["M9", 45.630, 11.990], ["M9", 45.630, 15.990], ["M9", 110.430, 3.990], ["M9", 110.430, 7.990], ["M9", 110.430, 11.990], ["M9", 110.430, 15.990], ["M9", 175.230, 3.990], ["M9", 175.230, 7.990], ["M9", 175.230, 11.990], ["M9", 175.230, 15.990], ["M9", 240.030, 3.990], ["M9", 240.030, 7.990], ["M9", 240.030, 11.990], ["M9", 240.030, 15.990], ["M9", 304.830, 3.990], ["M9", 304.830, 7.990], ["M9", 304.830, 11.990], ["M9", 304.830, 15.990], ["M9", 369.630, 3.990], ["M9", 369.630, 7.990], ["M9", 369.630, 11.990], ["M9", 369.630, 15.990], ["M9", 13.230, 36.390], ["M9", 13.230, 40.390], ["M9", 13.230, 44.390], ["M9", 13.230, 48.390], ["M9", 78.030, 36.390], ["M9", 78.030, 40.390], ["M9", 78.030, 44.390], ["M9", 78.030, 48.390], ["M9", 142.830, 36.390], ["M9", 142.830, 40.390], ["M9", 142.830, 44.390], ["M9", 142.830, 48.390], ["M9", 207.630, 36.390], ["M9", 207.630, 40.390], ["M9", 207.630, 44.390], ["M9", 207.630, 48.390], ["M9", 272.430, 36.390], ["M9", 272.430, 40.390], ["M9", 272.430, 44.390], ["M9", 272.430, 48.390], ["M9", 337.230, 36.390], ["M9", 337.230, 40.390], ["M9", 337.230, 44.390], ["M9", 337.230, 48.390], ["M9", 45.630, 68.790], ["M9", 45.630, 72.790], ["M9", 45.630, 76.790], ["M9", 45.630, 80.790], ["M9", 110.430, 68.790], ["M9", 110.430, 72.790], ["M9", 110.430, 76.790], ["M9", 110.430, 80.790], ["M9", 175.230, 68.790], ["M9", 175.230, 72.790], ["M9", 175.230, 76.790], ["M9", 175.230, 80.790], ["M9", 240.030, 68.790], ["M9", 240.030, 72.790], ["M9", 240.030, 76.790], ["M9", 240.030, 80.790], ["M9", 304.830, 68.790], ["M9", 304.830, 72.790], ["M9", 304.830, 76.790], ["M9", 304.830, 80.790], ["M9", 369.630, 68.790], ["M9", 369.630, 72.790], ["M9", 369.630, 76.790], ["M9", 369.630, 80.790], ["M9", 13.230, 101.190], ["M9", 13.230, 105.190], ["M9", 13.230, 109.190], ["M9", 13.230, 113.190], ["M9", 78.030, 101.190], ["M9", 78.030, 105.190], ["M9", 78.030, 109.190], ["M9", 78.030, 113.190], ["M9", 142.830, 101.190], ["M9", 142.830, 105.190], ["M9", 142.830, 109.190], ["M9", 142.830, 113.190], ["M9", 207.630, 101.190], ["M9", 207.630, 105.190], ["M9", 207.630, 109.190], ["M9", 207.630, 113.190], ["M9", 272.430, 101.190], ["M9", 272.430, 105.190], ["M9", 272.430, 109.190], ["M9", 272.430, 113.190], ["M9", 337.230, 101.190], ["M9", 337.230, 105.190], ["M9", 337.230, 109.190], ["M9", 337.230, 113.190], ["M9", 45.630, 133.590], ["M9", 45.630, 137.590], ["M9", 45.630, 141.590], ["M9", 45.630, 145.590], ["M9", 110.430, 133.590], ["M9", 110.430, 137.590], ["M9", 110.430, 141.590], ["M9", 110.430, 145.590], ["M9", 175.230, 133.590], ["M9", 175.230, 137.590], ["M9", 175.230, 141.590], ["M9", 175.230, 145.590], ["M9", 240.030, 133.590], ["M9", 240.030, 137.590], ["M9", 240.030, 141.590], ["M9", 240.030, 145.590], ["M9", 304.830, 133.590], ["M9", 304.830, 137.590], ["M9", 304.830, 141.590], ["M9", 304.830, 145.590], ["M9", 369.630, 133.590], ["M9", 369.630, 137.590], ["M9", 369.630, 141.590], ["M9", 369.630, 145.590], ["M9", 13.230, 165.990], ["M9", 13.230, 169.990], ["M9", 13.230, 173.990], ["M9", 13.230, 177.990], ["M9", 78.030, 165.990], ["M9", 78.030, 169.990], ["M9", 78.030, 173.990], ["M9", 78.030, 177.990], ["M9", 142.830, 165.990], ["M9", 142.830, 169.990], ["M9", 142.830, 173.990], ["M9", 142.830, 177.990], ["M9", 207.630, 165.990], ["M9", 207.630, 169.990], ["M9", 207.630, 173.990], ["M9", 207.630, 177.990], ["M9", 272.430, 165.990], ["M9", 272.430, 169.990], ["M9", 272.430, 173.990], ["M9", 272.430, 177.990], ["M9", 337.230, 165.990], ["M9", 337.230, 169.990], ["M9", 337.230, 173.990], ["M9", 337.230, 177.990], ["M9", 45.630, 198.390], ["M9", 45.630, 202.390], ["M9", 45.630, 206.390], ["M9", 45.630, 210.390], ["M9", 110.430, 198.390], ["M9", 110.430, 202.390], ["M9", 110.430, 206.390], ["M9", 110.430, 210.390], ["M9", 175.230, 198.390], ["M9", 175.230, 202.390], ["M9", 175.230, 206.390], ["M9", 175.230, 210.390], ["M9", 240.030, 198.390], ["M9", 240.030, 202.390], ["M9", 240.030, 206.390], ["M9", 240.030, 210.390], ["M9", 304.830, 198.390], ["M9", 304.830, 202.390], ["M9", 304.830, 206.390], ["M9", 304.830, 210.390], ["M9", 369.630, 198.390], ["M9", 369.630, 202.390], ["M9", 369.630, 206.390], ["M9", 369.630, 210.390], ["M9", 13.230, 230.790], ["M9", 13.230, 234.790], ["M9", 13.230, 238.790], ["M9", 13.230, 242.790], ["M9", 78.030, 230.790], ["M9", 78.030, 234.790], ["M9", 78.030, 238.790], ["M9", 78.030, 242.790], ["M9", 142.830, 230.790], ["M9", 142.830, 234.790], ["M9", 142.830, 238.790], ["M9", 142.830, 242.790], ["M9", 207.630, 230.790], ["M9", 207.630, 234.790], ["M9", 207.630, 238.790], ["M9", 207.630, 242.790], ["M9", 272.430, 230.790], ["M9", 272.430, 234.790], ["M9", 272.430, 238.790], ["M9", 272.430, 242.790], ["M9", 337.230, 230.790], ["M9", 337.230, 234.790], ["M9", 337.230, 238.790], ["M9", 337.230, 242.790]]
+sources.VDD = [["M9", 21.330, 17.760], ["M9", 21.330, 21.760], ["M9", 21.330, 25.760], ["M9", 21.330, 29.760], ["M9", 86.130, 17.760], ["M9", 86.130, 21.760], ["M9", 86.130, 25.760], ["M9", 86.130, 29.760], ["M9", 150.930, 17.760], ["M9", 150.930, 21.760], ["M9", 150.930, 25.760], ["M9", 150.930, 29.760], ["M9", 215.730, 17.760], ["M9", 215.730, 21.760], ["M9", 215.730, 25.760], ["M9", 215.730, 29.760], ["M9", 280.530, 17.760], ["M9", 280.530, 21.760], ["M9", 280.530, 25.760], ["M9", 280.530, 29.760], ["M9", 345.330, 17.760], ["M9", 345.330, 21.760], ["M9", 345.330, 25.760], ["M9", 345.330, 29.760], ["M9", 53.730, 50.160], ["M9", 53.730, 54.160], ["M9", 53.730, 58.160], ["M9", 53.730, 62.160], ["M9", 118.530, 50.160], ["M9", 118.530, 54.160], ["M9", 118.530, 58.160], ["M9", 118.530, 62.160], ["M9", 183.330, 50.160], ["M9", 183.330, 54.160], ["M9", 183.330, 58.160], ["M9", 183.330, 62.160], ["M9", 248.130, 50.160], ["M9", 248.130, 54.160], ["M9", 248.130, 58.160], ["M9", 248.130, 62.160], ["M9", 312.930, 50.160], ["M9", 312.930, 54.160], ["M9", 312.930, 58.160], ["M9", 312.930, 62.160], ["M9", 21.330, 82.560], ["M9", 21.330, 86.560], ["M9", 21.330, 90.560], ["M9", 21.330, 94.560], ["M9", 86.130, 82.560], ["M9", 86.130, 86.560], ["M9", 86.130, 90.560], ["M9", 86.130, 94.560], ["M9", 150.930, 82.560], ["M9", 150.930, 86.560], ["M9", 150.930, 90.560], ["M9", 150.930, 94.560], ["M9", 215.730, 82.560], ["M9", 215.730, 86.560], ["M9", 215.730, 90.560], ["M9", 215.730, 94.560], ["M9", 280.530, 82.560], ["M9", 280.530, 86.560], ["M9", 280.530, 90.560], ["M9", 280.530, 94.560], ["M9", 345.330, 82.560], ["M9", 345.330, 86.560], ["M9", 345.330, 90.560], ["M9", 345.330, 94.560], ["M9", 53.730, 114.960], ["M9", 53.730, 118.960], ["M9", 53.730, 122.960], ["M9", 53.730, 126.960], ["M9", 118.530, 114.960], ["M9", 118.530, 118.960], ["M9", 118.530, 122.960], ["M9", 118.530, 126.960], ["M9", 183.330, 114.960], ["M9", 183.330, 118.960], ["M9", 183.330, 122.960], ["M9", 183.330, 126.960], ["M9", 248.130, 114.960], ["M9", 248.130, 118.960], ["M9", 248.130, 122.960], ["M9", 248.130, 126.960], ["M9", 312.930, 114.960], ["M9", 312.930, 118.960], ["M9", 312.930, 122.960], ["M9", 312.930, 126.960], ["M9", 21.330, 147.360], ["M9", 21.330, 151.360], ["M9", 21.330, 155.360], ["M9", 21.330, 159.360], ["M9", 86.130, 147.360], ["M9", 86.130, 151.360], ["M9", 86.130, 155.360], ["M9", 86.130, 159.360], ["M9", 150.930, 147.360], ["M9", 150.930, 151.360], ["M9", 150.930, 155.360], ["M9", 150.930, 159.360], ["M9", 215.730, 147.360], ["M9", 215.730, 151.360], ["M9", 215.730, 155.360], ["M9", 215.730, 159.360], ["M9", 280.530, 147.360], ["M9", 280.530, 151.360], ["M9", 280.530, 155.360], ["M9", 280.530, 159.360], ["M9", 345.330, 147.360], ["M9", 345.330, 151.360], ["M9", 345.330, 155.360], ["M9", 345.330, 159.360], ["M9", 53.730, 179.760], ["M9", 53.730, 183.760], ["M9", 53.730, 187.760], ["M9", 53.730, 191.760], ["M9", 118.530, 179.760], ["M9", 118.530, 183.760], ["M9", 118.530, 187.760], ["M9", 118.530, 191.760], ["M9", 183.330, 179.760], ["M9", 183.330, 183.760], ["M9", 183.330, 187.760], ["M9", 183.330, 191.760], ["M9", 248.130, 179.760], ["M9", 248.130, 183.760], ["M9", 248.130, 187.760], ["M9", 248.130, 191.760], ["M9", 312.930, 179.760], ["M9", 312.930, 183.760], ["M9", 312.930, 187.760], ["M9", 312.930, 191.760], ["M9", 21.330, 212.160], ["M9", 21.330, 216.160], ["M9", 21.330, 220.160], ["M9", 21.330, 224.160], ["M9", 86.130, 212.160], ["M9", 86.130, 216.160], ["M9", 86.130, 220.160], ["M9", 86.130, 224.160], ["M9", 150.930, 212.160], ["M9", 150.930, 216.160], ["M9", 150.930, 220.160], ["M9", 150.930, 224.160], ["M9", 215.730, 212.160], ["M9", 215.730, 216.160], ["M9", 215.730, 220.160], ["M9", 215.730, 224.160], ["M9", 280.530, 212.160], ["M9", 280.530, 216.160], ["M9", 280.530, 220.160], ["M9", 280.530, 224.160], ["M9", 345.330, 212.160], ["M9", 345.330, 216.160], ["M9", 345.330, 220.160], ["M9", 345.330, 224.160]]
+sources.VSS = [["M9", 56.430, 17.760], ["M9", 56.430, 21.760], ["M9", 56.430, 25.760], ["M9", 56.430, 29.760], ["M9", 121.230, 17.760], ["M9", 121.230, 21.760], ["M9", 121.230, 25.760], ["M9", 121.230, 29.760], ["M9", 186.030, 17.760], ["M9", 186.030, 21.760], ["M9", 186.030, 25.760], ["M9", 186.030, 29.760], ["M9", 250.830, 17.760], ["M9", 250.830, 21.760], ["M9", 250.830, 25.760], ["M9", 250.830, 29.760], ["M9", 315.630, 17.760], ["M9", 315.630, 21.760], ["M9", 315.630, 25.760], ["M9", 315.630, 29.760], ["M9", 24.030, 50.160], ["M9", 24.030, 54.160], ["M9", 24.030, 58.160], ["M9", 24.030, 62.160], ["M9", 88.830, 50.160], ["M9", 88.830, 54.160], ["M9", 88.830, 58.160], ["M9", 88.830, 62.160], ["M9", 153.630, 50.160], ["M9", 153.630, 54.160], ["M9", 153.630, 58.160], ["M9", 153.630, 62.160], ["M9", 218.430, 50.160], ["M9", 218.430, 54.160], ["M9", 218.430, 58.160], ["M9", 218.430, 62.160], ["M9", 283.230, 50.160], ["M9", 283.230, 54.160], ["M9", 283.230, 58.160], ["M9", 283.230, 62.160], ["M9", 348.030, 50.160], ["M9", 348.030, 54.160], ["M9", 348.030, 58.160], ["M9", 348.030, 62.160], ["M9", 56.430, 82.560], ["M9", 56.430, 86.560], ["M9", 56.430, 90.560], ["M9", 56.430, 94.560], ["M9", 121.230, 82.560], ["M9", 121.230, 86.560], ["M9", 121.230, 90.560], ["M9", 121.230, 94.560], ["M9", 186.030, 82.560], ["M9", 186.030, 86.560], ["M9", 186.030, 90.560], ["M9", 186.030, 94.560], ["M9", 250.830, 82.560], ["M9", 250.830, 86.560], ["M9", 250.830, 90.560], ["M9", 250.830, 94.560], ["M9", 315.630, 82.560], ["M9", 315.630, 86.560], ["M9", 315.630, 90.560], ["M9", 315.630, 94.560], ["M9", 24.030, 114.960], ["M9", 24.030, 118.960], ["M9", 24.030, 122.960], ["M9", 24.030, 126.960], ["M9", 88.830, 114.960], ["M9", 88.830, 118.960], ["M9", 88.830, 122.960], ["M9", 88.830, 126.960], ["M9", 153.630, 114.960], ["M9", 153.630, 118.960], ["M9", 153.630, 122.960], ["M9", 153.630, 126.960], ["M9", 218.430, 114.960], ["M9", 218.430, 118.960], ["M9", 218.430, 122.960], ["M9", 218.430, 126.960], ["M9", 283.230, 114.960], ["M9", 283.230, 118.960], ["M9", 283.230, 122.960], ["M9", 283.230, 126.960], ["M9", 348.030, 114.960], ["M9", 348.030, 118.960], ["M9", 348.030, 122.960], ["M9", 348.030, 126.960], ["M9", 56.430, 147.360], ["M9", 56.430, 151.360], ["M9", 56.430, 155.360], ["M9", 56.430, 159.360], ["M9", 121.230, 147.360], ["M9", 121.230, 151.360], ["M9", 121.230, 155.360], ["M9", 121.230, 159.360], ["M9", 186.030, 147.360], ["M9", 186.030, 151.360], ["M9", 186.030, 155.360], ["M9", 186.030, 159.360], ["M9", 250.830, 147.360], ["M9", 250.830, 151.360], ["M9", 250.830, 155.360], ["M9", 250.830, 159.360], ["M9", 315.630, 147.360], ["M9", 315.630, 151.360], ["M9", 315.630, 155.360], ["M9", 315.630, 159.360], ["M9", 24.030, 179.760], ["M9", 24.030, 183.760], ["M9", 24.030, 187.760], ["M9", 24.030, 191.760], ["M9", 88.830, 179.760], ["M9", 88.830, 183.760], ["M9", 88.830, 187.760], ["M9", 88.830, 191.760], ["M9", 153.630, 179.760], ["M9", 153.630, 183.760], ["M9", 153.630, 187.760], ["M9", 153.630, 191.760], ["M9", 218.430, 179.760], ["M9", 218.430, 183.760], ["M9", 218.430, 187.760], ["M9", 218.430, 191.760], ["M9", 283.230, 179.760], ["M9", 283.230, 183.760], ["M9", 283.230, 187.760], ["M9", 283.230, 191.760], ["M9", 348.030, 179.760], ["M9", 348.030, 183.760], ["M9", 348.030, 187.760], ["M9", 348.030, 191.760], ["M9", 56.430, 212.160], ["M9", 56.430, 216.160], ["M9", 56.430, 220.160], ["M9", 56.430, 224.160], ["M9", 121.230, 212.160], ["M9", 121.230, 216.160], ["M9", 121.230, 220.160], ["M9", 121.230, 224.160], ["M9", 186.030, 212.160], ["M9", 186.030, 216.160], ["M9", 186.030, 220.160], ["M9", 186.030, 224.160], ["M9", 250.830, 212.160], ["M9", 250.830, 216.160], ["M9", 250.830, 220.160], ["M9", 250.830, 224.160], ["M9", 315.630, 212.160], ["M9", 315.630, 216.160], ["M9", 315.630, 220.160], ["M9", 315.630, 224.160]]
