@@ -67,7 +67,7 @@ connected and of the right length and polarity. Shift timing and hold are left t
 sign-off's ``shift`` mode. Note that without delays a clock tree is a chain of zero-delay
 buffers, so a flop clocked many buffers later than its neighbour in the chain could take the
 new value in the same edge. The placed netlists have no tree. The routed netlists, with
-their trees, passed in the run ``closure_clean`` (see Results).
+their trees, passed in the run ``closure_1_1`` (see Results).
 
 Unknowns after reset
 --------------------
@@ -115,7 +115,7 @@ routing fails.
      - at most 28% of cells (taps and fill left out)
    * - placed cells
      - partition, top, all (four partitions and the top)
-     - at most the plan of 22,270, 30,470 and 119,550 (first estimate 23,000, 16,000 and
+     - at most the plan of 16,650, 28,530 and 95,130 (first estimate 23,000, 16,000 and
        108,000, printed beside it)
    * - ``fakeram_256x64``
      - partition, top, all
@@ -175,8 +175,10 @@ netlist that is not there.
 Results
 -------
 
-The figures below come from ``make checks`` in the run ``closure_clean`` (``make signoff`` from
-a clean checkout), on the finished layouts of both levels. Every check passed.
+The figures below come from ``make checks`` on the finished layouts of both levels in the
+run ``closure_1_1`` (``make signoff`` from a clean checkout). That ``make signoff`` stopped
+when the top's sign-off failed, so the checks ran on the same layouts, identical byte for
+byte, in another build folder. Every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -185,28 +187,28 @@ a clean checkout), on the finished layouts of both levels. Every check passed.
      - figure
      - result
    * - scan shift, partition
-     - four chains of 1,480, all 256 bits out as shifted in
+     - four chains of 1,296, all 256 bits out as shifted in
      - pass
    * - scan shift, top
-     - eight chains of 3,576 or 3,577 (two partition chains and 616 or 617 top flops)
+     - eight chains of 3,208 or 3,209 (two partition chains and 616 or 617 top flops)
      - pass
    * - unknowns after reset
      - every control output known for 608 cycles, ``in_ready`` high 282 cycles after reset
      - pass
    * - partition utilization, routed
-     - 54.1% of 17,182 um2
+     - 53.8% of 16,343 um2
      - pass
    * - top outline
-     - 378.324 x 246.78 um, 1.53
+     - 369.684 x 241.92 um, 1.53
      - pass
    * - channels
      - 9.72 um, empty
      - pass
    * - SLVT
-     - 0.3% partition, 2.9% top, 1.0% together
+     - 0.7% partition, 3.9% top, 1.6% together
      - pass
    * - placed cells
-     - 21,162 partition, 28,966 top, 113,614 in all
+     - 15,809 partition, 27,123 top, 90,359 in all
      - pass
    * - SRAMs
      - 8, 2 and 34
@@ -216,27 +218,27 @@ a clean checkout), on the finished layouts of both levels. Every check passed.
        M1 to M7, pins on M4 and M5, supply on M1 to M9
      - pass
    * - cell count by unit, partition
-     - 19,237 cells in units, 405 clock tree, 742 hold, 651 repair and 127 port buffers
+     - 14,285 cells in units, 484 clock tree, 285 hold, 628 repair and 127 port buffers
      - pass
    * - cell count by unit, top
-     - 24,425 cells in units, 444 clock tree, 2,833 hold, 810 repair and 441 port buffers,
+     - 24,423 cells in units, 459 clock tree, 982 hold, 805 repair and 441 port buffers,
        13 tie cells
      - pass
    * - clock across levels, register skew
-     - top 12.8 ps at SS and 9.4 ps at FF, each partition 22.8 ps and 13.5 ps
+     - top 12.1 ps at SS and 10.9 ps at FF, each partition 29.8 ps and 16.0 ps
      - pass
    * - clock across levels, partition mean after the top mean
-     - +1.8 to +2.3 ps at SS, +4.0 to +4.3 ps at FF
+     - -5.7 to -5.4 ps at SS, +1.8 to +2.3 ps at FF
      - pass
    * - clock across levels, SRAMs against the register mean
-     - partition -39.4 to -23.3 ps at SS and -24.3 to -13.3 ps at FF (planned -25);
-       top -11.5 to -5.0 ps and -10.8 to -4.8 ps (planned 0)
+     - partition -39.6 to -22.6 ps at SS and -23.0 to -14.0 ps at FF (planned -25);
+       top -15.1 to -8.6 ps and -11.3 to -5.4 ps (planned 0)
      - pass
    * - clock across levels, partition port registers against their partition mean
-     - -7.8 to -2.1 ps at SS, -4.1 to +1.4 ps at FF
+     - -10.9 to +3.1 ps at SS, -4.0 to +5.8 ps at FF
      - no limit
    * - sub-bank distance
-     - nearest sub-bank 6 and farthest sub-bank 0 in every copy, longest path 667.38 um
+     - nearest sub-bank 6 and farthest sub-bank 0 in every copy, longest path 655.41 um
        (``u_bank0``, sub-bank 0)
      - pass
    * - latency, synthesized netlists
@@ -246,11 +248,13 @@ a clean checkout), on the finished layouts of both levels. Every check passed.
      - the same
      - pass
 
-The cell counts stay within the plan. The top and the whole unit are above the first
-estimate of 16,000 and 108,000, which the check prints beside the plan.
+The cell counts stay within the plan. The top is above its first estimate of 16,000, which
+the check prints beside the plan, and the partition and the whole unit are below theirs.
 
 The negative targets are not part of ``make signoff``. ``make checks-negative``, run
-afterwards on the databases of ``closure_clean``, refused every bad case:
+afterwards on the databases of ``closure_1_1``, refused every bad case that it reached. Its
+latency target stopped at its first case, whose edit no longer matches the routed partition
+netlist of release 1.1, so neither latency case ran:
 
 .. list-table::
    :header-rows: 1
@@ -259,40 +263,41 @@ afterwards on the databases of ``closure_clean``, refused every bad case:
      - refused with
    * - tests/cases/scan_broken_link.sed (the first chain link inside the placed partition
        tied low)
-     - chain 2 wrong in 138 of 256 bits
+     - chain 1 wrong in 116 of 256 bits
    * - tests/cases/x_reset_removed.sed (``rsp_valid`` keeps its value in reset)
      - ``rsp_valid`` unknown in every partition from the first checked cycle, 84 unknown
        control outputs
    * - tests/cases/targets_doubled_cells.sed on the placed partition (every cell twice)
-     - 40,030 cells, 73.5% utilization, 185,995 cells in all
+     - 30,012 cells, 71.6% utilization, 145,738 cells in all
    * - the same on the placed top
-     - 51,750 top cells, 131,810 in all
+     - 51,380 top cells, 111,404 in all
    * - tests/cases/targets_bad_top.def (square die, 13 um channels with a cell, one SRAM,
        SLVT cells, a wire and a pin on M8)
      - all nine faults
    * - a routed DEF that does not exist
      - no DEF
-   * - the routed partition with ``priority_mask`` renamed
-     - eight registers that match no unit, and no round-robin order
+   * - the routed partition with its retire count registers renamed
+     - 16 registers that match no unit, and no retire count
    * - the placed netlists of both levels
      - no clock tree in the top or in any partition
    * - tests/cases/clock_levels_root_net.sed
-     - 28 faults, among them a partition register skew of 262.1 ps, a partition mean 103.3 ps
-       after the top mean and the SRAM of sub-bank 0 at -249.2 ps from the register mean, all
+     - 28 faults, among them a partition register skew of 240.3 ps, a partition mean 100.5 ps
+       after the top mean and the SRAM of sub-bank 0 at -226.1 ps from the register mean, all
        at SS
    * - tests/cases/distance_no_sram.sed (the SRAM of sub-bank 5 taken out)
      - no SRAM for sub-bank 5
    * - tests/cases/distance_no_partition.sed (``u_bank2`` taken out of the top)
      - no partition ``u_bank2``
    * - tests/cases/latency_result_held.sed
-     - watchdog after 1,001 edges with one word pending, ``BENCH FAIL``
+     - not run: it ties ``result_valid[0]`` of sub-bank 0 low, and in 1.1 that register is a
+       single ``result_valid``, so the edit changed nothing and the target stopped
    * - a partition netlist that does not exist
-     - no netlist
+     - not run, after the case above
 
 Not yet checked
 ---------------
 
-Every check passed on the layouts of ``closure_clean``. What they leave out:
+Every check passed on the layouts of ``closure_1_1``. What they leave out:
 
 * The scan and latency runs simulate the netlists without delays. They show that the gates
   are connected and count the right cycles, and leave timing to sign-off and flat timing.
@@ -301,3 +306,5 @@ Every check passed on the layouts of ``closure_clean``. What they leave out:
   repeat the random starts of sign-off's gate simulation, which keeps the partitions as RTL.
 * The unknowns check runs on the RTL only.
 * The scan negative case cuts a link in the placed partition netlist, not in the routed one.
+* The latency check was not seen to fail on the 1.1 netlists, because its negative cases did
+  not run (see Results).

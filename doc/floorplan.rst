@@ -24,7 +24,7 @@ partition as its runs left it, then add the channel, the band and a pin margin.
      - size (um)
      - derivation
    * - partition
-     - 182.952 x 97.20
+     - 178.632 x 94.77
      - routed area at 54% utilization (:doc:`budgets`)
    * - channel between the partitions of a row
      - 10.26 planned, 9.72 as placed
@@ -36,11 +36,11 @@ partition as its runs left it, then add the channel, the band and a pin margin.
      - 1.08
      - room for the top pins outside the core
    * - die width
-     - 378.324
-     - 2 x 1.08 + 2 x 182.952 + 10.26
+     - 369.684
+     - 2 x 1.08 + 2 x 178.632 + 10.26
    * - die height
-     - 246.78
-     - 2 x 1.08 + 2 x 97.20 + 50.22
+     - 241.92
+     - 2 x 1.08 + 2 x 94.77 + 50.22
 
 The die is 1.53 times as wide as it is tall, which keeps the 3:2 outline. The plan's
 figure of about 395 x 262 um assumed partitions of 190 x 105 um.
@@ -66,25 +66,25 @@ to the channel. The other copies are mirrored so that their ports also face the 
    * - ``u_bank0``
      - north-west
      - R0
-     - 1.296, 148.439
+     - 1.296, 146.007
      - south edge, east quarter
    * - ``u_bank1``
      - north-east
      - MY
-     - 193.968, 148.439
+     - 189.648, 146.007
      - south edge, west quarter
    * - ``u_bank2``
      - south-west
      - MX
-     - 1.296, 1.113
+     - 1.296, 1.111
      - north edge, east quarter
    * - ``u_bank3``
      - south-east
      - R180
-     - 193.968, 1.113
+     - 189.648, 1.111
      - north edge, west quarter
 
-All four port groups lie on the band edge within 45.7 um of the channel, so the wire from
+All four port groups lie on the band edge within 44.6 um of the channel, so the wire from
 the crossbar to each copy is the same length. The port budgets rely on this.
 
 The copies are not flush with the core corners, for two reasons that the router showed
@@ -97,8 +97,8 @@ The copies are not flush with the core corners, for two reasons that the router 
 * The router lands on a partition pin with a via from M6, and that via covers 27 nm of M5 on
   each side of its center. Where it crosses the inner end of the pin it meets the partition
   obstruction. Each copy therefore moves towards the band, by less than one M6 track, until
-  a track lies 27 nm inside the inner end of its pins: 0.033 um up for the south row and
-  0.061 um down for the north row. The y halo of 1.0 um keeps the band rows where they were.
+  a track lies 27 nm inside the inner end of its pins: 0.031 um up for the south row and
+  0.063 um down for the north row. The y halo of 1.0 um keeps the band rows where they were.
 
 Inside a partition
 ------------------
@@ -113,7 +113,7 @@ Band
 ----
 
 The band runs between the two partition rows. A halo of 1.0 um keeps rows away from the
-partition edges, and 178 rows of cells remain (18,078 um2). From west to east the band holds:
+partition edges, and 178 rows of cells remain (17,663 um2). From west to east the band holds:
 
 * ingress, the four hash lanes and min/max, at the west pins;
 * dispatch, control and the clock root, at the channel;
@@ -125,9 +125,9 @@ fences, because the placement already shows it (runs/top_first_placement.rst).
 The two FIFO SRAMs stand side by side at the east end, both in R0, so that their pins face
 west towards the egress. The eastern SRAM stands on the core edge, and a gap of 5.4 um in
 front of its pins separates it from the western one. Both are centred in the band height and
-then moved up 6 nm, onto the M4 tracks of their pins (y = 102.336 um).
+then moved up 36 nm, onto the M4 tracks of their pins (y = 99.936 um).
 
-The routed band holds 4,574 um2 of cells and taps, 25.3% of its rows. The low figure leaves
+The routed band holds 4,354 um2 of cells and taps, 24.7% of its rows. The low figure leaves
 room for the 316 west pins to fan into the hash lanes, and for the crossbar wires to the four
 port groups.
 
@@ -165,7 +165,7 @@ Pins
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 19
-     - the southern channel, x 184.248 to 193.968
+     - the southern channel, x 179.928 to 189.648
      - M5
 
 The supply pins are the M9 straps of the mesh.
@@ -223,16 +223,16 @@ has a bump every 45.8 um on the diagonal. Each bump is a 16 um pad on one M9 str
 net, given to the drop analysis as four feed points along that strap
 (``scripts/bump_sources.tcl``, ``make jfu_top-bumps``).
 
-The top may drop 2% of the supply, and each partition 1% inside itself. Sign-off counts
-each partition at the 52.5 mW of its own workload run, 210 mW for the four, over a die of
-0.093 mm2. With the mesh at 10.8 um it read 2.36% on VDD, worst inside ``u_bank1``, so the
-mesh pitch was halved, and it then read 1.21% on VDD and 1.04% on VSS
-(runs/top_first_signoff.rst). With the partition's own 0.13% the rails stay under 3%. M8 and
+The top may drop 2% of the supply, and each partition 1% inside itself. Sign-off counts each
+partition at the 52.3 mW of its own workload run, 209 mW for the four, over a die of
+0.089 mm2. With the mesh at 10.8 um, on the 1.0 layouts, it read 2.36% on VDD, worst inside
+``u_bank1``, so the mesh pitch was halved, and it then read 1.21% on VDD and 1.04% on VSS
+(runs/top_first_signoff.rst). With the partition's own 0.15% the rails stay under 3%. M8 and
 M9 allow no strap wider than 2.0 um, and a strap over 1.8 um needs two cuts in every via, so
 the straps stay at 1.6 um and only their pitch changes. The flow's own estimate, with flat
-activity and 40 mW lumped at each partition, reads far less (0.37% and 0.28%) because the kit
-gives M8 and M9 a far lower resistance than sign-off takes. We use it only to compare grids,
-never as the figure.
+activity and 40 mW lumped at each partition, reads far less (0.37% and 0.24% on the routed
+top of ``closure_1_1``) because the kit gives M8 and M9 a far lower resistance than sign-off
+takes. We use it only to compare grids, never as the figure.
 
 Clocking
 --------
@@ -250,13 +250,13 @@ From there the tree builder fans out along the band.
      - place (um)
    * - trunk repeater
      - ``BUFx12f``
-     - 190.9, 99.4
+     - 182.5, 97.7
    * - root
      - ``BUFx12f``
-     - 189.1, 123.4
+     - 185.0, 121.0
    * - FIFO SRAM clock buffer
      - ``BUFx6f``
-     - 332.3, 143.9
+     - 323.7, 141.5
 
 The top tree feeds each partition clock pin earlier than the top registers by that
 partition's own insertion delay, so that the registers on both sides of every partition port
@@ -272,8 +272,8 @@ This is done in two steps:
   After the tree each copy is checked against the partition's own mean register arrival,
   read from the partition's clock report. A copy more than 8 ps early gets a buffer before
   its clock pin, of the size from the tree's buffers that comes nearest. One partition run
-  came out 19 ps early and got them. The current partition comes out 4.3 ps early and gets
-  none.
+  came out 19 ps early and got them. The current partition comes out 6.5 to 7.6 ps early
+  and gets none.
 
 The clock pins of the two FIFO SRAMs are taken off the net while the tree is built, and then
 hung together on one buffer. That buffer is fed from the tree net that brings them nearest
@@ -288,14 +288,14 @@ The routed top, with its own extracted wires and the partitions at their views, 
      - SS
      - FF
    * - top register insertion, min / mean / max (ps)
-     - 346.4 / 351.7 / 359.2
-     - 202.8 / 206.7 / 212.2
+     - 340.0 / 346.2 / 352.1
+     - 195.4 / 200.3 / 206.3
    * - top register skew (ps)
-     - 12.8
-     - 9.4
+     - 12.1
+     - 10.9
    * - FIFO SRAM clock against the register mean (ps)
-     - -11.5 and -5.0
-     - -10.8 and -4.8
+     - -15.1 and -8.6
+     - -11.3 and -5.4
 
 Flat, with both levels as netlists and each with its own extracted wires, the clock levels
 check measures the registers of every level again. It counts the rising-edge flops,
@@ -304,14 +304,14 @@ their clock pins are not counted, and the SRAM clock pins are held to their plan
 on their own. Each run lists every sink of every level with its arrival, port role and
 offset from its level's mean.
 
-The limits of that check come from the hold margins that the routed partition keeps at its
-ports. Both levels count the port budgets from their own register mean with zero hold
-budgets, and the partition closes its ports against its own mean. At FF the worst input is
-``scan_in[1]`` into the head of a chain (``stored_tag[2]`` of entry 0 in sub-bank 0), which
-sign-off finds holding by 11.6 ps with its register 4.1 ps ahead of the mean. The worst
-output is ``crd_return[5]``, which holds by 34.5 ps in the flow's timing with its register
-0.8 ps ahead. Both slacks already count the 8 ps of hold uncertainty, and we keep the flow's
-hold margin of 2 ps. From these figures we derive the following limits:
+The limits of that check come from the hold margins that the routed partition of release 1.0
+kept at its ports. Both levels count the port budgets from their own register mean with zero
+hold budgets, and the partition closes its ports against its own mean. At FF the worst input
+was ``scan_in[1]`` into the head of a chain (``stored_tag[2]`` of entry 0 in sub-bank 0),
+which sign-off found holding by 11.6 ps with its register 4.1 ps ahead of the mean. The worst
+output was ``crd_return[5]``, which held by 34.5 ps in the flow's timing with its register
+0.8 ps ahead. Both slacks already count the 8 ps of hold uncertainty, and the flow then kept
+a hold margin of 2 ps. From these figures we derive the following limits:
 
 * A partition's register mean may lie at most 9 ps after the top register mean or 32 ps
   before it. Such an offset moves every crossing of that partition by the same amount, and
@@ -325,7 +325,7 @@ hold margin of 2 ps. From these figures we derive the following limits:
   which is 25 ps ahead of the register mean in a partition and none at the top.
 
 At SS every margin in this count is about twice as large, so the FF limits are used at both
-corners. The check on the routed layouts of the run ``closure_clean``
+corners. The check on the routed layouts of the run ``closure_1_1``
 (``make check-clock-levels``, part of ``make checks``) gives the same figures for all four
 copies within 0.5 ps. They are shown here for ``u_bank0``:
 
@@ -336,20 +336,20 @@ copies within 0.5 ps. They are shown here for ``u_bank0``:
      - SS
      - FF
    * - partition register insertion, min / mean / max (ps)
-     - 343.6 / 353.5 / 366.4
-     - 203.1 / 210.7 / 216.6
+     - 325.3 / 340.7 / 355.1
+     - 193.2 / 202.5 / 209.3
    * - partition register skew (ps)
-     - 22.8
-     - 13.5
+     - 29.8
+     - 16.0
    * - partition mean against the top mean, four copies (ps)
+     - -5.7 to -5.4
      - +1.8 to +2.3
-     - +4.0 to +4.3
    * - port registers against the partition mean (ps)
-     - -7.8 to -2.1
-     - -4.1 to +1.4
+     - -10.9 to +3.1
+     - -4.0 to +5.8
    * - SRAM clock against the partition register mean (ps)
-     - -39.4 to -23.3
-     - -24.3 to -13.3
+     - -39.6 to -22.6
+     - -23.0 to -14.0
 
 The top registers read as in the table above. An earlier version of the check counted the SRAM clock pins as registers. In each partition
 the pins of sub-banks 4 and 5, 39 ps ahead of the mean at SS, then set the skew at 52.3 ps.
@@ -386,7 +386,7 @@ would leave the partition timing model with a scan input and a data input that s
 together, which the timer refuses. After the tree the top flops of each chain are regrouped
 by the clock leaf that reaches them, as in the partition, so that few scan links cross
 between leaves and need hold delay in shift. ``scan_en`` is left free during the flow, so
-that it gets a buffer tree (191 buffers, eight levels, at most 35 loads a net) and the shift
+that it gets a buffer tree (194 buffers, nine levels, at most 44 loads a net) and the shift
 paths get hold repair.
 
 Nearest and farthest sub-banks
@@ -402,15 +402,15 @@ pins. This is not the routed wire length. The real path also passes the port reg
 the sub-bank input register, so the figures are a lower bound on its wire.
 
 The figures come from ``scripts/subbank_distance.tcl`` (``make subbank-distance``) on the
-layouts of the run ``closure_clean``: the routed partition ``build/jfu_bank/6_final.def`` and
+layouts of the run ``closure_1_1``: the routed partition ``build/jfu_bank/6_final.def`` and
 the routed top ``build/jfu_top/6_final.def`` with its abstract
 ``build/jfu_top/bank/jfu_bank.lef``. The script writes its table to
 ``build/jfu_top/reports/subbank_distance.txt``, and it fails when an SRAM or a partition copy
 is missing (``make subbank-distance-negative``).
 
-Drawn as ``u_bank0``, the request ports are centred at (143.39, 0.04) um and the result
-ports at (146.60, 0.04) um. Every SRAM stands at y = 54.0 um with its inputs centred at
-y = 83.73 um and its outputs at y = 63.13 um, on the pin edge given below.
+Drawn as ``u_bank0``, the request ports are centred at (140.07, 0.04) um and the result
+ports at (143.08, 0.04) um. Every SRAM stands at y = 49.68 um with its inputs centred at
+y = 79.41 um and its outputs at y = 58.81 um, on the pin edge given below.
 
 .. list-table::
    :header-rows: 1
@@ -424,68 +424,68 @@ y = 83.73 um and its outputs at y = 63.13 um, on the pin edge given below.
      - in the partition (um)
    * - 0
      - MY
-     - 1.080, 54.000
+     - 1.080, 49.680
      - 17.79
-     - 209.29
-     - 191.91
-     - 401.20
+     - 201.65
+     - 184.07
+     - 385.71
    * - 1
      - R0
-     - 29.106, 54.000
-     - 29.12
-     - 197.96
-     - 180.58
-     - 378.54
+     - 28.026, 49.680
+     - 28.04
+     - 191.40
+     - 173.82
+     - 365.21
    * - 2
      - MY
-     - 46.386, 54.000
-     - 63.09
-     - 163.98
-     - 146.60
-     - 310.58
+     - 45.306, 49.680
+     - 62.01
+     - 157.42
+     - 139.84
+     - 297.26
    * - 3
      - R0
-     - 74.412, 54.000
-     - 74.42
-     - 152.65
-     - 135.27
-     - 287.92
+     - 72.252, 49.680
+     - 72.26
+     - 147.17
+     - 129.59
+     - 276.76
    * - 4
      - MY
-     - 91.692, 54.000
-     - 108.40
-     - 118.68
-     - 101.29
-     - 219.97
+     - 89.532, 49.680
+     - 106.24
+     - 113.20
+     - 95.61
+     - 208.81
    * - 5
      - R0
-     - 119.718, 54.000
-     - 119.73
-     - 107.35
-     - 89.96
-     - 197.31
+     - 116.478, 49.680
+     - 116.49
+     - 102.95
+     - 85.36
+     - 188.31
    * - 6
      - MY
-     - 136.998, 54.000
-     - 153.71
-     - 94.00
-     - 70.19
-     - 164.19
+     - 133.758, 49.680
+     - 150.47
+     - 89.76
+     - 66.15
+     - 155.92
    * - 7
      - R0
-     - 165.024, 54.000
-     - 165.04
-     - 105.33
-     - 81.52
-     - 186.85
+     - 160.704, 49.680
+     - 160.72
+     - 100.01
+     - 76.40
+     - 176.42
 
 The SRAMs face each other in pairs, so the mirrored one of each pair has its pins on its
-east side. Sub-bank 6 is therefore the nearest, with its pins 10.3 um east of the request
-ports, and not sub-bank 7, whose pins face west and lie 21.7 um east of them. Sub-bank 0, at
+east side. Sub-bank 6 is therefore the nearest, with its pins 10.4 um east of the request
+ports, and not sub-bank 7, whose pins face west and lie 20.7 um east of them. Sub-bank 0, at
 the west end of the row, is the farthest.
 
 The copies are one layout turned, so the partition leg of each sub-bank is the same in all
-four, and the copy adds only its leg to the east pins (centred at 378.28, 112.68 um). The
+four, and the copy adds only its leg to the east pins (centred at 369.64, 101.62 um). The
 nearest and farthest sub-bank are then the same in every partition.
 
 .. list-table::
@@ -499,28 +499,28 @@ nearest and farthest sub-bank are then the same in every partition.
      - farthest, whole path (um)
    * - ``u_bank0``
      - R0
-     - 147.90, 148.48
-     - 266.18
-     - sub-bank 6, 430.37
-     - sub-bank 0, 667.38
+     - 144.38, 146.05
+     - 269.69
+     - sub-bank 6, 425.61
+     - sub-bank 0, 655.41
    * - ``u_bank1``
      - MY
-     - 230.32, 148.48
-     - 183.76
-     - sub-bank 6, 347.96
-     - sub-bank 0, 584.96
+     - 225.20, 146.05
+     - 188.88
+     - sub-bank 6, 344.79
+     - sub-bank 0, 574.59
    * - ``u_bank2``
      - MX
-     - 147.90, 98.27
-     - 244.80
-     - sub-bank 6, 408.99
-     - sub-bank 0, 645.99
+     - 144.38, 95.84
+     - 231.04
+     - sub-bank 6, 386.96
+     - sub-bank 0, 616.75
    * - ``u_bank3``
      - R180
-     - 230.32, 98.27
-     - 162.38
-     - sub-bank 6, 326.57
-     - sub-bank 0, 563.58
+     - 225.20, 95.84
+     - 150.23
+     - sub-bank 6, 306.14
+     - sub-bank 0, 535.94
 
 The longest path is sub-bank 0 of ``u_bank0``, from the north-west copy. The testbench's
 ``latency`` run drives sub-banks 6 and 0 of every partition. Every sub-bank has the same

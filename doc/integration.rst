@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The chip places eight copies of ``jfu_top``, one for each query pipeline. Each copy is a hard
-block of 378.324 x 246.78 um with one clock, one synchronous reset and eight scan chains. Keys
+block of 369.684 x 241.92 um with one clock, one synchronous reset and eight scan chains. Keys
 enter on its west edge from the scan engine, bitmap words leave on its east edge to the join
 engine, and clock, reset and scan use the south edge. Inside, four copies of the
 partition ``jfu_bank`` sit above and below a band of top logic (:doc:`floorplan`). The
@@ -11,19 +11,31 @@ function is in :doc:`specification` and the ports are in :doc:`interface`.
 We give here what the chip needs to place, supply, clock, time and test a copy. Sizes, pins,
 budgets and contracts are design values. Figures measured on the layout come from these runs:
 
-* ``closure_clean`` is ``make signoff`` from a clean checkout. It built both levels to GDS,
-  ran sign-off on each, flat timing across both levels and the project checks.
-* The hand-off run is ``make handoff`` on the routed databases of ``closure_clean``.
+* ``closure_1_1`` is ``make signoff`` from a clean checkout of release 1.1. It built both
+  levels to GDS and ran sign-off on each. Flat timing across both levels and the project
+  checks ran on the same layouts, identical byte for byte, in another build folder.
+* The hand-off run is ``make handoff`` on the routed databases of ``closure_1_1``. It has
+  written the partition's views, and the top's have not been written for release 1.1.
 
-Sign-off in ``closure_clean`` ended ``SIGNOFF PASS`` at both levels, with 28 checks passed
-for ``jfu_bank`` and 29 for ``jfu_top``. Flat timing met setup and hold in both modes at SS
-and FF, and every project check passed (:doc:`checks`). The partition's release run on the
-same layout also ended ``SIGNOFF PASS``, with 29 checks passed.
+Sign-off in ``closure_1_1`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 28 checks passed,
+and the partition's release run on the same layout also ended ``SIGNOFF PASS``, with 29. The
+top ended ``SIGNOFF FAIL``, with 27 checks passed and two failed, so release 1.1 is not
+signed off:
+
+* The static IR drop did not run. The bump feed points in signoff/jfu_top.toml were written
+  for the 1.0 die, and on the 1.1 mesh some lie on no strap of their net: the VSS points at
+  x = 369.63 um, and the points at y = 242.79 um, beyond the ends of the straps.
+* DRC found 20 markers of the M4 spacing rule ``M4.S.2``, a rule that stock blocks do not
+  break. They lie in ``u_bank2`` and ``u_bank3`` at x = 28.05 um of the partition, where the
+  pin edge of the SRAM of sub-bank 1 lies, in the windows that the deck ran on.
+
+Flat timing met setup and hold in both modes at SS and FF, and every project check passed
+(:doc:`checks`).
 
 Outline and pins
 ----------------
 
-The abstract is 378.324 um wide and 246.78 um tall, with its origin at the lower left corner,
+The abstract is 369.684 um wide and 241.92 um tall, with its origin at the lower left corner,
 and describes the unit in R0. The timing views do not depend on orientation. A copy mirrored
 about the x axis (MX) keeps its key pins on the west edge, and one mirrored about the y axis
 swaps west and east.
@@ -41,28 +53,28 @@ swaps west and east.
        ``in_addr[51:0]``, ``in_last``, ``in_ready``
      - 316
      - M4
-     - y 105.612 to 138.636
+     - y 102.636 to 132.876
    * - east
      - ``out_valid``, ``out_ready``, ``out_kind``, ``out_bitmap[63:0]``, ``out_row[31:0]``,
        ``out_count[6:0]``, ``out_last``
      - 107
      - M4
-     - y 98.316 to 147.372
+     - y 95.916 to 120.012
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - M5
-     - x 184.428 to 193.932
+     - x 180.108 to 189.612
    * - whole face
      - ``VDD``, ``VSS``
-     - 69 and 70 straps
+     - 68 and 68 straps
      - M9
      - over the whole outline
 
 Each signal pin is 0.024 um wide and reaches 0.084 um into the outline from its edge. The west
 pins stand on every second M4 track (0.096 um apart), so the chip must fan 316 wires out of
-33 um of edge. The clock pin is at x = 190.86 um in the southern channel between the two lower
-partitions.
+30 um of edge. The clock pin is at x = 182.316 um in the southern channel between the two
+lower partitions.
 
 Keep-outs and routing layers
 ----------------------------
@@ -95,7 +107,7 @@ Supply and bumps
 
 ``VDD`` and ``VSS`` are the M9 straps, and the chip feeds them through bumps. The static drop
 limit of 3% per rail is shared between the top and the partitions (:doc:`budgets`, section IR
-drop). The sign-off analysis that met it assumed this bump pattern:
+drop). The sign-off analysis of release 1.0 met it with this bump pattern:
 
 * a checkerboard of VDD and VSS bumps 32.4 um apart, 12 columns by 8 rows, 48 of each net;
 * the south-west bump is VDD, centred at (10.962, 9.990) um;
@@ -104,6 +116,8 @@ drop). The sign-off analysis that met it assumed this bump pattern:
 
 A sparser pattern, or bumps that miss the straps of their net, voids the figures below. The
 drop ahead of the bumps, in the package and the chip's own distribution, is not part of them.
+The pattern was not rewritten for the smaller die of release 1.1, so the drop at the top and
+over both levels was not measured for 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -113,31 +127,31 @@ drop ahead of the bumps, in the package and the chip's own distribution, is not 
      - VSS
      - run
    * - top
-     - 1.42%
-     - 1.28%
-     - ``closure_clean``
+     - not measured
+     - not measured
+     - ``closure_1_1``
    * - inside a partition
-     - 0.135%
-     - 0.126%
-     - ``closure_clean``
+     - 0.147%
+     - 0.145%
+     - ``closure_1_1``
    * - both levels
-     - 1.55%
-     - 1.41%
+     - not measured
+     - not measured
      -
 
 Clock
 -----
 
 ``clk`` is the only clock, at 889 ps, with no other domain. It enters at the south pin, runs up
-the southern channel to a ``BUFx12f`` repeater at (190.9, 99.4) um where it meets the band,
-and on to the root ``BUFx12f`` at (189.1, 123.4) um. The tree fans out along the band from
+the southern channel to a ``BUFx12f`` repeater at (182.5, 97.7) um where it meets the band,
+and on to the root ``BUFx12f`` at (185.0, 121.0) um. The tree fans out along the band from
 there, and each partition gets its clock early by its own insertion delay, so that the
 registers on both sides of every partition port see the same mean arrival. The unit was closed
 with a ``BUFx4_ASAP7_75t_L`` driving the clock pin, 25 ps of setup and 8 ps of hold
 uncertainty.
 
 The figures count from the clock pin to the top registers, from the top's clock report of
-``closure_clean``:
+``closure_1_1``:
 
 .. list-table::
    :header-rows: 1
@@ -146,20 +160,20 @@ The figures count from the clock pin to the top registers, from the top's clock 
      - SS
      - FF
    * - insertion, least / mean / most (ps)
-     - 346.4 / 351.7 / 359.2
-     - 202.8 / 206.7 / 212.2
+     - 340.0 / 346.2 / 352.1
+     - 195.4 / 200.3 / 206.3
    * - skew of the top registers (ps)
-     - 12.8
-     - 9.4
+     - 12.1
+     - 10.9
    * - partition register mean after the top mean (ps)
-     - +3.7 to +4.1
-     - +4.9 to +5.2
+     - +1.6 to +1.9
+     - +5.2 to +5.7
 
-Sign-off of the top in ``closure_clean`` read a latency of 351.8 ps at SS and 207.7 ps at FF
-and a skew of 11.2 ps. The timing views carry the spread of the tree on the clock pin as
-``min_clock_tree_path`` and ``max_clock_tree_path``. At an ideal input slew these are 283 to
-351 ps at SS, 214 to 262 ps at TT and 174 to 212 ps at FF (hand-off run), and a chip tree
-builder can read them to balance a copy against its own sinks.
+Sign-off of the top in ``closure_1_1`` read a latency of 345.8 ps at SS and 200.9 ps at FF
+and a skew of 11.3 ps. The timing views carry the spread of the tree on the clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``, and a chip tree builder can read them
+to balance a copy against its own sinks. Their figures were not measured for release 1.1,
+whose top views have not been written.
 
 Reset
 -----
@@ -200,7 +214,7 @@ control three edges later, and control then clears the filter.
 The first beat offered once ``in_ready`` is high is accepted at that edge and is processed
 against the empty filter, with seed 0 in build mode. Over its resets the testbench measures at
 most 283 edges from the rise of ``rst_n`` to the first accepted beat
-(``closure_clean``).
+(``closure_1_1``).
 
 Port timing
 -----------
@@ -233,59 +247,16 @@ and each output drives 10 fF.
      - output delay 400 / 0
      - output delay 4,500 / 0
 
-The chip sees the same paths against the edge at the clock pin. The table gives them from the
-hand-off run, with the 5% derates, no uncertainty, an ideal input slew and 10 fF on each
-output. A setup figure is how long before the clock edge an input must be stable, and a
-negative one lets it arrive after the edge. A hold figure is how long after the edge it must
-stay stable.
+The chip sees the same paths against the edge at the clock pin, and the top's timing views
+give them with the 5% derates, no uncertainty, an ideal input slew and 10 fF on each output.
+A setup figure is how long before the clock edge an input must be stable, and a negative one
+lets it arrive after the edge. A hold figure is how long after the edge it must stay stable.
+These figures were not measured for release 1.1, whose top views have not been written, and
+those of release 1.0 do not hold for the 1.1 layout.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - figure
-     - SS (ps)
-     - FF (ps)
-   * - ``in_*`` (west inputs)
-     - setup, worst
-     - 43.6
-     - 6.0
-   * - ``in_*`` (west inputs)
-     - hold, worst
-     - 239.3
-     - 153.2
-   * - ``out_ready``
-     - setup / hold
-     - 71.4 / 241.4
-     - 26.5 / 148.3
-   * - ``rst_n``
-     - setup / hold
-     - 37.0 / 252.2
-     - 7.8 / 150.7
-   * - ``scan_en``
-     - setup / hold
-     - 77.7 / 243.7
-     - 48.3 / 146.2
-   * - ``scan_in``
-     - setup / hold, worst
-     - -66.2 / 221.4
-     - -65.8 / 146.5
-   * - ``out_*`` (east outputs)
-     - clock to output, earliest / latest
-     - 418.5 / 579.1
-     - 242.2 / 321.3
-   * - ``in_ready``
-     - clock to output, earliest / latest
-     - 527.2 / 625.2
-     - 314.8 / 366.2
-   * - ``scan_out``
-     - clock to output, earliest / latest
-     - 430.7 / 617.1
-     - 264.3 / 362.6
-
-The hold figures are large because the insertion delay of the unit lies inside them. A chip
-that clocks its launching registers near the unit's mean arrival sees the budgets of the first
-table instead.
+The hold figures of these views are large because the insertion delay of the unit lies inside
+them. A chip that clocks its launching registers near the unit's mean arrival sees the budgets
+of the table above instead.
 
 Note that the setup and hold arcs of the timing views already carry the unit's 5% derates,
 while their arcs from the clock to the outputs are nominal. The chip's own derates apply to
@@ -299,7 +270,7 @@ accepts that key to the edge that accepts the word, with ``out_ready`` high and 
 sub-bank conflict. The join engine may schedule on that bound for every sub-bank. The testbench's
 ``latency`` run, which drives the nearest and the farthest sub-bank of every partition,
 measures 12 cycles everywhere and 13 for the second word of a beat that closes two groups
-(``closure_clean``). The same run on the synthesized and on the routed netlists of both
+(``closure_1_1``). The same run on the synthesized and on the routed netlists of both
 levels gives the same counts. The unit takes four keys or four filter words in every cycle
 without conflicts.
 
@@ -317,17 +288,17 @@ Shift runs at 100 MHz (10 ns), with the port budgets of the scan column above.
      - length (flops)
      - made of
    * - 0 to 6
-     - 3,576
-     - two partition chains of 1,480, then 616 top flops
+     - 3,208
+     - two partition chains of 1,296, then 616 top flops
    * - 7
-     - 3,577
-     - two partition chains of 1,480, then 617 top flops
+     - 3,209
+     - two partition chains of 1,296, then 617 top flops
 
 Chains 0 and 1 pass ``u_bank0``, 2 and 3 ``u_bank2``, 4 and 5 ``u_bank3``, 6 and 7 ``u_bank1``
 (:doc:`floorplan`, section Scan). The scan flop ``SDFHx1`` has only an inverting output, so
 every stage inverts. Chain 7, of odd length, returns the complement of what was shifted in,
 and the other chains return it as it was. The lengths come from the shift simulation of the
-routed netlists (``make checks`` in ``closure_clean``), which shifted 256 bits through every
+routed netlists (``make checks`` in ``closure_1_1``), which shifted 256 bits through every
 chain.
 
 Power
@@ -340,22 +311,21 @@ Power
      - value
      - run
    * - whole unit, workload at the typical corner
-     - 236.8 mW
-     - ``closure_clean``
+     - 234.7 mW
+     - ``closure_1_1``
    * - four partitions and the two FIFO SRAMs
-     - 223.0 mW
-     - ``closure_clean``
+     - 221.6 mW
+     - ``closure_1_1``
    * - clock, registers and other logic of the top
-     - 2.6, 6.0 and 5.2 mW
-     - ``closure_clean``
+     - 2.6, 5.4 and 5.1 mW
+     - ``closure_1_1``
    * - one partition
-     - 52.7 mW, of which 49.3 mW in its eight SRAMs
-     - ``closure_clean``
+     - 52.3 mW, of which 49.4 mW in its eight SRAMs
+     - ``closure_1_1``
 
 The workload is the testbench's ``workload`` run, which builds, merges and probes at four keys
 or words per cycle. Sign-off counts each partition at the figure of its own run. Eight copies
-take 1.89 W, about 2.5 W/mm2 over their outlines, and the drop figures above were taken at that
-density.
+take 1.88 W, about 2.6 W/mm2 over their outlines.
 
 SRAM model
 ----------
@@ -427,26 +397,26 @@ refusing a bad view.
      - refuses
    * - DEF and GDS
      - the files that the level's sign-off run read, by checksum
-     - both levels match
+     - the partition matches; the top not run for 1.1
      - the top's GDS against the partition's run
    * - abstract
      - the ports of the routed DEF (names, directions, use, layers, shapes and edges), and
        every routing layer closed over the outline
-     - both levels match
+     - the partition matches; the top not run for 1.1
      - the clock pin moved to M4
    * - timing views
      - the netlists with their parasitics at the same corner, the top with the partition
        netlist in all four copies; setup and hold of every input, earliest and latest change
        of every output, within 2 ps
-     - 882 top figures and 254 partition figures at each corner; worst difference 0.88 ps
-       (top, SS)
+     - 254 partition figures at each corner, worst difference 0.40 ps (SS); the top not run
+       for 1.1
      - the top's FF view offered as its SS view
    * - constraints
      - the project's own file of the mode, read by the timer on the routed netlist with its
        parasitics at SS and FF; worst slack in all, from the inputs and to the outputs,
        within 3 ps in the functional mode and 10 ps in shift
-     - all four files at both corners; worst difference 1.3 ps in the functional mode and
-       4.8 ps in shift
+     - both partition files at both corners, worst difference 0.10 ps in the functional mode
+       and 5.98 ps in shift; the top not run for 1.1
      - a functional file without its reference pin
 
 The constraints need a tolerance because the project's files let each timer pick its own

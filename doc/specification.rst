@@ -457,8 +457,8 @@ and macros over the core, eight macros (5,618 um2) and 23,000 cells need a core 
 190 x 105 um. The trial placements of release 1.0 set the outline at 182.952 x 97.20 um.
 Release 1.1 narrows the port contract (below), and the routed partition then filled only
 51.3% of that core. Its outline is 178.632 x 94.77 um, which keeps the macro pairs, their
-10.2 um channels and the pin corner, and which the routed partition fills to 54.1% with
-16,350 cells.
+10.2 um channels and the pin corner, and which the routed partition fills to 53.8% with
+15,809 cells.
 
 The partition is built for the orders that dispatch sends, which its port contract states
 (:doc:`interface`, section Port contract). Requests in flight are all sets or all tests, a
@@ -498,18 +498,20 @@ for its result.
      - 5,184
    * - queue part of the sub-banks (cells)
      - 11,338
-     - 7,926
+     - 7,898
    * - cells of the units (synthesis, without added cells)
      - 19,237
-     - 14,290
+     - 14,285
    * - cells as placed
      - 21,162
-     - 16,350
+     - 15,809
    * - cells as placed in the unit (four partitions and the top)
      - 113,614
-     - 94,023
+     - 90,359
 
-The unit is 19,591 cells smaller, 17%, of which 19,248 are in the partitions.
+The unit is 23,255 cells smaller, 20%, of which 21,412 are in the partitions. The placed
+counts of release 1.1 also carry its new hold repair (run record Hold cells of the routed 1.0
+layouts), which leaves 457 fewer hold cells in each partition and 1,851 fewer at the top.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -539,7 +541,7 @@ Sizes
    * - item
      - plan
    * - cells as placed
-     - 22,270 per partition, 30,470 top, 119,550 in all (see Cell plan)
+     - 16,650 per partition, 28,530 top, 95,130 in all (see Cell plan)
    * - partition utilization
      - 54%
    * - SLVT
@@ -562,11 +564,9 @@ Cell plan
 
 The requirements first estimated 23,000 cells per partition and 16,000 at the top, 108,000
 in all.
-The routed levels hold 21,162 and 28,966 cells, 113,614 in all. The design stays as it is,
-with ``QUEUE_DEPTH`` at 6 and no logic added or removed, and the plan is rebuilt from the
-routed count of each unit. The counts come from the routed partition of run
-``bank_final_signed_off`` and the routed top of run ``top_final_stack_rows`` (runs table),
-and the clean rebuild of run ``closure_clean`` gave the same layouts cell for cell.
+The routed levels of release 1.1 hold 15,809 and 27,123 cells, 90,359 in all. The plan is
+rebuilt from the routed count of each unit of these levels, with ``QUEUE_DEPTH`` at 6. The
+counts come from the routed partition and top of run ``closure_1_1`` (runs table).
 
 .. list-table::
    :header-rows: 1
@@ -577,43 +577,44 @@ and the clean rebuild of run ``closure_clean`` gave the same layouts cell for ce
      - routed
    * - ``jfu_bank``
      - 23,000
-     - 22,270
-     - 21,162
+     - 16,650
+     - 15,809
    * - ``jfu_top``
      - 16,000
-     - 30,470
-     - 28,966
+     - 28,530
+     - 27,123
    * - unit (four partitions and the top)
      - 108,000
-     - 119,550
-     - 113,614
+     - 95,130
+     - 90,359
 
 ``make check-cell-breakdown`` counts the placed cells of each routed level by unit and writes
 build/checks/cell_breakdown.txt. Registers, clock gates and macros keep their hierarchical
 names, which give their unit. Synthesis flattens the logic, so each logic cell takes the unit
 of the registers it drives, as the mean share of its loads with buffers passed through and
 scan pins left out. Logic that drives no register takes the unit of its drivers. A cell that
-feeds several units goes to the one with the largest share, which is the case for 2,250 of
-13,252 logic cells in the partition and 1,524 of 19,446 at the top. Clock tree, hold, repair
+feeds several units goes to the one with the largest share, which is the case for 1,034 of
+9,036 logic cells in the partition and 1,543 of 19,444 at the top. Clock tree, hold, repair
 and port buffers and tie cells are added by the flow and counted apart. Taps, fill and decap
 cells are not placed cells, as in the target check. The check fails when an instance name
 matches no unit or a unit has no instance.
 
 Each row of the plan is the routed count plus 5%, rounded up to 10 cells, and a level's plan
 is the sum of its rows. The margin is for the repair steps, which run again after every
-layout change. On unchanged RTL, three routed layouts of the top gave 28,639 to 29,061 cells
-and two of the partition gave 21,162 and 21,372, a spread of 1.5% and 1.0%. The cells that the
-flow adds are 16% of the top and 9% of the partition. A margin of 5% covers three times the
-largest spread seen and leaves room for the hold buffers of an ECO. The plan stays under the size
-limits that sign-off holds (46,000 per partition, 32,000 at the top).
+layout change. On the unchanged RTL of release 1.0, three routed layouts of the top gave
+28,639 to 29,061 cells and two of the partition gave 21,162 and 21,372, a spread of 1.5% and
+1.0%. The cells that the flow adds are 10% of the top and 10% of the partition. A margin of
+5% covers three times the largest spread seen and leaves room for the hold buffers of an ECO.
+The plan stays under the size limits that sign-off holds (46,000 per partition, 32,000 at the
+top).
 
 Top
 ^^^
 
 The top misses its first estimate mostly in two units, the packer and the hash lanes, which
-alone hold 14,445 cells. The estimate also did not carry the 2,833 hold buffers. Most of them
-sit on register inputs, and 953 come from the hold repair on global routes, which pads ends
-that meet hold narrowly against coupling (run record First routed top).
+alone hold 14,401 cells. The estimate also did not carry the 982 hold buffers, 823 of which
+delay the top's input ports against their hold budget of zero (run record Hold cells of the
+routed 1.0 layouts).
 
 .. list-table::
    :header-rows: 1
@@ -625,69 +626,70 @@ that meet hold narrowly against coupling (run record First routed top).
      - size comes from
    * - ingress
      - 720
-     - 1,562
-     - 1,650
+     - 1,585
+     - 1,670
      - input register and skid buffer for four 64-bit keys and 13-bit addresses, packet
        decode, row numbering
    * - hash lanes (4)
      - 816
-     - 7,311
-     - 7,680
+     - 7,214
+     - 7,580
      - 61 parity trees over the 64 seeded key bits in each lane, about 1,600 logic cells a
        lane
    * - min/max
      - 644
-     - 2,594
+     - 2,591
      - 2,730
      - 32-bit compare trees for the minimum and maximum of two columns over four rows a beat
    * - dispatch
      - 460
-     - 2,539
-     - 2,670
+     - 2,529
+     - 2,660
      - four 87-bit partition request registers with their lane selection, 32 credit
        counters
    * - control
      - 158
-     - 518
-     - 550
+     - 553
+     - 590
      - seed and readback registers, reset stretch, drain and clear handshake
    * - packer
      - 1,525
-     - 7,134
-     - 7,500
+     - 7,187
+     - 7,550
      - sixteen slots of 64 hit bits, each bit written from any of four result ports in one
-       cycle (5,226 cells in the slots)
+       cycle (5,271 cells in the slots)
    * - FIFO
      - 175
-     - 1,241
-     - 1,310
+     - 1,233
+     - 1,300
      - two staging words, packing of two short words into one 128-bit entry, pointers
        (the two SRAMs are macros)
    * - egress
      - 431
-     - 1,526
+     - 1,531
      - 1,610
      - four-entry front buffer, output register, ``out_row`` counter
    * - added by the flow
      -
-     - 4,541
-     - 4,770
-     - 2,833 hold buffers, 810 repair buffers, 444 clock tree buffers, 441 port buffers,
+     - 2,700
+     - 2,840
+     - 982 hold buffers, 805 repair buffers, 459 clock tree buffers, 441 port buffers,
        13 tie cells
    * - ``jfu_top``
      - 4,929
-     - 28,966
-     - 30,470
+     - 27,123
+     - 28,530
      -
 
 Partition
 ^^^^^^^^^
 
 The partition is under its first estimate although its queues grew from four entries to six
-(1,376 flops more). The estimate allowed up to five hold buffers on every flop-launched SRAM
-input. With the SRAM clocks advanced and the scan chains ordered by clock leaf, the routed
-partition needs 742 hold buffers in all (run record Clock tree of jfu_bank). The sub-bank
-rows are totals over the eight sub-banks, and only the whole sub-bank has a plan row.
+(1,200 flops more). The estimate allowed up to five hold buffers on every flop-launched SRAM
+input. With the SRAM clocks advanced, the scan chains ordered by clock leaf and hold repaired
+to its margin alone, the routed partition needs 285 hold buffers in all (run records Clock
+tree of jfu_bank and Hold cells of the routed 1.0 layouts). The sub-bank rows are totals over
+the eight sub-banks, and only the whole sub-bank has a plan row.
 
 .. list-table::
    :header-rows: 1
@@ -698,11 +700,7 @@ rows are totals over the eight sub-banks, and only the whole sub-bank has a plan
      - plan
    * - sub-bank queue words, masks and merge compare (six entries)
      - 3,600
-     - 11,338
-     -
-   * - sub-bank queue test bits and tags
-     - 528
-     - 616
+     - 7,898
      -
    * - sub-bank input register
      - 672
@@ -710,39 +708,35 @@ rows are totals over the eight sub-banks, and only the whole sub-bank has a plan
      -
    * - sub-bank issue-stage tag
      - 80
-     - 403
+     - 160
      -
    * - sub-bank read-modify-write (head multiplexer, pending write, SRAM write data)
      - 592
-     - 4,362
+     - 4,706
      -
    * - sub-bank hit register
      - 96
-     - 384
-     -
-   * - sub-bank held results (two entries and the grant register)
-     - 200
-     - 908
+     - 424
      -
    * - sub-bank retire count
      - 16
-     - 54
+     - 56
      -
    * - sub-banks (8)
-     - 5,784
-     - 18,850
-     - 19,800
+     - 5,056
+     - 14,029
+     - 14,740
    * - port registers
      - 88
      - 92
      - 100
-   * - result arbiter with its round-robin order and result port
-     - 20
-     - 184
-     - 200
+   * - result arbiter and result port
+     - 12
+     - 59
+     - 70
    * - clear engine
      - 9
-     - 41
+     - 40
      - 50
    * - credit port
      - 16
@@ -750,17 +744,16 @@ rows are totals over the eight sub-banks, and only the whole sub-bank has a plan
      - 60
    * - idle and reset
      - 3
-     - 22
-     - 30
+     - 17
+     - 20
    * - added by the flow
      -
-     - 1,925
-     - 2,030
+     - 1,524
+     - 1,610
    * - ``jfu_bank``
-     - 5,920
-     - 21,162
-     - 22,270
+     - 5,184
+     - 15,809
+     - 16,650
 
-The queues hold 56% of the partition. The request-order contract (Partition, in Floorplan)
-accounts for 1,878 of its cells. The added cells are 742 hold buffers, 651 repair buffers,
-405 clock tree buffers and 127 port buffers.
+The queues hold half of the partition. The added cells are 285 hold buffers, 628 repair
+buffers, 484 clock tree buffers and 127 port buffers.

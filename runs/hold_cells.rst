@@ -349,6 +349,9 @@ SS. It was not tried.
 1.1 figures
 -----------
 
+The routed layouts of ``closure_1_1``, classed by ``make hold-classes``, with the slacks of
+their sign-off runs:
+
 .. list-table::
    :header-rows: 1
 
@@ -358,15 +361,66 @@ SS. It was not tried.
      - hold at FF (ps)
      - setup at SS (ps)
    * - partition
-     - (1.1)
-     - (1.1)
-     - (1.1)
-     - (1.1)
+     - 285
+     - 21.4
+     - +5.8
+     - +153.5
    * - top
-     - (1.1)
-     - (1.1)
-     - (1.1)
-     - (1.1)
+     - 982
+     - 78.5
+     - +2.1
+     - +60.8
+
+.. list-table:: Hold cells by class, 1.0 and 1.1
+   :header-rows: 1
+
+   * - class
+     - partition 1.0
+     - partition 1.1
+     - top 1.0
+     - top 1.1
+   * - input ports
+     - 94
+     - 177
+     - 1,800
+     - 823
+   * - partition pins at the top
+     - none
+     - none
+     - 243
+     - 0
+   * - output ports
+     - 0
+     - 0
+     - 6
+     - 0
+   * - scan shift
+     - 221
+     - 51
+     - 230
+     - 26
+   * - SRAM inputs
+     - 318
+     - 41
+     - 217
+     - 78
+   * - functional, register to register
+     - 94
+     - 16
+     - 216
+     - 0
+   * - mixed ends
+     - 15
+     - 0
+     - 121
+     - 55
+   * - all
+     - 742
+     - 285
+     - 2,833
+     - 982
+
+The unit holds 4 x 285 + 982 = 2,122 hold cells in 1.1, against 5,801 in 1.0.
 
 Not checked
 -----------

@@ -30,3 +30,5 @@ top_levels_partition_pass,whole sign-off (SIGNOFF OPEN: gatesim),24334,378.324 x
 bank_eco_forced,ECO with a 14 ps hold margin then final (sign-off timing and layout checks passed),19245,182.952 x 97.20,east quarter,21652,,54.3,67.0,71.2,0,15.4,,0,0,eco_stage.rst
 closure_clean_bank,clean make signoff (SIGNOFF PASS; release SIGNOFF PASS),19245,182.952 x 97.20,east quarter,21162,3678.6,54.1,66.9,71.3,0,10.8,0.3,0,0,closure_clean.rst
 closure_clean_top,clean make signoff (SIGNOFF PASS),24328,378.324 x 246.78,west east south,28966,4574.0,25.3,42.6,42.6,0,10.1,2.9,0,0,closure_clean.rst
+closure_1_1_bank,clean make signoff (SIGNOFF PASS; release SIGNOFF PASS),14293,178.632 x 94.77,east quarter,15809,3181.2,53.8,58.5,143.4,0,6.1,0.7,0,0,closure_1_1.rst
+closure_1_1_top,clean make signoff (SIGNOFF FAIL: ir drc),24350,369.684 x 241.92,west east south,27123,4354.3,24.7,25.2,52.7,0,3.6,3.9,0,20,closure_1_1.rst
