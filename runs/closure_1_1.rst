@@ -36,8 +36,12 @@ that SRAM stands at x = 28.026 um, and its pins end at 28.050 um. The M5 straps 
 2.16 um from x = 2.16 um, so one of them began at 28.08 um, 54 nm inside the SRAM, and its vias
 onto the SRAM's M4 supply bars began at 28.084 um: 34 nm from the M4 wires that end on the
 pins, where the deck asks for 40 nm tip to tip. The SRAM is a black box for the router, whose
-own check passed. At the 1.0 outline no strap came within 0.14 um of a pin edge. The partition's
-own DRC sample (36 of 180 windows) missed the spot.
+own check passed. The partition's own DRC sample (36 of 180 windows) missed the spot.
+
+The 1.0 partition is likely to hold the same fault where no window looked. There a strap ended
+46 nm before the pin edge of sub-bank 6's SRAM, which leaves its vias about 26 nm from the pin
+wires if the router reached those pins as it does elsewhere. No DRC of 1.0 covered that spot,
+and it was not checked further.
 
 The grid script now chooses the strap offset on the M5 track grid that keeps the vias farthest
 from every SRAM pin edge: 0.528 um from the core edge, which leaves 0.636 um.
