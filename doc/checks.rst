@@ -67,7 +67,7 @@ connected and of the right length and polarity. Shift timing and hold are left t
 sign-off's ``shift`` mode. Note that without delays a clock tree is a chain of zero-delay
 buffers, so a flop clocked many buffers later than its neighbour in the chain could take the
 new value in the same edge. The placed netlists have no tree. The routed netlists, with
-their trees, passed in the run ``closure_1_1`` (see Results).
+their trees, passed in the run ``release_1_1`` (see Results).
 
 Unknowns after reset
 --------------------
@@ -176,9 +176,7 @@ Results
 -------
 
 The figures below come from ``make checks`` on the finished layouts of both levels in the
-run ``closure_1_1`` (``make signoff`` from a clean checkout). That ``make signoff`` stopped
-when the top's sign-off failed, so the checks ran on the same layouts, identical byte for
-byte, in another build folder. Every check passed.
+run ``release_1_1``, built from a clean checkout. Every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +203,10 @@ byte, in another build folder. Every check passed.
      - 9.72 um, empty
      - pass
    * - SLVT
-     - 0.7% partition, 3.9% top, 1.6% together
+     - 2.0% partition, 1.6% top, 1.9% together
      - pass
    * - placed cells
-     - 15,809 partition, 27,123 top, 90,359 in all
+     - 15,790 partition, 27,181 top, 90,341 in all
      - pass
    * - SRAMs
      - 8, 2 and 34
@@ -218,27 +216,27 @@ byte, in another build folder. Every check passed.
        M1 to M7, pins on M4 and M5, supply on M1 to M9
      - pass
    * - cell count by unit, partition
-     - 14,285 cells in units, 484 clock tree, 285 hold, 628 repair and 127 port buffers
+     - 14,286 cells in units, 484 clock tree, 277 hold, 616 repair and 127 port buffers
      - pass
    * - cell count by unit, top
-     - 24,423 cells in units, 459 clock tree, 982 hold, 805 repair and 441 port buffers,
+     - 24,294 cells in units, 513 clock tree, 1,075 hold, 847 repair and 439 port buffers,
        13 tie cells
      - pass
    * - clock across levels, register skew
-     - top 12.1 ps at SS and 10.9 ps at FF, each partition 29.8 ps and 16.0 ps
+     - top 15.3 ps at SS and 13.4 ps at FF, each partition 30.1 ps and 15.7 ps
      - pass
    * - clock across levels, partition mean after the top mean
-     - -5.7 to -5.4 ps at SS, +1.8 to +2.3 ps at FF
+     - +1.4 to +2.1 ps at SS, +7.9 to +8.3 ps at FF
      - pass
    * - clock across levels, SRAMs against the register mean
-     - partition -39.6 to -22.6 ps at SS and -23.0 to -14.0 ps at FF (planned -25);
-       top -15.1 to -8.6 ps and -11.3 to -5.4 ps (planned 0)
+     - partition -40.1 to -21.7 ps at SS and -23.3 to -13.5 ps at FF (planned -25);
+       top -13.5 to -7.1 ps and -9.4 to -3.5 ps (planned 0)
      - pass
    * - clock across levels, partition port registers against their partition mean
-     - -10.9 to +3.1 ps at SS, -4.0 to +5.8 ps at FF
+     - -11.6 to +1.9 ps at SS, -4.3 to +4.8 ps at FF
      - no limit
    * - sub-bank distance
-     - nearest sub-bank 6 and farthest sub-bank 0 in every copy, longest path 655.41 um
+     - nearest sub-bank 6 and farthest sub-bank 0 in every copy, longest path 654.47 um
        (``u_bank0``, sub-bank 0)
      - pass
    * - latency, synthesized netlists
@@ -251,10 +249,11 @@ byte, in another build folder. Every check passed.
 The cell counts stay within the plan. The top is above its first estimate of 16,000, which
 the check prints beside the plan, and the partition and the whole unit are below theirs.
 
-The negative targets are not part of ``make signoff``. ``make checks-negative``, run
-afterwards on the databases of ``closure_1_1``, refused every bad case that it reached. Its
-latency target stopped at its first case, whose edit no longer matches the routed partition
-netlist of release 1.1, so neither latency case ran:
+The negative targets are not part of ``make signoff``, and were not run on the layouts of
+``release_1_1``. ``make checks-negative`` on the databases of the earlier clean run
+``closure_1_1``, from the same RTL, refused every bad case that it reached. Its latency target
+stopped at its first case, whose edit no longer matches the routed partition netlist of
+release 1.1, so neither latency case ran:
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +296,7 @@ netlist of release 1.1, so neither latency case ran:
 Not yet checked
 ---------------
 
-Every check passed on the layouts of ``closure_1_1``. What they leave out:
+Every check passed on the layouts of ``release_1_1``. What they leave out:
 
 * The scan and latency runs simulate the netlists without delays. They show that the gates
   are connected and count the right cycles, and leave timing to sign-off and flat timing.

@@ -109,6 +109,13 @@ and the port registers in the south-east corner. It routes on M1 to M5, and its 
 are its supply pins. The outline derivation and the figures of the routed partition are in
 :doc:`budgets`.
 
+The partition grid has M1 and M2 rails along the rows and pairs of M5 straps every 2.16 um,
+which land on the M4 supply bars of the SRAMs. The straps start 0.528 um from the core edge.
+The grid script takes, of the offsets on the M5 track grid, the one that keeps the strap vias
+farthest from every SRAM pin edge, here 0.636 um. A via nearer than 40 nm to the M4 wires on
+the pins breaks the M4 tip-to-tip spacing (``M4.S.2``), and the router cannot see this
+because the SRAM is a black box (runs/closure_1_1.rst).
+
 Band
 ----
 
@@ -127,7 +134,7 @@ west towards the egress. The eastern SRAM stands on the core edge, and a gap of 
 front of its pins separates it from the western one. Both are centred in the band height and
 then moved up 36 nm, onto the M4 tracks of their pins (y = 99.936 um).
 
-The routed band holds 4,354 um2 of cells and taps, 24.7% of its rows. The low figure leaves
+The routed band holds 4,379 um2 of cells and taps, 24.8% of its rows. The low figure leaves
 room for the 316 west pins to fan into the hash lanes, and for the crossbar wires to the four
 port groups.
 
@@ -227,11 +234,11 @@ The top may drop 2% of the supply, and each partition 1% inside itself. Sign-off
 partition at the 52.3 mW of its own workload run, 209 mW for the four, over a die of
 0.089 mm2. With the mesh at 10.8 um, on the 1.0 layouts, it read 2.36% on VDD, worst inside
 ``u_bank1``, so the mesh pitch was halved, and it then read 1.21% on VDD and 1.04% on VSS
-(runs/top_first_signoff.rst). With the partition's own 0.15% the rails stay under 3%. M8 and
+(runs/top_first_signoff.rst). With the partition's own 0.14% the rails stay under 3%. M8 and
 M9 allow no strap wider than 2.0 um, and a strap over 1.8 um needs two cuts in every via, so
 the straps stay at 1.6 um and only their pitch changes. The flow's own estimate, with flat
-activity and 40 mW lumped at each partition, reads far less (0.37% and 0.24% on the routed
-top of ``closure_1_1``) because the kit gives M8 and M9 a far lower resistance than sign-off
+activity and 40 mW lumped at each partition, reads far less (0.38% and 0.33% on the routed
+top of ``release_1_1``) because the kit gives M8 and M9 a far lower resistance than sign-off
 takes. We use it only to compare grids, never as the figure.
 
 Clocking
@@ -250,10 +257,10 @@ From there the tree builder fans out along the band.
      - place (um)
    * - trunk repeater
      - ``BUFx12f``
-     - 182.5, 97.7
+     - 184.8, 97.2
    * - root
      - ``BUFx12f``
-     - 185.0, 121.0
+     - 184.8, 121.0
    * - FIFO SRAM clock buffer
      - ``BUFx6f``
      - 323.7, 141.5
@@ -272,8 +279,8 @@ This is done in two steps:
   After the tree each copy is checked against the partition's own mean register arrival,
   read from the partition's clock report. A copy more than 8 ps early gets a buffer before
   its clock pin, of the size from the tree's buffers that comes nearest. One partition run
-  came out 19 ps early and got them. The current partition comes out 6.5 to 7.6 ps early
-  and gets none.
+  came out 19 ps early and got them. The current partition comes out 11.3 to 12.1 ps early,
+  and each copy gets a ``BUFx12f``, after which it lies 2.8 to 3.5 ps late.
 
 The clock pins of the two FIFO SRAMs are taken off the net while the tree is built, and then
 hung together on one buffer. That buffer is fed from the tree net that brings them nearest
@@ -288,14 +295,14 @@ The routed top, with its own extracted wires and the partitions at their views, 
      - SS
      - FF
    * - top register insertion, min / mean / max (ps)
-     - 340.0 / 346.2 / 352.1
-     - 195.4 / 200.3 / 206.3
+     - 346.9 / 356.3 / 362.2
+     - 198.5 / 204.9 / 211.9
    * - top register skew (ps)
-     - 12.1
-     - 10.9
+     - 15.3
+     - 13.4
    * - FIFO SRAM clock against the register mean (ps)
-     - -15.1 and -8.6
-     - -11.3 and -5.4
+     - -13.5 and -7.1
+     - -9.4 and -3.5
 
 Flat, with both levels as netlists and each with its own extracted wires, the clock levels
 check measures the registers of every level again. It counts the rising-edge flops,
@@ -325,9 +332,9 @@ a hold margin of 2 ps. From these figures we derive the following limits:
   which is 25 ps ahead of the register mean in a partition and none at the top.
 
 At SS every margin in this count is about twice as large, so the FF limits are used at both
-corners. The check on the routed layouts of the run ``closure_1_1``
+corners. The check on the routed layouts of the run ``release_1_1``
 (``make check-clock-levels``, part of ``make checks``) gives the same figures for all four
-copies within 0.5 ps. They are shown here for ``u_bank0``:
+copies within 0.7 ps. They are shown here for ``u_bank0``:
 
 .. list-table::
    :header-rows: 1
@@ -336,20 +343,20 @@ copies within 0.5 ps. They are shown here for ``u_bank0``:
      - SS
      - FF
    * - partition register insertion, min / mean / max (ps)
-     - 325.3 / 340.7 / 355.1
-     - 193.2 / 202.5 / 209.3
+     - 342.3 / 357.7 / 372.4
+     - 203.7 / 212.8 / 219.4
    * - partition register skew (ps)
-     - 29.8
-     - 16.0
+     - 30.1
+     - 15.7
    * - partition mean against the top mean, four copies (ps)
-     - -5.7 to -5.4
-     - +1.8 to +2.3
+     - +1.4 to +2.1
+     - +7.9 to +8.3
    * - port registers against the partition mean (ps)
-     - -10.9 to +3.1
-     - -4.0 to +5.8
+     - -11.6 to +1.9
+     - -4.3 to +4.8
    * - SRAM clock against the partition register mean (ps)
-     - -39.6 to -22.6
-     - -23.0 to -14.0
+     - -40.1 to -21.7
+     - -23.3 to -13.5
 
 The top registers read as in the table above. An earlier version of the check counted the SRAM clock pins as registers. In each partition
 the pins of sub-banks 4 and 5, 39 ps ahead of the mean at SS, then set the skew at 52.3 ps.
@@ -386,7 +393,7 @@ would leave the partition timing model with a scan input and a data input that s
 together, which the timer refuses. After the tree the top flops of each chain are regrouped
 by the clock leaf that reaches them, as in the partition, so that few scan links cross
 between leaves and need hold delay in shift. ``scan_en`` is left free during the flow, so
-that it gets a buffer tree (194 buffers, nine levels, at most 44 loads a net) and the shift
+that it gets a buffer tree (209 buffers, nine levels, at most 42 loads a net) and the shift
 paths get hold repair.
 
 Nearest and farthest sub-banks
@@ -402,7 +409,7 @@ pins. This is not the routed wire length. The real path also passes the port reg
 the sub-bank input register, so the figures are a lower bound on its wire.
 
 The figures come from ``scripts/subbank_distance.tcl`` (``make subbank-distance``) on the
-layouts of the run ``closure_1_1``: the routed partition ``build/jfu_bank/6_final.def`` and
+layouts of the run ``release_1_1``: the routed partition ``build/jfu_bank/6_final.def`` and
 the routed top ``build/jfu_top/6_final.def`` with its abstract
 ``build/jfu_top/bank/jfu_bank.lef``. The script writes its table to
 ``build/jfu_top/reports/subbank_distance.txt``, and it fails when an SRAM or a partition copy
@@ -485,7 +492,7 @@ ports, and not sub-bank 7, whose pins face west and lie 20.7 um east of them. Su
 the west end of the row, is the farthest.
 
 The copies are one layout turned, so the partition leg of each sub-bank is the same in all
-four, and the copy adds only its leg to the east pins (centred at 369.64, 101.62 um). The
+four, and the copy adds only its leg to the east pins (centred at 369.64, 102.55 um). The
 nearest and farthest sub-bank are then the same in every partition.
 
 .. list-table::
@@ -500,27 +507,27 @@ nearest and farthest sub-bank are then the same in every partition.
    * - ``u_bank0``
      - R0
      - 144.38, 146.05
-     - 269.69
-     - sub-bank 6, 425.61
-     - sub-bank 0, 655.41
+     - 268.76
+     - sub-bank 6, 424.68
+     - sub-bank 0, 654.47
    * - ``u_bank1``
      - MY
      - 225.20, 146.05
-     - 188.88
-     - sub-bank 6, 344.79
-     - sub-bank 0, 574.59
+     - 187.94
+     - sub-bank 6, 343.86
+     - sub-bank 0, 573.66
    * - ``u_bank2``
      - MX
      - 144.38, 95.84
-     - 231.04
-     - sub-bank 6, 386.96
-     - sub-bank 0, 616.75
+     - 231.97
+     - sub-bank 6, 387.89
+     - sub-bank 0, 617.69
    * - ``u_bank3``
      - R180
      - 225.20, 95.84
-     - 150.23
-     - sub-bank 6, 306.14
-     - sub-bank 0, 535.94
+     - 151.16
+     - sub-bank 6, 307.08
+     - sub-bank 0, 536.87
 
 The longest path is sub-bank 0 of ``u_bank0``, from the north-west copy. The testbench's
 ``latency`` run drives sub-banks 6 and 0 of every partition. Every sub-bank has the same

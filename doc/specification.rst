@@ -458,7 +458,7 @@ and macros over the core, eight macros (5,618 um2) and 23,000 cells need a core 
 Release 1.1 narrows the port contract (below), and the routed partition then filled only
 51.3% of that core. Its outline is 178.632 x 94.77 um, which keeps the macro pairs, their
 10.2 um channels and the pin corner, and which the routed partition fills to 53.8% with
-15,809 cells.
+15,790 cells.
 
 The partition is built for the orders that dispatch sends, which its port contract states
 (:doc:`interface`, section Port contract). Requests in flight are all sets or all tests, a
@@ -498,20 +498,20 @@ for its result.
      - 5,184
    * - queue part of the sub-banks (cells)
      - 11,338
-     - 7,898
+     - 7,897
    * - cells of the units (synthesis, without added cells)
      - 19,237
-     - 14,285
+     - 14,286
    * - cells as placed
      - 21,162
-     - 15,809
+     - 15,790
    * - cells as placed in the unit (four partitions and the top)
      - 113,614
-     - 90,359
+     - 90,341
 
-The unit is 23,255 cells smaller, 20%, of which 21,412 are in the partitions. The placed
+The unit is 23,273 cells smaller, 20%, of which 21,488 are in the partitions. The placed
 counts of release 1.1 also carry its new hold repair (run record Hold cells of the routed 1.0
-layouts), which leaves 457 fewer hold cells in each partition and 1,851 fewer at the top.
+layouts), which leaves 465 fewer hold cells in each partition and 1,758 fewer at the top.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -564,9 +564,10 @@ Cell plan
 
 The requirements first estimated 23,000 cells per partition and 16,000 at the top, 108,000
 in all.
-The routed levels of release 1.1 hold 15,809 and 27,123 cells, 90,359 in all. The plan is
-rebuilt from the routed count of each unit of these levels, with ``QUEUE_DEPTH`` at 6. The
-counts come from the routed partition and top of run ``closure_1_1`` (runs table).
+The routed levels of release 1.1 hold 15,790 and 27,181 cells, 90,341 in all. The plan was
+rebuilt from the routed count of each unit of the first clean run of release 1.1
+(``closure_1_1``), with ``QUEUE_DEPTH`` at 6. The routed counts below come from the release
+run ``release_1_1`` (runs table).
 
 .. list-table::
    :header-rows: 1
@@ -578,23 +579,23 @@ counts come from the routed partition and top of run ``closure_1_1`` (runs table
    * - ``jfu_bank``
      - 23,000
      - 16,650
-     - 15,809
+     - 15,790
    * - ``jfu_top``
      - 16,000
      - 28,530
-     - 27,123
+     - 27,181
    * - unit (four partitions and the top)
      - 108,000
      - 95,130
-     - 90,359
+     - 90,341
 
 ``make check-cell-breakdown`` counts the placed cells of each routed level by unit and writes
 build/checks/cell_breakdown.txt. Registers, clock gates and macros keep their hierarchical
 names, which give their unit. Synthesis flattens the logic, so each logic cell takes the unit
 of the registers it drives, as the mean share of its loads with buffers passed through and
 scan pins left out. Logic that drives no register takes the unit of its drivers. A cell that
-feeds several units goes to the one with the largest share, which is the case for 1,034 of
-9,036 logic cells in the partition and 1,543 of 19,444 at the top. Clock tree, hold, repair
+feeds several units goes to the one with the largest share, which is the case for 1,033 of
+9,037 logic cells in the partition and 1,549 of 19,315 at the top. Clock tree, hold, repair
 and port buffers and tie cells are added by the flow and counted apart. Taps, fill and decap
 cells are not placed cells, as in the target check. The check fails when an instance name
 matches no unit or a unit has no instance.
@@ -603,16 +604,17 @@ Each row of the plan is the routed count plus 5%, rounded up to 10 cells, and a 
 is the sum of its rows. The margin is for the repair steps, which run again after every
 layout change. On the unchanged RTL of release 1.0, three routed layouts of the top gave
 28,639 to 29,061 cells and two of the partition gave 21,162 and 21,372, a spread of 1.5% and
-1.0%. The cells that the flow adds are 10% of the top and 10% of the partition. A margin of
+1.0%. The cells that the flow adds are 11% of the top and 10% of the partition. A margin of
 5% covers three times the largest spread seen and leaves room for the hold buffers of an ECO.
 The plan stays under the size limits that sign-off holds (46,000 per partition, 32,000 at the
-top).
+top). In ``release_1_1`` the cells that the flow adds at the top (2,887) exceed their row of
+the plan (2,840) by 47, while the top and the unit stay within theirs.
 
 Top
 ^^^
 
 The top misses its first estimate mostly in two units, the packer and the hash lanes, which
-alone hold 14,401 cells. The estimate also did not carry the 982 hold buffers, 823 of which
+alone hold 14,402 cells. The estimate also did not carry the 1,075 hold buffers, 926 of which
 delay the top's input ports against their hold budget of zero (run record Hold cells of the
 routed 1.0 layouts).
 
@@ -626,58 +628,58 @@ routed 1.0 layouts).
      - size comes from
    * - ingress
      - 720
-     - 1,585
+     - 1,561
      - 1,670
      - input register and skid buffer for four 64-bit keys and 13-bit addresses, packet
        decode, row numbering
    * - hash lanes (4)
      - 816
-     - 7,214
+     - 7,222
      - 7,580
      - 61 parity trees over the 64 seeded key bits in each lane, about 1,600 logic cells a
        lane
    * - min/max
      - 644
-     - 2,591
+     - 2,535
      - 2,730
      - 32-bit compare trees for the minimum and maximum of two columns over four rows a beat
    * - dispatch
      - 460
-     - 2,529
+     - 2,546
      - 2,660
      - four 87-bit partition request registers with their lane selection, 32 credit
        counters
    * - control
      - 158
-     - 553
+     - 517
      - 590
      - seed and readback registers, reset stretch, drain and clear handshake
    * - packer
      - 1,525
-     - 7,187
+     - 7,180
      - 7,550
      - sixteen slots of 64 hit bits, each bit written from any of four result ports in one
-       cycle (5,271 cells in the slots)
+       cycle (5,261 cells in the slots)
    * - FIFO
      - 175
-     - 1,233
+     - 1,217
      - 1,300
      - two staging words, packing of two short words into one 128-bit entry, pointers
        (the two SRAMs are macros)
    * - egress
      - 431
-     - 1,531
+     - 1,516
      - 1,610
      - four-entry front buffer, output register, ``out_row`` counter
    * - added by the flow
      -
-     - 2,700
+     - 2,887
      - 2,840
-     - 982 hold buffers, 805 repair buffers, 459 clock tree buffers, 441 port buffers,
+     - 1,075 hold buffers, 847 repair buffers, 513 clock tree buffers, 439 port buffers,
        13 tie cells
    * - ``jfu_top``
      - 4,929
-     - 27,123
+     - 27,181
      - 28,530
      -
 
@@ -687,7 +689,7 @@ Partition
 The partition is under its first estimate although its queues grew from four entries to six
 (1,200 flops more). The estimate allowed up to five hold buffers on every flop-launched SRAM
 input. With the SRAM clocks advanced, the scan chains ordered by clock leaf and hold repaired
-to its margin alone, the routed partition needs 285 hold buffers in all (run records Clock
+to its margin alone, the routed partition needs 277 hold buffers in all (run records Clock
 tree of jfu_bank and Hold cells of the routed 1.0 layouts). The sub-bank rows are totals over
 the eight sub-banks, and only the whole sub-bank has a plan row.
 
@@ -700,7 +702,7 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      - plan
    * - sub-bank queue words, masks and merge compare (six entries)
      - 3,600
-     - 7,898
+     - 7,897
      -
    * - sub-bank input register
      - 672
@@ -712,7 +714,7 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      -
    * - sub-bank read-modify-write (head multiplexer, pending write, SRAM write data)
      - 592
-     - 4,706
+     - 4,707
      -
    * - sub-bank hit register
      - 96
@@ -720,11 +722,11 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      -
    * - sub-bank retire count
      - 16
-     - 56
+     - 57
      -
    * - sub-banks (8)
      - 5,056
-     - 14,029
+     - 14,030
      - 14,740
    * - port registers
      - 88
@@ -748,12 +750,12 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      - 20
    * - added by the flow
      -
-     - 1,524
+     - 1,504
      - 1,610
    * - ``jfu_bank``
      - 5,184
-     - 15,809
+     - 15,790
      - 16,650
 
-The queues hold half of the partition. The added cells are 285 hold buffers, 628 repair
+The queues hold half of the partition. The added cells are 277 hold buffers, 616 repair
 buffers, 484 clock tree buffers and 127 port buffers.

@@ -349,7 +349,7 @@ SS. It was not tried.
 1.1 figures
 -----------
 
-The routed layouts of ``closure_1_1``, classed by ``make hold-classes``, with the slacks of
+The routed layouts of ``release_1_1``, classed by ``make hold-classes``, with the slacks of
 their sign-off runs:
 
 .. list-table::
@@ -361,15 +361,15 @@ their sign-off runs:
      - hold at FF (ps)
      - setup at SS (ps)
    * - partition
-     - 285
-     - 21.4
+     - 277
+     - 20.8
      - +5.8
-     - +153.5
+     - +125.3
    * - top
-     - 982
-     - 78.5
-     - +2.1
-     - +60.8
+     - 1,075
+     - 86.0
+     - +2.2
+     - +63.1
 
 .. list-table:: Hold cells by class, 1.0 and 1.1
    :header-rows: 1
@@ -383,7 +383,7 @@ their sign-off runs:
      - 94
      - 177
      - 1,800
-     - 823
+     - 926
    * - partition pins at the top
      - none
      - none
@@ -396,31 +396,31 @@ their sign-off runs:
      - 0
    * - scan shift
      - 221
-     - 51
+     - 48
      - 230
-     - 26
+     - 60
    * - SRAM inputs
      - 318
-     - 41
+     - 40
      - 217
-     - 78
+     - 31
    * - functional, register to register
      - 94
-     - 16
+     - 12
      - 216
-     - 0
+     - 9
    * - mixed ends
      - 15
      - 0
      - 121
-     - 55
+     - 49
    * - all
      - 742
-     - 285
+     - 277
      - 2,833
-     - 982
+     - 1,075
 
-The unit holds 4 x 285 + 982 = 2,122 hold cells in 1.1, against 5,801 in 1.0.
+The unit holds 4 x 277 + 1,075 = 2,183 hold cells in 1.1, against 5,801 in 1.0.
 
 Not checked
 -----------
