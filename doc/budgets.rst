@@ -32,16 +32,16 @@ what the routed partition uses of its share at SS, with extracted wires and its 
    * - inputs (``req_*``, ``clear``, ``rst_n``, ``scan_*``)
      - 450 ps to the pin
      - 414 ps from the pin, setup included
-     - 203 ps (``req_data[19]`` through two hold cells to its port register)
+     - 198 ps (``req_valid`` to the request port's clock gate)
    * - outputs (``rsp_*``, ``crd_return``, ``idle``, ``scan_out``)
      - 450 ps from the pin, setup included
      - 414 ps to the pin
      - 193 ps (``rsp_valid``: clock to output, port buffer and wire)
 
-Most of the input figure is hold delay. The data inputs carry the delay cells that their hold
-budget of zero asks for (runs/hold_cells.rst), 113 ps of them on ``req_data[19]`` at SS. The
-clock gate on the request port uses 199 ps. A clock gate takes the clock ahead of the
-registers it feeds, here 113 ps ahead of the mean, and its enable setup is 61 ps. The outputs
+Most of the input figure is the clock gate on the request port. A clock gate takes the clock
+ahead of the registers it feeds, here 113 ps ahead of the mean, and its enable setup is 61 ps.
+The data inputs carry the delay cells that their hold budget of zero asks for
+(runs/hold_cells.rst), 107 ps of them on ``req_data[19]`` at SS, which uses 196 ps. The outputs
 use a port register clocked at most 2 ps after the partition mean at SS, with its clock to
 output and a port buffer. Every port meets a buffer at the pin, as sign-off asks, which costs
 20 to 50 ps on each side.
@@ -56,8 +56,8 @@ top side needs about 180 ps of its 450 ps. Both sides keep about 200 ps in hand,
 timing with extracted parasitics, not these figures, confirms the split.
 
 Hold budgets are zero on both sides (``-min 0``). An input may change right at the mean clock
-edge, and the routed partition still meets hold there by 14 ps at FF, with its port buffers.
-An output changes no earlier than the partition's clock to output after the edge (48 ps of
+edge, and the routed partition still meets hold there by 16 ps at FF, with its port buffers.
+An output changes no earlier than the partition's clock to output after the edge (47 ps of
 hold slack at FF on ``crd_return`` in sign-off), which covers the 8 ps of hold uncertainty at
 the top's capture register.
 
@@ -87,7 +87,7 @@ rule and the routed partition of release 1.1 compare as follows:
      - 2,917
    * - clock tree, repair, port and hold buffers
      - 583 (20%) and 216 for 2,960 hold buffers
-     - 197 (6.7%), 15,809 cells in all
+     - 195 (6.7%), 15,790 cells in all
    * - taps and end caps
      - 67
      - 67
@@ -96,15 +96,15 @@ rule and the routed partition of release 1.1 compare as follows:
      - 5,618
    * - placed area
      - 9,402
-     - 8,799
+     - 8,797
 
 The rule's 20% assumed about 3,000 hold buffers at the SRAM inputs and the scan links. The
 flow avoids most of them: the SRAMs are clocked 25 ps ahead of their registers, the scan
 chains are ordered by clock leaf after the tree, and hold is repaired to its margin alone.
-The routed partition holds 285 hold buffers, of which 177 sit on its input ports, 51 on scan
-links, 41 on SRAM inputs and 16 on register paths (runs/hold_cells.rst). A core sized by the
+The routed partition holds 277 hold buffers, of which 177 sit on its input ports, 48 on scan
+links, 40 on SRAM inputs and 12 on register paths (runs/hold_cells.rst). A core sized by the
 rule (17,411 um2) would route at 51%, so the outline is sized from the routed area instead:
-8,799 um2 at 54% needs 16,295 um2 of core.
+8,797 um2 at 54% needs 16,291 um2 of core.
 
 The SRAM row sets the width. Eight macros of 16.72 um, three gaps of 0.54 um between the
 pairs that stand back to back, and four pin channels share the core width. The SRAM row
@@ -126,19 +126,17 @@ IR drop
 
 The 3% limit per rail is shared as 1% inside the partition and 2% at the top. The partition
 is fed on its M5 strap pins from the top's mesh. With each SRAM at 3 mW and the logic at 0.2
-toggles per cycle, the routed partition drops 0.27% on VDD and 0.24% on VSS in the flow's
-estimate. Sign-off, with the workload's activity and its own extraction, reads 0.15% on VDD
-and 0.15% on VSS. Both are estimates, because of the typical-only SRAM view.
+toggles per cycle, the routed partition drops 0.20% on VDD and 0.21% on VSS in the flow's
+estimate. Sign-off, with the workload's activity and its own extraction, reads 0.14% on VDD
+and 0.14% on VSS. Both are estimates, because of the typical-only SRAM view.
 
 Confirmation
 ------------
 
-The routed layouts of the run ``closure_1_1``, ``make signoff`` from a clean checkout,
-confirm these budgets. That ``make signoff`` stopped when the top's sign-off failed
-(:doc:`integration`), so flat timing (``make flat-timing``) ran on the same layouts,
-identical byte for byte, in another build folder. It linked the routed top netlist with the
-routed partition netlist in all four copies, each level with its own extracted parasitics,
-and timed both modes at SS and FF with the 5% derates. Setup and hold TNS were zero in every
+The routed layouts of the run ``release_1_1``, built from a clean checkout, confirm these
+budgets. Its flat timing (``make flat-timing``) linked the routed top netlist with the routed
+partition netlist in all four copies, each level with its own extracted parasitics, and timed
+both modes at SS and FF with the 5% derates. Setup and hold TNS were zero in every
 case:
 
 .. list-table::
@@ -150,23 +148,23 @@ case:
      - hold WNS (ps)
    * - ``func``
      - SS
-     - 52.7
-     - 14.2
+     - 48.8
+     - 11.8
    * - ``func``
      - FF
-     - 261.3
-     - 2.9
+     - 259.5
+     - 3.1
    * - ``shift``
      - SS
-     - 5,165.3
-     - 14.2
+     - 5,144.0
+     - 11.8
    * - ``shift``
      - FF
-     - 5,305.0
-     - 2.9
+     - 5,296.6
+     - 3.1
 
-The timer found 1,080 drivers without parasitics. The routed top netlist holds 1,077 inverted
-carry outputs (``CON``) of full adders that drive no load, 1,069 on a net of their own and 8
+The timer found 1,079 drivers without parasitics. The routed top netlist holds 1,076 inverted
+carry outputs (``CON``) of full adders that drive no load, 1,072 on a net of their own and 4
 left open. The other three were not traced, and in release 1.0 they were unused read-data
 pins of a FIFO SRAM. None of the carry outputs drives a timed path.
 
@@ -185,34 +183,31 @@ pins, counted from the mean register clock arrival at the top. An input must arr
      - latest output, SS / FF (ps)
    * - ``u_bank0``
      - R0
-     - 207.3 / 104.1
-     - 46.4 / 21.8
-     - 189.3 / 100.1
+     - 206.3 / 100.6
+     - 38.4 / 13.0
+     - 188.9 / 99.9
    * - ``u_bank1``
      - MY
-     - 215.2 / 114.8
-     - 51.0 / 21.5
-     - 178.8 / 95.7
+     - 209.0 / 102.6
+     - 42.1 / 16.1
+     - 175.6 / 95.1
    * - ``u_bank2``
      - MX
-     - 207.0 / 103.8
-     - 45.7 / 21.0
-     - 193.4 / 101.7
+     - 205.6 / 100.0
+     - 46.3 / 17.2
+     - 193.3 / 101.3
    * - ``u_bank3``
      - R180
-     - 214.7 / 114.3
-     - 49.9 / 21.5
-     - 181.8 / 96.9
+     - 208.5 / 102.1
+     - 70.2 / 30.9
+     - 188.6 / 99.5
 
-The outside therefore keeps at least 234 ps of its 450 ps on the inputs, and the partition
+The outside therefore keeps at least 241 ps of its 450 ps on the inputs, and the partition
 220 ps of its 414 ps on the outputs, close to the 200 ps that the estimate above expected.
-The earliest input comes 21.0 ps after the mean at FF, so the hold budget of zero holds too.
+The earliest input comes 13.0 ps after the mean at FF, so the hold budget of zero holds too.
 
-The sign-off runs of both levels in ``closure_1_1`` read this static IR drop, against the
-shares given above. It rests on the SRAM power of the typical view, so it is an estimate. The
-top's analysis did not run, because its bump feed points were not rewritten for the 1.1 die
-(:doc:`integration`, section Supply and bumps), so the top and both levels were not measured
-for release 1.1.
+The sign-off runs of both levels in ``release_1_1`` read this static IR drop, against the
+shares given above. It rests on the SRAM power of the typical view, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -222,17 +217,17 @@ for release 1.1.
      - VSS
      - limit
    * - partition
-     - 0.147%
-     - 0.145%
+     - 0.140%
+     - 0.138%
      - 1%
    * - top
-     - not measured
-     - not measured
+     - 1.27%
+     - 1.46%
      - 2%
    * - both levels
-     - not measured
-     - not measured
+     - 1.41%
+     - 1.60%
      - 3%
 
 The routed partition of that run is 178.632 x 94.77 um with a core of 176.472 x 92.61 um
-(16,343 um2). It holds 15,809 placed cells at 53.8% utilization, within 2 points of 54%.
+(16,343 um2). It holds 15,790 placed cells at 53.8% utilization, within 2 points of 54%.

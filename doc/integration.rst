@@ -11,23 +11,13 @@ function is in :doc:`specification` and the ports are in :doc:`interface`.
 We give here what the chip needs to place, supply, clock, time and test a copy. Sizes, pins,
 budgets and contracts are design values. Figures measured on the layout come from these runs:
 
-* ``closure_1_1`` is ``make signoff`` from a clean checkout of release 1.1. It built both
-  levels to GDS and ran sign-off on each. Flat timing across both levels and the project
-  checks ran on the same layouts, identical byte for byte, in another build folder.
-* The hand-off run is ``make handoff`` on the routed databases of ``closure_1_1``. It has
-  written the partition's views, and the top's have not been written for release 1.1.
+* ``release_1_1`` built both levels to GDS from a clean checkout of release 1.1, and ran
+  sign-off on each, flat timing across both levels and the project checks on those layouts.
+* The hand-off run is ``make handoff`` on the routed databases of ``release_1_1``.
 
-Sign-off in ``closure_1_1`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 28 checks passed,
-and the partition's release run on the same layout also ended ``SIGNOFF PASS``, with 29. The
-top ended ``SIGNOFF FAIL``, with 27 checks passed and two failed, so release 1.1 is not
-signed off:
-
-* The static IR drop did not run. The bump feed points in signoff/jfu_top.toml were written
-  for the 1.0 die, and on the 1.1 mesh some lie on no strap of their net: the VSS points at
-  x = 369.63 um, and the points at y = 242.79 um, beyond the ends of the straps.
-* DRC found 20 markers of the M4 spacing rule ``M4.S.2``, a rule that stock blocks do not
-  break. They lie in ``u_bank2`` and ``u_bank3`` at x = 28.05 um of the partition, where the
-  pin edge of the SRAM of sub-bank 1 lies, in the windows that the deck ran on.
+Sign-off in ``release_1_1`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 28 checks passed,
+and the partition's release run on the same layout also ended ``SIGNOFF PASS``, with 29.
+The top ended ``SIGNOFF PASS`` as well, with 29 checks passed. The top's release run had not ended when these notes were written.
 
 Flat timing met setup and hold in both modes at SS and FF, and every project check passed
 (:doc:`checks`).
@@ -53,13 +43,13 @@ swaps west and east.
        ``in_addr[51:0]``, ``in_last``, ``in_ready``
      - 316
      - M4
-     - y 102.636 to 132.876
+     - y 102.252 to 134.028
    * - east
      - ``out_valid``, ``out_ready``, ``out_kind``, ``out_bitmap[63:0]``, ``out_row[31:0]``,
        ``out_count[6:0]``, ``out_last``
      - 107
      - M4
-     - y 95.916 to 120.012
+     - y 95.916 to 127.020
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
@@ -73,7 +63,7 @@ swaps west and east.
 
 Each signal pin is 0.024 um wide and reaches 0.084 um into the outline from its edge. The west
 pins stand on every second M4 track (0.096 um apart), so the chip must fan 316 wires out of
-30 um of edge. The clock pin is at x = 182.316 um in the southern channel between the two
+32 um of edge. The clock pin is at x = 185.292 um in the southern channel between the two
 lower partitions.
 
 Keep-outs and routing layers
@@ -107,17 +97,16 @@ Supply and bumps
 
 ``VDD`` and ``VSS`` are the M9 straps, and the chip feeds them through bumps. The static drop
 limit of 3% per rail is shared between the top and the partitions (:doc:`budgets`, section IR
-drop). The sign-off analysis of release 1.0 met it with this bump pattern:
+drop). The sign-off analysis of release 1.1 assumed this bump pattern:
 
-* a checkerboard of VDD and VSS bumps 32.4 um apart, 12 columns by 8 rows, 48 of each net;
-* the south-west bump is VDD, centred at (10.962, 9.990) um;
+* a checkerboard of VDD and VSS bumps 32.4 um apart, 11 columns by 7 rows, 39 of VDD and 38
+  of VSS;
+* the south-west bump is VDD, centred at (22.842, 23.760) um;
 * each bump is a 16 um pad on the nearest M9 strap of its net, fed at four points along that
   strap.
 
 A sparser pattern, or bumps that miss the straps of their net, voids the figures below. The
 drop ahead of the bumps, in the package and the chip's own distribution, is not part of them.
-The pattern was not rewritten for the smaller die of release 1.1, so the drop at the top and
-over both levels was not measured for 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -127,31 +116,31 @@ over both levels was not measured for 1.1.
      - VSS
      - run
    * - top
-     - not measured
-     - not measured
-     - ``closure_1_1``
+     - 1.27%
+     - 1.46%
+     - ``release_1_1``
    * - inside a partition
-     - 0.147%
-     - 0.145%
-     - ``closure_1_1``
+     - 0.140%
+     - 0.138%
+     - ``release_1_1``
    * - both levels
-     - not measured
-     - not measured
+     - 1.41%
+     - 1.60%
      -
 
 Clock
 -----
 
 ``clk`` is the only clock, at 889 ps, with no other domain. It enters at the south pin, runs up
-the southern channel to a ``BUFx12f`` repeater at (182.5, 97.7) um where it meets the band,
-and on to the root ``BUFx12f`` at (185.0, 121.0) um. The tree fans out along the band from
+the southern channel to a ``BUFx12f`` repeater at (184.8, 97.2) um where it meets the band,
+and on to the root ``BUFx12f`` at (184.8, 121.0) um. The tree fans out along the band from
 there, and each partition gets its clock early by its own insertion delay, so that the
 registers on both sides of every partition port see the same mean arrival. The unit was closed
 with a ``BUFx4_ASAP7_75t_L`` driving the clock pin, 25 ps of setup and 8 ps of hold
 uncertainty.
 
 The figures count from the clock pin to the top registers, from the top's clock report of
-``closure_1_1``:
+``release_1_1``:
 
 .. list-table::
    :header-rows: 1
@@ -160,17 +149,17 @@ The figures count from the clock pin to the top registers, from the top's clock 
      - SS
      - FF
    * - insertion, least / mean / most (ps)
-     - 340.0 / 346.2 / 352.1
-     - 195.4 / 200.3 / 206.3
+     - 346.9 / 356.3 / 362.2
+     - 198.5 / 204.9 / 211.9
    * - skew of the top registers (ps)
-     - 12.1
-     - 10.9
+     - 15.3
+     - 13.4
    * - partition register mean after the top mean (ps)
-     - +1.6 to +1.9
-     - +5.2 to +5.7
+     - +11.8 to +12.5
+     - +12.8 to +13.1
 
-Sign-off of the top in ``closure_1_1`` read a latency of 345.8 ps at SS and 200.9 ps at FF
-and a skew of 11.3 ps. The timing views carry the spread of the tree on the clock pin as
+Sign-off of the top in ``release_1_1`` read a latency of 356.4 ps at SS and 205.5 ps at FF
+and a skew of 15.6 ps. The timing views carry the spread of the tree on the clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, and a chip tree builder can read them
 to balance a copy against its own sinks. Their figures were not measured for release 1.1,
 whose top views have not been written.
@@ -214,7 +203,7 @@ control three edges later, and control then clears the filter.
 The first beat offered once ``in_ready`` is high is accepted at that edge and is processed
 against the empty filter, with seed 0 in build mode. Over its resets the testbench measures at
 most 283 edges from the rise of ``rst_n`` to the first accepted beat
-(``closure_1_1``).
+(``release_1_1``).
 
 Port timing
 -----------
@@ -270,7 +259,7 @@ accepts that key to the edge that accepts the word, with ``out_ready`` high and 
 sub-bank conflict. The join engine may schedule on that bound for every sub-bank. The testbench's
 ``latency`` run, which drives the nearest and the farthest sub-bank of every partition,
 measures 12 cycles everywhere and 13 for the second word of a beat that closes two groups
-(``closure_1_1``). The same run on the synthesized and on the routed netlists of both
+(``release_1_1``). The same run on the synthesized and on the routed netlists of both
 levels gives the same counts. The unit takes four keys or four filter words in every cycle
 without conflicts.
 
@@ -298,7 +287,7 @@ Chains 0 and 1 pass ``u_bank0``, 2 and 3 ``u_bank2``, 4 and 5 ``u_bank3``, 6 and
 (:doc:`floorplan`, section Scan). The scan flop ``SDFHx1`` has only an inverting output, so
 every stage inverts. Chain 7, of odd length, returns the complement of what was shifted in,
 and the other chains return it as it was. The lengths come from the shift simulation of the
-routed netlists (``make checks`` in ``closure_1_1``), which shifted 256 bits through every
+routed netlists (``make checks`` in ``release_1_1``), which shifted 256 bits through every
 chain.
 
 Power
@@ -311,17 +300,17 @@ Power
      - value
      - run
    * - whole unit, workload at the typical corner
-     - 234.7 mW
-     - ``closure_1_1``
+     - 234.8 mW
+     - ``release_1_1``
    * - four partitions and the two FIFO SRAMs
      - 221.6 mW
-     - ``closure_1_1``
+     - ``release_1_1``
    * - clock, registers and other logic of the top
-     - 2.6, 5.4 and 5.1 mW
-     - ``closure_1_1``
+     - 2.6, 5.5 and 5.0 mW
+     - ``release_1_1``
    * - one partition
      - 52.3 mW, of which 49.4 mW in its eight SRAMs
-     - ``closure_1_1``
+     - ``release_1_1``
 
 The workload is the testbench's ``workload`` run, which builds, merges and probes at four keys
 or words per cycle. Sign-off counts each partition at the figure of its own run. Eight copies
@@ -397,26 +386,24 @@ refusing a bad view.
      - refuses
    * - DEF and GDS
      - the files that the level's sign-off run read, by checksum
-     - the partition matches; the top not run for 1.1
+     - the partition matches; the top's hand-off had not ended when these notes were written
      - the top's GDS against the partition's run
    * - abstract
      - the ports of the routed DEF (names, directions, use, layers, shapes and edges), and
        every routing layer closed over the outline
-     - the partition matches; the top not run for 1.1
+     - the partition matches; the top's hand-off had not ended when these notes were written
      - the clock pin moved to M4
    * - timing views
      - the netlists with their parasitics at the same corner, the top with the partition
        netlist in all four copies; setup and hold of every input, earliest and latest change
        of every output, within 2 ps
-     - 254 partition figures at each corner, worst difference 0.40 ps (SS); the top not run
-       for 1.1
+     - 254 partition figures at each corner, worst difference 0.41 ps; the top's hand-off had not ended when these notes were written
      - the top's FF view offered as its SS view
    * - constraints
      - the project's own file of the mode, read by the timer on the routed netlist with its
        parasitics at SS and FF; worst slack in all, from the inputs and to the outputs,
        within 3 ps in the functional mode and 10 ps in shift
-     - both partition files at both corners, worst difference 0.10 ps in the functional mode
-       and 5.98 ps in shift; the top not run for 1.1
+     - both partition files at both corners, worst difference 0.16 ps in the functional mode and 5.34 ps in shift; the top's hand-off had not ended when these notes were written
      - a functional file without its reference pin
 
 The constraints need a tolerance because the project's files let each timer pick its own

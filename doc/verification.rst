@@ -257,7 +257,7 @@ Results
 
 RTL at ``QUEUE_DEPTH`` 6, seed 1, clock 0.889 ns, Verilator 5.046 on one thread. The
 results, cycles and figures are those of the sign-off bench check in the run
-``closure_clean``. The times come from ``make bench``, whose build takes about 30 s on four
+``release_1_1``. The times come from ``make bench``, whose build takes about 30 s on four
 threads and is not counted.
 
 .. list-table::
@@ -388,11 +388,12 @@ The mutants of the sign-off check below each sit in one instance, most of them i
 Mutants and coverage
 --------------------
 
-In the run ``closure_clean`` the sign-off mutants check, run on the RTL with all eight runs,
-catches 27 of the 30 mutants drawn over all modules (26 are needed) and 17 of the 20 drawn in
-control logic (14 are needed). One mutant of each draw was proved equivalent and one control
-mutant was set aside by rule. An earlier run of the check alone took 673 s on four jobs. The
-six survivors sit in sub-bank logic that the ports never reach (see the limits below):
+In the run ``release_1_1`` the sign-off mutants check, run on the RTL with all eight runs,
+catches 29 of the 30 mutants drawn over all modules (26 are needed) and 19 of the 20 drawn in
+control logic (14 are needed). One mutant of each draw was proved equivalent, and one mutant
+was set aside by rule (``clearing`` stuck at 1 in an SRAM enable, which changes only the SRAM's
+pins while idle). Release 1.0 left six survivors in the logic of the wider partition contract,
+which release 1.1 removed. One survivor remains in each draw:
 
 .. list-table::
    :header-rows: 1
@@ -400,26 +401,22 @@ six survivors sit in sub-bank logic that the ports never reach (see the limits b
 
    * - survivor
      - reason
-   * - bit 1 of the tag stored in queue entry 5 stuck at 0 (``u_bank1``, sub-bank 4)
-     - only a queued test carries a tag that is read
-   * - bit 7 of the head tag inverted (``u_bank1``, sub-bank 7)
-     - only a queued test carries a tag that is read
-   * - ``head[0]`` stuck at 0 in the head test bit (``u_bank0``, sub-bank 3)
-     - only a queued test sets the bit
-   * - ``!entry_test`` stuck at 1 in the same-word match (``u_bank2``, sub-bank 6)
-     - a set differs only when it meets a queued test
-   * - ``taken`` stuck at 1 as the shift condition of the result tags (``u_bank1``,
-       sub-bank 1)
-     - it changes only result entries that are never read, because no result is held
-   * - ``taken`` stuck at 0 as the shift condition of the result tags (``u_bank0``,
-       sub-bank 5)
-     - it changes only result entries that are never read, because no result is held
+   * - ``|match_entry`` stuck at 0 in ``merged`` (``u_bank3``, sub-bank 2)
+     - A set that should merge into a queue entry is queued a second time as well. Both
+       copies write the same bits, so the filter is unchanged, and only the credit comes back
+       later. No unit run merges into a queue entry of that sub-bank and looks at credit
+       timing, which the ports of the unit do not show. The partition bench fails this
+       mutant in four of its six runs, by its exact credit check.
+   * - ``arrival_set`` stuck at 0 in the queue match (``u_bank0``, sub-bank 4), control draw
+     - The same effect by another term: no set merges into a queue entry of that sub-bank,
+       so it is queued again and its credit comes back later. It was not run on the partition
+       bench.
 
-Coverage over all runs in ``closure_clean`` is 99.7% of the lines (719 of 721) and 99.6% of
-the branches (280 of 281) of ``jfu_top``, against bars of 90%. The partition's coverage in
-its own sign-off comes from the partition testbench. The arm not reached is the default arm of the control state
-machine, which only an unused state code enters. The result shift lines count as covered, since ``taken`` rises
-after every grant, although what they shift is never read. No exclusion is needed.
+Coverage over all runs in ``release_1_1`` is 99.7% of the lines and 99.6% of the branches of
+``jfu_top``, against bars of 90%, as in 1.0. The partition's coverage in its own sign-off
+comes from the partition testbench and is 100% of lines and branches. The arm not reached at
+the top is the default arm of the control state machine, which only an unused state code
+enters. No exclusion is needed.
 
 Limits of the bench
 -------------------
@@ -823,10 +820,11 @@ Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
 With this bench alone the partition's sign-off mutants check catches 30 of the 30 mutants
-drawn over all modules and 20 of the 20 drawn in control logic, against bars of 26 and 14.
-One mutant of the first draw (``clearing`` stuck at 1 in a memory enable) was set aside by
-rule and drawn again. A second draw (``--seed 2``) also gives 30 of 30 and 20 of 20. Coverage
-is 100% of the 115 lines and 38 branches. Since the partition has no other bench, its
+drawn over all modules and 20 of the 20 drawn in control logic in ``release_1_1``, against
+bars of 26 and 14. One mutant of the first draw (``clearing`` stuck at 1 in a memory enable)
+was set aside by rule and drawn again. A second draw (``--seed 2``) also gave 30 of 30 and 20
+of 20, before the contract assertions moved into the RTL. Coverage in ``release_1_1`` is 100%
+of the 182 lines and 45 branches. Since the partition has no other bench, its
 sign-off and its release judge exactly these runs.
 
 The second draw first left one survivor, ``pending_write`` stuck at 0 in the ``busy`` term of

@@ -3,26 +3,24 @@ jfu_bank,bench_activity_end_ns,6335.5
 jfu_bank,bench_activity_start_ns,239.6
 jfu_bank,bench_bank_double_credit_cycles,0
 jfu_bank,bench_bank_full_credit_sends,0
-jfu_bank,bench_bank_longest_result_edges,4
 jfu_bank,bench_bank_requests,6848
 jfu_bank,bench_bank_subbanks_full,0
-jfu_bank,bench_bank_tests_delayed,0
 jfu_bank,bench_build_requests_per_cycle,1
 jfu_bank,bench_cycles,7166
 jfu_bank,bench_merge_requests_per_cycle,1
 jfu_bank,bench_probe_requests_per_cycle,1
-jfu_bank,cell_area_um2,3610.27
-jfu_bank,core_area_um2,17182.5
-jfu_bank,die_area_um2,17782.9
+jfu_bank,cell_area_um2,3111.98
+jfu_bank,core_area_um2,16343.1
+jfu_bank,die_area_um2,16929
 jfu_bank,excepted_endpoints,0
 jfu_bank,exceptions,2
-jfu_bank,hold_slack_ns,0.010387
+jfu_bank,hold_slack_ns,0.005775
 jfu_bank,period_ns,0.889
-jfu_bank,power_mw,52.6687
-jfu_bank,setup_slack_ns,0.088487
-jfu_bank,synth_cells,19245
-jfu_bank,timed_endpoints,25060
-jfu_bank,wire_length_um,172344
+jfu_bank,power_mw,52.3264
+jfu_bank,setup_slack_ns,0.12533
+jfu_bank,synth_cells,14293
+jfu_bank,timed_endpoints,22116
+jfu_bank,wire_length_um,152491
 jfu_top,bench_activity_end_ns,6367
 jfu_top,bench_activity_start_ns,260.5
 jfu_top,bench_build_keys_per_cycle,4
@@ -42,15 +40,15 @@ jfu_top,bench_reset_to_ready_cycles,283
 jfu_top,bench_short_batch_keys_per_cycle,4
 jfu_top,bench_stalled_words_held,260
 jfu_top,bench_subbank_words_read_back,1120
-jfu_top,cell_area_um2,4528.55
-jfu_top,core_area_um2,18078.4
-jfu_top,die_area_um2,93362.8
+jfu_top,cell_area_um2,4336.37
+jfu_top,core_area_um2,17663.2
+jfu_top,die_area_um2,89434
 jfu_top,excepted_endpoints,0
 jfu_top,exceptions,2
-jfu_top,hold_slack_ns,0.009678
+jfu_top,hold_slack_ns,0.002242
 jfu_top,period_ns,0.889
-jfu_top,power_mw,236.802
-jfu_top,setup_slack_ns,0.050431
-jfu_top,synth_cells,24328
+jfu_top,power_mw,234.792
+jfu_top,setup_slack_ns,0.063141
+jfu_top,synth_cells,24185
 jfu_top,timed_endpoints,21068
-jfu_top,wire_length_um,276768
+jfu_top,wire_length_um,273512
