@@ -98,9 +98,10 @@ changed, the 1.0 figure (run `closure_clean`) stands beside it.
 | 34 SRAMs | 8 per partition, 2 at the top, 34 in all | | `make checks` |
 | outline frozen with the RTL | 16,929 um2 partition (at most 17,800), 89,434 um2 top (at most 93,400) | 17,783, 93,363 | sign-off goals |
 | mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | top 27 of 30 and 17 of 20 | sign-off |
-| sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels | | sign-off, `make release` |
+| sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; partition release run SIGNOFF PASS, the top's not ended at landing | both SIGNOFF PASS, release runs too | sign-off, `make release` |
 
-The unit's power in the workload run is 234.8 mW, and each partition's own workload gives 52.33 mW (estimates, because of the SRAM views).
+The unit's power in the workload run is 234.8 mW (236.8 mW in 1.0), and each partition's own
+workload gives 52.33 mW (52.67 mW) (estimates, because of the SRAM views).
 
 ## Building and testing
 
