@@ -17,7 +17,7 @@ budgets and contracts are design values. Figures measured on the layout come fro
 
 Sign-off in ``release_1_1`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 28 checks passed,
 and the partition's release run on the same layout also ended ``SIGNOFF PASS``, with 29.
-The top ended ``SIGNOFF PASS`` as well, with 29 checks passed. The top's release run had not ended when these notes were written.
+The top ended ``SIGNOFF PASS`` as well, with 29 checks passed. Its release run ended ``SIGNOFF PASS`` with 30 checks passed.
 
 Flat timing met setup and hold in both modes at SS and FF, and every project check passed
 (:doc:`checks`).
@@ -386,24 +386,24 @@ refusing a bad view.
      - refuses
    * - DEF and GDS
      - the files that the level's sign-off run read, by checksum
-     - the partition matches; the top's hand-off had not ended when these notes were written
+     - both levels match
      - the top's GDS against the partition's run
    * - abstract
      - the ports of the routed DEF (names, directions, use, layers, shapes and edges), and
        every routing layer closed over the outline
-     - the partition matches; the top's hand-off had not ended when these notes were written
+     - both levels match
      - the clock pin moved to M4
    * - timing views
      - the netlists with their parasitics at the same corner, the top with the partition
        netlist in all four copies; setup and hold of every input, earliest and latest change
        of every output, within 2 ps
-     - 254 partition figures at each corner, worst difference 0.41 ps; the top's hand-off had not ended when these notes were written
+     - 882 top figures and 254 partition figures at each corner; worst difference 0.89 ps
      - the top's FF view offered as its SS view
    * - constraints
      - the project's own file of the mode, read by the timer on the routed netlist with its
        parasitics at SS and FF; worst slack in all, from the inputs and to the outputs,
        within 3 ps in the functional mode and 10 ps in shift
-     - both partition files at both corners, worst difference 0.16 ps in the functional mode and 5.34 ps in shift; the top's hand-off had not ended when these notes were written
+     - all four files at both corners; worst difference 1.31 ps in the functional mode and 5.34 ps in shift
      - a functional file without its reference pin
 
 The constraints need a tolerance because the project's files let each timer pick its own

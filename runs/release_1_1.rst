@@ -62,11 +62,10 @@ Verdicts
    SIGNOFF PASS jfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    make release:
    SIGNOFF PASS jfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   the top release run had not ended when the release was landed
+   SIGNOFF PASS jfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing passed in both modes at SS and FF, and every project check of ``make checks``
-passed. ``make handoff`` wrote the partition's views and passed its own checks on them. The
-top's release run and its hand-off had not ended when the release was landed.
+passed. ``make handoff`` wrote the views of both levels and passed its own checks on them.
 
 The partition's whole run first stopped before it began, in a race between the makes that
 started side by side over the stamp files of the build folder, and ran again 13 minutes

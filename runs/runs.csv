@@ -33,4 +33,4 @@ closure_clean_top,clean make signoff (SIGNOFF PASS),24328,378.324 x 246.78,west 
 closure_1_1_bank,clean make signoff (SIGNOFF PASS; release SIGNOFF PASS),14293,178.632 x 94.77,east quarter,15809,3181.2,53.8,58.5,143.4,0,6.1,0.7,0,0,closure_1_1.rst
 closure_1_1_top,clean make signoff (SIGNOFF FAIL: ir drc),24350,369.684 x 241.92,west east south,27123,4354.3,24.7,25.2,52.7,0,3.6,3.9,0,20,closure_1_1.rst
 release_1_1_bank,clean release run (SIGNOFF PASS; release SIGNOFF PASS),14293,178.632 x 94.77,east quarter,15790,3179.4,53.8,51.0,112.8,0,6.1,2.0,0,0,release_1_1.rst
-release_1_1_top,clean release run (SIGNOFF PASS jfu_top; release run not ended),24185,369.684 x 241.92,west east south,27181,4379.1,24.8,20.5,48.8,0,3.1,1.6,0,0,release_1_1.rst
+release_1_1_top,clean release run (SIGNOFF PASS; release SIGNOFF PASS),24185,369.684 x 241.92,west east south,27181,4379.1,24.8,20.5,48.8,0,3.1,1.6,0,0,release_1_1.rst

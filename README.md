@@ -34,13 +34,12 @@ Flat timing across both levels with extracted parasitics closed in both modes at
 and every project check passed. The release runs on the same layouts (`make release`) gave:
 
     SIGNOFF PASS jfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    the top release run had not ended when the release was landed
+    SIGNOFF PASS jfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Nothing stands in [signoff/pending](signoff/pending). `make handoff` packs the views of both
 levels for chip integration (database, GDS, LEF, Liberty at three corners, netlist, SPEF and
 the SDC of each mode); [doc/integration.rst](doc/integration.rst) says what each was checked
-against. In `release_1_1` it wrote and checked the partition's views; the top's release run
-and hand-off had not ended when this release was landed, and the tag `v1.1` waits for them.
+against. In `release_1_1` it wrote and checked the views of both levels.
 
 Known costs and limits, each described in the documents:
 
@@ -98,7 +97,7 @@ changed, the 1.0 figure (run `closure_clean`) stands beside it.
 | 34 SRAMs | 8 per partition, 2 at the top, 34 in all | | `make checks` |
 | outline frozen with the RTL | 16,929 um2 partition (at most 17,800), 89,434 um2 top (at most 93,400) | 17,783, 93,363 | sign-off goals |
 | mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | top 27 of 30 and 17 of 20 | sign-off |
-| sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; partition release run SIGNOFF PASS, the top's not ended at landing | both SIGNOFF PASS, release runs too | sign-off, `make release` |
+| sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels | both SIGNOFF PASS, release runs too | sign-off, `make release` |
 
 The unit's power in the workload run is 234.8 mW (236.8 mW in 1.0), and each partition's own
 workload gives 52.33 mW (52.67 mW) (estimates, because of the SRAM views).
