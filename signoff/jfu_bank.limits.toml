@@ -23,10 +23,11 @@ ir_drop_pct = 1.0
 top_layer = "M5"
 top_supply_layer = "M5"
 
+# 3 mW per SRAM at full rate at 1.125 GHz, scaled to full rate at 1.25 GHz.
 [power]
-macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x64 = 3.34
 
-# Outline frozen with the RTL: 182.952 x 97.20 um at 54% utilization.
+# Ceiling: the outline frozen with the RTL in release 1.0, 182.952 x 97.20 um at 54% utilization.
 [[goal]]
 figure = "die_area_um2"
 max = 17800

@@ -39,8 +39,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# 3 mW per SRAM at full rate at 1.125 GHz, scaled to full rate at 1.25 GHz.
 [power]
-macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x64 = 3.34
 
 [[goal]]
 figure = "bench_build_keys_per_cycle"
@@ -58,7 +59,8 @@ min = 4.0
 figure = "bench_max_latency_cycles"
 max = 14
 
-# Outline frozen with the RTL: 378.324 x 246.78 um from partitions at 54% utilization.
+# Ceiling: the outline frozen with the RTL in release 1.0, 378.324 x 246.78 um from partitions at
+# 54% utilization.
 [[goal]]
 figure = "die_area_um2"
 max = 93400
