@@ -48,6 +48,8 @@ endef
 FORCE:
 
 # LEVEL FLOW
+# The functional period comes from design.json through sdc/jfu_clock.sdc, at both levels.
+PERIOD_SOURCES := design.json sdc/jfu_clock.sdc
 # $(1) level; its sources come from designs/LEVEL.json unless $(1)_RTL is given.
 STAMP_WORDS = $(LIB_SLOW) $(LIB_FAST) $(SC_LEFS) $(MACRO_LEFS) $(SYNTH_DONT_USE)
 # Each stage as database:script:input.
@@ -66,9 +68,9 @@ endef
 
 define level_flow
 $(1)_RTL ?= $$(shell jq -r '.files | join(" ")' designs/$(1).json)
-$(1)_LOAD := flow/load.tcl flow/lib.tcl $$(wildcard flow/$(1)/*.tcl) $$(wildcard sdc/$(1).*.sdc)
+$(1)_LOAD := flow/load.tcl flow/lib.tcl $$(wildcard flow/$(1)/*.tcl) $$(wildcard sdc/$(1).*.sdc) $(PERIOD_SOURCES)
 
-$(BUILD)/$(1)/stamps/1_synth: tools/synth.tcl $$($(1)_RTL) $$(wildcard sdc/$(1).*.sdc) FORCE
+$(BUILD)/$(1)/stamps/1_synth: tools/synth.tcl $$($(1)_RTL) $$(wildcard sdc/$(1).*.sdc) $(PERIOD_SOURCES) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
 	$$(call synthesize,$(1),$$($(1)_RTL))

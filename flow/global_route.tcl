@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 
 # TIMING REPAIR ON ROUTED WIRES
 # Setup is repaired in functional mode, as after the tree. With the scan enable free, its
-# paths would be buffered to meet 889 ps, which they never need: in shift the period is 10 ns.
+# paths would be buffered to meet the functional period, which they never need: in shift it is 10 ns.
 # Hold is repaired with the enable free, so that the shift paths get their delay.
 global_route -start_incremental
 set_case_analysis 0 [get_ports $scan_enable]

@@ -89,7 +89,7 @@ $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(c).spef): $(HANDOFF)/stamp
 	cp $(HANDOFF_SOURCE_$(1))/6_final.spef $$@
 
 # TIMING VIEWS AND ABSTRACT
-$(1)_VIEW_INPUTS := flow/handoff/views.tcl flow/lib.tcl sdc/$(1).func.sdc sdc/$(1).common.sdc \
+$(1)_VIEW_INPUTS := flow/handoff/views.tcl flow/lib.tcl sdc/$(1).func.sdc sdc/$(1).common.sdc $(PERIOD_SOURCES) \
   $(HANDOFF)/$(1)/$(1).odb $(HANDOFF_LEFS_$(1))
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_slow.lib &: $$($(1)_VIEW_INPUTS) $(HANDOFF)/$(1)/$(1)_slow.spef \
   $(HANDOFF_LIBS_$(1)_slow)
@@ -102,7 +102,7 @@ $(HANDOFF)/$(1)/$(1)_fast.lib: $$($(1)_VIEW_INPUTS) $(HANDOFF)/$(1)/$(1)_fast.sp
 # CONSTRAINTS
 # Each mode as one file, with the port budgets resolved against the routed tree.
 $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(m).sdc): $(HANDOFF)/$(1)/$(1).%.sdc: sdc/$(1).%.sdc \
-  sdc/$(1).common.sdc flow/handoff/sdc.tcl flow/lib.tcl $(HANDOFF)/$(1)/$(1).odb $(HANDOFF)/$(1)/$(1)_slow.spef \
+  sdc/$(1).common.sdc $(PERIOD_SOURCES) flow/handoff/sdc.tcl flow/lib.tcl $(HANDOFF)/$(1)/$(1).odb $(HANDOFF)/$(1)/$(1)_slow.spef \
   $(HANDOFF_LIBS_$(1)_slow) $(HANDOFF_LIBS_$(1)_fast)
 	@mkdir -p $(HANDOFF_LOGS)
 	@MACRO_LEFS="$(KIT_MACRO_LEFS) $(HANDOFF_LEFS_$(1))" LIB_SLOW="$(KIT_LIB_SLOW) $(HANDOFF_LIBS_$(1)_slow)" \

@@ -232,9 +232,10 @@ checks: FLAT_TOP_SPEF_fast = $(TOP)/6_final.spef
 checks: FLAT_BANK_SPEF_slow = $(BANK)/6_final.spef
 checks: FLAT_BANK_SPEF_fast = $(BANK)/6_final.spef
 checks: check-scan check-x-reset check-targets check-cell-breakdown check-clock-levels subbank-distance \
-        check-latency-netlists
+        check-latency-netlists check-period
 checks-negative: check-scan-negative check-x-reset-negative check-targets-negative check-cell-breakdown-negative \
-                 check-clock-levels-negative subbank-distance-negative check-latency-netlists-negative
+                 check-clock-levels-negative subbank-distance-negative check-latency-netlists-negative \
+                 check-period-negative
 
 .PHONY: hold-classes check-scan-bank check-scan-top check-scan check-scan-negative check-x-reset check-x-reset-negative \
         check-targets-placed check-targets check-targets-negative check-cell-breakdown check-cell-breakdown-negative \
@@ -345,3 +346,19 @@ check-latency-netlists-negative:
 	  no netlist $(LATENCY_NEGATIVE)/missing.v)
 
 .PHONY: check-latency-synth check-latency-routed check-latency-netlists check-latency-netlists-negative
+
+# ONE PERIOD
+# The functional clock of design.json and designs/jfu_bank.json (scripts/set_period.sh writes
+# both), and a partition file that disagrees.
+PERIOD_NEGATIVE := $(CHECKS)/period_negative
+PERIOD_SKEWED_RUN = scripts/check_period.sh design.json $(PERIOD_NEGATIVE)/jfu_bank.json > $(PERIOD_NEGATIVE)/run.log 2>&1
+
+check-period:
+	@scripts/check_period.sh design.json designs/jfu_bank.json
+
+check-period-negative:
+	@mkdir -p $(PERIOD_NEGATIVE)
+	@jq '.clocks[0].target_ns = 0.7' designs/jfu_bank.json > $(PERIOD_NEGATIVE)/jfu_bank.json
+	$(call expect_refusal,partition period apart,$(PERIOD_SKEWED_RUN),$(PERIOD_NEGATIVE)/run.log,PERIOD FAIL)
+
+.PHONY: check-period check-period-negative

@@ -28,6 +28,7 @@ run_step flow_bank make ci-bank
 run_step early_top make ci-top
 run_step bench_starts make bench-starts bench-starts-negative bank-bench-starts
 run_step bank_contract make bank-contract-negative
+run_step period make check-period check-period-negative
 
 for job in "$top_job:function_top" "$bank_job:function_bank"; do
   if wait "${job%%:*}"; then

@@ -68,12 +68,13 @@ foreach bank $banks {
 }
 
 # PORT BUDGETS
-# Each copy of the partition was closed for inputs that arrive by 450 ps and outputs that
-# leave by 450 ps before the next edge, both counted from the mean clock arrival (its own
-# constraints). In functional mode every functional pin of every copy is held to them: the
-# latest input arrival at most 450 ps after the mean, the earliest no earlier than the mean,
-# and the latest output arrival no later than the period less 450 ps and the setup
-# uncertainty. The scan pins carry data in shift alone, at a period of 10 ns.
+# Each copy of the partition was closed for inputs that arrive by half the period and outputs
+# that leave by half the period before the next edge, both counted from the mean clock
+# arrival (its own constraints, sdc/jfu_clock.sdc). In functional mode every functional pin of
+# every copy is held to them: the latest input arrival at most that budget after the mean, the
+# earliest no earlier than the mean, and the latest output arrival no later than the period
+# less the budget and the setup uncertainty. The scan pins carry data in shift alone, at a
+# period of 10 ns.
 proc pin_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
@@ -87,8 +88,9 @@ if {$::env(FLAT_MODE) eq "func"} {
   source /opt/signoff/sdc.tcl
   set mean [mean_clock_arrival clk]
   set period [get_property [get_clocks clk] period]
-  set input_budget 450.0
-  set output_limit [expr {$period - 450.0 - 25.0}]
+  namespace eval ::flat_period {source sdc/jfu_clock.sdc}
+  set input_budget [expr {double($::flat_period::partition_outside)}]
+  set output_limit [expr {$period - $input_budget - 25.0}]
   foreach bank $banks {
     set input_late -1e9
     set input_early 1e9

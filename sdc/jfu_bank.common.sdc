@@ -14,10 +14,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
+# Half the functional period to the outside on every port, in shift too (sdc/jfu_clock.sdc).
+source sdc/jfu_clock.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$outside -max 450 $data_inputs
+set_input_delay {*}$outside -max $partition_outside $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 450 [all_outputs]
+set_output_delay {*}$outside -max $partition_outside [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk -period 889 [get_ports clk]
+source sdc/jfu_clock.sdc
+create_clock -name clk -period $period [get_ports clk]
 
 # MODE
 # Scan shift is off in functional mode.

@@ -18,11 +18,21 @@ sdc = ["sdc/jfu_bank.func.sdc"]
 name = "shift"
 sdc = ["sdc/jfu_bank.shift.sdc"]
 
-# Port budgets from Partition budgets, section Port budgets. Shift keeps the same delays.
+# Port budgets from Partition budgets, section Port budgets: half the functional period to the
+# outside. Shift keeps the same delays, at least the 400 ps of the 800 ps grade.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

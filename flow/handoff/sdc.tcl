@@ -92,7 +92,12 @@ proc inline {file resolved} {
   set text {}
   foreach line $lines {
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> path]} {
-      if {[file pathtype $path] eq "relative"} {
+      if {$path eq "sdc/jfu_clock.sdc"} {
+        # The period file reads design.json: the written file takes its values instead.
+        namespace eval ::handoff_period [list source $path]
+        lappend text "# from $path, resolved" "set period $::handoff_period::period" \
+          "set partition_outside $::handoff_period::partition_outside"
+      } elseif {[file pathtype $path] eq "relative"} {
         lappend text "# from $path" {*}[inline $path $resolved]
       }
       continue
@@ -110,7 +115,7 @@ proc inline {file resolved} {
 }
 
 set text [inline $::env(SDC_SOURCE) $resolved]
-foreach word {at_mean_arrival mean_clock_arrival clock_tree_built} {
+foreach word {at_mean_arrival mean_clock_arrival clock_tree_built design.json} {
   if {[string match *$word* [join $text \n]]} {
     puts "HANDOFF FAIL: the written file still uses $word"
     exit 1

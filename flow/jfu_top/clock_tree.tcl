@@ -178,7 +178,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup is repaired in functional mode. With the scan enable free, its paths into the
-# partitions would ask for 889 ps, which they never get: in shift the period is 10 ns.
+# partitions would ask for the functional period, which they never get: in shift it is 10 ns.
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
 unset_case_analysis [get_ports $scan_enable]

@@ -38,11 +38,11 @@ define bank_view
 	  > $(TOP)/logs/bank_view_$(1).log 2>&1 || { tail -20 $(TOP)/logs/bank_view_$(1).log; exit 1; }
 endef
 
-$(BANK_LEF) $(call bank_lib,slow) &: flow/jfu_top/bank_views.tcl sdc/jfu_bank.func.sdc sdc/jfu_bank.common.sdc $(BANK_SOURCE)
+$(BANK_LEF) $(call bank_lib,slow) &: flow/jfu_top/bank_views.tcl sdc/jfu_bank.func.sdc sdc/jfu_bank.common.sdc $(PERIOD_SOURCES) $(BANK_SOURCE)
 	$(call bank_view,slow,$(KIT_LIB_SLOW),$(BANK_LEF),$(call bank_lib,slow))
-$(call bank_lib,fast): flow/jfu_top/bank_views.tcl sdc/jfu_bank.func.sdc sdc/jfu_bank.common.sdc $(BANK_SOURCE)
+$(call bank_lib,fast): flow/jfu_top/bank_views.tcl sdc/jfu_bank.func.sdc sdc/jfu_bank.common.sdc $(PERIOD_SOURCES) $(BANK_SOURCE)
 	$(call bank_view,fast,$(KIT_LIB_FAST),,$@)
-$(call bank_lib,typical): flow/jfu_top/bank_views.tcl sdc/jfu_bank.func.sdc sdc/jfu_bank.common.sdc $(BANK_SOURCE)
+$(call bank_lib,typical): flow/jfu_top/bank_views.tcl sdc/jfu_bank.func.sdc sdc/jfu_bank.common.sdc $(PERIOD_SOURCES) $(BANK_SOURCE)
 	$(call bank_view,typical,$(LIB_TYPICAL),,$@)
 
 BANK_VIEW_FILES := $(BANK_LEF) $(foreach c,slow fast typical,$(call bank_lib,$(c)))
