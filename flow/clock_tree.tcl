@@ -32,9 +32,10 @@ estimate_parasitics -placement
 
 # MACRO CLOCK BUFFERS
 # Each facing pair of macros gets a buffer between its two clock pins. The buffer is fed from
-# the net of the ungated tree that brings the pins nearest the register mean less
-# macro_clock_advance, tried among the macro_clock_candidates tree nets whose drivers lie
-# nearest the pair.
+# the net of the ungated tree, and is of the size among macro_clock_buffers, that bring the
+# pins nearest the register mean less macro_clock_advance, tried among the
+# macro_clock_candidates tree nets whose drivers lie nearest the pair. The sizes give steps
+# between the arrivals of neighbouring tree nets.
 set dbu [$block getDbUnitsPerMicron]
 set tree_nets {}
 set nets [list [[$block findBTerm $clock_port] getNet]]
@@ -49,7 +50,8 @@ while {[llength $nets]} {
   }
 }
 set target [expr {[mean_clock_arrival $clock_port slow] - $macro_clock_advance}]
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set buffer_masters [lmap name $macro_clock_buffers {[ord::get_db] findMaster $name}]
+set buffer_master [lindex $buffer_masters 0]
 
 set pair 0
 foreach {left right} $macro_clocks {
@@ -80,21 +82,25 @@ foreach {left right} $macro_clocks {
   foreach candidate $candidates {
     set net [lindex $candidate 0]
     [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set times [lmap pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
-      clock_arrival $pin slow
-    }]
-    set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set miss [expr {abs($arrival - $target)}]
-    if {$best eq {} || $miss < [lindex $best 1]} {
-      set best [list $net $miss $arrival]
+    foreach master $buffer_masters {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set times [lmap pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
+        clock_arrival $pin slow
+      }]
+      set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set miss [expr {abs($arrival - $target)}]
+      if {$best eq {} || $miss < [lindex $best 1]} {
+        set best [list $net $miss $arrival $master]
+      }
     }
     [$buffer findITerm A] disconnect
   }
-  lassign $best net miss arrival
+  lassign $best net miss arrival master
+  $buffer swapMaster $master
   [$buffer findITerm A] connect $net
-  puts [format "FLOW macro_clock %s at %.1f %.1f from %s: %.1f ps for %.1f" [$buffer getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName] $arrival $target]
+  puts [format "FLOW macro_clock %s %s at %.1f %.1f from %s: %.1f ps for %.1f" [$buffer getName] \
+    [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName] $arrival $target]
 }
 estimate_parasitics -placement
 

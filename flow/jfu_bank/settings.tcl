@@ -42,7 +42,7 @@ set clock_max_skew 30                          ;# ps, the tree builder's bound
 set clock_skew_limit 38                        ;# ps, registers and macros around the register mean
 set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive
 set macro_clock_pin clk
-set macro_clock_buffer BUFx6f_ASAP7_75t_L      ;# one for each facing pair of macros
+set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L} ;# one for each facing pair of macros, of these sizes
 set macro_clock_advance 25                     ;# ps ahead of the register mean, for hold at the macro inputs
 set macro_clock_candidates 12                  ;# nearest tree nets tried for each pair
 
