@@ -252,6 +252,31 @@ jfu_bank-signoff-timing: $(BANK)/6_final.gds
 -include flow/handoff.mk
 -include scripts/checks.mk
 
+# PATH GROUPS
+# The worst setup path groups of a saved stage of either level, grouped by the units that
+# launch and capture them (scripts/path_groups.tcl): make jfu_top-paths PATHS_STAGE=3_2_detail_place.
+# The finished stage is read with its extracted parasitics.
+PATHS_STAGE ?= 6_final
+define path_groups
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@FLOW_LEVEL=$(1) FLOW_SDC=sdc/$(1).func.sdc FLOW_INPUT=$(BUILD)/$(1)/$(PATHS_STAGE).odb FLOW_DIR=$(BUILD)/$(1) \
+	PATHS_OUT=$(BUILD)/$(1)/reports/paths_$(PATHS_STAGE).txt \
+	PATHS_CLOCK_TREE=$(if $(filter 4_% 5_% 6_%,$(PATHS_STAGE)),1,0) \
+	PATHS_SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(BUILD)/$(1)/6_final.spef) \
+	  $(LAYOUT) scripts/path_groups.tcl > $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log; exit 1; }
+	@grep "^PATHS" $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log
+	@head -22 $(BUILD)/$(1)/reports/paths_$(PATHS_STAGE).txt | cut -c1-200
+endef
+jfu_bank-paths:
+	$(call path_groups,jfu_bank)
+jfu_top-paths: LIB_SLOW = $(KIT_LIB_SLOW) $(call bank_lib,slow)
+jfu_top-paths: LIB_FAST = $(KIT_LIB_FAST) $(call bank_lib,fast)
+jfu_top-paths: MACRO_LEFS = $(KIT_MACRO_LEFS) $(BANK_LEF)
+jfu_top-paths:
+	$(call path_groups,jfu_top)
+.PHONY: jfu_bank-paths jfu_top-paths
+
 # WHOLE SIGN-OFF
 # Both levels from their sources to GDS, the partition's whole run first since the top's
 # levels check reads it, then the top's, flat timing and the project's own checks.

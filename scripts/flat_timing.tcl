@@ -44,6 +44,12 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} > $reports/hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 
+# Setup path groups by launching and capturing unit (scripts/path_groups_lib.tcl).
+source scripts/path_groups_lib.tcl
+if {$::env(FLAT_MODE) eq "func"} {
+  puts "PATHS [report_path_groups $reports/path_groups.txt "flat, func at $::env(FLAT_CORNER)" 5000]"
+}
+
 # Paths that leave or enter a partition, one report for each copy.
 foreach bank $banks {
   set pins [get_pins $bank/*]
@@ -88,8 +94,11 @@ if {$::env(FLAT_MODE) eq "func"} {
   source /opt/signoff/sdc.tcl
   set mean [mean_clock_arrival clk]
   set period [get_property [get_clocks clk] period]
-  namespace eval ::flat_period {source sdc/jfu_clock.sdc}
-  set input_budget [expr {double($::flat_period::partition_outside)}]
+  # The clock file is read in an interpreter of its own, apart from the session's variables.
+  set period_interp [interp create]
+  $period_interp eval {source sdc/jfu_clock.sdc}
+  set input_budget [expr {double([$period_interp eval {set partition_outside}])}]
+  interp delete $period_interp
   set output_limit [expr {$period - $input_budget - 25.0}]
   foreach bank $banks {
     set input_late -1e9

@@ -94,9 +94,12 @@ proc inline {file resolved} {
     if {[regexp {^\s*source\s+(\S+)\s*$} $line -> path]} {
       if {$path eq "sdc/jfu_clock.sdc"} {
         # The period file reads design.json: the written file takes its values instead.
-        namespace eval ::handoff_period [list source $path]
-        lappend text "# from $path, resolved" "set period $::handoff_period::period" \
-          "set partition_outside $::handoff_period::partition_outside"
+        # It is read in an interpreter of its own, apart from the session's variables.
+        set period_interp [interp create]
+        $period_interp eval [list source $path]
+        lappend text "# from $path, resolved" "set period [$period_interp eval {set period}]" \
+          "set partition_outside [$period_interp eval {set partition_outside}]"
+        interp delete $period_interp
       } elseif {[file pathtype $path] eq "relative"} {
         lappend text "# from $path" {*}[inline $path $resolved]
       }
