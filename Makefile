@@ -231,26 +231,53 @@ jfu_bank-picture: $(BANK)/6_final.def
 	convert $(BANK)/reports/layout.png -resize 800x -colors 64 doc/images/jfu_bank.png
 
 # SIGN-OFF
-# The whole run, or the timing and electrical checks alone between layouts. SIGNOFF_BUILD points
-# the configuration at another build folder.
+# The whole run of a level, or its timing and electrical checks alone between layouts.
+# SIGNOFF_BUILD points the configuration at another build folder.
 SIGNOFF_BUILD ?= $(BUILD)
 SIGNOFF_OUT ?= $(BUILD)/signoff/jfu_bank
 SIGNOFF_FLAGS ?=
 SIGNOFF_ARGS = -j $(THREADS) -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-jfu_bank-signoff: $(BANK)/6_final.gds
-	$(NICE) signoff run $(SIGNOFF_ARGS) signoff/jfu_bank.toml
-
 jfu_bank-signoff-timing: $(BANK)/6_final.gds
 	$(NICE) signoff run $(SIGNOFF_ARGS) --only slack,electrical signoff/jfu_bank.toml
 
+# Each level's whole run writes report.json in a folder of its own: the plain runs of make
+# signoff, and the release runs of make release. The top's levels check reads the partition's
+# run of the same kind, so the top's run depends on that report file.
+BANK_REPORT := $(BUILD)/signoff/jfu_bank/report.json
+TOP_REPORT := $(BUILD)/signoff/jfu_top/report.json
+BANK_RELEASE_REPORT := $(BUILD)/signoff/jfu_bank_release/report.json
+TOP_RELEASE_REPORT := $(BUILD)/signoff/jfu_top_release/report.json
+RELEASE_FLAGS ?=
+
 .PHONY: jfu_bank-clock-tree jfu_bank-route jfu_bank-final jfu_bank-clock-report check-clock-negative \
-        jfu_bank-picture jfu_bank-signoff jfu_bank-signoff-timing
+        jfu_bank-picture jfu_bank-signoff-timing
 
 # TOP LEVEL
 -include flow/jfu_top/jfu_top.mk
+
+# ORDER UNDER make -j
+# make signoff and make release run the project checks, flat timing and the hand-off beside the
+# sign-off runs. Their rules name no layout stage, so in these two goals they wait for the
+# finished layouts, and the hand-off's sign-off check waits for the release runs it reads.
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
+HANDOFF_LAYOUT_AFTER_jfu_bank := $(BANK)/6_final.gds
+HANDOFF_LAYOUT_AFTER_jfu_top := $(TOP)/6_final.gds
+endif
+ifneq ($(filter release,$(MAKECMDGOALS)),)
+HANDOFF_REPORT_jfu_bank := $(BANK_RELEASE_REPORT)
+HANDOFF_REPORT_jfu_top := $(TOP_RELEASE_REPORT)
+HANDOFF_REPORT_AFTER_jfu_bank := $(BANK_RELEASE_REPORT)
+HANDOFF_REPORT_AFTER_jfu_top := $(TOP_RELEASE_REPORT)
+endif
+
 -include flow/handoff.mk
 -include scripts/checks.mk
+
+ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
+check-scan-bank check-scan-top check-x-reset check-targets check-cell-breakdown check-clock-levels \
+subbank-distance check-latency-synth check-latency-routed: | $(BANK)/6_final.gds $(TOP)/6_final.gds
+endif
 
 # PATH GROUPS
 # The worst setup path groups of a saved stage of either level, grouped by the units that
@@ -278,27 +305,37 @@ jfu_top-paths:
 .PHONY: jfu_bank-paths jfu_top-paths
 
 # WHOLE SIGN-OFF
-# Both levels from their sources to GDS, the partition's whole run first since the top's
-# levels check reads it, then the top's, flat timing and the project's own checks.
+# Both levels from their sources to GDS, the partition's whole run before the top's, flat
+# timing and the project's own checks, all in one make: make -j 4 signoff.
 # SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
-jfu_top-signoff: $(TOP)/6_final.gds $(BANK)/6_final.gds jfu_bank-signoff
-	$(NICE) signoff run -j $(THREADS) --out $(BUILD)/signoff/jfu_top $(SIGNOFF_FLAGS) signoff/jfu_top.toml
+$(BANK_REPORT): $(BANK)/6_final.gds FORCE
+	$(NICE) signoff run -j $(THREADS) --out $(dir $@) $(SIGNOFF_FLAGS) signoff/jfu_bank.toml
+$(TOP_REPORT): $(TOP)/6_final.gds $(BANK)/6_final.gds $(BANK_REPORT) FORCE
+	$(NICE) signoff run -j $(THREADS) -D bank_signoff=$(patsubst %/,%,$(dir $(BANK_REPORT))) --out $(dir $@) \
+	  $(SIGNOFF_FLAGS) signoff/jfu_top.toml
 
-signoff: jfu_bank-signoff jfu_top-signoff
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory checks
+jfu_bank-signoff: $(BANK_REPORT)
+jfu_top-signoff: $(TOP_REPORT)
+signoff: $(TOP_REPORT) flat-timing checks
 
 # RELEASE
-# The release bars on the layouts of the last make signoff, which these targets do not
-# rebuild. The top's levels check reads the partition's whole run of that make signoff, so
-# the two runs can go side by side (make -j 2 release).
-release-bank:
-	$(NICE) signoff run -j $(THREADS) --release --out $(BUILD)/signoff/jfu_bank_release signoff/jfu_bank.toml
-release-top:
-	$(NICE) signoff run -j $(THREADS) --release --out $(BUILD)/signoff/jfu_top_release signoff/jfu_top.toml
-release: release-bank release-top
+# The release command: from the sources, both layouts, the release runs of both levels (the
+# partition's first, since the top's levels check reads it), flat timing, the project checks
+# and the hand-off views, whose sign-off check reads the release runs. One make, so that no
+# two makes share the build folder's stamps:
+#   make -j 4 release RELEASE_FLAGS=--record
+# --record writes both runs' figures to runs/signoff.csv.
+$(BANK_RELEASE_REPORT): $(BANK)/6_final.gds FORCE
+	$(NICE) signoff run -j $(THREADS) --release --out $(dir $@) $(RELEASE_FLAGS) signoff/jfu_bank.toml
+$(TOP_RELEASE_REPORT): $(TOP)/6_final.gds $(BANK)/6_final.gds $(BANK_RELEASE_REPORT) FORCE
+	$(NICE) signoff run -j $(THREADS) --release -D bank_signoff=$(patsubst %/,%,$(dir $(BANK_RELEASE_REPORT))) \
+	  --out $(dir $@) $(RELEASE_FLAGS) signoff/jfu_top.toml
 
-.PHONY: signoff jfu_top-signoff release release-bank release-top
+release-bank: $(BANK_RELEASE_REPORT)
+release-top: $(TOP_RELEASE_REPORT)
+release: $(TOP_RELEASE_REPORT) flat-timing checks handoff
+
+.PHONY: signoff jfu_bank-signoff jfu_top-signoff release release-bank release-top
 
 help:
 	@echo "stages:  make jfu_bank-synth | jfu_bank-floorplan | jfu_bank-global-place | jfu_bank-place"

@@ -2,6 +2,8 @@
 # The views for chip integration, from the routed databases of the last sign-off. No rule here
 # names a layout stage as a prerequisite, so make never lays out a level again for them. The
 # hand-off packs what sign-off judged, and a changed level goes through make signoff first.
+# Under make signoff and make release the Makefile sets HANDOFF_LAYOUT_AFTER_LEVEL and
+# HANDOFF_REPORT_AFTER_LEVEL, so that the hand-off waits for the layouts and runs it reads.
 HANDOFF_BUILD ?= $(BUILD)
 HANDOFF ?= $(HANDOFF_BUILD)/handoff
 HANDOFF_SOURCE_jfu_bank ?= $(HANDOFF_BUILD)/jfu_bank
@@ -72,7 +74,7 @@ handoff_abstract = TECH_LEF=$(TECH_LEF) CHECK_LEFS="$(SC_LEFS) $(KIT_MACRO_LEFS)
 define handoff_level
 # SOURCES
 # The stamp holds the checksums of the routed files and changes only with them.
-$(HANDOFF)/stamps/$(1): FORCE
+$(HANDOFF)/stamps/$(1): FORCE | $(HANDOFF_LAYOUT_AFTER_$(1))
 	@mkdir -p $$(dir $$@)
 	@for file in $(addprefix $(HANDOFF_SOURCE_$(1))/,$(HANDOFF_SOURCES)); do \
 	  test -f $$$$file || { echo "HANDOFF FAIL: no $$$$file; make signoff writes it"; exit 1; }; done
@@ -121,7 +123,8 @@ $(HANDOFF_CHECKS)/$(1)/abstract: flow/handoff/check_lef.tcl $(HANDOFF)/$(1)/$(1)
 	$$(call handoff_run,$$(call handoff_abstract,$(1),$(HANDOFF)/$(1)/$(1).lef),$(HANDOFF_LOGS)/$(1)_abstract.log,$$@)
 
 # The handed-over DEF and GDS are the files that the sign-off run read.
-$(HANDOFF_CHECKS)/$(1)/signoff: flow/handoff/check_signoff.sh $(HANDOFF)/$(1)/$(1).def $(HANDOFF)/$(1)/$(1).gds FORCE
+$(HANDOFF_CHECKS)/$(1)/signoff: flow/handoff/check_signoff.sh $(HANDOFF)/$(1)/$(1).def $(HANDOFF)/$(1)/$(1).gds FORCE \
+  | $(HANDOFF_REPORT_AFTER_$(1))
 	$$(call handoff_run,bash flow/handoff/check_signoff.sh $(1) $(HANDOFF_REPORT_$(1)) $(HANDOFF)/$(1)/$(1).def \
 	  $(HANDOFF)/$(1)/$(1).gds,$(HANDOFF_LOGS)/$(1)_signoff.log,$$@)
 
