@@ -40,11 +40,18 @@ proc report_path_groups {file title count} {
   set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
     -sort_by_slack]
   set groups [dict create]
+  set unnamed 0
   foreach path $paths {
     set slack [get_property $path slack]
     set points [get_property $path points]
-    set start [get_property [lindex $points 0] pin]
-    set end [get_property [lindex $points end] pin]
+    if {[llength $points] < 2} {
+      incr unnamed
+      continue
+    }
+    if {[catch {get_property [lindex $points 0] pin} start] || [catch {get_property [lindex $points end] pin} end]} {
+      incr unnamed
+      continue
+    }
     set key "[unit_of $start] -> [unit_of $end]"
     if {[dict exists $groups $key]} {
       dict with groups $key {incr paths_in}
@@ -58,7 +65,10 @@ proc report_path_groups {file title count} {
     set cells {}
     set previous ""
     foreach point $points {
-      set pin [get_property $point pin]
+      # A point that the timer can't name a pin for (seen in flat timing) is passed over.
+      if {[catch {get_property $point pin} pin]} {
+        continue
+      }
       set arrival [get_property $point arrival]
       if {$previous ne ""} {
         set step [expr {$arrival - $previous}]
@@ -85,6 +95,7 @@ proc report_path_groups {file title count} {
 
   set out [open $file w]
   puts $out "# Setup path groups of $title, period [get_property [get_clocks clk] period] ps"
+  puts $out "# [llength $paths] endpoints read; $unnamed left out, since the timer named no pin at their start or end"
   puts $out "# rank | slack ps | paths | depth | wire % | start unit -> end unit | worst start | worst end | cells on worst path"
   set rank 0
   foreach key [dict keys $groups] {
@@ -98,5 +109,5 @@ proc report_path_groups {file title count} {
     }
   }
   close $out
-  return "[dict size $groups] groups from [llength $paths] endpoints"
+  return "[dict size $groups] groups from [llength $paths] endpoints, $unnamed left out without a named start or end"
 }
