@@ -135,6 +135,9 @@ $(FLAT)/jfu_bank_slow.spef $(FLAT)/jfu_bank_fast.spef: MACRO_LEFS = $(KIT_MACRO_
 $(FLAT)/jfu_bank_slow.spef $(FLAT)/jfu_bank_fast.spef &: $(BANK)/3_2_detail_place.odb scripts/estimate_spef.tcl
 	$(call estimated_spef,jfu_bank,$<,$(FLAT)/jfu_bank.spef)
 
+# The top's last stage writes its netlist and parasitics beside its database.
+$(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
 FLAT_INPUTS = scripts/flat_timing.tcl scripts/path_groups_lib.tcl $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) \
               $(FLAT_TOP_SPEF_$(1)) $(FLAT_BANK_SPEF_$(1))
 
