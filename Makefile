@@ -243,15 +243,13 @@ jfu_bank-signoff-timing: $(BANK)/6_final.gds
 
 # Each level's whole run writes report.json in a folder of its own: the plain runs of make
 # signoff, and the release runs of make release. The top's levels check reads the partition's
-# run of the same kind, so the top's run depends on that report file.
+# run of the same kind, so the top's run depends on that report file. A release run compares
+# its figures with runs/signoff.csv, which only a plain run writes (SIGNOFF_FLAGS=--record),
+# so each release run depends on its level's plain run.
 BANK_REPORT := $(BUILD)/signoff/jfu_bank/report.json
 TOP_REPORT := $(BUILD)/signoff/jfu_top/report.json
 BANK_RELEASE_REPORT := $(BUILD)/signoff/jfu_bank_release/report.json
 TOP_RELEASE_REPORT := $(BUILD)/signoff/jfu_top_release/report.json
-RELEASE_FLAGS ?=
-
-.PHONY: jfu_bank-clock-tree jfu_bank-route jfu_bank-final jfu_bank-clock-report check-clock-negative \
-        jfu_bank-picture jfu_bank-signoff-timing
 
 # TOP LEVEL
 -include flow/jfu_top/jfu_top.mk
@@ -309,9 +307,9 @@ jfu_top-paths:
 # timing and the project's own checks, all in one make: make -j 4 signoff.
 # SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
 $(BANK_REPORT): $(BANK)/6_final.gds FORCE
-	$(NICE) signoff run -j $(THREADS) --out $(dir $@) $(SIGNOFF_FLAGS) signoff/jfu_bank.toml
+	$(NICE) signoff run -j $(SIGNOFF_THREADS) --out $(dir $@) $(SIGNOFF_FLAGS) signoff/jfu_bank.toml
 $(TOP_REPORT): $(TOP)/6_final.gds $(BANK)/6_final.gds $(BANK_REPORT) FORCE
-	$(NICE) signoff run -j $(THREADS) -D bank_signoff=$(patsubst %/,%,$(dir $(BANK_REPORT))) --out $(dir $@) \
+	$(NICE) signoff run -j $(SIGNOFF_THREADS) -D bank_signoff=$(patsubst %/,%,$(dir $(BANK_REPORT))) --out $(dir $@) \
 	  $(SIGNOFF_FLAGS) signoff/jfu_top.toml
 
 jfu_bank-signoff: $(BANK_REPORT)
@@ -319,17 +317,20 @@ jfu_top-signoff: $(TOP_REPORT)
 signoff: $(TOP_REPORT) flat-timing checks
 
 # RELEASE
-# The release command: from the sources, both layouts, the release runs of both levels (the
-# partition's first, since the top's levels check reads it), flat timing, the project checks
-# and the hand-off views, whose sign-off check reads the release runs. One make, so that no
-# two makes share the build folder's stamps:
-#   make -j 4 release RELEASE_FLAGS=--record
-# --record writes both runs' figures to runs/signoff.csv.
-$(BANK_RELEASE_REPORT): $(BANK)/6_final.gds FORCE
-	$(NICE) signoff run -j $(THREADS) --release --out $(dir $@) $(RELEASE_FLAGS) signoff/jfu_bank.toml
-$(TOP_RELEASE_REPORT): $(TOP)/6_final.gds $(BANK)/6_final.gds $(BANK_RELEASE_REPORT) FORCE
-	$(NICE) signoff run -j $(THREADS) --release -D bank_signoff=$(patsubst %/,%,$(dir $(BANK_RELEASE_REPORT))) \
-	  --out $(dir $@) $(RELEASE_FLAGS) signoff/jfu_top.toml
+# The release command: from the sources, both layouts, the whole runs of both levels that
+# write the record, the release runs of both levels against that record, flat timing, the
+# project checks and the hand-off views, whose sign-off check reads the release runs. One
+# make, so that no two makes share the build folder's stamps:
+#   make -j 4 release SIGNOFF_FLAGS=--record
+# The partition's runs come before the top's of the same kind (the top's levels check reads
+# them), and each release run after its level's plain run. SIGNOFF_THREADS sets the cores of
+# each sign-off run.
+SIGNOFF_THREADS ?= $(THREADS)
+$(BANK_RELEASE_REPORT): $(BANK)/6_final.gds $(BANK_REPORT) FORCE
+	$(NICE) signoff run -j $(SIGNOFF_THREADS) --release --out $(dir $@) signoff/jfu_bank.toml
+$(TOP_RELEASE_REPORT): $(TOP)/6_final.gds $(BANK)/6_final.gds $(TOP_REPORT) $(BANK_RELEASE_REPORT) FORCE
+	$(NICE) signoff run -j $(SIGNOFF_THREADS) --release -D bank_signoff=$(patsubst %/,%,$(dir $(BANK_RELEASE_REPORT))) \
+	  --out $(dir $@) signoff/jfu_top.toml
 
 release-bank: $(BANK_RELEASE_REPORT)
 release-top: $(TOP_RELEASE_REPORT)
