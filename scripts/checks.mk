@@ -362,3 +362,40 @@ check-period-negative:
 	$(call expect_refusal,partition period apart,$(PERIOD_SKEWED_RUN),$(PERIOD_NEGATIVE)/run.log,PERIOD FAIL)
 
 .PHONY: check-period check-period-negative
+
+# DRC COVERAGE
+# Sign-off's DRC checks a fifth of a level's 10 um windows on each draw. make drc-seeds runs
+# its DRC alone again with other seeds, each into build/signoff/drc_LEVEL_seedN; make
+# drc-coverage places the windows of the level's whole run and of those runs, and holds their
+# union to DRC_MIN_PCT (90 for the partition, 50 for the top).
+DRC_LEVEL ?= jfu_bank
+DRC_SEEDS ?= 1 2 3
+DRC_MIN_PCT_jfu_bank := 90
+DRC_MIN_PCT_jfu_top := 50
+DRC_RUNS = $(BUILD)/signoff/$(DRC_LEVEL) $(wildcard $(BUILD)/signoff/drc_$(DRC_LEVEL)_seed*)
+
+drc-seeds:
+	@for seed in $(DRC_SEEDS); do \
+	  echo "DRC of $(DRC_LEVEL) with seed $$seed"; \
+	  $(NICE) signoff run -j $(THREADS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_$(DRC_LEVEL)_seed$$seed \
+	    signoff/$(DRC_LEVEL).toml | tail -n 3; \
+	done
+
+drc-coverage:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/drc_coverage.py --min-pct $(DRC_MIN_PCT_$(DRC_LEVEL)) \
+	  --out $(CHECKS)/drc_coverage_$(DRC_LEVEL).txt $(DRC_RUNS)
+
+# A run folder without windows, and one run held to all windows.
+DRC_COVERAGE_NEGATIVE := $(CHECKS)/drc_coverage_negative
+DRC_EMPTY_RUN = $(PYTHON_EXE) scripts/drc_coverage.py --min-pct 0 --out $(DRC_COVERAGE_NEGATIVE)/empty.txt \
+  $(DRC_COVERAGE_NEGATIVE)/empty > $(DRC_COVERAGE_NEGATIVE)/empty.log 2>&1
+DRC_SHORT_RUN = $(PYTHON_EXE) scripts/drc_coverage.py --min-pct 100 --out $(DRC_COVERAGE_NEGATIVE)/short.txt \
+  $(BUILD)/signoff/$(DRC_LEVEL) > $(DRC_COVERAGE_NEGATIVE)/short.log 2>&1
+
+drc-coverage-negative:
+	@mkdir -p $(DRC_COVERAGE_NEGATIVE)/empty/drc
+	$(call expect_refusal,run without windows,$(DRC_EMPTY_RUN),$(DRC_COVERAGE_NEGATIVE)/empty.log,holds no drc/window)
+	$(call expect_refusal,one draw held to every window,$(DRC_SHORT_RUN),$(DRC_COVERAGE_NEGATIVE)/short.log,under 100.0%)
+
+.PHONY: drc-seeds drc-coverage drc-coverage-negative
