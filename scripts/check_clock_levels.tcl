@@ -37,7 +37,7 @@ file mkdir $reports
 # less top), and the window that they leave the port registers sets the skew limit, since any
 # register of the tree could carry a port. SS has about twice the margin, so the FF figures
 # serve both corners.
-set offset_window {-32 9}
+# The window is the top flow's clock_level_window, to which the top tree is built.
 set skew_limit 38
 set sram_tolerance [expr {$skew_limit / 2.0}]
 
@@ -45,6 +45,7 @@ set sram_tolerance [expr {$skew_limit / 2.0}]
 set top_settings [interp create]
 $top_settings eval {source flow/jfu_top/settings.tcl}
 set top_advance [$top_settings eval {set macro_clock_advance}]
+set offset_window [$top_settings eval {set clock_level_window}]
 interp delete $top_settings
 
 # LIBRARIES

@@ -53,7 +53,7 @@ if {[llength $bank_pins] != [llength $bank_places] / 4} {
 # FIGURES
 # Skew is the spread of top register arrivals. The SRAMs are held to the same bound around the
 # register mean. A partition's registers arrive at its pin arrival plus its own mean
-# insertion delay, and are held to clock_level_limit around the same mean.
+# insertion delay, and are held to clock_level_window around the same mean.
 set report [open $::env(FLOW_DIR)/reports/clock.txt w]
 foreach corner {slow fast} {
   set times {}
@@ -111,8 +111,10 @@ foreach corner {slow fast} {
     lappend offsets $offset
     puts $report [format "%s %s pin %.1f insertion %.1f registers %.1f offset %+.1f" \
       $corner $name $time $insertion [expr {$time + $insertion}] $offset]
-    if {abs($offset) > $clock_level_limit} {
-      lappend faults [format "the registers behind %s are %+.1f ps from the top register mean at %s" $name $offset $corner]
+    lassign $clock_level_window early late
+    if {$offset < $early || $offset > $late} {
+      lappend faults [format "the registers behind %s are %+.1f ps from the top register mean at %s, outside %+g to %+g ps" \
+        $name $offset $corner $early $late]
     }
   }
   if {[llength $offsets]} {

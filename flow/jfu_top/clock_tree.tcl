@@ -67,7 +67,8 @@ while {[llength $nets]} {
   }
 }
 set target [expr {[mean_clock_arrival $clock_port slow] - $macro_clock_advance}]
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set buffer_masters [lmap name $macro_clock_buffers {[ord::get_db] findMaster $name}]
+set buffer_master [lindex $buffer_masters 0]
 
 set west_sram [lindex [lsort -integer -index 1 [lmap iterm $sram_clocks {
   list [$iterm getInst] [[[$iterm getInst] getBBox] xMin]
@@ -107,31 +108,48 @@ set best {}
 foreach candidate [lrange [lsort -real -index 1 $candidates] 0 11] {
   set net [lindex $candidate 0]
   [$buffer findITerm A] connect $net
-  estimate_parasitics -placement
-  set times [lmap iterm $sram_clocks {
-    clock_arrival [get_pins [[$iterm getInst] getName]/$macro_clock_pin] slow
-  }]
-  set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set miss [expr {abs($arrival - $target)}]
-  if {$best eq {} || $miss < [lindex $best 1]} {
-    set best [list $net $miss $arrival]
+  foreach master $buffer_masters {
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    set times [lmap iterm $sram_clocks {
+      clock_arrival [get_pins [[$iterm getInst] getName]/$macro_clock_pin] slow
+    }]
+    set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set miss [expr {abs($arrival - $target)}]
+    if {$best eq {} || $miss < [lindex $best 1]} {
+      set best [list $net $miss $arrival $master]
+    }
   }
   [$buffer findITerm A] disconnect
 }
 if {$best eq {}} {
   flow_fail "no tree net within $macro_clock_reach um of the FIFO SRAMs arrives before the target"
 }
-lassign $best net miss arrival
+lassign $best net miss arrival master
+$buffer swapMaster $master
 [$buffer findITerm A] connect $net
 set_dont_touch $buffer
 estimate_parasitics -placement
-puts [format "FLOW sram_clock %s %.1f ps (target %.1f)" [$net getName] $arrival $target]
+puts [format "FLOW sram_clock %s %s %.1f ps (target %.1f)" [$net getName] [$master getName] $arrival $target]
 
 # PARTITION CLOCK PINS
 # The builder balances each partition pin on the clock tree delays of its view, whose early
 # end is the partition's advanced SRAM clock, so the partition registers come out early.
-# Where they sit more than clock_level_tolerance ahead of the top register mean, a buffer
-# before the pin delays them, of the size from the tree's list that comes nearest.
+# Where they sit outside clock_level_window (partition mean less top mean), or early by more
+# than half its early side, a buffer before the pin of a size from the tree's list is tried.
+# The pin keeps the choice, the buffer sizes or none, that lies inside the window nearest the
+# top mean, or nearest the window if none lies inside.
+# Distance of an offset from the window, or, inside it, its distance from the top mean as a
+# fraction below one, so that any offset inside ranks before any outside.
+proc window_miss {offset early late} {
+  if {$offset < $early} {
+    return [expr {1.0 + $early - $offset}]
+  }
+  if {$offset > $late} {
+    return [expr {1.0 + $offset - $late}]
+  }
+  return [expr {abs($offset) / (abs($early) + abs($late) + 1.0)}]
+}
 set mean [mean_clock_arrival $clock_port slow]
 foreach {name column row orientation} $bank_places {
   set pin [get_pins $name/$macro_clock_pin]
@@ -139,22 +157,41 @@ foreach {name column row orientation} $bank_places {
   if {$offset eq ""} {
     flow_fail "no insertion delay for $name: BANK_CLOCK_REPORT names no partition clock report"
   }
-  if {$offset >= -$clock_level_tolerance} {
+  lassign $clock_level_window early late
+  if {$offset >= $early / 2.0 && $offset <= $late} {
     puts [format "FLOW bank_clock %s %+.1f ps, left as built" $name $offset]
     continue
   }
   set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $clock_buffers 0] \
     -buffer_name ${name}_clock_delay -net_name ${name}_clock]
-  set best {}
+  set best [list none $offset [window_miss $offset $early $late]]
   foreach cell $clock_buffers {
     replace_cell $buffer $cell
     estimate_parasitics -placement
     set trial [bank_offset $name slow $mean]
-    if {$best eq {} || abs($trial) < abs([lindex $best 1])} {
-      set best [list $cell $trial]
+    set miss [window_miss $trial $early $late]
+    if {$miss < [lindex $best 2]} {
+      set best [list $cell $trial $miss]
     }
   }
   lassign $best cell trial
+  if {$cell eq "none"} {
+    # The buffer comes out again: its loads go back to its input net.
+    set inst [$block findInst ${name}_clock_delay]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    puts [format "FLOW bank_clock %s %+.1f ps, left as built: no buffer size lies nearer the window" $name $offset]
+    continue
+  }
   replace_cell $buffer $cell
   set_dont_touch $buffer
   puts [format "FLOW bank_clock %s %+.1f ps, %+.1f ps behind a %s" $name $offset $trial $cell]

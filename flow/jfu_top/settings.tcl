@@ -64,11 +64,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30                          ;# ps, the tree builder's bound
 set clock_skew_limit 38                        ;# ps, top registers and SRAMs around the register mean
-set clock_level_limit 30                       ;# ps, each partition's registers against the top register mean
-set clock_level_tolerance 8                    ;# ps early that a partition may stay without a delay buffer
+set clock_level_window {-32 9}                ;# ps, partition register mean less top register mean (floorplan, Clocking)
 set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive
 set macro_clock_pin clk
-set macro_clock_buffer BUFx6f_ASAP7_75t_L      ;# one for both FIFO SRAMs
+set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L} ;# one for both FIFO SRAMs, of these sizes
 set macro_clock_advance 0                      ;# ps ahead of the register mean
 set macro_clock_reach 80                       ;# um from the SRAM clock buffer to the tree net that feeds it
 set scan_enable_fanout 64                      ;# loads of any one net of the scan enable tree
