@@ -19,20 +19,67 @@ if {[llength $banks] != 4} {
   exit 1
 }
 
-# CONSTRAINTS
-set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-read_sdc sdc/jfu_top.$::env(FLAT_MODE).sdc
-
 # PARASITICS
 # The top file covers the band and the wires between the levels. Each copy of the partition
 # takes the same partition file under its own instance name.
-read_spef $::env(FLAT_TOP_SPEF)
-foreach bank $banks {
-  read_spef -path $bank $::env(FLAT_BANK_SPEF)
+proc read_parasitics {banks} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach bank $banks {
+    read_spef -path $bank $::env(FLAT_BANK_SPEF)
+  }
 }
+
+# PORT REFERENCE
+# The unit's port budgets count from the mean clock arrival at the top registers, as the
+# top's constraints say and its hand-off file resolves. Here the sign-off helper would take
+# the partitions' registers into that mean, and its register would lie elsewhere. A first pass
+# with the clock alone (its port drive and the derates as in the constraints) finds the top
+# register nearest the mean of the top registers, which the constraints then take
+# (top_port_reference in sdc/jfu_top.common.sdc).
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+set top_mean ""
+if {$::clock_tree_built} {
+  set period_interp [interp create]
+  $period_interp eval {source sdc/jfu_clock.sdc}
+  create_clock -name clk -period [$period_interp eval {set period}] [get_ports clk]
+  interp delete $period_interp
+  set_propagated_clock [all_clocks]
+  # The mode's scan enable, so that in shift only the registers that the clock reaches count.
+  set_case_analysis [expr {$::env(FLAT_MODE) eq "shift"}] [get_ports scan_en]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  read_parasitics $banks
+  set top_arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    # A partition register's instance name holds its partition's: u_bank0/...
+    if {[string first / [get_full_name [get_property $pin instance]]] >= 0} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend top_arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    }
+  }
+  if {[llength $top_arrivals] < 1000} {
+    puts "FLAT FAIL: [llength $top_arrivals] top registers with a clock arrival, some thousands expected"
+    exit 1
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}[lmap entry $top_arrivals {lindex $entry 1}]] / [llength $top_arrivals]}]
+  set ::top_port_reference [lindex [lsort -real -index 1 [lmap entry $top_arrivals {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $top_mean)}]
+  }]] 0 0]
+  puts [format "FLAT %s %s port_reference %s, top register mean %.1f ps over %d registers" \
+    $::env(FLAT_MODE) $::env(FLAT_CORNER) $::top_port_reference $top_mean [llength $top_arrivals]]
+}
+
+# CONSTRAINTS
+read_sdc sdc/jfu_top.$::env(FLAT_MODE).sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+# The constraints set port loads, so the parasitics are read (again) after them.
+read_parasitics $banks
 report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORTS)/annotation.txt
 set file [open $::env(FLAT_REPORTS)/annotation.txt]
 regexp {Found (\d+) unannotated drivers} [read $file] -> unannotated
@@ -92,7 +139,8 @@ proc pin_arrival {pin} {
 set budget_faults {}
 if {$::env(FLAT_MODE) eq "func"} {
   source /opt/signoff/sdc.tcl
-  set mean [mean_clock_arrival clk]
+  # The partition budgets count from the top register mean too (Partition budgets).
+  set mean [expr {$top_mean ne "" ? $top_mean : [mean_clock_arrival clk]}]
   set period [get_property [get_clocks clk] period]
   # The clock file is read in an interpreter of its own, apart from the session's variables.
   set period_interp [interp create]

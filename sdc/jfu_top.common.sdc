@@ -14,6 +14,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Port delays count from the mean clock arrival at the top registers.
+# Port delays count from the mean clock arrival at the top registers. Flat timing, whose
+# netlist holds the partitions' registers too, names the top register nearest that mean in
+# top_port_reference (scripts/flat_timing.tcl); elsewhere the top's registers are all there are.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::top_port_reference]} {
+  set outside [list -clock clk -reference_pin [get_pins $::top_port_reference]]
+} else {
+  set outside [at_mean_arrival clk]
+}
