@@ -18,9 +18,14 @@ partition's clock pin early by the partition's own insertion delay, so both regi
 crossing see the same mean clock arrival, and the budgets count from that mean
 (``at_mean_arrival`` in the SDC).
 
-A crossing has 889 - 25 = 864 ps from launch to the capture edge. We give the outside
-450 ps on every input and output and keep the rest for the partition. The last column is
-what the routed partition uses of its share at SS, with extracted wires and its own tree:
+The budgets follow the functional period, which has one source (``target_ns`` in
+``design.json``, read by ``sdc/jfu_clock.sdc``). Release 1.2 runs at 800 ps. A crossing has
+800 - 25 = 775 ps from launch to the capture edge. We give the outside half the period,
+400 ps (``partition_outside``, rounded to the picosecond), on every input and output, and keep
+the rest, 375 ps, for the partition. The same rule gave 445 ps at 889 ps; release 1.1 used a
+fixed 450 ps there. The last column is what the routed partition of run ``release_1_2`` uses
+of its share at SS, with extracted wires and its own tree (``make jfu_bank-paths`` on the
+routed partition for the data ports, the sign-off run for ``scan_out``):
 
 .. list-table::
    :header-rows: 1
@@ -30,18 +35,20 @@ what the routed partition uses of its share at SS, with extracted wires and its 
      - partition
      - partition uses, as routed
    * - inputs (``req_*``, ``clear``, ``rst_n``, ``scan_*``)
-     - 450 ps to the pin
-     - 414 ps from the pin, setup included
-     - 198 ps (``req_valid`` to the request port's clock gate)
+     - 400 ps to the pin
+     - 375 ps from the pin, setup included
+     - 213 ps (``req_valid`` to the request port's clock gate), 229 ps (``scan_in[0]``)
    * - outputs (``rsp_*``, ``crd_return``, ``idle``, ``scan_out``)
-     - 450 ps from the pin, setup included
-     - 414 ps to the pin
-     - 193 ps (``rsp_valid``: clock to output, port buffer and wire)
+     - 400 ps from the pin, setup included
+     - 375 ps to the pin
+     - 195 ps (``rsp_valid``: clock to output, port buffer and wire), 209 ps (``scan_out[0]``)
 
 Most of the input figure is the clock gate on the request port. A clock gate takes the clock
-ahead of the registers it feeds, here 113 ps ahead of the mean, and its enable setup is 61 ps.
+ahead of the registers it feeds (113 ps ahead of the mean in release 1.1), and its enable
+setup is about 60 ps.
 The data inputs carry the delay cells that their hold budget of zero asks for
-(runs/hold_cells.rst), 107 ps of them on ``req_data[19]`` at SS, which uses 196 ps. The outputs
+(runs/hold_cells.rst): two or three of them on every data input, which still leave each
+input a slack of 173 ps or more at 800 ps. The outputs
 use a port register clocked at most 2 ps after the partition mean at SS, with its clock to
 output and a port buffer. Every port meets a buffer at the pin, as sign-off asks, which costs
 20 to 50 ps on each side.
@@ -52,13 +59,14 @@ band-facing edge next to the crossbar, so no port is more than about 45 um along
 from the inner corner, plus half the band (25 um) to the crossbar. That route is the same
 for all four copies, because the mirroring (R0, MY, MX, R180) moves each copy's ports to its
 own inner corner. About 70 um of M4 and M5 with one driver takes roughly 80 ps at SS, so the
-top side needs about 180 ps of its 450 ps. Both sides keep about 200 ps in hand, and flat
+top side needs about 180 ps of its 400 ps. Both sides keep about 150 ps in hand, and flat
 timing with extracted parasitics, not these figures, confirms the split.
 
 Hold budgets are zero on both sides (``-min 0``). An input may change right at the mean clock
-edge, and the routed partition still meets hold there by 16 ps at FF, with its port buffers.
-An output changes no earlier than the partition's clock to output after the edge (47 ps of
-hold slack at FF on ``crd_return`` in sign-off), which covers the 8 ps of hold uncertainty at
+edge, and the routed partition still meets hold there at FF with its port buffers (by 16 ps
+in release 1.1; flat timing below gives the 1.2 figures at the partition pins).
+An output changes no earlier than the partition's clock to output after the edge (50.5 ps of
+hold slack at FF on ``crd_return[7]`` in the sign-off of ``release_1_2``), which covers the 8 ps of hold uncertainty at
 the top's capture register.
 
 The ports are driven by ``BUFx4_ASAP7_75t_L`` and load 10 fF, as at the top's own pins.
@@ -118,6 +126,10 @@ Two partitions and the 10.26 um channel give 369.7 um of width, and two partitio
 partition lost 4.32 um of width and 2.43 um of height against release 1.0, so the top is
 8.64 um narrower and 4.86 um lower, with the band as it was.
 
+Release 1.2 keeps this outline at 800 ps. Its routed partition (run ``release_1_2``) holds
+15,374 placed cells with 3,100 um2 of cells (sign-off's count) and routes at 53.8%, so the
+faster clock needed no more room.
+
 The floorplan check holds the placed partition within 5 points of 54%, and the routed one
 too (``make check-floorplan-routed``).
 
@@ -125,18 +137,19 @@ IR drop
 -------
 
 The 3% limit per rail is shared as 1% inside the partition and 2% at the top. The partition
-is fed on its M5 strap pins from the top's mesh. With each SRAM at 3 mW and the logic at 0.2
-toggles per cycle, the routed partition drops 0.20% on VDD and 0.21% on VSS in the flow's
-estimate. Sign-off, with the workload's activity and its own extraction, reads 0.14% on VDD
-and 0.14% on VSS. Both are estimates, because of the typical-only SRAM view.
+is fed on its M5 strap pins from the top's mesh. With each SRAM at 3.34 mW (the requirements'
+3 mW at full rate, scaled to full rate at 1.25 GHz) and the logic at 0.2 toggles per cycle, the
+routed partition of ``release_1_2`` drops 0.21% on VDD and 0.20% on VSS in the flow's estimate.
+Sign-off, with the workload's activity at 800 ps and its own extraction, reads 0.152% on VDD
+and 0.153% on VSS. Both are estimates, because of the typical-only SRAM view.
 
 Confirmation
 ------------
 
-The routed layouts of the run ``release_1_1``, built from a clean checkout, confirm these
-budgets. Its flat timing (``make flat-timing``) linked the routed top netlist with the routed
-partition netlist in all four copies, each level with its own extracted parasitics, and timed
-both modes at SS and FF with the 5% derates. Setup and hold TNS were zero in every
+The routed layouts of the run ``release_1_2``, built from a clean checkout at 800 ps, confirm
+these budgets. Its flat timing (``make flat-timing``) linked the routed top netlist with the
+routed partition netlist in all four copies, each level with its own extracted parasitics, and
+timed both modes at SS and FF with the 5% derates. Setup and hold TNS were zero in every
 case:
 
 .. list-table::
@@ -148,30 +161,31 @@ case:
      - hold WNS (ps)
    * - ``func``
      - SS
-     - 48.8
-     - 11.8
+     - 44.0
+     - 12.9
    * - ``func``
      - FF
-     - 259.5
-     - 3.1
+     - 206.9
+     - 2.5
    * - ``shift``
      - SS
-     - 5,144.0
-     - 11.8
+     - 5,189.7
+     - 12.9
    * - ``shift``
      - FF
-     - 5,296.6
-     - 3.1
+     - 5,331.1
+     - 2.5
 
-The timer found 1,079 drivers without parasitics. The routed top netlist holds 1,076 inverted
-carry outputs (``CON``) of full adders that drive no load, 1,072 on a net of their own and 4
-left open. The other three were not traced, and in release 1.0 they were unused read-data
-pins of a FIFO SRAM. None of the carry outputs drives a timed path.
+The timer found 1,050 drivers without parasitics. In release 1.1 these were the inverted carry
+outputs (``CON``) of full adders that drive no load, and unused read-data pins of a FIFO SRAM;
+they were not traced again in 1.2. None of them drives a timed path.
 
-In ``func`` the same runs read the arrival at every partition pin except the clock and scan
-pins, counted from the mean register clock arrival at the top. An input must arrive at most
-450 ps after the mean and no earlier than the mean, and an output must leave at most
-889 - 450 - 25 = 414 ps after it. Every copy meets them at both corners:
+The port reference of a flat session is the top register nearest the mean clock arrival of the
+top's registers, as in the top's own constraints (``::top_port_reference``, section Port
+reference of :doc:`checks`). In ``func`` the same runs read the arrival at every partition pin
+except the clock and scan pins, counted from that reference. An input must arrive at most
+400 ps after it and no earlier than it, and an output must leave at most 800 - 400 - 25 =
+375 ps after it. Every copy meets them at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -183,30 +197,31 @@ pins, counted from the mean register clock arrival at the top. An input must arr
      - latest output, SS / FF (ps)
    * - ``u_bank0``
      - R0
-     - 206.3 / 100.6
-     - 38.4 / 13.0
-     - 188.9 / 99.9
+     - 161.4 / 85.7
+     - 39.1 / 22.9
+     - 181.3 / 103.6
    * - ``u_bank1``
      - MY
-     - 209.0 / 102.6
-     - 42.1 / 16.1
-     - 175.6 / 95.1
+     - 225.5 / 118.5
+     - 45.4 / 25.2
+     - 178.5 / 99.6
    * - ``u_bank2``
      - MX
-     - 205.6 / 100.0
-     - 46.3 / 17.2
-     - 193.3 / 101.3
+     - 159.7 / 84.1
+     - 41.0 / 20.7
+     - 183.0 / 103.3
    * - ``u_bank3``
      - R180
-     - 208.5 / 102.1
-     - 70.2 / 30.9
-     - 188.6 / 99.5
+     - 223.7 / 116.9
+     - 47.2 / 26.3
+     - 177.4 / 99.8
 
-The outside therefore keeps at least 241 ps of its 450 ps on the inputs, and the partition
-220 ps of its 414 ps on the outputs, close to the 200 ps that the estimate above expected.
-The earliest input comes 13.0 ps after the mean at FF, so the hold budget of zero holds too.
+The outside therefore keeps at least 174 ps of its 400 ps on the inputs, and the partition
+192 ps of its 375 ps on the outputs. The earliest input comes 20.7 ps after the reference at
+FF, so the hold budget of zero holds too. In release 1.1 (889 ps, 450 ps outside) the same
+figures were 209.0 ps latest input, 193.3 ps latest output and 13.0 ps earliest input at FF.
 
-The sign-off runs of both levels in ``release_1_1`` read this static IR drop, against the
+The sign-off runs of both levels in ``release_1_2`` read this static IR drop, against the
 shares given above. It rests on the SRAM power of the typical view, so it is an estimate.
 
 .. list-table::
@@ -217,17 +232,17 @@ shares given above. It rests on the SRAM power of the typical view, so it is an 
      - VSS
      - limit
    * - partition
-     - 0.140%
-     - 0.138%
+     - 0.152%
+     - 0.153%
      - 1%
    * - top
-     - 1.27%
-     - 1.46%
+     - 1.40%
+     - 1.61%
      - 2%
    * - both levels
-     - 1.41%
-     - 1.60%
+     - 1.55%
+     - 1.77%
      - 3%
 
 The routed partition of that run is 178.632 x 94.77 um with a core of 176.472 x 92.61 um
-(16,343 um2). It holds 15,790 placed cells at 53.8% utilization, within 2 points of 54%.
+(16,343 um2). It holds 15,374 placed cells at 53.8% utilization, within 2 points of 54%.

@@ -37,6 +37,12 @@ only when the check refuses it.
    * - latency on the netlists of both levels
      - ``check-latency-netlists``
      - ``check-latency-netlists-negative``
+   * - one functional period
+     - ``check-period`` (also in CI)
+     - ``check-period-negative``
+   * - DRC windows covered by sign-off's draws
+     - ``drc-seeds``, then ``drc-coverage`` (not in ``make checks``)
+     - ``drc-coverage-negative``
 
 ``make checks`` runs them on the finished layouts (stage ``6_final``) and
 ``make checks-negative`` runs the bad cases. The simulator commands are in tools/checks.mk,
@@ -172,11 +178,51 @@ hand-over cases. The negative target ties the result valid register of sub-bank 
 copy of the routed partition (tests/cases/latency_result_held.sed), and feeds a partition
 netlist that is not there.
 
+One functional period
+---------------------
+
+The functional period has one source, the first clock of ``design.json``: its ``target_ns``
+sets the constraints' ``period`` (``sdc/jfu_clock.sdc``) and with it the partition port
+budgets, and its ``period_ns`` the benches' clock. The partition's sign-off reads
+``designs/jfu_bank.json``. ``scripts/set_period.sh NS`` writes both files, and
+``scripts/check_period.sh`` (``make check-period``) fails unless both fields of both files
+hold one value. The negative target feeds it a top file whose two fields differ and a
+partition file at another period. The flow, flat timing and the hand-off constraints depend on
+these files, so a new period lays both levels out again.
+
+DRC window coverage
+-------------------
+
+Sign-off's DRC runs the deck on a draw of a level's 10 um windows: 36 of the partition's 180
+and 185 of the top's 925, leaving each window it checked as ``drc/windowN.gds`` in its output
+folder. ``make drc-seeds DRC_LEVEL=LEVEL DRC_SEEDS="1 2 3"`` runs sign-off's DRC alone again
+with each seed, each into ``build/signoff/drc_LEVEL_seedN``. ``make drc-coverage`` places
+every window of the level's whole run and of those runs in the die's grid
+(``scripts/drc_coverage.py``: the grid cell that holds the centres of most of the window's
+shapes), prints per run the windows it checked, the windows no earlier run had checked and
+its judged markers, draws the union as a map and fails under ``DRC_MIN_PCT`` (90% for the
+partition, 50% for the top). A run folder without windows or without a report, a window that
+cannot be placed, two windows of one run in one grid cell or a run on another die fail. The
+negative target feeds it a run folder without windows and holds one draw to 100%.
+
+Flat timing's port reference
+----------------------------
+
+The top's constraints count its port delays from the mean clock arrival at its registers
+(``at_mean_arrival``). In a flat session that helper would average over the partitions'
+registers too, four fifths of all flops. ``scripts/flat_timing.tcl`` therefore first finds
+the top register whose clock arrival lies nearest the mean of the top registers alone and
+hands it to the constraints as ``::top_port_reference``; every other session, sign-off's
+included, keeps the helper. Before this, flat timing at 800 ps read a hold miss of 0.8 ps at
+SS on ``in_key[34]`` that the top's own sign-off did not see (runs/speed_grade_800.rst, trial
+c): that run is the check seen failing on a bad reference.
+
 Results
 -------
 
 The figures below come from ``make checks`` on the finished layouts of both levels in the
-run ``release_1_1``, built from a clean checkout. Every check passed.
+run ``release_1_2`` at 800 ps, built from a clean checkout by the release command. Every check
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +249,10 @@ run ``release_1_1``, built from a clean checkout. Every check passed.
      - 9.72 um, empty
      - pass
    * - SLVT
-     - 2.0% partition, 1.6% top, 1.9% together
+     - 2.8% partition, 7.3% top, 4.2% together
      - pass
    * - placed cells
-     - 15,790 partition, 27,181 top, 90,341 in all
+     - 15,374 partition, 27,033 top, 88,529 in all
      - pass
    * - SRAMs
      - 8, 2 and 34
@@ -216,27 +262,27 @@ run ``release_1_1``, built from a clean checkout. Every check passed.
        M1 to M7, pins on M4 and M5, supply on M1 to M9
      - pass
    * - cell count by unit, partition
-     - 14,286 cells in units, 484 clock tree, 277 hold, 616 repair and 127 port buffers
+     - 13,897 cells in units, 446 clock tree, 256 hold, 648 repair and 127 port buffers
      - pass
    * - cell count by unit, top
-     - 24,294 cells in units, 513 clock tree, 1,075 hold, 847 repair and 439 port buffers,
+     - 24,394 cells in units, 514 clock tree, 940 hold, 739 repair and 433 port buffers,
        13 tie cells
      - pass
    * - clock across levels, register skew
-     - top 15.3 ps at SS and 13.4 ps at FF, each partition 30.1 ps and 15.7 ps
+     - top 11.5 ps at SS and 10.6 ps at FF, each partition 26.8 ps and 17.9 ps
      - pass
    * - clock across levels, partition mean after the top mean
-     - +1.4 to +2.1 ps at SS, +7.9 to +8.3 ps at FF
+     - -3.1 to -2.9 ps at SS, +5.4 to +5.8 ps at FF
      - pass
    * - clock across levels, SRAMs against the register mean
-     - partition -40.1 to -21.7 ps at SS and -23.3 to -13.5 ps at FF (planned -25);
-       top -13.5 to -7.1 ps and -9.4 to -3.5 ps (planned 0)
+     - partition -41.4 to -30.8 ps at SS and -26.2 to -17.1 ps at FF (planned -25);
+       top -12.2 to -5.5 ps and -10.9 to -4.7 ps (planned 0)
      - pass
    * - clock across levels, partition port registers against their partition mean
-     - -11.6 to +1.9 ps at SS, -4.3 to +4.8 ps at FF
+     - -14.1 to +9.1 ps at SS, -8.5 to +8.0 ps at FF
      - no limit
    * - sub-bank distance
-     - nearest sub-bank 6 and farthest sub-bank 0 in every copy, longest path 654.47 um
+     - nearest sub-bank 6 and farthest sub-bank 0 in every copy, longest path 654.51 um
        (``u_bank0``, sub-bank 0)
      - pass
    * - latency, synthesized netlists

@@ -237,8 +237,8 @@ partition at the 52.3 mW of its own workload run, 209 mW for the four, over a di
 (runs/top_first_signoff.rst). With the partition's own 0.14% the rails stay under 3%. M8 and
 M9 allow no strap wider than 2.0 um, and a strap over 1.8 um needs two cuts in every via, so
 the straps stay at 1.6 um and only their pitch changes. The flow's own estimate, with flat
-activity and 40 mW lumped at each partition, reads far less (0.38% and 0.33% on the routed
-top of ``release_1_1``) because the kit gives M8 and M9 a far lower resistance than sign-off
+activity and 40 mW lumped at each partition, reads far less (0.37% and 0.26% on the routed
+top of ``release_1_2``) because the kit gives M8 and M9 a far lower resistance than sign-off
 takes. We use it only to compare grids, never as the figure.
 
 Clocking
@@ -262,7 +262,7 @@ From there the tree builder fans out along the band.
      - ``BUFx12f``
      - 184.8, 121.0
    * - FIFO SRAM clock buffer
-     - ``BUFx6f``
+     - ``BUFx4`` (``release_1_2``; the size is chosen by the flow)
      - 323.7, 141.5
 
 The top tree feeds each partition clock pin earlier than the top registers by that
@@ -277,14 +277,20 @@ This is done in two steps:
 * The early end of the view's tree is the partition's SRAM clock, which the partition runs
   ahead of its registers for hold, so the builder can leave the partition registers early.
   After the tree each copy is checked against the partition's own mean register arrival,
-  read from the partition's clock report. A copy more than 8 ps early gets a buffer before
-  its clock pin, of the size from the tree's buffers that comes nearest. One partition run
-  came out 19 ps early and got them. The current partition comes out 11.3 to 12.1 ps early,
-  and each copy gets a ``BUFx12f``, after which it lies 2.8 to 3.5 ps late.
+  read from the partition's clock report. The offset of a copy's register mean from the top
+  register mean must lie in the clock-level window, -32 to +9 ps (``clock_level_window`` in
+  flow/jfu_top/settings.tcl; derived below). The flow takes, of no buffer and each size of the
+  tree's buffers before the clock pin, the choice inside the window that comes nearest the
+  top mean, and removes a buffer again where none is best. Release 1.1 used a tolerance of
+  8 ps instead, and at 800 ps a copy 8.9 ps early then got a buffer that left it 11.1 ps
+  late, outside the window (runs/speed_grade_800.rst, trial c). In ``release_1_2`` the
+  copies come out 9.1 to 9.7 ps early at SS in the flow's estimate, inside the window, and
+  are left as built.
 
 The clock pins of the two FIFO SRAMs are taken off the net while the tree is built, and then
-hung together on one buffer. That buffer is fed from the tree net that brings them nearest
-the top register mean, so the SRAMs are not clocked far ahead of the egress registers.
+hung together on one buffer. That buffer, of the size among ``macro_clock_buffers`` that
+comes nearest, is fed from the tree net that brings them nearest the top register mean, so
+the SRAMs are not clocked far ahead of the egress registers (``BUFx4`` in ``release_1_2``).
 
 The routed top, with its own extracted wires and the partitions at their views, gives:
 
@@ -295,14 +301,14 @@ The routed top, with its own extracted wires and the partitions at their views, 
      - SS
      - FF
    * - top register insertion, min / mean / max (ps)
-     - 346.9 / 356.3 / 362.2
-     - 198.5 / 204.9 / 211.9
+     - 364.0 / 368.0 / 375.5
+     - 206.2 / 210.0 / 216.8
    * - top register skew (ps)
-     - 15.3
-     - 13.4
+     - 11.5
+     - 10.6
    * - FIFO SRAM clock against the register mean (ps)
-     - -13.5 and -7.1
-     - -9.4 and -3.5
+     - -12.2 and -5.5
+     - -10.9 and -4.7
 
 Flat, with both levels as netlists and each with its own extracted wires, the clock levels
 check measures the registers of every level again. It counts the rising-edge flops,
@@ -332,9 +338,9 @@ a hold margin of 2 ps. From these figures we derive the following limits:
   which is 25 ps ahead of the register mean in a partition and none at the top.
 
 At SS every margin in this count is about twice as large, so the FF limits are used at both
-corners. The check on the routed layouts of the run ``release_1_1``
+corners. The check on the routed layouts of the run ``release_1_2``
 (``make check-clock-levels``, part of ``make checks``) gives the same figures for all four
-copies within 0.7 ps. They are shown here for ``u_bank0``:
+copies within 0.4 ps. They are shown here for ``u_bank0``:
 
 .. list-table::
    :header-rows: 1
@@ -343,20 +349,20 @@ copies within 0.7 ps. They are shown here for ``u_bank0``:
      - SS
      - FF
    * - partition register insertion, min / mean / max (ps)
-     - 342.3 / 357.7 / 372.4
-     - 203.7 / 212.8 / 219.4
+     - 350.0 / 365.1 / 376.7
+     - 206.8 / 215.7 / 224.7
    * - partition register skew (ps)
-     - 30.1
-     - 15.7
+     - 26.8
+     - 17.9
    * - partition mean against the top mean, four copies (ps)
-     - +1.4 to +2.1
-     - +7.9 to +8.3
+     - -3.1 to -2.9
+     - +5.4 to +5.8
    * - port registers against the partition mean (ps)
-     - -11.6 to +1.9
-     - -4.3 to +4.8
+     - -14.1 to +9.1
+     - -8.5 to +8.0
    * - SRAM clock against the partition register mean (ps)
-     - -40.1 to -21.7
-     - -23.3 to -13.5
+     - -41.4 to -30.8
+     - -26.2 to -17.1
 
 The top registers read as in the table above. An earlier version of the check counted the SRAM clock pins as registers. In each partition
 the pins of sub-banks 4 and 5, 39 ps ahead of the mean at SS, then set the skew at 52.3 ps.
@@ -409,14 +415,14 @@ pins. This is not the routed wire length. The real path also passes the port reg
 the sub-bank input register, so the figures are a lower bound on its wire.
 
 The figures come from ``scripts/subbank_distance.tcl`` (``make subbank-distance``) on the
-layouts of the run ``release_1_1``: the routed partition ``build/jfu_bank/6_final.def`` and
+layouts of the run ``release_1_2``: the routed partition ``build/jfu_bank/6_final.def`` and
 the routed top ``build/jfu_top/6_final.def`` with its abstract
 ``build/jfu_top/bank/jfu_bank.lef``. The script writes its table to
 ``build/jfu_top/reports/subbank_distance.txt``, and it fails when an SRAM or a partition copy
 is missing (``make subbank-distance-negative``).
 
-Drawn as ``u_bank0``, the request ports are centred at (140.07, 0.04) um and the result
-ports at (143.08, 0.04) um. Every SRAM stands at y = 49.68 um with its inputs centred at
+Drawn as ``u_bank0``, the request ports are centred at (139.95, 0.04) um and the result
+ports at (144.44, 0.04) um. Every SRAM stands at y = 49.68 um with its inputs centred at
 y = 79.41 um and its outputs at y = 58.81 um, on the pin edge given below.
 
 .. list-table::
@@ -433,66 +439,66 @@ y = 79.41 um and its outputs at y = 58.81 um, on the pin edge given below.
      - MY
      - 1.080, 49.680
      - 17.79
-     - 201.65
-     - 184.07
-     - 385.71
+     - 201.53
+     - 185.43
+     - 386.96
    * - 1
      - R0
      - 28.026, 49.680
      - 28.04
-     - 191.40
-     - 173.82
-     - 365.21
+     - 191.28
+     - 175.18
+     - 366.46
    * - 2
      - MY
      - 45.306, 49.680
      - 62.01
-     - 157.42
-     - 139.84
-     - 297.26
+     - 157.31
+     - 141.20
+     - 298.51
    * - 3
      - R0
      - 72.252, 49.680
      - 72.26
-     - 147.17
-     - 129.59
-     - 276.76
+     - 147.06
+     - 130.95
+     - 278.01
    * - 4
      - MY
      - 89.532, 49.680
      - 106.24
-     - 113.20
-     - 95.61
-     - 208.81
+     - 113.08
+     - 96.97
+     - 210.06
    * - 5
      - R0
      - 116.478, 49.680
      - 116.49
-     - 102.95
-     - 85.36
-     - 188.31
+     - 102.83
+     - 86.72
+     - 189.56
    * - 6
      - MY
      - 133.758, 49.680
      - 150.47
-     - 89.76
-     - 66.15
-     - 155.92
+     - 89.88
+     - 64.79
+     - 154.67
    * - 7
      - R0
      - 160.704, 49.680
      - 160.72
-     - 100.01
-     - 76.40
-     - 176.42
+     - 100.13
+     - 75.04
+     - 175.17
 
 The SRAMs face each other in pairs, so the mirrored one of each pair has its pins on its
-east side. Sub-bank 6 is therefore the nearest, with its pins 10.4 um east of the request
-ports, and not sub-bank 7, whose pins face west and lie 20.7 um east of them. Sub-bank 0, at
+east side. Sub-bank 6 is therefore the nearest, with its pins 10.5 um east of the request
+ports, and not sub-bank 7, whose pins face west and lie 20.8 um east of them. Sub-bank 0, at
 the west end of the row, is the farthest.
 
 The copies are one layout turned, so the partition leg of each sub-bank is the same in all
-four, and the copy adds only its leg to the east pins (centred at 369.64, 102.55 um). The
+four, and the copy adds only its leg to the east pins (centred at 369.64, 102.40 um). The
 nearest and farthest sub-bank are then the same in every partition.
 
 .. list-table::
@@ -506,28 +512,28 @@ nearest and farthest sub-bank are then the same in every partition.
      - farthest, whole path (um)
    * - ``u_bank0``
      - R0
-     - 144.38, 146.05
-     - 268.76
-     - sub-bank 6, 424.68
-     - sub-bank 0, 654.47
+     - 145.74, 146.05
+     - 267.55
+     - sub-bank 6, 422.22
+     - sub-bank 0, 654.51
    * - ``u_bank1``
      - MY
-     - 225.20, 146.05
-     - 187.94
-     - sub-bank 6, 343.86
-     - sub-bank 0, 573.66
+     - 223.84, 146.05
+     - 189.46
+     - sub-bank 6, 344.13
+     - sub-bank 0, 576.42
    * - ``u_bank2``
      - MX
-     - 144.38, 95.84
-     - 231.97
-     - sub-bank 6, 387.89
-     - sub-bank 0, 617.69
+     - 145.74, 95.84
+     - 230.46
+     - sub-bank 6, 385.13
+     - sub-bank 0, 617.42
    * - ``u_bank3``
      - R180
-     - 225.20, 95.84
-     - 151.16
-     - sub-bank 6, 307.08
-     - sub-bank 0, 536.87
+     - 223.84, 95.84
+     - 152.36
+     - sub-bank 6, 307.03
+     - sub-bank 0, 539.32
 
 The longest path is sub-bank 0 of ``u_bank0``, from the north-west copy. The testbench's
 ``latency`` run drives sub-banks 6 and 0 of every partition. Every sub-bank has the same

@@ -5,8 +5,9 @@ Sombor-JFU is the runtime join filter unit of the database accelerator. It holds
 register-blocked Bloom filter of 8,192 words of 64 bits. During the build phase of a hash
 join it sets eight bits of one word for every key. During the probe phase it tests the same
 eight bits and returns one hit bit per row, packed into 64-row bitmap words. Filters built by
-other workers are merged in as whole words. The unit runs at 1.125 GHz (889 ps) in ASAP7 and
-takes four keys, or four filter words, per cycle.
+other workers are merged in as whole words. The unit is specified at 1.125 GHz (889 ps) in
+ASAP7 and, from release 1.2, closed at the faster grade of 1.25 GHz (800 ps); it takes four
+keys, or four filter words, per cycle.
 
 Keys enter on the west edge from the scan engine. Bitmap words leave on the east edge to the
 join engine. The port lists, packet formats and the outcome of every collision are in
@@ -410,8 +411,10 @@ only in the cycle after an access. Macros are placed in R0, MX, MY or R180 only.
 Clocking and scan
 -----------------
 
-There is one clock, ``clk``, and no other domain. The modes are ``func`` at 889 ps and
-``shift`` at 10 ns. Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% on-chip
+There is one clock, ``clk``, and no other domain. The modes are ``func`` at 800 ps (the
+speed grade of release 1.2; the requirements allow at most 889 ps) and ``shift`` at 10 ns.
+The functional period has one source, ``target_ns`` in ``design.json``, which the constraints,
+the flow and the benches read (``make check-period``). Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% on-chip
 variation at the SS corner (0.63 V, 100 C) and the FF corner.
 
 Clock gates sit on queue entries and on pipeline register groups. Scan uses ``SDFHx1``, whose
@@ -517,8 +520,9 @@ Timing budgets
 ~~~~~~~~~~~~~~
 
 The merge loop runs from ``rd_out`` (218 ps typical, 240 ps with the 10% derate) through the
-OR to ``wd_in`` (setup 55 ps derated) with 25 ps uncertainty, which leaves 569 ps, about
-540 ps after the 5% late derate on the cells. Hold delay for the SRAM inputs goes on the
+OR to ``wd_in`` (setup 55 ps derated) with 25 ps uncertainty, which leaves 569 ps at 889 ps,
+about 540 ps after the 5% late derate on the cells, and 480 ps at 800 ps, about 456 ps after
+it. Hold delay for the SRAM inputs goes on the
 flop-launched branches before the OR, never on ``wd_in``.
 
 The partition port budgets are one set that holds in all four placements. They are derived
@@ -530,7 +534,8 @@ Power
 Each partition has M1 and M2 rails and M5 straps, with its supply pins on M5. The top has
 rails and straps in the band and a mesh on M8 and M9 over the whole die, which drops onto the
 partition pins. The static IR-drop limit of 3% per rail is shared as 1% inside a partition
-and 2% at the top, since the drops add. Each SRAM counts 3 mW at full rate.
+and 2% at the top, since the drops add. Each SRAM counts 3 mW at full rate at 1.125 GHz,
+and 3.34 mW at full rate at 1.25 GHz, the figure of release 1.2.
 
 Sizes
 -----
@@ -564,10 +569,10 @@ Cell plan
 
 The requirements first estimated 23,000 cells per partition and 16,000 at the top, 108,000
 in all.
-The routed levels of release 1.1 hold 15,790 and 27,181 cells, 90,341 in all. The plan was
-rebuilt from the routed count of each unit of the first clean run of release 1.1
-(``closure_1_1``), with ``QUEUE_DEPTH`` at 6. The routed counts below come from the release
-run ``release_1_1`` (runs table).
+The routed levels of release 1.2 hold 15,374 and 27,033 cells, 88,529 in all (release 1.1:
+15,790, 27,181 and 90,341). The plan was rebuilt from the routed count of each unit of the
+first clean run of release 1.1 (``closure_1_1``), with ``QUEUE_DEPTH`` at 6. The routed
+counts below come from the release run ``release_1_2`` at 800 ps (runs table).
 
 .. list-table::
    :header-rows: 1
@@ -579,23 +584,23 @@ run ``release_1_1`` (runs table).
    * - ``jfu_bank``
      - 23,000
      - 16,650
-     - 15,790
+     - 15,374
    * - ``jfu_top``
      - 16,000
      - 28,530
-     - 27,181
+     - 27,033
    * - unit (four partitions and the top)
      - 108,000
      - 95,130
-     - 90,341
+     - 88,529
 
 ``make check-cell-breakdown`` counts the placed cells of each routed level by unit and writes
 build/checks/cell_breakdown.txt. Registers, clock gates and macros keep their hierarchical
 names, which give their unit. Synthesis flattens the logic, so each logic cell takes the unit
 of the registers it drives, as the mean share of its loads with buffers passed through and
 scan pins left out. Logic that drives no register takes the unit of its drivers. A cell that
-feeds several units goes to the one with the largest share, which is the case for 1,033 of
-9,037 logic cells in the partition and 1,549 of 19,315 at the top. Clock tree, hold, repair
+feeds several units goes to the one with the largest share, which is the case for 1,023 of
+8,648 logic cells in the partition and 1,545 of 19,415 at the top (``release_1_2``). Clock tree, hold, repair
 and port buffers and tie cells are added by the flow and counted apart. Taps, fill and decap
 cells are not placed cells, as in the target check. The check fails when an instance name
 matches no unit or a unit has no instance.
@@ -607,16 +612,16 @@ layout change. On the unchanged RTL of release 1.0, three routed layouts of the 
 1.0%. The cells that the flow adds are 11% of the top and 10% of the partition. A margin of
 5% covers three times the largest spread seen and leaves room for the hold buffers of an ECO.
 The plan stays under the size limits that sign-off holds (46,000 per partition, 32,000 at the
-top). In ``release_1_1`` the cells that the flow adds at the top (2,887) exceed their row of
-the plan (2,840) by 47, while the top and the unit stay within theirs.
+top). In ``release_1_1`` the cells that the flow adds at the top (2,887) exceeded their row
+of the plan (2,840) by 47; in ``release_1_2`` they are 2,639, and every row is within the
+plan.
 
 Top
 ^^^
 
 The top misses its first estimate mostly in two units, the packer and the hash lanes, which
-alone hold 14,402 cells. The estimate also did not carry the 1,075 hold buffers, 926 of which
-delay the top's input ports against their hold budget of zero (run record Hold cells of the
-routed 1.0 layouts).
+alone hold 14,402 cells. The estimate also did not carry the hold buffers (940 in release 1.2), most of which
+delay the top's input ports against their hold budget of zero (runs/hold_cells.rst).
 
 .. list-table::
    :header-rows: 1
@@ -628,58 +633,58 @@ routed 1.0 layouts).
      - size comes from
    * - ingress
      - 720
-     - 1,561
+     - 1,588
      - 1,670
      - input register and skid buffer for four 64-bit keys and 13-bit addresses, packet
        decode, row numbering
    * - hash lanes (4)
      - 816
-     - 7,222
+     - 7,322
      - 7,580
      - 61 parity trees over the 64 seeded key bits in each lane, about 1,600 logic cells a
        lane
    * - min/max
      - 644
-     - 2,535
+     - 2,547
      - 2,730
      - 32-bit compare trees for the minimum and maximum of two columns over four rows a beat
    * - dispatch
      - 460
-     - 2,546
+     - 2,522
      - 2,660
      - four 87-bit partition request registers with their lane selection, 32 credit
        counters
    * - control
      - 158
-     - 517
+     - 516
      - 590
      - seed and readback registers, reset stretch, drain and clear handshake
    * - packer
      - 1,525
-     - 7,180
+     - 7,123
      - 7,550
      - sixteen slots of 64 hit bits, each bit written from any of four result ports in one
-       cycle (5,261 cells in the slots)
+       cycle (5,185 cells in the slots)
    * - FIFO
      - 175
-     - 1,217
+     - 1,237
      - 1,300
      - two staging words, packing of two short words into one 128-bit entry, pointers
        (the two SRAMs are macros)
    * - egress
      - 431
-     - 1,516
+     - 1,539
      - 1,610
      - four-entry front buffer, output register, ``out_row`` counter
    * - added by the flow
      -
-     - 2,887
+     - 2,639
      - 2,840
-     - 1,075 hold buffers, 847 repair buffers, 513 clock tree buffers, 439 port buffers,
+     - 940 hold buffers, 739 repair buffers, 514 clock tree buffers, 433 port buffers,
        13 tie cells
    * - ``jfu_top``
      - 4,929
-     - 27,181
+     - 27,033
      - 28,530
      -
 
@@ -689,7 +694,7 @@ Partition
 The partition is under its first estimate although its queues grew from four entries to six
 (1,200 flops more). The estimate allowed up to five hold buffers on every flop-launched SRAM
 input. With the SRAM clocks advanced, the scan chains ordered by clock leaf and hold repaired
-to its margin alone, the routed partition needs 277 hold buffers in all (run records Clock
+to its margin alone, the routed partition needs 256 hold buffers in all (277 in release 1.1) (run records Clock
 tree of jfu_bank and Hold cells of the routed 1.0 layouts). The sub-bank rows are totals over
 the eight sub-banks, and only the whole sub-bank has a plan row.
 
@@ -702,7 +707,7 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      - plan
    * - sub-bank queue words, masks and merge compare (six entries)
      - 3,600
-     - 7,897
+     - 7,899
      -
    * - sub-bank input register
      - 672
@@ -714,11 +719,11 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      -
    * - sub-bank read-modify-write (head multiplexer, pending write, SRAM write data)
      - 592
-     - 4,707
+     - 4,316
      -
    * - sub-bank hit register
      - 96
-     - 424
+     - 423
      -
    * - sub-bank retire count
      - 16
@@ -726,7 +731,7 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      -
    * - sub-banks (8)
      - 5,056
-     - 14,030
+     - 13,640
      - 14,740
    * - port registers
      - 88
@@ -734,11 +739,11 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      - 100
    * - result arbiter and result port
      - 12
-     - 59
+     - 58
      - 70
    * - clear engine
      - 9
-     - 40
+     - 42
      - 50
    * - credit port
      - 16
@@ -750,12 +755,12 @@ the eight sub-banks, and only the whole sub-bank has a plan row.
      - 20
    * - added by the flow
      -
-     - 1,504
+     - 1,477
      - 1,610
    * - ``jfu_bank``
      - 5,184
-     - 15,790
+     - 15,374
      - 16,650
 
-The queues hold half of the partition. The added cells are 277 hold buffers, 616 repair
-buffers, 484 clock tree buffers and 127 port buffers.
+The queues hold half of the partition. The added cells are 256 hold buffers, 648 repair
+buffers, 446 clock tree buffers and 127 port buffers.
