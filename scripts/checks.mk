@@ -398,4 +398,42 @@ drc-coverage-negative:
 	$(call expect_refusal,run without windows,$(DRC_EMPTY_RUN),$(DRC_COVERAGE_NEGATIVE)/empty.log,holds no drc/window)
 	$(call expect_refusal,one draw held to every window,$(DRC_SHORT_RUN),$(DRC_COVERAGE_NEGATIVE)/short.log,under 100.0%)
 
-.PHONY: drc-seeds drc-coverage drc-coverage-negative
+# DRC OF THE WHOLE DIE
+# Stands in for the windows that sign-off's draws rarely reach (runs/drc_coverage_1_2.rst): the
+# flow's KLayout deck on the level's whole GDS, judged by scripts/drc_full_die.py against the
+# rules that sign-off's runs of the level (DRC_RUNS) list as stock. Not part of make checks.
+DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_FULL := $(CHECKS)/drc_full
+DRC_FULL_GDS_jfu_bank ?= $(BANK)/6_final.gds
+DRC_FULL_GDS_jfu_top ?= $(TOP)/6_final.gds
+DRC_FULL_GDS = $(DRC_FULL_GDS_$(DRC_LEVEL))
+
+# $(1) GDS, $(2) report
+define drc_deck
+	cd $(dir $(2)) && $(NICE) klayout -b -r $(DRC_DECK) -rd in_gds=$(abspath $(1)) -rd report_file=$(abspath $(2)) \
+	  > $(abspath $(2)).log 2>&1 || { tail -5 $(abspath $(2)).log; exit 1; }
+endef
+
+drc-full:
+	@mkdir -p $(DRC_FULL)
+	@[ -f $(DRC_FULL_GDS) ] || { echo "DRC FULL DIE FAIL: no GDS $(DRC_FULL_GDS)"; exit 1; }
+	$(call drc_deck,$(DRC_FULL_GDS),$(DRC_FULL)/$(DRC_LEVEL).lyrdb)
+	$(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL)/$(DRC_LEVEL).lyrdb \
+	  --out $(DRC_FULL)/$(DRC_LEVEL).txt --runs $(DRC_RUNS)
+
+# A small layout with two M4 wires too close (tests/cases/drc_m4_spacing.py), and a report that
+# is not there.
+DRC_FULL_NEGATIVE := $(CHECKS)/drc_full_negative
+DRC_BAD_RUN = $(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL_NEGATIVE)/bad.lyrdb \
+  --out $(DRC_FULL_NEGATIVE)/bad.txt --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/bad.log 2>&1
+DRC_MISSING_RUN = $(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL_NEGATIVE)/missing.lyrdb \
+  --out $(DRC_FULL_NEGATIVE)/missing.txt --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/missing.log 2>&1
+
+drc-full-negative:
+	@mkdir -p $(DRC_FULL_NEGATIVE)
+	@$(PYTHON_EXE) tests/cases/drc_m4_spacing.py $(DRC_FULL_NEGATIVE)/bad.gds
+	@$(call drc_deck,$(DRC_FULL_NEGATIVE)/bad.gds,$(DRC_FULL_NEGATIVE)/bad.lyrdb)
+	$(call expect_refusal,two M4 wires 12 nm apart,$(DRC_BAD_RUN),$(DRC_FULL_NEGATIVE)/bad.log,not stock: M4.S.1)
+	$(call expect_refusal,no deck report,$(DRC_MISSING_RUN),$(DRC_FULL_NEGATIVE)/missing.log,no report)
+
+.PHONY: drc-seeds drc-coverage drc-coverage-negative drc-full drc-full-negative
