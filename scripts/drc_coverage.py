@@ -6,9 +6,10 @@ script finds where each window lies, and reports per run the windows checked, th
 that no earlier run had checked, and the run's judged DRC markers (the figure drc_violations
 of its report.json), then the union over all runs against the die's windows.
 
-A window is placed in the die's grid of ceil(W/10) by ceil(H/10) cells at the cell that
-holds the centres of most of its shapes (the die boundary left out); a window whose shapes
-no cell clearly holds fails. A run folder without windows or without a report, a window that
+A window is placed in the die's grid of ceil(W/10) by ceil(H/10) cells: of the cell that
+holds the centres of most of its shapes (the die boundary left out) and that cell's
+neighbours, at the one that holds the largest area of its shapes; a window whose shapes no
+cell clearly holds fails. A run folder without windows or without a report, a window that
 cannot be placed, two windows of one run in one cell, or a run on another die fails.
 
 Usage: $PYTHON_EXE scripts/drc_coverage.py --min-pct 90 --out REPORT RUN_FOLDER...
@@ -32,8 +33,9 @@ def fail(message):
 
 
 def window_place(path):
-    """Die box and the window's cell of the die's grid: the cell that holds the centres of
-    most shapes (shapes of cells that cross the window's edge are kept whole)."""
+    """Die box and the window's cell of the die's grid: of the cell that holds the centres of
+    most shapes and its neighbours, the one that holds the largest area of shapes (shapes of
+    cells and wires that cross the window's edge are kept whole)."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -62,9 +64,25 @@ def window_place(path):
             shapes.next()
     if not votes:
         fail(f"{path} holds no shapes")
-    ranked = sorted(votes.items(), key=lambda item: -item[1])
+    # Whole cells and rails that cross the window's edge can outnumber its own shapes where the
+    # window holds few cells (beside a macro), so the cell that holds most of the centres and
+    # its neighbours are weighed by the area of all shapes inside each, and the largest wins.
+    first = max(votes.items(), key=lambda item: item[1])[0]
+    regions = [db.Region(top.begin_shapes_rec(index)) for index in layout.layer_indexes()
+               if (layout.get_info(index).layer, layout.get_info(index).datatype) != BOUNDARY]
+    areas = {}
+    for column in range(first[0] - 1, first[0] + 2):
+        for row in range(first[1] - 1, first[1] + 2):
+            if not (0 <= column < columns and 0 <= row < rows):
+                continue
+            box = db.DBox(column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y)
+            box = box.to_itype(layout.dbu)
+            areas[(column, row)] = sum((region & db.Region(box)).area() for region in regions)
+    ranked = sorted(areas.items(), key=lambda item: -item[1])
+    if ranked[0][1] == 0:
+        fail(f"{path} holds no shapes near the cell of most of its centres {first}")
     if len(ranked) > 1 and ranked[1][1] * 1.2 > ranked[0][1]:
-        fail(f"{path}: no cell holds most of its shapes ({ranked[0]} against {ranked[1]})")
+        fail(f"{path}: no cell holds most of its shapes' area ({ranked[0]} against {ranked[1]})")
     return die, ranked[0][0]
 
 
