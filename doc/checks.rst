@@ -43,6 +43,9 @@ only when the check refuses it.
    * - DRC windows covered by sign-off's draws
      - ``drc-seeds``, then ``drc-coverage`` (not in ``make checks``)
      - ``drc-coverage-negative``
+   * - DRC of the whole die with the flow's deck
+     - ``drc-full`` (not in ``make checks``)
+     - ``drc-full-negative``
 
 ``make checks`` runs them on the finished layouts (stage ``6_final``) and
 ``make checks-negative`` runs the bad cases. The simulator commands are in tools/checks.mk,
@@ -186,8 +189,7 @@ sets the constraints' ``period`` (``sdc/jfu_clock.sdc``) and with it the partiti
 budgets, and its ``period_ns`` the benches' clock. The partition's sign-off reads
 ``designs/jfu_bank.json``. ``scripts/set_period.sh NS`` writes both files, and
 ``scripts/check_period.sh`` (``make check-period``) fails unless both fields of both files
-hold one value. The negative target feeds it a top file whose two fields differ and a
-partition file at another period. The flow, flat timing and the hand-off constraints depend on
+hold one value. The negative target feeds it a partition file at another period. The flow, flat timing and the hand-off constraints depend on
 these files, so a new period lays both levels out again.
 
 DRC window coverage
@@ -204,6 +206,23 @@ its judged markers, draws the union as a map and fails under ``DRC_MIN_PCT`` (90
 partition, 50% for the top). A run folder without windows or without a report, a window that
 cannot be placed, two windows of one run in one grid cell or a run on another die fail. The
 negative target feeds it a run folder without windows and holds one draw to 100%.
+
+DRC of the whole die
+--------------------
+
+Sign-off's draws favour windows with logic, so windows over the SRAMs and along the die's
+edges are rarely checked (runs/drc_coverage_1_2.rst). ``make drc-full DRC_LEVEL=LEVEL`` stands
+in for them: it runs the flow's KLayout deck (the deck that sign-off runs on each window) once
+on the level's whole GDS, and ``scripts/drc_full_die.py`` reads its report. A rule counts as
+stock when a sign-off run of the same level (``DRC_RUNS``) listed its markers in
+``drc/violations.txt`` and judged no violation; every marker of any other rule fails the
+check, and stock markers are counted per rule, with how many lie in windows that no sign-off
+run checked, and left unjudged as sign-off leaves them. A missing or unreadable report, a
+report of fewer than 200 rules, a sign-off run whose DRC did not pass or a run without its
+listing fail. The negative target runs the deck on a small layout with two M4 wires 12 nm
+apart (tests/cases/drc_m4_spacing.py; M4.S.1 asks 24 nm), which the check refuses, and gives it
+a report that is not there. Sign-off's own verdict is not replaced: a stock rule's markers
+stay unjudged here too, and the check counts a marker in the grid cell of its centre.
 
 Flat timing's port reference
 ----------------------------
@@ -295,11 +314,10 @@ passed.
 The cell counts stay within the plan. The top is above its first estimate of 16,000, which
 the check prints beside the plan, and the partition and the whole unit are below theirs.
 
-The negative targets are not part of ``make signoff``, and were not run on the layouts of
-``release_1_1``. ``make checks-negative`` on the databases of the earlier clean run
-``closure_1_1``, from the same RTL, refused every bad case that it reached. Its latency target
-stopped at its first case, whose edit no longer matches the routed partition netlist of
-release 1.1, so neither latency case ran:
+The negative targets are not part of ``make signoff`` or of the release command. They were
+run on the layouts of ``release_1_2`` once the release command had ended (``make
+checks-negative drc-full-negative drc-coverage-negative`` in the release clone), and every
+bad case was refused:
 
 .. list-table::
    :header-rows: 1
@@ -308,41 +326,51 @@ release 1.1, so neither latency case ran:
      - refused with
    * - tests/cases/scan_broken_link.sed (the first chain link inside the placed partition
        tied low)
-     - chain 1 wrong in 116 of 256 bits
+     - one of four chains wrong
    * - tests/cases/x_reset_removed.sed (``rsp_valid`` keeps its value in reset)
-     - ``rsp_valid`` unknown in every partition from the first checked cycle, 84 unknown
-       control outputs
+     - 84 unknown control outputs after reset
    * - tests/cases/targets_doubled_cells.sed on the placed partition (every cell twice)
-     - 30,012 cells, 71.6% utilization, 145,738 cells in all
+     - 29,216 placed cells, over the plan of 16,650
    * - the same on the placed top
-     - 51,380 top cells, 111,404 in all
+     - 52,236 top cells, over the plan of 28,530
    * - tests/cases/targets_bad_top.def (square die, 13 um channels with a cell, one SRAM,
        SLVT cells, a wire and a pin on M8)
-     - all nine faults
+     - its faults, first 66.7% SLVT cells
    * - a routed DEF that does not exist
      - no DEF
    * - the routed partition with its retire count registers renamed
-     - 16 registers that match no unit, and no retire count
+     - registers that match no unit
    * - the placed netlists of both levels
-     - no clock tree in the top or in any partition
+     - no clock tree in the top (its clock net drives 730 registers directly)
    * - tests/cases/clock_levels_root_net.sed
-     - 28 faults, among them a partition register skew of 240.3 ps, a partition mean 100.5 ps
-       after the top mean and the SRAM of sub-bank 0 at -226.1 ps from the register mean, all
-       at SS
+     - a partition register skew of 263.6 ps at SS, over 38 ps, among others
    * - tests/cases/distance_no_sram.sed (the SRAM of sub-bank 5 taken out)
      - no SRAM for sub-bank 5
    * - tests/cases/distance_no_partition.sed (``u_bank2`` taken out of the top)
      - no partition ``u_bank2``
-   * - tests/cases/latency_result_held.sed
-     - not run: it ties ``result_valid[0]`` of sub-bank 0 low, and in 1.1 that register is a
-       single ``result_valid``, so the edit changed nothing and the target stopped
+   * - tests/cases/latency_result_held.sed (the result valid register of sub-bank 0 tied
+       low in the routed partition)
+     - BENCH FAIL: no transfer for 1,001 edges with one word pending
    * - a partition netlist that does not exist
-     - not run, after the case above
+     - no netlist
+   * - a partition file whose ``target_ns`` is 0.7 against the top's 0.8
+     - PERIOD FAIL
+   * - tests/cases/drc_m4_spacing.py (two M4 wires 12 nm apart) through the flow's deck
+     - markers of a rule that is not stock: M4.S.1
+   * - a deck report that does not exist
+     - no report
+   * - a DRC run folder without windows
+     - no windows
+   * - one draw held to every window
+     - 20.0% of the windows, under 100%
+
+The latency case no longer matched the 1.1 partition netlist, whose result register lost its
+index; it was rewritten for release 1.2 and is now seen to fail.
 
 Not yet checked
 ---------------
 
-Every check passed on the layouts of ``release_1_1``. What they leave out:
+Every check passed on the layouts of ``release_1_2``. What they leave out:
 
 * The scan and latency runs simulate the netlists without delays. They show that the gates
   are connected and count the right cycles, and leave timing to sign-off and flat timing.
@@ -351,5 +379,5 @@ Every check passed on the layouts of ``release_1_1``. What they leave out:
   repeat the random starts of sign-off's gate simulation, which keeps the partitions as RTL.
 * The unknowns check runs on the RTL only.
 * The scan negative case cuts a link in the placed partition netlist, not in the routed one.
-* The latency check was not seen to fail on the 1.1 netlists, because its negative cases did
-  not run (see Results).
+* The DRC coverage and whole-die checks are not part of ``make checks``; their results are in
+  runs/drc_coverage_1_2.rst.

@@ -11,16 +11,38 @@ function is in :doc:`specification` and the ports are in :doc:`interface`.
 We give here what the chip needs to place, supply, clock, time and test a copy. Sizes, pins,
 budgets and contracts are design values. Figures measured on the layout come from these runs:
 
-* ``release_1_1`` built both levels to GDS from a clean checkout of release 1.1, and ran
-  sign-off on each, flat timing across both levels and the project checks on those layouts.
-* The hand-off run is ``make handoff`` on the routed databases of ``release_1_1``.
+* ``release_1_2`` built both levels to GDS at 800 ps from a clean checkout of release 1.2
+  with one command (``make -k -j 4 release SIGNOFF_FLAGS=--record``), and ran sign-off on
+  each, the release runs, flat timing across both levels, the project checks and the
+  hand-off on those layouts (runs/release_1_2.rst).
+* The hand-off run is the ``make handoff`` step of that command, on its routed databases.
 
-Sign-off in ``release_1_1`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 28 checks passed,
+Release 1.2 is a speed grade of the same unit: it is closed at 800 ps (1.25 GHz), the
+project's own target, and therefore also at the requirements' 889 ps, which the locked
+limits keep as the longest period allowed. The function, the ports, the abstract and the
+pin edges are those of release 1.1. Only the period, the partition port budgets (half the
+period to the outside, :doc:`budgets`) and the figures measured on the layout changed.
+
+Sign-off in ``release_1_2`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 28 checks passed,
 and the partition's release run on the same layout also ended ``SIGNOFF PASS``, with 29.
-The top ended ``SIGNOFF PASS`` as well, with 29 checks passed. Its release run ended ``SIGNOFF PASS`` with 30 checks passed.
+The top ended ``SIGNOFF PASS`` as well, with 29 checks passed, and its release run ended
+``SIGNOFF PASS`` with 30.
 
 Flat timing met setup and hold in both modes at SS and FF, and every project check passed
 (:doc:`checks`).
+
+Views of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.0 are likely to hold a DRC fault next to sub-bank 6's SRAM pins. The
+first clean run of release 1.1 found an M4 spacing fault (``M4.S.2``, 20 markers) beside the
+pins of sub-bank 1's SRAM, where an M5 strap's vias onto the SRAM supply bars came 34 nm from
+the pin wires; the top's draw of DRC windows found it and the partition's own draw missed it
+(runs/closure_1_1.rst). In the 1.0 partition a strap ends 46 nm before the pin edge of
+sub-bank 6's SRAM, which leaves its vias about 26 nm from the pin wires, and no DRC window of
+1.0 covered that spot. Release 1.1 places the straps away from every SRAM pin edge, and the
+views of 1.1 and later replace those of 1.0: a chip that still holds 1.0 views should take
+those of 1.2.
 
 Outline and pins
 ----------------
@@ -43,13 +65,13 @@ swaps west and east.
        ``in_addr[51:0]``, ``in_last``, ``in_ready``
      - 316
      - M4
-     - y 102.252 to 134.028
+     - y 102.444 to 132.684
    * - east
      - ``out_valid``, ``out_ready``, ``out_kind``, ``out_bitmap[63:0]``, ``out_row[31:0]``,
        ``out_count[6:0]``, ``out_last``
      - 107
      - M4
-     - y 95.916 to 127.020
+     - y 95.916 to 126.156
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
@@ -97,7 +119,7 @@ Supply and bumps
 
 ``VDD`` and ``VSS`` are the M9 straps, and the chip feeds them through bumps. The static drop
 limit of 3% per rail is shared between the top and the partitions (:doc:`budgets`, section IR
-drop). The sign-off analysis of release 1.1 assumed this bump pattern:
+drop). The sign-off analyses of releases 1.1 and 1.2 assumed this bump pattern:
 
 * a checkerboard of VDD and VSS bumps 32.4 um apart, 11 columns by 7 rows, 39 of VDD and 38
   of VSS;
@@ -116,22 +138,23 @@ drop ahead of the bumps, in the package and the chip's own distribution, is not 
      - VSS
      - run
    * - top
-     - 1.27%
-     - 1.46%
-     - ``release_1_1``
+     - 1.40%
+     - 1.61%
+     - ``release_1_2``
    * - inside a partition
-     - 0.140%
-     - 0.138%
-     - ``release_1_1``
+     - 0.152%
+     - 0.153%
+     - ``release_1_2``
    * - both levels
-     - 1.41%
-     - 1.60%
+     - 1.55%
+     - 1.77%
      -
 
 Clock
 -----
 
-``clk`` is the only clock, at 889 ps, with no other domain. It enters at the south pin, runs up
+``clk`` is the only clock, at 800 ps (1.25 GHz, the grade of release 1.2; the requirements'
+889 ps is met as well), with no other domain. It enters at the south pin, runs up
 the southern channel to a ``BUFx12f`` repeater at (184.8, 97.2) um where it meets the band,
 and on to the root ``BUFx12f`` at (184.8, 121.0) um. The tree fans out along the band from
 there, and each partition gets its clock early by its own insertion delay, so that the
@@ -140,7 +163,7 @@ with a ``BUFx4_ASAP7_75t_L`` driving the clock pin, 25 ps of setup and 8 ps of h
 uncertainty.
 
 The figures count from the clock pin to the top registers, from the top's clock report of
-``release_1_1``:
+``release_1_2``:
 
 .. list-table::
    :header-rows: 1
@@ -149,20 +172,20 @@ The figures count from the clock pin to the top registers, from the top's clock 
      - SS
      - FF
    * - insertion, least / mean / most (ps)
-     - 346.9 / 356.3 / 362.2
-     - 198.5 / 204.9 / 211.9
+     - 364.0 / 368.0 / 375.5
+     - 206.2 / 210.0 / 216.8
    * - skew of the top registers (ps)
-     - 15.3
-     - 13.4
+     - 11.5
+     - 10.6
    * - partition register mean after the top mean (ps)
-     - +11.8 to +12.5
-     - +12.8 to +13.1
+     - -2.3 to -2.1
+     - +6.2 to +6.5
 
-Sign-off of the top in ``release_1_1`` read a latency of 356.4 ps at SS and 205.5 ps at FF
-and a skew of 15.6 ps. The timing views carry the spread of the tree on the clock pin as
+Sign-off of the top in ``release_1_2`` read a latency of 367.6 ps at SS and 210.4 ps at FF
+and a skew of 11.3 ps. The timing views carry the spread of the tree on the clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, and a chip tree builder can read them
-to balance a copy against its own sinks. Their figures were not measured for release 1.1,
-whose top views have not been written.
+to balance a copy against its own sinks. The top's views of ``release_1_2`` were written and
+checked by the hand-off; the tree figures in them were not read out separately.
 
 Reset
 -----
@@ -203,7 +226,7 @@ control three edges later, and control then clears the filter.
 The first beat offered once ``in_ready`` is high is accepted at that edge and is processed
 against the empty filter, with seed 0 in build mode. Over its resets the testbench measures at
 most 283 edges from the rise of ``rst_n`` to the first accepted beat
-(``release_1_1``).
+(``release_1_2``, as in 1.1).
 
 Port timing
 -----------
@@ -240,8 +263,38 @@ The chip sees the same paths against the edge at the clock pin, and the top's ti
 give them with the 5% derates, no uncertainty, an ideal input slew and 10 fF on each output.
 A setup figure is how long before the clock edge an input must be stable, and a negative one
 lets it arrive after the edge. A hold figure is how long after the edge it must stay stable.
-These figures were not measured for release 1.1, whose top views have not been written, and
-those of release 1.0 do not hold for the 1.1 layout.
+The top's views of ``release_1_2`` give, by port group (the hand-off's comparison of each view
+with the netlist, build/handoff/checks/jfu_top/work_CORNER/model.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS (ps)
+     - FF (ps)
+   * - ``in_*`` (315 pins)
+     - setup, latest allowed arrival after the edge
+     - -181.3 to -31.9
+     - -113.3 to -24.3
+   * - ``in_*``
+     - hold
+     - 248.4 to 297.5
+     - 148.9 to 177.2
+   * - ``out_ready``
+     - setup / hold
+     - -8.2 / 284.8
+     - -8.3 / 166.6
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - setup / hold
+     - -136.1 to 58.6 / 202.1 to 301.2
+     - -91.1 to 51.3 / 127.6 to 175.2
+   * - outputs (``in_ready``, ``out_*``, ``scan_out``)
+     - clock to output, earliest / latest
+     - 428.8 / 621.4
+     - 245.4 / 347.6
+
+The views of release 1.0 and 1.1 do not hold for the 1.2 layout.
 
 The hold figures of these views are large because the insertion delay of the unit lies inside
 them. A chip that clocks its launching registers near the unit's mean arrival sees the budgets
@@ -259,7 +312,7 @@ accepts that key to the edge that accepts the word, with ``out_ready`` high and 
 sub-bank conflict. The join engine may schedule on that bound for every sub-bank. The testbench's
 ``latency`` run, which drives the nearest and the farthest sub-bank of every partition,
 measures 12 cycles everywhere and 13 for the second word of a beat that closes two groups
-(``release_1_1``). The same run on the synthesized and on the routed netlists of both
+(``release_1_2``). The same run on the synthesized and on the routed netlists of both
 levels gives the same counts. The unit takes four keys or four filter words in every cycle
 without conflicts.
 
@@ -287,7 +340,7 @@ Chains 0 and 1 pass ``u_bank0``, 2 and 3 ``u_bank2``, 4 and 5 ``u_bank3``, 6 and
 (:doc:`floorplan`, section Scan). The scan flop ``SDFHx1`` has only an inverting output, so
 every stage inverts. Chain 7, of odd length, returns the complement of what was shifted in,
 and the other chains return it as it was. The lengths come from the shift simulation of the
-routed netlists (``make checks`` in ``release_1_1``), which shifted 256 bits through every
+routed netlists (``make checks`` in ``release_1_2``), which shifted 256 bits through every
 chain.
 
 Power
@@ -299,22 +352,23 @@ Power
    * - figure
      - value
      - run
-   * - whole unit, workload at the typical corner
-     - 234.8 mW
-     - ``release_1_1``
+   * - whole unit, workload at the typical corner, 800 ps
+     - 260.9 mW
+     - ``release_1_2``
    * - four partitions and the two FIFO SRAMs
-     - 221.6 mW
-     - ``release_1_1``
+     - 245.2 mW
+     - ``release_1_2``
    * - clock, registers and other logic of the top
-     - 2.6, 5.5 and 5.0 mW
-     - ``release_1_1``
+     - 3.0, 6.8 and 6.0 mW
+     - ``release_1_2``
    * - one partition
-     - 52.3 mW, of which 49.4 mW in its eight SRAMs
-     - ``release_1_1``
+     - 57.9 mW, of which 54.8 mW in its eight SRAMs
+     - ``release_1_2``
 
 The workload is the testbench's ``workload`` run, which builds, merges and probes at four keys
 or words per cycle. Sign-off counts each partition at the figure of its own run. Eight copies
-take 1.88 W, about 2.6 W/mm2 over their outlines.
+take 2.09 W, about 2.9 W/mm2 over their outlines. Release 1.1 read 234.8 mW for the unit at
+889 ps with 3 mW per SRAM.
 
 SRAM model
 ----------
@@ -397,13 +451,13 @@ refusing a bad view.
      - the netlists with their parasitics at the same corner, the top with the partition
        netlist in all four copies; setup and hold of every input, earliest and latest change
        of every output, within 2 ps
-     - 882 top figures and 254 partition figures at each corner; worst difference 0.89 ps
+     - 882 top figures and 254 partition figures at each corner; worst difference 0.86 ps
      - the top's FF view offered as its SS view
    * - constraints
      - the project's own file of the mode, read by the timer on the routed netlist with its
        parasitics at SS and FF; worst slack in all, from the inputs and to the outputs,
        within 3 ps in the functional mode and 10 ps in shift
-     - all four files at both corners; worst difference 1.31 ps in the functional mode and 5.34 ps in shift
+     - all four files at both corners; worst difference 1.09 ps in the functional mode and 6.04 ps in shift
      - a functional file without its reference pin
 
 The constraints need a tolerance because the project's files let each timer pick its own

@@ -34,3 +34,5 @@ closure_1_1_bank,clean make signoff (SIGNOFF PASS; release SIGNOFF PASS),14293,1
 closure_1_1_top,clean make signoff (SIGNOFF FAIL: ir drc),24350,369.684 x 241.92,west east south,27123,4354.3,24.7,25.2,52.7,0,3.6,3.9,0,20,closure_1_1.rst
 release_1_1_bank,clean release run (SIGNOFF PASS; release SIGNOFF PASS),14293,178.632 x 94.77,east quarter,15790,3179.4,53.8,51.0,112.8,0,6.1,2.0,0,0,release_1_1.rst
 release_1_1_top,clean release run (SIGNOFF PASS; release SIGNOFF PASS),24185,369.684 x 241.92,west east south,27181,4379.1,24.8,20.5,48.8,0,3.1,1.6,0,0,release_1_1.rst
+release_1_2_bank,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),13916,178.632 x 94.77,east quarter,15374,3167.0,53.8,37.7,71.1,0,6.6,2.8,0,0,release_1_2.rst
+release_1_2_top,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),24229,369.684 x 241.92,west east south,27033,4485.9,25.4,-37.9,41.6,0,3.7,7.3,0,0,release_1_2.rst
