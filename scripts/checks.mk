@@ -421,6 +421,16 @@ drc-full:
 	$(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL)/$(DRC_LEVEL).lyrdb \
 	  --out $(DRC_FULL)/$(DRC_LEVEL).txt --runs $(DRC_RUNS)
 
+# The deck on each window that no sign-off draw of DRC_RUNS checked, clipped with a halo, at
+# DRC_JOBS at a time (scripts/drc_own_windows.py). Hours shorter than drc-full on a large die.
+DRC_JOBS ?= $(THREADS)
+DRC_OWN := $(CHECKS)/drc_own_$(DRC_LEVEL)
+
+drc-own-windows:
+	@mkdir -p $(DRC_OWN)
+	$(NICE) $(PYTHON_EXE) scripts/drc_own_windows.py --gds $(DRC_FULL_GDS) --deck $(DRC_DECK) \
+	  --work $(DRC_OWN) --out $(CHECKS)/drc_own_$(DRC_LEVEL).txt --jobs $(DRC_JOBS) --runs $(DRC_RUNS)
+
 # A small layout with two M4 wires too close (tests/cases/drc_m4_spacing.py), and a report that
 # is not there.
 DRC_FULL_NEGATIVE := $(CHECKS)/drc_full_negative
@@ -429,6 +439,17 @@ DRC_BAD_RUN = $(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL_NEGATIVE)
 DRC_MISSING_RUN = $(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL_NEGATIVE)/missing.lyrdb \
   --out $(DRC_FULL_NEGATIVE)/missing.txt --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/missing.log 2>&1
 
+# A copy of the partition's GDS with the two M4 wires in window (0, 9), which no draw of the
+# release reached, checked in that window alone.
+DRC_OWN_BAD_RUN = $(PYTHON_EXE) scripts/drc_own_windows.py --gds $(DRC_FULL_NEGATIVE)/bad_level.gds \
+  --deck $(DRC_DECK) --work $(DRC_FULL_NEGATIVE)/own --out $(DRC_FULL_NEGATIVE)/own.txt --cells "0,9" \
+  --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/own.log 2>&1
+
+drc-own-windows-negative:
+	@mkdir -p $(DRC_FULL_NEGATIVE)
+	@$(PYTHON_EXE) tests/cases/drc_m4_spacing.py $(DRC_FULL_NEGATIVE)/bad_level.gds $(BANK)/6_final.gds 3.0 90.0
+	$(call expect_refusal,two M4 wires 12 nm apart in window (0 9),$(DRC_OWN_BAD_RUN),$(DRC_FULL_NEGATIVE)/own.log,not stock: M4.S.1)
+
 drc-full-negative:
 	@mkdir -p $(DRC_FULL_NEGATIVE)
 	@$(PYTHON_EXE) tests/cases/drc_m4_spacing.py $(DRC_FULL_NEGATIVE)/bad.gds
@@ -436,4 +457,4 @@ drc-full-negative:
 	$(call expect_refusal,two M4 wires 12 nm apart,$(DRC_BAD_RUN),$(DRC_FULL_NEGATIVE)/bad.log,not stock: M4.S.1)
 	$(call expect_refusal,no deck report,$(DRC_MISSING_RUN),$(DRC_FULL_NEGATIVE)/missing.log,no report)
 
-.PHONY: drc-seeds drc-coverage drc-coverage-negative drc-full drc-full-negative
+.PHONY: drc-seeds drc-coverage drc-coverage-negative drc-full drc-own-windows drc-own-windows-negative drc-full-negative

@@ -6,18 +6,18 @@ script finds where each window lies, and reports per run the windows checked, th
 that no earlier run had checked, and the run's judged DRC markers (the figure drc_violations
 of its report.json), then the union over all runs against the die's windows.
 
-A window is placed in the die's grid of ceil(W/10) by ceil(H/10) cells: of the cell that
-holds the centres of most of its shapes (the die boundary left out) and that cell's
-neighbours, at the one that holds the largest area of its shapes; a window whose shapes no
-cell clearly holds fails. A run folder without windows or without a report, a window that
+A window is placed in the die's grid of ceil(W/10) by ceil(H/10) cells at the cell that holds
+the largest area of its shapes, each counted by its bounding box (the die boundary left out);
+a window whose shapes no cell clearly holds fails. A run folder without windows or without a report, a window that
 cannot be placed, two windows of one run in one cell, or a run on another die fails.
 
-Usage: $PYTHON_EXE scripts/drc_coverage.py --min-pct 90 --out REPORT RUN_FOLDER...
+Usage: $PYTHON_EXE scripts/drc_coverage.py --min-pct 90 --out REPORT [--jobs 8] RUN_FOLDER...
 """
 import argparse
 import glob
 import json
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -32,10 +32,14 @@ def fail(message):
     sys.exit(1)
 
 
+class PlaceError(Exception):
+    """A window that cannot be placed."""
+
+
 def window_place(path):
-    """Die box and the window's cell of the die's grid: of the cell that holds the centres of
-    most shapes and its neighbours, the one that holds the largest area of shapes (shapes of
-    cells and wires that cross the window's edge are kept whole)."""
+    """Die box and the window's cell of the die's grid: the cell that holds the largest area of
+    the window's shapes, each shape counted by its bounding box (shapes of cells and wires that
+    cross the window's edge are kept whole, so they reach into the neighbouring cells)."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -47,10 +51,10 @@ def window_place(path):
             if not region.is_empty():
                 die = region.bbox().to_dtype(layout.dbu)
     if die is None:
-        fail(f"{path} holds no die boundary")
+        raise PlaceError(f"{path} holds no die boundary")
     columns, rows = math.ceil(die.width() / 10.0), math.ceil(die.height() / 10.0)
     step_x, step_y = die.width() / columns, die.height() / rows
-    votes = {}
+    scores = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if (info.layer, info.datatype) == BOUNDARY:
@@ -58,40 +62,56 @@ def window_place(path):
         shapes = top.begin_shapes_rec(index)
         while not shapes.at_end():
             box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
-            centre = box.center()
-            cell = (int(centre.x / step_x), int(centre.y / step_y))
-            votes[cell] = votes.get(cell, 0) + 1
+            first_column = max(int(box.left / step_x), 0)
+            last_column = min(int(box.right / step_x), columns - 1)
+            first_row = max(int(box.bottom / step_y), 0)
+            last_row = min(int(box.top / step_y), rows - 1)
+            for column in range(first_column, last_column + 1):
+                width = min(box.right, (column + 1) * step_x) - max(box.left, column * step_x)
+                if width <= 0:
+                    continue
+                for row in range(first_row, last_row + 1):
+                    height = min(box.top, (row + 1) * step_y) - max(box.bottom, row * step_y)
+                    if height > 0:
+                        scores[(column, row)] = scores.get((column, row), 0.0) + width * height
             shapes.next()
-    if not votes:
-        fail(f"{path} holds no shapes")
-    # Whole cells and rails that cross the window's edge can outnumber its own shapes where the
-    # window holds few cells (beside a macro), so the cell that holds most of the centres and
-    # its neighbours are weighed by the area of all shapes inside each, and the largest wins.
-    first = max(votes.items(), key=lambda item: item[1])[0]
-    regions = [db.Region(top.begin_shapes_rec(index)) for index in layout.layer_indexes()
-               if (layout.get_info(index).layer, layout.get_info(index).datatype) != BOUNDARY]
-    areas = {}
-    for column in range(first[0] - 1, first[0] + 2):
-        for row in range(first[1] - 1, first[1] + 2):
-            if not (0 <= column < columns and 0 <= row < rows):
-                continue
-            box = db.DBox(column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y)
-            box = box.to_itype(layout.dbu)
-            areas[(column, row)] = sum((region & db.Region(box)).area() for region in regions)
-    ranked = sorted(areas.items(), key=lambda item: -item[1])
-    if ranked[0][1] == 0:
-        fail(f"{path} holds no shapes near the cell of most of its centres {first}")
+    if not scores:
+        raise PlaceError(f"{path} holds no shapes")
+    ranked = sorted(scores.items(), key=lambda item: -item[1])
     if len(ranked) > 1 and ranked[1][1] * 1.2 > ranked[0][1]:
-        fail(f"{path}: no cell holds most of its shapes' area ({ranked[0]} against {ranked[1]})")
+        raise PlaceError(f"{path}: no cell holds most of its shapes' area ({ranked[0]} against {ranked[1]})")
     return die, ranked[0][0]
+
+
+def place_all(paths, jobs):
+    """window_place over many windows, JOBS processes at a time; a window that cannot be placed fails."""
+    with multiprocessing.Pool(jobs) as pool:
+        results = pool.map(_place_or_error, paths)
+    for path, result in zip(paths, results):
+        if isinstance(result, str):
+            fail(result)
+    return dict(zip(paths, results))
+
+
+def _place_or_error(path):
+    try:
+        return window_place(path)
+    except PlaceError as error:
+        return str(error)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--min-pct", type=float, required=True, help="union of windows required, in percent")
     parser.add_argument("--out", required=True, help="report file")
+    parser.add_argument("--jobs", type=int, default=8, help="windows placed at a time")
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs")
     args = parser.parse_args()
+
+    all_windows = []
+    for run in args.runs:
+        all_windows += glob.glob(os.path.join(run, "drc", "window*.gds"))
+    placed = place_all(all_windows, args.jobs)
 
     die_size = None
     grid = None
@@ -123,7 +143,7 @@ def main():
             fail(f"{report} does not say how many windows the deck ran on")
         cells = set()
         for path in windows:
-            die, (column, row) = window_place(path)
+            die, (column, row) = placed[path]
             size = (round(die.width(), 3), round(die.height(), 3))
             if die_size is None:
                 die_size = size

@@ -98,16 +98,17 @@ def checked_windows(runs):
     """Grid cells checked by any run, placed by scripts/drc_coverage.py, and the die's grid."""
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
     import drc_coverage  # noqa: E402
-    cells, grid = set(), None
+    paths = []
     for run in runs:
         windows = glob.glob(os.path.join(run, "drc", "window*.gds"))
         if not windows:
             fail(f"{run} holds no drc/window*.gds")
-        for path in windows:
-            die, cell = drc_coverage.window_place(path)
-            grid = (die.width() / math.ceil(die.width() / 10.0), die.height() / math.ceil(die.height() / 10.0),
-                    math.ceil(die.width() / 10.0), math.ceil(die.height() / 10.0))
-            cells.add(cell)
+        paths += windows
+    cells, grid = set(), None
+    for die, cell in drc_coverage.place_all(paths, 8).values():
+        grid = (die.width() / math.ceil(die.width() / 10.0), die.height() / math.ceil(die.height() / 10.0),
+                math.ceil(die.width() / 10.0), math.ceil(die.height() / 10.0))
+        cells.add(cell)
     return cells, grid
 
 

@@ -1,0 +1,162 @@
+"""The flow's DRC deck on the windows that no sign-off draw checked, judged against stock rules.
+
+Sign-off's DRC draws favour the windows with logic, so windows over the SRAMs and along the
+die's edges are rarely checked (runs/drc_coverage_1_2.rst), and the flow's deck takes hours on
+a whole die in one run (make drc-full). This check stands in for the windows that the runs in
+--runs left out: it places their windows (scripts/drc_coverage.py), clips each grid cell that
+no run checked out of the level's GDS with a halo on every side, runs the deck on each clip
+(--jobs at a time), and keeps the markers whose centre lies inside the cell itself, since a
+clip makes false markers at its edge. Rules are judged as in scripts/drc_full_die.py: a rule
+that a passing sign-off run of the level listed in drc/violations.txt is stock, and every
+marker of any other rule fails.
+
+Fails on: no run, a deck run that fails or writes no report, a report of fewer than 200
+rules, a marker without a shape, or any marker of a rule that is not stock inside its cell.
+
+Usage: $PYTHON_EXE scripts/drc_own_windows.py --gds LEVEL.gds --deck DECK --work DIR --out REPORT
+       [--halo 1.0] [--jobs 8] [--cells C,R;C,R] --runs RUN_FOLDER...
+"""
+import argparse
+import concurrent.futures
+import glob
+import math
+import os
+import subprocess
+import sys
+
+import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import drc_coverage  # noqa: E402
+import drc_full_die  # noqa: E402
+
+BOUNDARY = (235, 0)
+
+
+def fail(message):
+    print(f"DRC OWN WINDOWS FAIL: {message}")
+    sys.exit(1)
+
+
+def checked_cells(runs, jobs):
+    paths = []
+    for run in runs:
+        windows = glob.glob(os.path.join(run, "drc", "window*.gds"))
+        if not windows:
+            fail(f"{run} holds no drc/window*.gds")
+        paths += windows
+    return {cell for die, cell in drc_coverage.place_all(paths, jobs).values()}
+
+
+def clip_windows(gds, cells, halo, work):
+    """Writes one clipped GDS a cell: the cell's box grown by the halo. Returns the die's grid."""
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    die = None
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY:
+            region = db.Region(top.begin_shapes_rec(index))
+            if not region.is_empty():
+                die = region.bbox().to_dtype(layout.dbu)
+    if die is None:
+        fail(f"{gds} holds no die boundary")
+    columns, rows = math.ceil(die.width() / 10.0), math.ceil(die.height() / 10.0)
+    step_x, step_y = die.width() / columns, die.height() / rows
+    todo = sorted((c, r) for c in range(columns) for r in range(rows) if (c, r) not in cells)
+    jobs = []
+    for column, row in todo:
+        box = db.DBox(column * step_x - halo, row * step_y - halo, (column + 1) * step_x + halo,
+                      (row + 1) * step_y + halo)
+        clip = layout.clip(top.cell_index(), box)
+        options = db.SaveLayoutOptions()
+        options.add_cell(clip)
+        path = os.path.join(work, f"cell_{column}_{row}.gds")
+        layout.write(path, options)
+        core = (column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y)
+        jobs.append(((column, row), path, core))
+    return (columns, rows), jobs
+
+
+def run_deck(deck, path):
+    report = path[:-4] + ".lyrdb"
+    with open(path[:-4] + ".log", "w") as log:
+        status = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(path)}",
+                                 "-rd", f"report_file={os.path.abspath(report)}"],
+                                stdout=log, stderr=subprocess.STDOUT, cwd=os.path.dirname(path)).returncode
+    return status, report
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--deck", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--halo", type=float, default=1.0)
+    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--runs", nargs="*", default=[])
+    parser.add_argument("--cells", default="", help="only these unchecked cells, as C,R;C,R (for the negative case)")
+    args = parser.parse_args()
+
+    if not args.runs:
+        fail("no sign-off run given")
+    if not os.path.isfile(args.gds):
+        fail(f"no GDS {args.gds}")
+    if not os.path.isfile(args.deck):
+        fail(f"no deck {args.deck}")
+    stock = drc_full_die.stock_rules(args.runs)
+    cells = checked_cells(args.runs, args.jobs)
+    os.makedirs(args.work, exist_ok=True)
+    skip = set(cells)
+    if args.cells:
+        wanted = {tuple(int(v) for v in pair.split(",")) for pair in args.cells.split(";")}
+        if wanted & cells:
+            fail(f"cells {sorted(wanted & cells)} were checked by the runs already")
+        skip = {(c, r) for c in range(1000) for r in range(1000)} - wanted
+    (columns, rows), jobs = clip_windows(args.gds, skip, args.halo, args.work)
+    if not jobs:
+        fail("no window is left to check")
+    print(f"{len(cells)} of {columns * rows} windows checked by the runs; {len(jobs)} left to the deck here")
+
+    per_rule, judged = {}, []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(run_deck, args.deck, path): (cell, path, core) for cell, path, core in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            cell, path, core = futures[future]
+            status, report = future.result()
+            if status != 0 or not os.path.isfile(report):
+                fail(f"the deck failed on window {cell} (status {status}); see {path[:-4]}.log")
+            categories, markers = drc_full_die.read_lyrdb(report)
+            if len(categories) < drc_full_die.MIN_CATEGORIES:
+                fail(f"{report} holds {len(categories)} rule categories: the deck did not run")
+            for rule, x, y in markers:
+                if core[0] <= x < core[2] and core[1] <= y < core[3]:
+                    per_rule[rule] = per_rule.get(rule, 0) + 1
+                    if rule not in stock:
+                        judged.append((rule, x, y, cell))
+
+    lines = [f"# Generated by scripts/drc_own_windows.py from {args.gds}",
+             f"windows: {columns} x {rows}; {len(cells)} checked by the sign-off runs, {len(jobs)} checked here "
+             f"with a halo of {args.halo} um; together {len(cells) + len(jobs)} of {columns * rows}",
+             f"stock rules (listed by sign-off runs that judged no violation): {' '.join(sorted(stock))}"]
+    for rule in sorted(per_rule):
+        kind = "stock, not judged" if rule in stock else "JUDGED"
+        lines.append(f"rule {rule} markers {per_rule[rule]} inside the windows checked here ({kind})")
+    for rule, x, y, cell in sorted(judged):
+        lines.append(f"marker {rule} at ({x:.3f}, {y:.3f}) in window {cell}")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(line for line in lines if not line.startswith("marker")))
+    if judged:
+        counts = {}
+        for rule, *_ in judged:
+            counts[rule] = counts.get(rule, 0) + 1
+        fail("markers of rules that are not stock: " + ", ".join(f"{r} {n}" for r, n in sorted(counts.items()))
+             + f"; see {args.out}")
+    print(f"DRC OWN WINDOWS PASS: {len(jobs)} windows, no marker of a judged rule")
+
+
+if __name__ == "__main__":
+    main()
