@@ -6,7 +6,10 @@ a whole die in one run (make drc-full). This check stands in for the windows tha
 --runs left out: it places their windows (scripts/drc_coverage.py), clips each grid cell that
 no run checked out of the level's GDS with a halo on every side, runs the deck on each clip
 (--jobs at a time), and keeps the markers whose centre lies inside the cell itself, since a
-clip makes false markers at its edge. Rules are judged as in scripts/drc_full_die.py: a rule
+clip makes false markers at its edge. Each clip is flattened, so markers count in the die's
+coordinates. The latch-up rule ACTIVE.LUP.1 looks 30 um for a tap, which no clip of a 1 um
+halo holds, so its markers are counted and not judged (a clip with a 31 um halo was tried and
+is a flattened layout of 230 MB a window). Rules are judged as in scripts/drc_full_die.py: a rule
 that a passing sign-off run of the level listed in drc/violations.txt is stock, and every
 marker of any other rule fails.
 
@@ -31,6 +34,9 @@ import drc_coverage  # noqa: E402
 import drc_full_die  # noqa: E402
 
 BOUNDARY = (235, 0)
+# Rules that need more context than a clip gives, with the um they reach: the latch-up rule
+# looks 30 um for a tap, so a clip's edge reads as missing taps. They are counted, not judged.
+LONG_REACH = {"ACTIVE.LUP.1": 30.0}
 
 
 def fail(message):
@@ -48,11 +54,27 @@ def checked_cells(runs, jobs):
     return {cell for die, cell in drc_coverage.place_all(paths, jobs).values()}
 
 
-def clip_windows(gds, cells, halo, work):
-    """Writes one clipped GDS a cell: the cell's box grown by the halo. Returns the die's grid."""
+def write_clip(layout, top, box, path):
+    """The box cut out of the top cell and flattened, so that the deck reports every marker in
+    the die's coordinates (a marker in a cell of a hierarchical run counts from that cell)."""
+    clip = layout.clip(top.cell_index(), box)
+    piece = db.Layout()
+    piece.dbu = layout.dbu
+    target = piece.create_cell(top.name)
+    target.copy_tree(layout.cell(clip))
+    target.flatten(-1, True)
+    piece.write(path)
+
+
+def read_level(gds):
     layout = db.Layout()
     layout.read(gds)
-    top = layout.top_cell()
+    return layout, layout.top_cell()
+
+
+def clip_windows(gds, cells, halo, work, suffix="", level=None):
+    """Writes one clipped GDS a cell: the cell's box grown by the halo. Returns the die's grid."""
+    layout, top = level if level else read_level(gds)
     die = None
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -69,11 +91,8 @@ def clip_windows(gds, cells, halo, work):
     for column, row in todo:
         box = db.DBox(column * step_x - halo, row * step_y - halo, (column + 1) * step_x + halo,
                       (row + 1) * step_y + halo)
-        clip = layout.clip(top.cell_index(), box)
-        options = db.SaveLayoutOptions()
-        options.add_cell(clip)
-        path = os.path.join(work, f"cell_{column}_{row}.gds")
-        layout.write(path, options)
+        path = os.path.join(work, f"cell_{column}_{row}{suffix}.gds")
+        write_clip(layout, top, box, path)
         core = (column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y)
         jobs.append(((column, row), path, core))
     return (columns, rows), jobs
@@ -86,6 +105,24 @@ def run_deck(deck, path):
                                  "-rd", f"report_file={os.path.abspath(report)}"],
                                 stdout=log, stderr=subprocess.STDOUT, cwd=os.path.dirname(path)).returncode
     return status, report
+
+
+def evaluate(deck, jobs, workers):
+    """Runs the deck on each clip and returns, per window, the markers inside the window."""
+    inside = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        futures = {pool.submit(run_deck, deck, path): (cell, path, core) for cell, path, core in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            cell, path, core = futures[future]
+            status, report = future.result()
+            if status != 0 or not os.path.isfile(report):
+                fail(f"the deck failed on window {cell} (status {status}); see {path[:-4]}.log")
+            categories, markers = drc_full_die.read_lyrdb(report)
+            if len(categories) < drc_full_die.MIN_CATEGORIES:
+                fail(f"{report} holds {len(categories)} rule categories: the deck did not run")
+            inside[cell] = [(rule, x, y) for rule, x, y in markers
+                            if core[0] <= x < core[2] and core[1] <= y < core[3]]
+    return inside
 
 
 def main():
@@ -115,34 +152,28 @@ def main():
         if wanted & cells:
             fail(f"cells {sorted(wanted & cells)} were checked by the runs already")
         skip = {(c, r) for c in range(1000) for r in range(1000)} - wanted
-    (columns, rows), jobs = clip_windows(args.gds, skip, args.halo, args.work)
+    level = read_level(args.gds)
+    (columns, rows), jobs = clip_windows(args.gds, skip, args.halo, args.work, "", level)
     if not jobs:
         fail("no window is left to check")
     print(f"{len(cells)} of {columns * rows} windows checked by the runs; {len(jobs)} left to the deck here")
 
+    inside = evaluate(args.deck, jobs, args.jobs)
+
     per_rule, judged = {}, []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_deck, args.deck, path): (cell, path, core) for cell, path, core in jobs}
-        for future in concurrent.futures.as_completed(futures):
-            cell, path, core = futures[future]
-            status, report = future.result()
-            if status != 0 or not os.path.isfile(report):
-                fail(f"the deck failed on window {cell} (status {status}); see {path[:-4]}.log")
-            categories, markers = drc_full_die.read_lyrdb(report)
-            if len(categories) < drc_full_die.MIN_CATEGORIES:
-                fail(f"{report} holds {len(categories)} rule categories: the deck did not run")
-            for rule, x, y in markers:
-                if core[0] <= x < core[2] and core[1] <= y < core[3]:
-                    per_rule[rule] = per_rule.get(rule, 0) + 1
-                    if rule not in stock:
-                        judged.append((rule, x, y, cell))
+    for cell, markers in inside.items():
+        for rule, x, y in markers:
+            per_rule[rule] = per_rule.get(rule, 0) + 1
+            if rule not in stock and rule not in LONG_REACH:
+                judged.append((rule, x, y, cell))
 
     lines = [f"# Generated by scripts/drc_own_windows.py from {args.gds}",
              f"windows: {columns} x {rows}; {len(cells)} checked by the sign-off runs, {len(jobs)} checked here "
              f"with a halo of {args.halo} um; together {len(cells) + len(jobs)} of {columns * rows}",
              f"stock rules (listed by sign-off runs that judged no violation): {' '.join(sorted(stock))}"]
     for rule in sorted(per_rule):
-        kind = "stock, not judged" if rule in stock else "JUDGED"
+        kind = "stock, not judged" if rule in stock else (
+            "not judged here: it needs more context than the halo" if rule in LONG_REACH else "JUDGED")
         lines.append(f"rule {rule} markers {per_rule[rule]} inside the windows checked here ({kind})")
     for rule, x, y, cell in sorted(judged):
         lines.append(f"marker {rule} at ({x:.3f}, {y:.3f}) in window {cell}")
