@@ -1,7 +1,8 @@
 # Sombor-JFU
 
 Sombor-JFU is the runtime join filter unit of the database accelerator: a register-blocked
-Bloom filter of 8,192 words of 64 bits in ASAP7 at 1.125 GHz (889 ps). Keys enter on the
+Bloom filter of 8,192 words of 64 bits in ASAP7, specified at 1.125 GHz (889 ps) and closed
+from release 1.2 at the faster grade of 1.25 GHz (800 ps). Keys enter on the
 west edge at four rows per cycle. Each lane hashes its 64-bit key to one word and eight bit
 positions, a 4x4 crossbar carries the requests to four hardened filter-bank partitions
 (`jfu_bank`, eight 256x64 SRAMs each), and probe hits leave on the east edge packed into
@@ -14,35 +15,51 @@ meeting case are in [doc/interface.rst](doc/interface.rst), the notes for chip i
 are in [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 narrows the partition's port contract to the orders that dispatch sends, removes
-the logic that only the wider contract needed, shrinks both levels around the smaller
-partition and signs both off again. The function of the unit is unchanged.
-The previous release is 1.0 at commit 9025c6c (tag `v1.0`), which still builds from its own
-checkout. The record of this release is [runs/release_1_1.rst](runs/release_1_1.rst).
+Release 1.2 is a speed grade of the same unit: both levels are laid out and signed off at
+800 ps (1.25 GHz), the project's own target, and so also meet the requirements' 889 ps, which
+the locked limits keep as the longest period allowed. The function, ports, outline and pin
+edges are those of 1.1. The period has one source (`target_ns` in `design.json`, read by the
+constraints, the flow and the benches), and the partition port budgets follow it. The
+previous release is 1.1 at commit 312f5f4 (tag `v1.1`), which still builds from its own
+checkout. The record of this release is [runs/release_1_2.rst](runs/release_1_2.rst), and
+the trials that decided it, with the worst path groups before and after, are in
+[runs/speed_grade_800.rst](runs/speed_grade_800.rst).
 
-Run `release_1_1` took a clean checkout of commit f042beb with an empty `build/`, built
-both levels to GDS with their ECO stage, and ran the steps of `make signoff
-SIGNOFF_FLAGS=--record`, `make release` and `make handoff` side by side to fit the session
-(runs/release_1_1.rst lists them). The whole sign-off runs gave:
+Tag `v1.2` marks the commit that adds this record; its RTL, constraints, flow and sign-off
+configuration are those of commit dbf1b25. Run `release_1_2` took a clean checkout of dbf1b25
+with an empty `build/` and ran the one release command:
 
+    make -k -j 4 release SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_THREADS=6
+
+It built both levels to GDS with their ECO stage, ran the whole sign-off of each with the
+record, then the release runs against that record, flat timing, the project checks and the
+hand-off. The sign-off verdicts:
+
+    make signoff (the whole runs, with the record):
     SIGNOFF PASS jfu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS jfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-
-Flat timing across both levels with extracted parasitics closed in both modes at SS and FF,
-and every project check passed. The release runs on the same layouts (`make release`) gave:
-
+    release runs:
     SIGNOFF PASS jfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS jfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Nothing stands in [signoff/pending](signoff/pending). `make handoff` packs the views of both
-levels for chip integration (database, GDS, LEF, Liberty at three corners, netlist, SPEF and
-the SDC of each mode); [doc/integration.rst](doc/integration.rst) says what each was checked
-against. In `release_1_1` it wrote and checked the views of both levels.
+Flat timing across both levels with extracted parasitics closed in both modes at SS and FF,
+every project check passed, and `make handoff` wrote and checked the views of both levels.
+Nothing stands in [signoff/pending](signoff/pending).
 
 Known costs and limits, each described in the documents:
 
+- DRC windows, unmet for the partition: sign-off's DRC checks a draw of 36 of the partition's
+  180 windows of 10 um and 185 of the top's 925. Extra draws with other seeds (`make
+  drc-seeds`, `make drc-coverage`) on the 1.2 layouts covered 475 of the top's windows (51.4%,
+  six draws; half asked) but only 91 of the partition's (50.6%, seven draws; 90% asked): the
+  draws favour windows with many cells, and those over the SRAMs and at the edges were rarely
+  drawn. No draw held a judged marker. Our own check ran the flow's deck on the partition's 89
+  other windows (`make drc-own-windows`) and found no marker of a judged rule; 17 markers of
+  the latch-up rule, which needs more context than its clips hold, stay unjudged
+  ([runs/drc_coverage_1_2.rst](runs/drc_coverage_1_2.rst)). The own check does not replace
+  sign-off's draws, so the partition's 90% stays open.
 - The partition is built only for the orders that dispatch sends (interface, section Port
   contract). Assertions on the partition ports hold every simulation of the unit and of the
   partition to that contract, and `make bank-contract-negative` shows each excluded order
@@ -54,9 +71,9 @@ Known costs and limits, each described in the documents:
 - The cell counts are below the requirements' first estimate (23,000, 16,000 and 108,000),
   and the plan was corrected from a per-unit count of the routed levels (specification,
   section Cell plan). `QUEUE_DEPTH` 6 is the largest accepted depth, so it stays.
-- Hold margins at sign-off are smaller than in 1.0, because the hold repair no longer pads
-  endpoints beyond its margin (runs/hold_cells.rst). Both levels still meet hold at every
-  corner, flat timing included.
+- Hold margins at sign-off lie close to the repair margins (6 ps partition, 3 ps top),
+  because the hold repair pads no endpoint beyond its margin (runs/hold_cells.rst). Both
+  levels meet hold at every corner, flat timing included.
 - The kit gives only a typical timing view of `fakeram_256x64`, derated by 10%. Every figure
   that touches the SRAMs, power and IR drop among them, is an estimate.
 - The locked size limit of sign-off is twice each level's estimate (46,000 and 32,000
@@ -65,42 +82,42 @@ Known costs and limits, each described in the documents:
 - The top bench leaves one mutant alive in each draw, both a lost merge into a queue entry of
   one sub-bank, whose only effect at the ports is a later credit; the partition bench catches
   the first.
-- The DRC deck ran on 185 of the 925 of the top's windows, as it does for a die of this size.
-  The first clean run of 1.1 found an M4 spacing fault next to one SRAM's pins in that sample,
-  which the partition's own sample had missed; the strap placement that caused it is fixed.
-  Release 1.0 is likely to hold the same fault at another SRAM, where no window looked
-  ([runs/closure_1_1.rst](runs/closure_1_1.rst)).
+- Release 1.0's views are likely to hold an M4 spacing fault next to sub-bank 6's SRAM pins,
+  where no DRC window looked; 1.1 fixed its cause and 1.1 and 1.2 replace those views
+  ([runs/closure_1_1.rst](runs/closure_1_1.rst), doc/integration.rst).
 - The latency check on the netlists runs without delays. The ECO stage repaired real hold
-  misses at both levels in this release; its setup, slew and antenna branches have not met a
-  real miss ([runs/eco_stage.rst](runs/eco_stage.rst)).
+  misses in earlier releases; its setup, slew and antenna branches have not met a real miss
+  ([runs/eco_stage.rst](runs/eco_stage.rst)).
 
 ## Targets and results
 
-All figures come from run `release_1_1` unless the run column says otherwise. Where a figure
-changed, the 1.0 figure (run `closure_clean`) stands beside it.
+All figures come from run `release_1_2` at 800 ps unless the run column says otherwise.
+Where a figure changed, the 1.1 figure (run `release_1_1`, 889 ps) stands beside it.
 
-| target | measured in 1.1 | 1.0 | run |
+| target | measured in 1.2 | 1.1 | run |
 |---|---|---|---|
-| clock 889 ps at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup +125.3 ps partition, +63.1 ps top (sign-off); +48.8 ps flat | +88.5, +50.4; +42.6 | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps uncertainty | partition +5.8 ps, top +2.2 ps at FF; flat +3.1 ps at FF, +11.8 ps at SS | +10.4, +9.7; +10.1, +24.3 | sign-off; `make flat-timing` |
-| scan shift at 100 MHz, full scan, clock gating | shift setup and hold met at every corner; 4 chains x 1,296 per partition, 8 top chains of 3,208 or 3,209 through two partition chains each, shifted in simulation | 4 chains x 1,480 per partition, 8 top chains of 3,576 or 3,577 | sign-off; `make checks` |
+| clock 800 ps (the grade; 889 ps at most) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup +82.0 ps partition, +44.0 ps top (sign-off); +44.0 ps flat | 889 ps: +125.3, +63.1; +48.8 | sign-off; `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty | partition +6.3 ps, top +1.7 ps at FF; flat +2.5 ps at FF, +12.9 ps at SS | +5.8, +2.2; +3.1, +11.8 | sign-off; `make flat-timing` |
+| scan shift at 100 MHz, full scan, clock gating | shift setup and hold met at every corner; 4 chains x 1,296 per partition, 8 top chains of 3,208 or 3,209 through two partition chains each, shifted in simulation | | sign-off; `make checks` |
 | west inputs 355 ps, east outputs 400 ps, scan pins south | closed to those delays; 316 pins west and 107 east on M4, 19 south on M5 | | sign-off; doc/integration.rst |
-| partition port budgets, one set for all four placements | inputs by 450 ps, outputs from 414 ps; worst input 209.0 ps, worst output 193.3 ps, earliest input +13.0 ps at FF | worst input 196.7 ps, worst output 197.8 ps, earliest input +17.2 ps at FF | `make flat-timing`; doc/budgets.rst |
+| partition port budgets, one set for all four placements | inputs by 400 ps, outputs from 375 ps (half the period outside); worst input 225.5 ps, worst output 183.0 ps, earliest input +20.7 ps at FF | by 450, from 414; 209.0, 193.3, +13.0 | `make flat-timing`; doc/budgets.rst |
 | throughput 4 keys or words per cycle | build 4.00, merge 4.00, probe 4.00 | | bench `workload` |
-| a bitmap word within 14 cycles, farthest sub-bank included | 12 at the nearest (6) and farthest (0) sub-bank of every partition and at every sub-bank, 13 for the second word of a two-group beat, on the RTL and on the synthesized and routed netlists of both levels; the farthest sub-bank's way east has +100.7 ps at SS | +87.7 ps | bench `latency`; `make checks`; `make flat-timing` |
-| partition utilization 54% | 53.8% | 54.1% | sign-off |
-| top outline about 3:2, channels at most 12 um | 369.684 x 241.92 um (1.53:1), channels 9.72 um and empty | 378.324 x 246.78 um | `make checks` |
+| a bitmap word within 14 cycles, farthest sub-bank included | 12 at the nearest (6) and farthest (0) sub-bank of every partition and at every sub-bank, 13 for the second word of a two-group beat, on the RTL and on the synthesized and routed netlists of both levels; the farthest sub-bank's way east has +70.9 ps at SS | +100.7 ps | bench `latency`; `make checks`; `make flat-timing` |
+| partition utilization 54% | 53.8% | | sign-off |
+| top outline about 3:2, channels at most 12 um | 369.684 x 241.92 um (1.53:1), channels 9.72 um and empty | | `make checks` |
 | routing: partitions M1 to M5, top M1 to M7, M8 and M9 power | as stated | | `make checks`; sign-off routing |
-| SLVT at most 28% of cells | 2.0% partition, 1.6% top, 1.9% in all | 0.3%, 2.9%, 1.0% | `make checks` |
-| static IR drop 3% per rail (1% partition, 2% top), 3 mW per SRAM | partition 0.140%; top 1.27% VDD, 1.46% VSS from the bumps (estimates) | 0.135%; 1.42%, 1.28% | sign-off |
-| about 108,000 cells (23,000 per partition, 16,000 top) | 15,790 per partition, 27,181 top, 90,341 in all, against the corrected plan of 16,650, 28,530 and 95,130 | 21,162, 28,966, 113,614 | `make checks` |
+| SLVT at most 28% of cells | 2.8% partition, 7.3% top, 4.2% in all | 2.0%, 1.6%, 1.9% | `make checks` |
+| static IR drop 3% per rail (1% partition, 2% top), 3.34 mW per SRAM at 1.25 GHz | partition 0.152% VDD, 0.153% VSS; top 1.40% VDD, 1.61% VSS from the bumps (estimates) | 3 mW: 0.140%; 1.27%, 1.46% | sign-off |
+| about 108,000 cells (23,000 per partition, 16,000 top) | 15,374 per partition, 27,033 top, 88,529 in all, against the corrected plan of 16,650, 28,530 and 95,130 | 15,790, 27,181, 90,341 | `make checks` |
 | 34 SRAMs | 8 per partition, 2 at the top, 34 in all | | `make checks` |
-| outline frozen with the RTL | 16,929 um2 partition (at most 17,800), 89,434 um2 top (at most 93,400) | 17,783, 93,363 | sign-off goals |
-| mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | top 27 of 30 and 17 of 20 | sign-off |
-| sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels | both SIGNOFF PASS, release runs too | sign-off, `make release` |
+| outline frozen with the RTL | 16,929 um2 partition (at most 17,800), 89,434 um2 top (at most 93,400) | | sign-off goals |
+| mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | | sign-off |
+| DRC windows checked by sign-off's draws: 90% partition, half the top | 50.6% partition (**unmet**; the other windows clean in the project's own check, latch-up rule unjudged there), 51.4% top; no judged marker | one draw each: 20% | `make drc-seeds`, `make drc-coverage`, `make drc-own-windows` |
+| sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels | | sign-off, `make release` |
 
-The unit's power in the workload run is 234.8 mW (236.8 mW in 1.0), and each partition's own
-workload gives 52.33 mW (52.67 mW) (estimates, because of the SRAM views).
+The unit's power in the workload run at 800 ps is 260.9 mW (234.8 mW at 889 ps in 1.1), and
+each partition's own workload gives 57.88 mW (52.33 mW) (estimates, because of the SRAM
+views; the SRAMs count 3.34 mW each at full rate at 1.25 GHz).
 
 ## Building and testing
 
@@ -112,8 +129,8 @@ It runs the sign-off command on the RTL and the testbenches of both levels (lock
 bench, coverage and mutants), every bench run again from three random starts and from all
 ones, the partition's port contract cases, the partition flow through placement with its
 checks, the equivalence of the placed partition netlist with the RTL, the early sign-off of
-both levels, and the floorplan and scan checks of both levels with their negative cases. It
-takes about 10 minutes.
+both levels, the floorplan and scan checks of both levels and the one-period check, each with
+its negative cases. It takes about 10 minutes on a clean clone with an empty HOME.
 
 Other targets:
 
@@ -124,9 +141,13 @@ Other targets:
 | `make bank-contract-negative` | the orders outside the partition's port contract, each of which must trip its assertion |
 | `make model` | the protocol models (needs the `rumur` package; not in CI) |
 | `make jfu_bank-final`, `make jfu_top-final` | each level to routed DEF and GDS, ECO stage included |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of both, flat timing and the project checks (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make release` | the release bars on the layouts of the last `make signoff` (`-j 2` runs both levels side by side) |
-| `make handoff` | the hand-off views of both levels under `build/handoff/` from the last `make signoff` |
+| `make -k -j 4 release SIGNOFF_FLAGS=--record` | the release command: both levels from a clean checkout to GDS, the whole sign-off of both with the record (the top's after the partition's report), the release runs against that record, flat timing, the project checks and the hand-off; safe under `make -j` |
+| `make signoff` | the same without the release runs and the hand-off |
+| `make handoff` | the hand-off views of both levels under `build/handoff/` from the layouts and reports of the same build folder |
+| `make check-period` | the functional period is one value in `design.json` and `designs/jfu_bank.json` (`scripts/set_period.sh NS` writes both) |
+| `make drc-seeds`, `make drc-coverage` | sign-off's DRC again with other seeds (`DRC_LEVEL`, `DRC_SEEDS`), and the union of the windows checked against 90% (partition) or 50% (top) |
+| `make drc-own-windows` | the flow's DRC deck on each window that no draw of sign-off reached, judged against the rules sign-off lists as stock (`make drc-full` runs it on the whole die, which takes hours) |
+| `make jfu_bank-paths`, `make jfu_top-paths` | the worst setup path groups of a saved stage by launching and capturing unit (`PATHS_STAGE`) |
 | `make checks` | scan shift, control outputs after reset, targets, cells by unit, clock across levels, sub-bank distances, latency on the netlists |
 | `make hold-classes` | the hold cells of both routed levels by the class of path they serve |
 | `make flat-timing` | flat timing across both levels at SS and FF in both modes |
