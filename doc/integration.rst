@@ -31,7 +31,7 @@ The top ended ``SIGNOFF PASS`` as well, with 29 checks passed, and its release r
 Flat timing met setup and hold in both modes at SS and FF, and every project check passed
 (:doc:`checks`). Sign-off's DRC checks a draw of 10 um windows on each run; further draws on
 these layouts covered 51.4% of the top's windows and 50.6% of the partition's, and the
-project's own check with the flow's deck covered the partition's other windows. None held a
+project's own check with the flow's deck covered the other windows of both levels. None held a
 marker of a judged rule (runs/drc_coverage_1_2.rst).
 
 Views of earlier releases

@@ -142,12 +142,37 @@ Every draw ended with ``drc_violations`` 0. ``make drc-coverage DRC_LEVEL=jfu_to
 The top's draws also favour the band, where the top's own logic is: its rows of windows were
 nearly all reached by the second draw, and the partitions' areas fill more slowly. The seed
 runs 3, 9, 10 and 14 were stopped unfinished once the union passed half, and are not counted.
-The own window check was not run on the top's 450 windows that no draw reached.
+
+After the release record was committed, ``make drc-own-windows DRC_LEVEL=jfu_top`` ran the
+flow's deck on the top's other 450 windows, 13 at a time, in 47 minutes
+(runs/drc_coverage_1_2/jfu_top_own_windows.txt):
+
+.. code-block:: text
+
+   windows: 37 x 25; 475 checked by the sign-off runs, 450 checked here with a halo of 1.0 um; together 925 of 925
+   stock rules (listed by sign-off runs that judged no violation): GATE.S.1 LIG.LISD.S.7 LIG.S.4-5 M1.S.2 M4.S.3 M4.S.4 M4.S.5 M5.S.5 V0.S.1 V2.M3.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2 V7.M8.AUX.2
+   rule ACTIVE.LUP.1 markers 211 inside the windows checked here (not judged here: it needs more context than the halo)
+   rule GATE.S.1 markers 374 inside the windows checked here (stock, not judged)
+   rule LIG.S.4-5 markers 12510 inside the windows checked here (stock, not judged)
+   rule M1.S.2 markers 13487 inside the windows checked here (stock, not judged)
+   rule M4.S.3 markers 199 inside the windows checked here (stock, not judged)
+   rule M4.S.4 markers 105 inside the windows checked here (stock, not judged)
+   rule M4.S.5 markers 3836 inside the windows checked here (stock, not judged)
+   rule M5.S.5 markers 4 inside the windows checked here (stock, not judged)
+   rule V0.S.1 markers 121 inside the windows checked here (stock, not judged)
+   rule V2.M3.AUX.2 markers 43918 inside the windows checked here (stock, not judged)
+   rule V4.M5.AUX.2 markers 117266 inside the windows checked here (stock, not judged)
+   rule V5.M6.AUX.2 markers 56625 inside the windows checked here (stock, not judged)
+   rule V7.M8.AUX.2 markers 56522 inside the windows checked here (stock, not judged)
+   DRC OWN WINDOWS PASS: 450 windows, no marker of a judged rule
+
+No window holds a marker of a judged rule. The 211 markers of the latch-up rule are left
+unjudged for the reason given for the partition.
 
 Markers
 -------
 
-No draw of either level, and no window of the partition's own check, holds a marker of a rule
+No draw of either level, and no window of either level's own check, holds a marker of a rule
 that sign-off judges, so nothing was fixed. The stock rules that sign-off lists and does not
 judge were the same in every draw of a level: nine in the partition (V4.M5.AUX.2, V2.M3.AUX.2,
 M1.S.2, LIG.S.4-5, M4.S.5, V0.S.1, M4.S.3, GATE.S.1, M4.S.4) and thirteen at the top (those and

@@ -142,7 +142,7 @@ derates; flat timing links both routed levels with their extracted parasitics.
    * - DRC windows checked, partition and top
      - 36 of 180 and 185 of 925 (one draw each)
      - 91 of 180 (seven draws; 90% asked, unmet) and 475 of 925 (six draws; half asked);
-       the partition's other 89 windows by the project's own check (runs/drc_coverage_1_2.rst)
+       the other windows of both levels by the project's own check (runs/drc_coverage_1_2.rst)
    * - mutants, partition bench
      - 30 of 30 and 20 of 20
      - 30 of 30 and 20 of 20
@@ -299,9 +299,8 @@ Not checked
 
 * SRAM figures rest on the typical-only SRAM view and are estimates, as in 1.1.
 * DRC: sign-off's draws covered 50.6% of the partition's windows, under the 90% asked, and
-  51.4% of the top's; the partition's other windows had only the project's own check with the
-  flow's deck, which leaves the latch-up rule unjudged there, and the top's other 450 windows
-  had no check (runs/drc_coverage_1_2.rst).
+  51.4% of the top's; the other windows of both levels had only the project's own check with
+  the flow's deck, which leaves the latch-up rule unjudged there (runs/drc_coverage_1_2.rst).
 * The top's hold margin at FF (+1.7 ps) is under the 3 ps that its repair aimed at; it is met,
   and no ECO was run to restore the margin.
 * The queue of six entries was kept although the present credit loop leaves at most three sets

@@ -55,9 +55,10 @@ Known costs and limits, each described in the documents:
   drc-seeds`, `make drc-coverage`) on the 1.2 layouts covered 475 of the top's windows (51.4%,
   six draws; half asked) but only 91 of the partition's (50.6%, seven draws; 90% asked): the
   draws favour windows with many cells, and those over the SRAMs and at the edges were rarely
-  drawn. No draw held a judged marker. Our own check ran the flow's deck on the partition's 89
-  other windows (`make drc-own-windows`) and found no marker of a judged rule; 17 markers of
-  the latch-up rule, which needs more context than its clips hold, stay unjudged
+  drawn. No draw held a judged marker. Our own check ran the flow's deck on the other windows
+  of both levels (`make drc-own-windows`: the partition's 89, the top's 450) and found no
+  marker of a judged rule; the latch-up rule's markers there (17 and 211), which need more
+  context than the clips hold, stay unjudged
   ([runs/drc_coverage_1_2.rst](runs/drc_coverage_1_2.rst)). The own check does not replace
   sign-off's draws, so the partition's 90% stays open.
 - The partition is built only for the orders that dispatch sends (interface, section Port
@@ -112,7 +113,7 @@ Where a figure changed, the 1.1 figure (run `release_1_1`, 889 ps) stands beside
 | 34 SRAMs | 8 per partition, 2 at the top, 34 in all | | `make checks` |
 | outline frozen with the RTL | 16,929 um2 partition (at most 17,800), 89,434 um2 top (at most 93,400) | | sign-off goals |
 | mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | | sign-off |
-| DRC windows checked by sign-off's draws: 90% partition, half the top | 50.6% partition (**unmet**; the other windows clean in the project's own check, latch-up rule unjudged there), 51.4% top; no judged marker | one draw each: 20% | `make drc-seeds`, `make drc-coverage`, `make drc-own-windows` |
+| DRC windows checked by sign-off's draws: 90% partition, half the top | 50.6% partition (**unmet**), 51.4% top; no judged marker; the other windows of both levels clean in the project's own check, latch-up rule unjudged there | one draw each: 20% | `make drc-seeds`, `make drc-coverage`, `make drc-own-windows` |
 | sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels | | sign-off, `make release` |
 
 The unit's power in the workload run at 800 ps is 260.9 mW (234.8 mW at 889 ps in 1.1), and
