@@ -322,22 +322,32 @@ module jfu_egress
                                  : {55'd0, older_word};
   assign fifo_address = fifo_write ? write_pointer : read_pointer;
 
+  // A read is decided on the high SRAM's own read data (read_pair), so the clock enable
+  // stands on registered state alone: a write, or any stored entry that a read could take.
+  logic fifo_clock_enable;
+
+  assign fifo_clock_enable = fifo_write || !fifo_empty;
+
   jfu_sram u_fifo_low (
-    .clk   (clk),
-    .ce    (fifo_write || fifo_read),
-    .we    (fifo_write),
-    .addr  (fifo_address),
-    .wdata (write_data[63:0]),
-    .rdata (read_data[63:0])
+    .clk          (clk),
+    .clock_enable (fifo_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (fifo_write || fifo_read),
+    .we           (fifo_write),
+    .addr         (fifo_address),
+    .wdata        (write_data[63:0]),
+    .rdata        (read_data[63:0])
   );
 
   jfu_sram u_fifo_high (
-    .clk   (clk),
-    .ce    (fifo_write || fifo_read),
-    .we    (fifo_write),
-    .addr  (fifo_address),
-    .wdata (write_data[127:64]),
-    .rdata (read_data[127:64])
+    .clk          (clk),
+    .clock_enable (fifo_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (fifo_write || fifo_read),
+    .we           (fifo_write),
+    .addr         (fifo_address),
+    .wdata        (write_data[127:64]),
+    .rdata        (read_data[127:64])
   );
 
   // INVARIANTS

@@ -206,7 +206,11 @@ module jfu_subbank
   logic [63:0]       memory_wdata;
   logic [63:0]       memory_rdata;
   logic [63:0]       write_mask;
+  logic              memory_clock_enable;
 
+  // The clock enable is the same set of cycles as memory_ce, written from registers alone, so
+  // that the gate's enable never waits on the issue decision.
+  assign memory_clock_enable = clearing || pending_write || arrival_valid || head_valid;
   assign memory_ce = clearing || pending_write || issue;
   assign memory_we = clearing || pending_write;
   assign memory_addr = clearing ? clear_word : (pending_write ? pending_word : candidate_word);
@@ -219,12 +223,14 @@ module jfu_subbank
   assign memory_wdata = (memory_rdata | write_mask) & {64{pending_write}};
 
   jfu_sram u_sram (
-    .clk   (clk),
-    .ce    (memory_ce),
-    .we    (memory_we),
-    .addr  (memory_addr),
-    .wdata (memory_wdata),
-    .rdata (memory_rdata)
+    .clk          (clk),
+    .clock_enable (memory_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (memory_ce),
+    .we           (memory_we),
+    .addr         (memory_addr),
+    .wdata        (memory_wdata),
+    .rdata        (memory_rdata)
   );
 
   // HIT REGISTER
