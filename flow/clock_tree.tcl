@@ -3,18 +3,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# Left on the clock net, the macros would get a tree of their own, clocked well ahead of the
-# registers that feed them. Their clock pins leave the net while the tree is built and join
-# the register tree after it.
-set macro_clocks {}
-foreach macro [macro_insts] {
-  set iterm [$macro findITerm $macro_clock_pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    flow_fail "[$macro getName] has no connected $macro_clock_pin pin"
-  }
-  lappend macro_clocks $iterm
-  $iterm disconnect
+# SRAM CLOCK GATES
+# Each SRAM clock pin is driven by its own clock gate from the SRAM wrapper. Left on the clock
+# net, the gates would be balanced with the registers and the SRAMs clocked a gate delay late,
+# so their clock inputs leave the net while the tree is built and join the tree after it.
+set sram_gates [sram_clock_gates]
+foreach gate $sram_gates {
+  [$gate findITerm $sram_gate_clock_pin] disconnect
 }
 
 # TREE
@@ -30,44 +25,38 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 
-# MACRO CLOCK BUFFERS
-# Each facing pair of macros gets a buffer between its two clock pins. The buffer is fed from
-# the net of the ungated tree, and is of the size among macro_clock_buffers, that bring the
-# pins nearest the register mean less macro_clock_advance, tried among the
-# macro_clock_candidates tree nets whose drivers lie nearest the pair. The sizes give steps
-# between the arrivals of neighbouring tree nets.
+# SRAM CLOCK GATE PLACES
+# Each gate stands in the channel beside its SRAM's clock pin, just outside the halo.
 set dbu [$block getDbUnitsPerMicron]
-set tree_nets {}
-set nets [list [[$block findBTerm $clock_port] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    }
+foreach gate $sram_gates {
+  set sram [sram_of_gate $gate]
+  set box [$sram getBBox]
+  lassign [[$sram findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
+  set width [[$gate getMaster] getWidth]
+  set halo [expr {round([lindex $macro_halo 0] * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $halo - $width}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
   }
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
 }
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM CLOCK GATE FEEDS
+# Each gate is fed from the net of the ungated tree, and is of the size among
+# sram_gate_cells, that bring its SRAM clock pin nearest the register mean less
+# macro_clock_advance with a transition under sram_clock_slew_limit. The
+# macro_clock_candidates tree nets whose drivers lie nearest the gate are tried.
 set target [expr {[mean_clock_arrival $clock_port slow] - $macro_clock_advance}]
-set buffer_masters [lmap name $macro_clock_buffers {[ord::get_db] findMaster $name}]
-set buffer_master [lindex $buffer_masters 0]
-
-set pair 0
-foreach {left right} $macro_clocks {
-  lassign [$left getAvgXY] found left_x left_y
-  lassign [$right getAvgXY] found right_x right_y
-  set x [expr {($left_x + $right_x) / 2}]
-  set y [expr {($left_y + $right_y) / 2}]
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$pair"]
-  incr pair
-  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "[$buffer getName]_clk"]
-  [$buffer findITerm Y] connect $output
-  $left connect $output
-  $right connect $output
-
+set tree_nets [clock_tree_nets $clock_port]
+set gate_masters [lmap name $sram_gate_cells {[ord::get_db] findMaster $name}]
+foreach gate $sram_gates {
+  set sram [sram_of_gate $gate]
+  set sram_pin [get_pins [$sram getName]/$macro_clock_pin]
+  lassign [$gate getLocation] x y
   set candidates {}
   foreach net $tree_nets {
     foreach iterm [$net getITerms] {
@@ -81,35 +70,51 @@ foreach {left right} $macro_clocks {
   set best {}
   foreach candidate $candidates {
     set net [lindex $candidate 0]
-    [$buffer findITerm A] connect $net
-    foreach master $buffer_masters {
-      $buffer swapMaster $master
+    [$gate findITerm $sram_gate_clock_pin] connect $net
+    foreach master $gate_masters {
+      $gate swapMaster $master
       estimate_parasitics -placement
-      set times [lmap pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"] {
-        clock_arrival $pin slow
-      }]
-      set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      set miss [expr {abs($arrival - $target)}]
+      set arrival [clock_arrival $sram_pin slow]
+      set slew [pin_slew $sram_pin slow]
+      if {$arrival eq ""} {
+        continue
+      }
+      set miss [expr {abs($arrival - $target) + ($slew > $sram_clock_slew_limit ? 1000.0 : 0.0)}]
       if {$best eq {} || $miss < [lindex $best 1]} {
-        set best [list $net $miss $arrival $master]
+        set best [list $net $miss $arrival $master $slew]
       }
     }
-    [$buffer findITerm A] disconnect
+    [$gate findITerm $sram_gate_clock_pin] disconnect
   }
-  lassign $best net miss arrival master
-  $buffer swapMaster $master
-  [$buffer findITerm A] connect $net
-  puts [format "FLOW macro_clock %s %s at %.1f %.1f from %s: %.1f ps for %.1f" [$buffer getName] \
-    [$master getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$net getName] $arrival $target]
+  if {$best eq {}} {
+    flow_fail "no tree net clocks [$sram getName] through [$gate getName]"
+  }
+  lassign $best net miss arrival master slew
+  $gate swapMaster $master
+  [$gate findITerm $sram_gate_clock_pin] connect $net
+  set_dont_touch [get_cells [$gate getName]]
+  puts [format "FLOW sram_clock %s %s from %s: %.1f ps for %.1f, slew %.1f ps" [$sram getName] \
+    [$master getName] [$net getName] $arrival $target $slew]
 }
+detailed_placement
 estimate_parasitics -placement
+check_sram_gates
 
 # SCAN ORDER
 source flow/scan_reorder.tcl
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Setup is repaired in functional mode. With the scan enable free, its paths to the SRAM clock
+# gates, whose clocks run ahead, would be buffered to meet the functional period, which they
+# never need: in shift it is 10 ns. Its tree is held, since repair would take out the buffers
+# of a constant net.
+set scan_enable_nets [scan_enable_tree_nets]
+set_dont_touch $scan_enable_nets
+set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
+unset_case_analysis [get_ports $scan_enable]
+unset_dont_touch $scan_enable_nets
 detailed_placement
 estimate_parasitics -placement
 

@@ -4,6 +4,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
+# A level may repair hold to a wider margin here than before routing, to cover what its own
+# extraction reads above sign-off's.
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
+
 # FIGURES ON EXTRACTED WIRES
 # The kit has one set of extraction rules, so the one extraction is read for both corners.
 proc eco_figures {name} {
@@ -14,9 +20,15 @@ proc eco_figures {name} {
     read_spef -corner $corner $spef
   }
   file delete $spef
+  # Setup counts in functional mode, as in the repairs before routing: with the scan enable
+  # free its paths to the early SRAM clock gates would ask for the functional period.
+  set_case_analysis 0 [get_ports $::scan_enable]
+  set setup_wns [worst_slack -max -corner slow]
+  set setup_tns [total_negative_slack -max -corner slow]
+  unset_case_analysis [get_ports $::scan_enable]
   dict create \
-    setup_wns_slow_ps [worst_slack -max -corner slow] \
-    setup_tns_slow_ps [total_negative_slack -max -corner slow] \
+    setup_wns_slow_ps $setup_wns \
+    setup_tns_slow_ps $setup_tns \
     hold_wns_fast_ps [worst_slack -min -corner fast] \
     hold_tns_fast_ps [total_negative_slack -min -corner fast] \
     hold_wns_slow_ps [worst_slack -min -corner slow] \
@@ -129,7 +141,12 @@ if {"limits" in $repairs} {
   repair_design
 }
 if {"setup" in $repairs} {
+  set scan_enable_nets [scan_enable_tree_nets]
+  set_dont_touch $scan_enable_nets
+  set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup
+  unset_case_analysis [get_ports $scan_enable]
+  unset_dont_touch $scan_enable_nets
 }
 if {"hold" in $repairs} {
   repair_hold

@@ -77,6 +77,99 @@ proc macro_insts {} {
   lmap name [lsort -dictionary [dict keys $found]] {dict get $found $name}
 }
 
+# SRAM CLOCK GATES
+# Every SRAM clock pin must be driven by a clock gate of its own, whose output goes to that pin
+# alone; with feed set, the gate's clock input must be on a net too.
+proc sram_gate_faults {feed} {
+  set faults {}
+  set srams 0
+  foreach sram [macro_insts] {
+    if {[[$sram getMaster] getName] ne $::macro_cell} {
+      continue
+    }
+    incr srams
+    set name [$sram getName]
+    set net [[$sram findITerm $::macro_clock_pin] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "$name has no clock net"
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+      lappend faults "$name is clocked from [$net getName], not from a gate"
+      continue
+    }
+    set gate [lindex $drivers 0]
+    if {![string match $::sram_gate_pattern [[$gate getMaster] getName]]} {
+      lappend faults "$name is clocked by [$gate getName] ([[$gate getMaster] getName]), not by a clock gate"
+    } elseif {$loads != 1} {
+      lappend faults "[$gate getName] drives $loads pins, not $name alone"
+    } elseif {$feed && [[$gate findITerm $::sram_gate_clock_pin] getNet] eq "NULL"} {
+      lappend faults "[$gate getName] of $name has no clock"
+    }
+  }
+  if {!$srams} {
+    lappend faults "no $::macro_cell found"
+  }
+  return $faults
+}
+
+# Gates in SRAM order, before the tree is built.
+proc sram_clock_gates {} {
+  set faults [sram_gate_faults 0]
+  if {[llength $faults]} {
+    flow_fail "SRAM clock gates: [join $faults {; }]"
+  }
+  set gates {}
+  foreach sram [macro_insts] {
+    if {[[$sram getMaster] getName] eq $::macro_cell} {
+      lappend gates [[[[$sram findITerm $::macro_clock_pin] getNet] getFirstOutput] getInst]
+    }
+  }
+  return $gates
+}
+
+proc check_sram_gates {} {
+  set faults [sram_gate_faults 1]
+  if {[llength $faults]} {
+    flow_fail "SRAM clock gates: [join $faults {; }]"
+  }
+  puts "FLOW sram_gates_checked [llength [sram_clock_gates]]"
+}
+
+proc sram_of_gate {gate} {
+  foreach iterm [[[$gate findITerm $::sram_gate_output_pin] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+# Nets of the ungated tree: the port net and every net behind its buffers.
+proc clock_tree_nets {port} {
+  set tree_nets {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $tree_nets
+}
+
 # MACROS
 # Inside the core, in an allowed orientation, on the placement grid, fixed and apart.
 proc check_macros {} {
@@ -241,6 +334,32 @@ proc clock_arrival {pin corner} {
     return ""
   }
   expr {($early + $late) / 2.0}
+}
+
+# Nets of the scan enable's buffer tree, for the timer.
+proc scan_enable_tree_nets {} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $::scan_enable] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend found [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Rising transition at a pin, in ps.
+proc pin_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scene $corner -digits 3 $pin]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {max($early, $late)}
 }
 
 # DEAD LOGIC

@@ -43,7 +43,7 @@ set child_blocks {
 # Cells that the flow adds carry a name of their step and have no unit. Logic from synthesis
 # and from restructuring has a bare number and gets its unit from the registers it drives.
 set flow_rules {
-  {^(clkbuf_|clkload|clock_root|macro_clock_buffer_|sram_clock_buffer$|u_bank\d_clock_delay)} {clock tree}
+  {^(clkbuf_|clkload|clock_root|u_bank\d_clock_delay)}                 {clock tree}
   {^hold\d+$}                                                          {hold buffers}
   {^(load_slew|rebuffer|max_length|max_cap)\d+$}                       {repair buffers}
   {^(input|output)\d+$}                                                {port buffers}

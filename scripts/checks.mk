@@ -221,6 +221,24 @@ check-clock-levels-negative:
 	  { echo "NEGATIVE TEST FAILED: the case did not change three lines"; exit 1; }
 	$(call expect_refusal,root buffer and root net,$(CLOCK_MOVED_RUN),$(CLOCK_NEGATIVE)/moved/run.log,$(CLOCK_MOVED_FAULTS))
 
+# SRAM CLOCK GATES
+# Each SRAM clock pin of both routed levels must be driven by a clock gate of its own.
+SRAM_GATES := $(CHECKS)/sram_gates
+sram_gates = mkdir -p $(SRAM_GATES) && CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_CASE=$(3) \
+  $(LAYOUT) scripts/check_sram_gates.tcl > $(SRAM_GATES)/$(4).log 2>&1
+
+check-sram-gates:
+	@$(call sram_gates,jfu_bank,$(BANK)/6_final.odb,,jfu_bank); status=$$?; \
+	grep -E "^FLOW (FAIL|sram_gates)" $(SRAM_GATES)/jfu_bank.log; [ $$status -eq 0 ] || exit 1
+	@$(call sram_gates,jfu_top,$(TOP)/6_final.odb,,jfu_top); status=$$?; \
+	grep -E "^FLOW (FAIL|sram_gates)" $(SRAM_GATES)/jfu_top.log; [ $$status -eq 0 ] || exit 1
+
+# One SRAM moved onto its neighbour's gate and one onto the ungated tree must both be named.
+SRAM_GATES_NEGATIVE_RUN = $(call sram_gates,jfu_bank,$(BANK)/6_final.odb,tests/cases/sram_gate_shared.tcl,negative)
+
+check-sram-gates-negative:
+	$(call expect_refusal,shared SRAM clock gate,$(SRAM_GATES_NEGATIVE_RUN),$(SRAM_GATES)/negative.log,drives 2 pins|not by a clock gate)
+
 # ALL
 # Sign-off runs every check on the finished layouts. Their extraction writes one file a
 # level, which serves both corners.
@@ -232,14 +250,14 @@ checks: FLAT_TOP_SPEF_fast = $(TOP)/6_final.spef
 checks: FLAT_BANK_SPEF_slow = $(BANK)/6_final.spef
 checks: FLAT_BANK_SPEF_fast = $(BANK)/6_final.spef
 checks: check-scan check-x-reset check-targets check-cell-breakdown check-clock-levels subbank-distance \
-        check-latency-netlists check-period
+        check-latency-netlists check-period check-sram-gates
 checks-negative: check-scan-negative check-x-reset-negative check-targets-negative check-cell-breakdown-negative \
                  check-clock-levels-negative subbank-distance-negative check-latency-netlists-negative \
-                 check-period-negative
+                 check-period-negative check-sram-gates-negative
 
 .PHONY: hold-classes check-scan-bank check-scan-top check-scan check-scan-negative check-x-reset check-x-reset-negative \
         check-targets-placed check-targets check-targets-negative check-cell-breakdown check-cell-breakdown-negative \
-        check-clock-levels check-clock-levels-negative \
+        check-clock-levels check-clock-levels-negative check-sram-gates check-sram-gates-negative \
         checks checks-negative
 
 # SUB-BANK DISTANCE

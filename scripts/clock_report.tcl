@@ -75,6 +75,7 @@ foreach corner {slow fast} {
   }
 
   set offsets {}
+  set slews {}
   foreach pin $macro_pins {
     set time [clock_arrival $pin $corner]
     if {$time eq ""} {
@@ -83,7 +84,9 @@ foreach corner {slow fast} {
     }
     set offset [expr {$time - $mean}]
     lappend offsets $offset
-    puts $report [format "%s %s insertion %.1f offset %+.1f" $corner [get_full_name $pin] $time $offset]
+    set slew [pin_slew $pin $corner]
+    lappend slews $slew
+    puts $report [format "%s %s insertion %.1f offset %+.1f slew %.1f" $corner [get_full_name $pin] $time $offset $slew]
     if {abs($offset + $advance) > $clock_skew_limit / 2.0} {
       lappend faults [format "%s is %+.1f ps from the register mean at %s" [get_full_name $pin] $offset $corner]
     }
@@ -91,6 +94,8 @@ foreach corner {slow fast} {
   if {[llength $offsets]} {
     puts [format "FLOW macro_clock_offset_%s_ps %+.1f %+.1f" $corner \
       [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    puts [format "FLOW macro_clock_slew_%s_ps %.1f %.1f" $corner \
+      [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
   }
 }
 close $report

@@ -42,9 +42,13 @@ set clock_max_skew 30                          ;# ps, the tree builder's bound
 set clock_skew_limit 38                        ;# ps, registers and macros around the register mean
 set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive
 set macro_clock_pin clk
-set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L} ;# one for each facing pair of macros, of these sizes
 set macro_clock_advance 25                     ;# ps ahead of the register mean, for hold at the macro inputs
-set macro_clock_candidates 12                  ;# nearest tree nets tried for each pair
+set macro_clock_candidates 10                  ;# nearest tree nets tried for each SRAM clock gate
+set sram_gate_pattern ICG*                     ;# the SRAM wrapper's clock gate
+set sram_gate_clock_pin CLK
+set sram_gate_output_pin GCLK
+set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set sram_clock_slew_limit 150                  ;# ps at SS; 1.2's pair buffers gave 126
 
 # SCAN
 set scan_chains 4

@@ -87,8 +87,9 @@ foreach corner {slow fast} {
       continue
     }
     set offset [expr {$time - $mean}]
-    puts [format "FLOW sram_clock_offset_%s_ps %s %+.1f" $corner [get_full_name $pin] $offset]
-    puts $report [format "%s %s insertion %.1f offset %+.1f" $corner [get_full_name $pin] $time $offset]
+    set slew [pin_slew $pin $corner]
+    puts [format "FLOW sram_clock_offset_%s_ps %s %+.1f slew %.1f" $corner [get_full_name $pin] $offset $slew]
+    puts $report [format "%s %s insertion %.1f offset %+.1f slew %.1f" $corner [get_full_name $pin] $time $offset $slew]
     if {abs($offset) > $clock_skew_limit} {
       lappend faults [format "%s is %+.1f ps from the register mean at %s" [get_full_name $pin] $offset $corner]
     }

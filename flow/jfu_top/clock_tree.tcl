@@ -5,21 +5,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# FIFO SRAM CLOCK PINS
-# Left on the net, the two SRAMs would get a macro branch of their own, clocked well ahead
-# of the egress registers. Their clock pins leave the net while the tree is built and join
-# the register tree after it.
-set sram_clocks {}
-foreach macro [macro_insts] {
-  if {[[$macro getMaster] getName] ne $macro_cell} {
-    continue
-  }
-  set iterm [$macro findITerm $macro_clock_pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    flow_fail "[$macro getName] has no connected $macro_clock_pin pin"
-  }
-  lappend sram_clocks $iterm
-  $iterm disconnect
+# FIFO SRAM CLOCK GATES
+# Each FIFO SRAM clock pin is driven by its own clock gate from the SRAM wrapper. Left on the
+# clock net, the gates would be balanced with the egress registers and the SRAMs clocked a
+# gate delay late, so their clock inputs leave the net while the tree is built and join the
+# tree after it.
+set sram_gates [sram_clock_gates]
+foreach gate $sram_gates {
+  [$gate findITerm $sram_gate_clock_pin] disconnect
 }
 
 # CLOCK ROOT
@@ -49,88 +42,81 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 
-# SRAM CLOCK BUFFER
-# One buffer in front of the western SRAM's pins drives both SRAM clock pins. It is fed from
-# the net of the ungated tree that brings the pins nearest the register mean less
-# macro_clock_advance. Tree nets whose drivers lie within macro_clock_reach and arrive
-# before the target are tried, those nearest the target first.
-set tree_nets {}
-set nets [list [[$block findBTerm $clock_port] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-set target [expr {[mean_clock_arrival $clock_port slow] - $macro_clock_advance}]
-set buffer_masters [lmap name $macro_clock_buffers {[ord::get_db] findMaster $name}]
-set buffer_master [lindex $buffer_masters 0]
-
-set west_sram [lindex [lsort -integer -index 1 [lmap iterm $sram_clocks {
-  list [$iterm getInst] [[[$iterm getInst] getBBox] xMin]
-}]] 0 0]
-lassign [[$west_sram findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
-set x [expr {[[$west_sram getBBox] xMin] - round([lindex $macro_halo 0] * $dbu) - [$buffer_master getWidth]}]
-set y $pin_y
-set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer]
-$buffer setLocation $x $y
-$buffer setPlacementStatus PLACED
-set output [odb::dbNet_create $block sram_clock]
-$output setSigType CLOCK
-[$buffer findITerm Y] connect $output
-foreach iterm $sram_clocks {
-  $iterm connect $output
+# FIFO SRAM CLOCK GATES PLACES
+# Both gates stand west of the western SRAM at the height of the clock pins, since the gap
+# between the SRAMs is closed to cells.
+set srams [lmap gate $sram_gates {sram_of_gate $gate}]
+set west_sram [lindex [lsort -integer -index 1 [lmap sram $srams {list $sram [[$sram getBBox] xMin]}]] 0 0]
+foreach gate $sram_gates {
+  lassign [[[sram_of_gate $gate] findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
+  set x [expr {[[$west_sram getBBox] xMin] - round([lindex $macro_halo 0] * $dbu) - [[$gate getMaster] getWidth]}]
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
 }
 detailed_placement
-lassign [$buffer getLocation] x y
-
-set candidates {}
-foreach net $tree_nets {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) > $macro_clock_reach * $dbu} {
-      continue
-    }
-    set time [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
-    if {$time ne "" && $time < $target} {
-      lappend candidates [list $net [expr {$target - $time}]]
-    }
-  }
-}
-set best {}
-foreach candidate [lrange [lsort -real -index 1 $candidates] 0 11] {
-  set net [lindex $candidate 0]
-  [$buffer findITerm A] connect $net
-  foreach master $buffer_masters {
-    $buffer swapMaster $master
-    estimate_parasitics -placement
-    set times [lmap iterm $sram_clocks {
-      clock_arrival [get_pins [[$iterm getInst] getName]/$macro_clock_pin] slow
-    }]
-    set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set miss [expr {abs($arrival - $target)}]
-    if {$best eq {} || $miss < [lindex $best 1]} {
-      set best [list $net $miss $arrival $master]
-    }
-  }
-  [$buffer findITerm A] disconnect
-}
-if {$best eq {}} {
-  flow_fail "no tree net within $macro_clock_reach um of the FIFO SRAMs arrives before the target"
-}
-lassign $best net miss arrival master
-$buffer swapMaster $master
-[$buffer findITerm A] connect $net
-set_dont_touch $buffer
 estimate_parasitics -placement
-puts [format "FLOW sram_clock %s %s %.1f ps (target %.1f)" [$net getName] [$master getName] $arrival $target]
+
+# FIFO SRAM CLOCK GATE FEEDS
+# Each gate is fed from the net of the ungated tree, and is of the size among
+# sram_gate_cells, that bring its SRAM clock pin nearest the register mean less
+# macro_clock_advance with a transition under sram_clock_slew_limit. Tree nets whose drivers
+# lie within macro_clock_reach and arrive before the target are tried, those nearest the
+# target first.
+set tree_nets [clock_tree_nets $clock_port]
+set target [expr {[mean_clock_arrival $clock_port slow] - $macro_clock_advance}]
+set gate_masters [lmap name $sram_gate_cells {[ord::get_db] findMaster $name}]
+foreach gate $sram_gates {
+  set sram [sram_of_gate $gate]
+  set sram_pin [get_pins [$sram getName]/$macro_clock_pin]
+  lassign [$gate getLocation] x y
+  set candidates {}
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $macro_clock_reach * $dbu} {
+        continue
+      }
+      set time [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
+      if {$time ne "" && $time < $target} {
+        lappend candidates [list $net [expr {$target - $time}]]
+      }
+    }
+  }
+  set best {}
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 11] {
+    set net [lindex $candidate 0]
+    [$gate findITerm $sram_gate_clock_pin] connect $net
+    foreach master $gate_masters {
+      $gate swapMaster $master
+      estimate_parasitics -placement
+      set arrival [clock_arrival $sram_pin slow]
+      set slew [pin_slew $sram_pin slow]
+      if {$arrival eq ""} {
+        continue
+      }
+      set miss [expr {abs($arrival - $target) + ($slew > $sram_clock_slew_limit ? 1000.0 : 0.0)}]
+      if {$best eq {} || $miss < [lindex $best 1]} {
+        set best [list $net $miss $arrival $master $slew]
+      }
+    }
+    [$gate findITerm $sram_gate_clock_pin] disconnect
+  }
+  if {$best eq {}} {
+    flow_fail "no tree net within $macro_clock_reach um of [$gate getName] arrives before the target"
+  }
+  lassign $best net miss arrival master slew
+  $gate swapMaster $master
+  [$gate findITerm $sram_gate_clock_pin] connect $net
+  set_dont_touch [get_cells [$gate getName]]
+  puts [format "FLOW sram_clock %s %s from %s: %.1f ps for %.1f, slew %.1f ps" [$sram getName] \
+    [$master getName] [$net getName] $arrival $target $slew]
+}
+detailed_placement
+estimate_parasitics -placement
+check_sram_gates
 
 # PARTITION CLOCK PINS
 # The builder balances each partition pin on the clock tree delays of its view, whose early
@@ -177,7 +163,7 @@ foreach {name column row orientation} $bank_places {
   lassign $best cell trial
   if {$cell eq "none"} {
     # The buffer comes out again: its loads go back to its input net.
-    set inst [$block findInst ${name}_clock_delay]
+    set inst [$block findInst [get_full_name $buffer]]
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm Y] getNet]
     foreach iterm [$output_net getITerms] {
@@ -216,9 +202,14 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # Setup is repaired in functional mode. With the scan enable free, its paths into the
 # partitions would ask for the functional period, which they never get: in shift it is 10 ns.
+# With the enable held at 0 its buffers carry a constant, and repair would take them out and
+# leave one net with far more loads than the tree allows, so the tree's nets are held.
+set scan_enable_nets [scan_enable_tree_nets]
+set_dont_touch $scan_enable_nets
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup
 unset_case_analysis [get_ports $scan_enable]
+unset_dont_touch $scan_enable_nets
 detailed_placement
 estimate_parasitics -placement
 

@@ -67,9 +67,13 @@ set clock_skew_limit 38                        ;# ps, top registers and SRAMs ar
 set clock_level_window {-32 9}                ;# ps, partition register mean less top register mean (floorplan, Clocking)
 set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive
 set macro_clock_pin clk
-set macro_clock_buffers {BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L} ;# one for both FIFO SRAMs, of these sizes
 set macro_clock_advance 0                      ;# ps ahead of the register mean
-set macro_clock_reach 80                       ;# um from the SRAM clock buffer to the tree net that feeds it
+set macro_clock_reach 80                       ;# um from an SRAM clock gate to the tree net that feeds it
+set sram_gate_pattern ICG*                     ;# the SRAM wrapper's clock gate
+set sram_gate_clock_pin CLK
+set sram_gate_output_pin GCLK
+set sram_gate_cells {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set sram_clock_slew_limit 150                  ;# ps at SS
 set scan_enable_fanout 64                      ;# loads of any one net of the scan enable tree
 
 # SCAN
@@ -86,6 +90,7 @@ set cell_budget 32000                          ;# locked limit; the plan of 16,0
 set slvt_limit 28.0                            ;# percent of placed cells
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICGx*}
 set hold_margin 3                              ;# ps, for what detailed routing moves after the last repair
+set eco_hold_margin 6                          ;# ps, hold_margin and the 3 ps by which this extraction reads hold above sign-off's
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_free_pins {}                          ;# the FIFO SRAMs close no loop, so every pin may take hold buffers
 
