@@ -476,3 +476,52 @@ drc-full-negative:
 	$(call expect_refusal,no deck report,$(DRC_MISSING_RUN),$(DRC_FULL_NEGATIVE)/missing.log,no report)
 
 .PHONY: drc-seeds drc-coverage drc-coverage-negative drc-full drc-own-windows drc-own-windows-negative drc-full-negative
+
+# CLOCK GATING COVERAGE
+# Flops behind a clock gate, per level and unit, and the power of the clock tree, the gates and
+# the flops from sign-off's power table of the same layout. Run after both sign-off runs.
+# CLOCK_GATING_OUT takes the reports out of a build folder that is read only.
+CLOCK_GATING_OUT ?= $(CHECKS)
+GATING_DB_jfu_bank ?= $(BANK)/6_final.odb
+GATING_DB_jfu_top ?= $(TOP)/6_final.odb
+GATING_POWER_jfu_bank ?= $(BUILD)/signoff/jfu_bank/power/instances.tsv
+GATING_POWER_jfu_top ?= $(BUILD)/signoff/jfu_top/power/instances.tsv
+
+# $(1) database, $(2) power table, $(3) log
+clock_gating = GATING_DB=$(1) GATING_POWER=$(2) $(LAYOUT) scripts/clock_gating_coverage.tcl > $(3) 2>&1
+
+# $(1) level
+define clock_gating_level
+	log=$(CLOCK_GATING_OUT)/clock_gating_$(1).log; \
+	$(call clock_gating,$(GATING_DB_$(1)),$(GATING_POWER_$(1)),$$log) || { status=1; \
+	  grep -q "^CLOCK GATING FAILED" $$log || tail -5 $$log; }; \
+	grep -E "^(COVERAGE|POWER|FAIL|CLOCK GATING)" $$log > $(CLOCK_GATING_OUT)/clock_gating_$(1).txt; \
+	cat $(CLOCK_GATING_OUT)/clock_gating_$(1).txt;
+endef
+
+clock-gating-coverage:
+	@mkdir -p $(CLOCK_GATING_OUT)
+	@status=0; $(call clock_gating_level,jfu_bank) $(call clock_gating_level,jfu_top) exit $$status
+
+# A partition without its clock port, the partition's table against the top database, and a
+# table that is not there.
+GATING_NEGATIVE := $(CLOCK_GATING_OUT)/clock_gating_negative
+GATING_NO_PORT_RUN = $(call clock_gating,$(GATING_NEGATIVE)/no_clock_port.odb,$(GATING_POWER_jfu_bank),\
+  $(GATING_NEGATIVE)/no_clock_port.log)
+GATING_SWAPPED_RUN = $(call clock_gating,$(GATING_DB_jfu_top),$(GATING_POWER_jfu_bank),$(GATING_NEGATIVE)/swapped.log)
+GATING_MISSING_RUN = $(call clock_gating,$(GATING_DB_jfu_bank),$(GATING_NEGATIVE)/instances.tsv,\
+  $(GATING_NEGATIVE)/missing.log)
+
+clock-gating-coverage-negative:
+	@mkdir -p $(GATING_NEGATIVE)
+	@CASE_INPUT=$(GATING_DB_jfu_bank) CASE_OUTPUT=$(GATING_NEGATIVE)/no_clock_port.odb \
+	  $(LAYOUT) tests/cases/clock_gating_no_clock_port.tcl > $(GATING_NEGATIVE)/case.log 2>&1 \
+	  || { tail -5 $(GATING_NEGATIVE)/case.log; exit 1; }
+	$(call expect_refusal,no clock port,$(GATING_NO_PORT_RUN),$(GATING_NEGATIVE)/no_clock_port.log,\
+	  jfu_bank has no clock port clk)
+	$(call expect_refusal,partition table on the top,$(GATING_SWAPPED_RUN),$(GATING_NEGATIVE)/swapped.log,\
+	  have no row of their master)
+	$(call expect_refusal,missing power table,$(GATING_MISSING_RUN),$(GATING_NEGATIVE)/missing.log,\
+	  no file $(GATING_NEGATIVE)/instances.tsv)
+
+.PHONY: clock-gating-coverage clock-gating-coverage-negative
