@@ -4,6 +4,7 @@ module jfu_control
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   output logic                rst_core_n,
   output logic [PARTS-1:0]    bank_rst_n,
   output logic                io_hold,
@@ -79,15 +80,16 @@ module jfu_control
   state_t           state;
   logic [PARTS-1:0] seen_low;
   logic             drained;
+  logic             execute;            // a packet at the head, with the unit drained
 
   assign drained = credits_home & (&bank_idle) & quiet;
+  assign execute = pkt_valid & !pkt_done & drained;
   assign clearing = (state == BOOT) | (state == CLEAR);
 
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
       state <= BOOT;
       mode <= MODE_BUILD;
-      seed <= '0;
       released <= 1'b0;
       clear <= 1'b0;
       seen_low <= '0;
@@ -118,7 +120,7 @@ module jfu_control
         end
 
         READY: begin
-          if (pkt_valid & !pkt_done & drained) begin
+          if (execute) begin
             case (pkt_opcode)
               CFG_MODE: begin
                 if (pkt_mode != 2'd3)
@@ -126,7 +128,6 @@ module jfu_control
                 pkt_done <= 1'b1;
               end
               CFG_SEED: begin
-                seed <= pkt_seed;
                 pkt_done <= 1'b1;
               end
               CFG_CLEAR: begin
@@ -164,10 +165,40 @@ module jfu_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  // SEED REGISTER
+  logic seed_load;
+  logic seed_clk;
+
+  assign seed_load = (state == READY) & execute & (pkt_opcode == CFG_SEED);
+
+  jfu_clock_gate u_seed_gate (
+    .clk       (clk),
+    .enable    (!control_rst_n | seed_load),
+    .scan_en   (scan_en),
+    .gated_clk (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    if (!control_rst_n)
+      seed <= '0;
+    else
+      seed <= pkt_seed;
+  end
+
+  // READBACK WORD
+  logic readback_clk;
+
+  jfu_clock_gate u_readback_gate (
+    .clk       (clk),
+    .enable    ((state == READBACK0) | (state == READBACK1)),
+    .scan_en   (scan_en),
+    .gated_clk (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
     if (state == READBACK0)
       rb_word <= {rb_max0, rb_min0};
-    else if (state == READBACK1)
+    else
       rb_word <= {rb_max1, rb_min1};
   end
 

@@ -60,6 +60,7 @@ module jfu_top
   jfu_control u_control (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .rst_core_n   (rst_core_n),
     .bank_rst_n   (bank_rst_n),
     .io_hold      (io_hold),
