@@ -85,19 +85,29 @@ module jfu_packer
   logic [PARTS-1:0]            ret_hit;
   logic [PARTS-1:0][5:0]       ret_bit;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_select <= '0;
-    end
-    else begin
-      for (int p = 0; p < PARTS; p++) begin
+  // Each partition's gate opens for a result and in the cycle after it, which
+  // clears the select. The hit and bit are read only under the select, so
+  // they hold between results.
+  for (genvar p = 0; p < PARTS; p++) begin : g_return
+    logic return_clk;
+
+    jfu_clock_gate u_return_gate (
+      .clk       (clk),
+      .enable    (!rst_n || rsp_valid[p] || (return_select[p] != '0)),
+      .scan_en   (scan_en),
+      .gated_clk (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      if (!rst_n) begin
+        return_select[p] <= '0;
+      end
+      else begin
         return_select[p] <= rsp_valid[p] ? (SLOTS'(1) << rsp_tag[p][TAG_W-1:6]) : '0;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PARTS; p++) begin
+    always_ff @(posedge return_clk) begin
       ret_hit[p] <= rsp_hit[p];
       ret_bit[p] <= rsp_tag[p][5:0];
     end
