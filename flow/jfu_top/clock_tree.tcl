@@ -120,11 +120,13 @@ check_sram_gates
 
 # PARTITION CLOCK PINS
 # The builder balances each partition pin on the clock tree delays of its view, whose early
-# end is the partition's advanced SRAM clock, so the partition registers come out early.
-# Where they sit outside clock_level_window (partition mean less top mean), or early by more
-# than half its early side, a buffer before the pin of a size from the tree's list is tried.
-# The pin keeps the choice, the buffer sizes or none, that lies inside the window nearest the
-# top mean, or nearest the window if none lies inside.
+# end is the partition's advanced SRAM clock. From this estimate to the routed layout the
+# offset of a partition's registers from the top register mean (bank_offset) rises by up to
+# clock_level_drift, so each offset is taken with that drift added. Where either corner then
+# lies outside clock_level_window, or early by more than half its early side, the pin is
+# tried on each tree net whose driver lies within macro_clock_reach, and behind each buffer
+# size of the tree's list. The pin keeps the choice that lies inside the window at both
+# corners nearest the top mean, or nearest the window if none lies inside.
 # Distance of an offset from the window, or, inside it, its distance from the top mean as a
 # fraction below one, so that any offset inside ranks before any outside.
 proc window_miss {offset early late} {
@@ -136,51 +138,85 @@ proc window_miss {offset early late} {
   }
   return [expr {abs($offset) / (abs($early) + abs($late) + 1.0)}]
 }
-set mean [mean_clock_arrival $clock_port slow]
-foreach {name column row orientation} $bank_places {
-  set pin [get_pins $name/$macro_clock_pin]
-  set offset [bank_offset $name slow $mean]
-  if {$offset eq ""} {
-    flow_fail "no insertion delay for $name: BANK_CLOCK_REPORT names no partition clock report"
+
+# The worse corner's miss, and the offsets as estimated, for a partition as it is connected.
+proc level_trial {name means early late} {
+  set worst 0.0
+  set offsets {}
+  foreach corner {slow fast} {
+    set offset [bank_offset $name $corner [dict get $means $corner]]
+    if {$offset eq ""} {
+      flow_fail "no insertion delay for $name: BANK_CLOCK_REPORT names no partition clock report"
+    }
+    lappend offsets $offset
+    set predicted [expr {$offset + [dict get $::clock_level_drift $corner]}]
+    set worst [expr {max($worst, [window_miss $predicted $early $late])}]
   }
-  lassign $clock_level_window early late
-  if {$offset >= $early / 2.0 && $offset <= $late} {
-    puts [format "FLOW bank_clock %s %+.1f ps, left as built" $name $offset]
+  list $worst {*}$offsets
+}
+
+lassign $clock_level_window early late
+foreach {name column row orientation} $bank_places {
+  set means [dict create slow [mean_clock_arrival $clock_port slow] fast [mean_clock_arrival $clock_port fast]]
+  set iterm [[$block findInst $name] findITerm $macro_clock_pin]
+  lassign [level_trial $name $means $early $late] miss slow fast
+  if {$miss < 1.0 && $slow + [dict get $clock_level_drift slow] >= $early / 2.0} {
+    puts [format "FLOW bank_clock %s %+.1f ps, %+.1f ps at FF, left as built" $name $slow $fast]
     continue
   }
-  set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $clock_buffers 0] \
+  set as_built [list $slow $fast]
+  set home [$iterm getNet]
+  set best [list $home none $miss $slow $fast]
+  set buffer [insert_buffer -load_pins [get_pins $name/$macro_clock_pin] -buffer_cell [lindex $clock_buffers 0] \
     -buffer_name ${name}_clock_delay -net_name ${name}_clock]
-  set best [list none $offset [window_miss $offset $early $late]]
-  foreach cell $clock_buffers {
-    replace_cell $buffer $cell
-    estimate_parasitics -placement
-    set trial [bank_offset $name slow $mean]
-    set miss [window_miss $trial $early $late]
-    if {$miss < [lindex $best 2]} {
-      set best [list $cell $trial $miss]
+  set inst [$block findInst [get_full_name $buffer]]
+  set input [$inst findITerm A]
+  set output_net [[$inst findITerm Y] getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
     }
-  }
-  lassign $best cell trial
-  if {$cell eq "none"} {
-    # The buffer comes out again: its loads go back to its input net.
-    set inst [$block findInst [get_full_name $buffer]]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input_net
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $macro_clock_reach * $dbu} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set trial [level_trial $name $means $early $late]
+    if {[lindex $trial 0] < [lindex $best 2]} {
+      set best [list $net none {*}$trial]
+    }
+    $iterm disconnect
+    $iterm connect $output_net
+    foreach cell $clock_buffers {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set trial [level_trial $name $means $early $late]
+      if {[lindex $trial 0] < [lindex $best 2]} {
+        set best [list $net $cell {*}$trial]
       }
     }
+  }
+  lassign $best net sized miss slow fast
+  if {$sized eq "none"} {
+    $iterm disconnect
+    $iterm connect $net
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
-    estimate_parasitics -placement
-    puts [format "FLOW bank_clock %s %+.1f ps, left as built: no buffer size lies nearer the window" $name $offset]
-    continue
+  } else {
+    $input disconnect
+    $input connect $net
+    replace_cell $buffer $sized
+    set_dont_touch $buffer
   }
-  replace_cell $buffer $cell
-  set_dont_touch $buffer
-  puts [format "FLOW bank_clock %s %+.1f ps, %+.1f ps behind a %s" $name $offset $trial $cell]
+  estimate_parasitics -placement
+  puts [format "FLOW bank_clock %s %+.1f ps, %+.1f ps at FF as built; %+.1f, %+.1f ps from %s%s" $name \
+    {*}$as_built $slow $fast [$net getName] [expr {$sized eq "none" ? "" : " behind a $sized"}]]
 }
 detailed_placement
 estimate_parasitics -placement
