@@ -148,6 +148,63 @@ case. Bench runs are described in :doc:`verification`.
        runs of the partition bench in CI (``make bank-contract-negative``); protocol model
        runs ``credit_link_no_counter`` and ``subbank_pipe_no_drain``
 
+The plan of release 1.3, which stops each SRAM's clock in the cycles it is not accessed, was
+reviewed in the same way against the RTL, clock-tree scripts and libraries of release 1.2.
+It found P1 to P4. The results of their tests are in runs/power_recovery.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Both clock-tree scripts take every SRAM clock pin off the net and hang each pair (the
+       two FIFO SRAMs at the top) on one buffer of the ungated tree, so a gate in the SRAM
+       wrapper would drive nothing and the power would not move. Equivalence of the placed
+       netlist does not see it.
+     - high
+     - Each SRAM clock pin stays on its own gate. The scripts take the gate's clock input
+       off the net instead, and after the tree place the gate at its SRAM's pin and choose
+       its feeding net and size.
+     - flow check ``check_sram_gates`` in both clock-tree stages and ``make
+       check-sram-gates`` on both routed levels, refused on a shared gate and a pin on the
+       tree (``make check-sram-gates-negative``); sign-off ``equiv`` on both routed levels
+   * - P2
+     - The wrapper's ``ICGx1``, which repair may not size, gives about 180 ps and a 350 ps
+       transition into the 25 fF SRAM clock pin at SS, over the macro's 227 ps limit, and
+       moves the SRAM clock far from its planned advance, so that every flop-launched SRAM
+       input would need hold delay at FF.
+     - high
+     - The SRAM wrapper has a gate of its own, which the clock-tree stage sizes from
+       ``ICGx2`` to ``ICGx5`` and feeds from the tree net that keeps the pin at its planned
+       arrival, with its transition under 150 ps. The gate's enable is timed against the
+       gate's own clock.
+     - each SRAM clock's arrival and transition in the clock reports against release 1.2;
+       hold cells on SRAM inputs by class (``make hold-classes``)
+   * - P3
+     - ``ce`` of the two FIFO SRAMs depends through the front demand on the high SRAM's own
+       read data, so a gated SRAM would launch into its own gate's enable, which the gate's
+       delay captures early.
+     - high
+     - Every gate's enable comes from registers alone and is a superset of the access:
+       a FIFO write or any stored entry at the top, and the registers behind ``memory_ce``
+       in a sub-bank. ``ce`` stays exact, and the wrapper takes both.
+     - assertion that ``ce`` implies the enable in every SRAM wrapper, in every bench run;
+       setup of the gate enables at SS after the tree and at sign-off
+   * - P4
+     - At placement the gates are still connected and the clocks ideal, so power looks met
+       and the enables are timed as register inputs. The existing gate enables lost about
+       40 ps from placement to routing in release 1.2.
+     - medium
+     - Each gating change is judged after the clock tree or routed, for power, enable timing
+       and clock levels.
+     - power by sign-off's power check and enable slack from the routed trial layouts
+       (runs/power_recovery.rst)
+
 Noted without a failing case: the split of the IR-drop limit (1% partition, 2% top) depends
 on the top's feed points, and the SRAM rows draw about 3.3 W/mm2 locally. Both are checked
 by the sign-off drop analysis of each level.

@@ -261,9 +261,9 @@ From there the tree builder fans out along the band.
    * - root
      - ``BUFx12f``
      - 184.8, 121.0
-   * - FIFO SRAM clock buffer
-     - ``BUFx4`` (``release_1_2``; the size is chosen by the flow)
-     - 323.7, 141.5
+   * - FIFO SRAM clock gates
+     - ``ICGx2`` to ``ICGx5`` (chosen by the flow)
+     - west of the western FIFO SRAM, at its clock pins
 
 The top tree feeds each partition clock pin earlier than the top registers by that
 partition's own insertion delay, so that the registers on both sides of every partition port
@@ -279,20 +279,30 @@ This is done in two steps:
   After the tree each copy is checked against the partition's own mean register arrival,
   read from the partition's clock report. The offset of a copy's register mean from the top
   register mean must lie in the clock-level window, -32 to +9 ps (``clock_level_window`` in
-  flow/jfu_top/settings.tcl; derived below). The flow takes, of no buffer and each size of the
-  tree's buffers before the clock pin, the choice inside the window that comes nearest the
-  top mean, and removes a buffer again where none is best. Release 1.1 used a tolerance of
-  8 ps instead, and at 800 ps a copy 8.9 ps early then got a buffer that left it 11.1 ps
-  late, outside the window (runs/speed_grade_800.rst, trial c). In ``release_1_2`` the
-  copies come out 9.1 to 9.7 ps early at SS in the flow's estimate, inside the window, and
-  are left as built.
+  flow/jfu_top/settings.tcl; derived below). From the tree's estimate to the routed layout
+  that offset rose by 7 to 16 ps at SS and 3 to 9 ps at FF in the trials of releases 1.2
+  and 1.3, so the flow adds ``clock_level_drift`` (12 ps at SS, 8 ps at FF) to each estimate.
+  Where either corner then lies outside the window, the flow tries the pin on every tree
+  net within ``macro_clock_reach``, bare and behind each size of the tree's buffers, and
+  keeps the choice nearest the top mean inside the window at both corners. In
+  ``release_1_3`` all four copies were left as built (-16.5 to -16.1 ps at SS and -3.1 to
+  -2.7 ps at FF in the estimate), and the routed copies lie -10.0 to -9.9 ps from the top
+  mean at SS and 0.0 to +0.1 ps at FF. In one trial the same step moved all four pins onto
+  the root net behind a buffer, which routed at +7.6 to +8.0 ps at FF, inside the window
+  where the tree as built would have left them at +9.5 ps (runs/power_recovery.rst).
 
-The clock pins of the two FIFO SRAMs are taken off the net while the tree is built, and then
-hung together on one buffer. That buffer, of the size among ``macro_clock_buffers`` that
-comes nearest, is fed from the tree net that brings them nearest the top register mean, so
-the SRAMs are not clocked far ahead of the egress registers (``BUFx4`` in ``release_1_2``).
+Each SRAM clock pin, at both levels, is driven by its own clock gate from the SRAM wrapper.
+The gates' clock inputs are taken off the net while the tree is built. Each gate then stands
+beside its SRAM's clock pin, in the channel of its pair in a partition and west of the
+western SRAM at the top, where the gap between the two SRAMs is closed to cells. The flow
+feeds it from the tree net and gives it the size among ``sram_gate_cells`` that bring the
+pin nearest its planned arrival (25 ps ahead of the register mean in a partition, at the
+mean at the top), with a transition under 150 ps at SS. The routed partition's SRAM clocks
+lie 25.3 to 39.2 ps ahead of its register mean at SS, with transitions of 52 to 146 ps
+(release 1.2, on pair buffers: 30.8 to 41.4 ps ahead, 84 to 124 ps).
 
-The routed top, with its own extracted wires and the partitions at their views, gives:
+The routed top of ``release_1_3``, with its own extracted wires and the partitions at their
+views, gives (flow clock report of the final stage):
 
 .. list-table::
    :header-rows: 1
@@ -301,14 +311,17 @@ The routed top, with its own extracted wires and the partitions at their views, 
      - SS
      - FF
    * - top register insertion, min / mean / max (ps)
-     - 364.0 / 368.0 / 375.5
-     - 206.2 / 210.0 / 216.8
+     - 382.3 / 389.7 / 402.2
+     - 218.7 / 225.4 / 231.6
    * - top register skew (ps)
-     - 11.5
-     - 10.6
-   * - FIFO SRAM clock against the register mean (ps)
-     - -12.2 and -5.5
-     - -10.9 and -4.7
+     - 19.9
+     - 13.0
+   * - FIFO SRAM clock against the register mean, high and low (ps)
+     - -0.6 and -10.3
+     - +0.9 and -10.6
+   * - FIFO SRAM clock transition, high and low (ps)
+     - 64.1 and 90.6
+     - 31.6 and 44.8
 
 Flat, with both levels as netlists and each with its own extracted wires, the clock levels
 check measures the registers of every level again. It counts the rising-edge flops,
@@ -338,9 +351,9 @@ a hold margin of 2 ps. From these figures we derive the following limits:
   which is 25 ps ahead of the register mean in a partition and none at the top.
 
 At SS every margin in this count is about twice as large, so the FF limits are used at both
-corners. The check on the routed layouts of the run ``release_1_2``
+corners. The check on the routed layouts of the run ``release_1_3``
 (``make check-clock-levels``, part of ``make checks``) gives the same figures for all four
-copies within 0.4 ps. They are shown here for ``u_bank0``:
+copies within 0.1 ps. They are shown here for ``u_bank0``:
 
 .. list-table::
    :header-rows: 1
@@ -349,20 +362,20 @@ copies within 0.4 ps. They are shown here for ``u_bank0``:
      - SS
      - FF
    * - partition register insertion, min / mean / max (ps)
-     - 350.0 / 365.1 / 376.7
-     - 206.8 / 215.7 / 224.7
+     - 353.1 / 376.1 / 388.2
+     - 212.7 / 223.6 / 231.0
    * - partition register skew (ps)
-     - 26.8
-     - 17.9
+     - 35.1
+     - 18.3
    * - partition mean against the top mean, four copies (ps)
-     - -3.1 to -2.9
-     - +5.4 to +5.8
+     - -13.6 to -13.5
+     - -1.8 to -1.7
    * - port registers against the partition mean (ps)
-     - -14.1 to +9.1
-     - -8.5 to +8.0
+     - -22.3 to +2.4
+     - -10.7 to +3.3
    * - SRAM clock against the partition register mean (ps)
-     - -41.4 to -30.8
-     - -26.2 to -17.1
+     - -39.2 to -25.3
+     - -30.9 to -11.4
 
 The top registers read as in the table above. An earlier version of the check counted the SRAM clock pins as registers. In each partition
 the pins of sub-banks 4 and 5, 39 ps ahead of the mean at SS, then set the skew at 52.3 ps.

@@ -408,6 +408,30 @@ into the old word; sign-off corrects it to a plain write, and the RTL does a rea
 read-modify-write. A read with ``ce_in`` low leaves ``rd_out`` unknown, so ``rd_out`` is used
 only in the cycle after an access. Macros are placed in R0, MX, MY or R180 only.
 
+Each SRAM sits behind a clock gate of its own inside ``jfu_sram``, and its clock pin sees an
+edge only in cycles in which the gate's enable is high. The wrapper takes that enable apart
+from ``ce``. The enable comes from registers alone and never from an SRAM's read data, and it
+is high in every cycle in which ``ce`` is high, which an assertion in the wrapper checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - ``ce``
+     - clock enable
+   * - sub-bank
+     - clear, pending write or issue
+     - clear, pending write, input register valid or any queue entry valid (the same cycles
+       as ``ce``)
+   * - both FIFO SRAMs
+     - FIFO write or FIFO read
+     - FIFO write, or any entry stored (a read needs one, and is decided on the high SRAM's
+       own read data)
+
+The gate is the kit's ``ICGx3`` in the RTL. The clock-tree stage sizes it for the 25 fF clock
+pin, places it beside that pin and feeds it from the tree net that keeps the SRAM clock at
+its planned advance (see Clocking and scan).
+
 Clocking and scan
 -----------------
 
@@ -417,7 +441,12 @@ The functional period has one source, ``target_ns`` in ``design.json``, which th
 the flow and the benches read (``make check-period``). Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% on-chip
 variation at the SS corner (0.63 V, 100 C) and the FF corner.
 
-Clock gates sit on queue entries and on pipeline register groups. Scan uses ``SDFHx1``, whose
+Clock gates sit on queue entries, on pipeline register groups and in front of every SRAM.
+Each SRAM clock pin is driven by its own gate, which the tree feeds so that the pin is clocked
+25 ps ahead of the register mean in a partition and at the register mean at the top. In
+``shift`` every gate's test input is high, so every SRAM is clocked in each shift cycle, as the
+registers are. In capture ``scan_en`` is low, so an SRAM is clocked only where the enable that
+was shifted into its registers asks for it, as in functional operation. Scan uses ``SDFHx1``, whose
 chains invert, swapped in and stitched by location after the first placement: four chains
 in each partition and eight at the top. Each top chain passes two partition chains. The scan
 ports stand in the RTL with their outputs tied low until the chains are stitched.
@@ -536,6 +565,14 @@ rails and straps in the band and a mesh on M8 and M9 over the whole die, which d
 partition pins. The static IR-drop limit of 3% per rail is shared as 1% inside a partition
 and 2% at the top, since the drops add. Each SRAM counts 3 mW at full rate at 1.125 GHz,
 and 3.34 mW at full rate at 1.25 GHz, the figure of release 1.2.
+
+Sign-off counts an SRAM's power as the sum of two estimates. The first is that full-rate
+figure (3.34 mW), which it adds to every SRAM whatever the SRAM does. The second is what the
+kit's typical view gives on the workload, in which every clock edge at the macro, rising or
+falling, costs about 1.35 pJ whether ``ce_in`` is high or not, plus 0.13 mW of leakage. The SRAM clock gates
+of release 1.3 move only the second part: with each SRAM clocked in about one cycle in five
+of the workload, it falls from 3.50 mW to about 0.83 mW a partition SRAM. The first part is a
+floor of 113.6 mW for the unit's 34 SRAMs, which no design change moves.
 
 Sizes
 -----
