@@ -46,6 +46,9 @@ only when the check refuses it.
    * - DRC of the whole die with the flow's deck
      - ``drc-full`` (not in ``make checks``)
      - ``drc-full-negative``
+   * - DRC of the windows that no draw reached
+     - ``drc-own-windows`` (not in ``make checks``)
+     - ``drc-own-windows-negative``
 
 ``make checks`` runs them on the finished layouts (stage ``6_final``) and
 ``make checks-negative`` runs the bad cases. The simulator commands are in tools/checks.mk,
@@ -224,6 +227,33 @@ apart (tests/cases/drc_m4_spacing.py; M4.S.1 asks 24 nm), which the check refuse
 a report that is not there. Sign-off's own verdict is not replaced: a stock rule's markers
 stay unjudged here too, and the check counts a marker in the grid cell of its centre.
 
+DRC of the windows that no draw reached
+---------------------------------------
+
+``make drc-own-windows DRC_LEVEL=LEVEL`` runs the same deck on each grid cell that no run of
+``DRC_RUNS`` checked, ``DRC_JOBS`` at a time (``scripts/drc_own_windows.py``). Each cell is cut
+out of the GDS with a 1 um halo and flattened, and only markers whose centre lies inside the
+cell count. Rules are judged against the stock list as above.
+
+The latch-up rule ACTIVE.LUP.1 grows every device by 30 um and marks the merged area when it
+holds no tap of the right kind (a p-tap outside the n-well for NMOS, an n-tap inside it for
+PMOS). A 1 um halo cuts most taps away, so a window's latch-up markers are judged again on a
+second clip that reaches the rule's 30 um plus the halo beyond the cell on every side
+(``scripts/drc_latchup.py``). That clip holds only the five layers the rule reads (n-well,
+gate, active, n-select and p-select), and the rule's own two lines, read from the deck at run
+time together with their layer inputs, run on it in flat mode. A marker remains when a marker
+of the larger clip covers it inside the cell, and fails the check. The others are counted as
+clip-edge markers. Every device in the cell has its full 30 um on the larger clip, so a
+clip-edge marker is one that the deck would not give on the whole die either. The check also
+fails when the rule's lines, layers or reach cannot be read from the deck, when a larger clip
+cannot be written, when the rule fails on it or its report lacks the rule, and when the larger
+clip marks an area inside a cell that the cell's own clip did not.
+
+The negative target checks one window each of two copies of the partition's GDS. In window
+(0, 9) of the first, two M4 wires are drawn 12 nm apart (M4.S.1). From the second, the tap cells
+within 35 um of window (8, 1) are taken out (tests/cases/drc_latchup_tap.py), and the latch-up
+marker of that window must remain on the larger clip.
+
 Flat timing's port reference
 ----------------------------
 
@@ -359,6 +389,11 @@ bad case was refused:
      - markers of a rule that is not stock: M4.S.1
    * - a deck report that does not exist
      - no report
+   * - tests/cases/drc_m4_spacing.py drawn into window (0, 9) of the partition's GDS
+     - markers of a rule that is not stock: M4.S.1
+   * - tests/cases/drc_latchup_tap.py (351 tap cells within 35 um of window (8, 1) of the
+       partition taken out)
+     - latch-up markers remain on clips with 31.0 um of context: 1
    * - a DRC run folder without windows
      - no windows
    * - one draw held to every window

@@ -90,7 +90,8 @@ every one of the partition's 180 windows has had the flow's deck, and no window 
 of a rule that sign-off judges. The stock rules' markers are left unjudged, as sign-off leaves
 them. The 17 markers of the latch-up rule ACTIVE.LUP.1 lie in eight windows at the lower edge
 of the logic and beside the SRAM row; the rule looks 30 um for a tap, which the 1 um halo of a
-clip does not hold, so they were not judged and stay open. Sign-off's LVS check ``wells``,
+clip does not hold, so they were not judged in this run (see the section on the latch-up rule
+below, which judged them on larger clips). Sign-off's LVS check ``wells``,
 which holds every n-well to a tap, passed on the whole partition. The own check is ours, not
 sign-off's: it stands in for the windows, and the 90% of sign-off's own draws asked for the
 partition remains unmet.
@@ -166,8 +167,79 @@ flow's deck on the top's other 450 windows, 13 at a time, in 47 minutes
    rule V7.M8.AUX.2 markers 56522 inside the windows checked here (stock, not judged)
    DRC OWN WINDOWS PASS: 450 windows, no marker of a judged rule
 
-No window holds a marker of a judged rule. The 211 markers of the latch-up rule are left
-unjudged for the reason given for the partition.
+No window holds a marker of a judged rule. The 211 markers of the latch-up rule were left
+unjudged for the reason given for the partition, and are judged in the next section.
+
+Latch-up rule on larger clips
+-----------------------------
+
+The deck's ACTIVE.LUP.1 grows every NMOS device (active under a gate, in n-select) by 30 um,
+merges the grown shapes and marks each merged area that touches no p-tap (active in p-select
+outside the n-well), and does the same for PMOS devices with n-taps inside the n-well. The tap
+cells stand in rows, so a 1 um halo leaves a window's devices without one at its edges.
+
+``make drc-own-windows`` now clips every window that holds a latch-up marker a second time, 31 um
+out on every side (the rule's 30 um and the 1 um halo), with only the five layers that the
+rule reads, and runs the rule's two lines, read from the deck, on that clip. A marker remains
+when a marker of the larger clip covers it inside the window, and the check then fails
+(doc/checks.rst, section DRC of the windows that no draw reached). The whole deck is
+hierarchical, and on the larger clip of partition window (8, 1) it took 24 min and 7 GB, 21 min
+of it in the rule's two ``not_interacting`` steps. The rule's lines alone in flat mode took
+2.5 min and 0.8 GB. Both gave no marker on that clip, and both gave the same two markers (the
+same area, no difference between them) on the clip of the negative case below.
+
+Both levels were run again on the GDS of ``release_1_2`` with four jobs on four cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows run
+     - windows with latch-up markers
+     - markers judged
+     - remain
+     - at the clip edge
+     - time
+   * - partition
+     - all 89 that no draw reached
+     - 8
+     - 17
+     - 0
+     - 17
+     - 38 min, 14.2 min of it on the larger clips
+   * - top
+     - the 107 that held latch-up markers in 1.2
+     - 107
+     - none: stopped unfinished
+     - not judged
+     - not judged
+     - stopped after about 2 h 20 min
+
+The partition's result line (runs/drc_coverage_1_2/jfu_bank_latchup.txt):
+
+.. code-block:: text
+
+   latch-up ACTIVE.LUP.1: 17 markers judged in 8 windows on clips with 31.0 um of context (the rule reaches 30.0 um); 0 remain, 17 at the clip edge, 0 only on the larger clips; 14.2 min
+   DRC OWN WINDOWS PASS: 89 windows, no marker of a judged rule, 17 latch-up markers all at the clip edge
+
+The other rules gave the same counts in the partition's 89 windows as in the first run.
+
+The top's run on its 107 windows was stopped unfinished, to leave the cores to the release
+run of 1.3. Its larger clips hold far more cells than the partition's, and at four jobs it had
+not ended after more than two hours. The top's 211 latch-up markers of release 1.2 therefore
+stay unjudged, for the reason given above.
+
+A copy of the partition's GDS without the 351 tap cells within 35 um of window (8, 1)
+(tests/cases/drc_latchup_tap.py, ``make drc-own-windows-negative``) is refused:
+
+.. code-block:: text
+
+   latch-up ACTIVE.LUP.1: 1 markers judged in 1 windows on clips with 31.0 um of context (the rule reaches 30.0 um); 1 remain, 0 at the clip edge, 0 only on the larger clips; 3.3 min
+   DRC OWN WINDOWS FAIL: latch-up markers remain on clips with 31.0 um of context: 1; see build/checks/drc_full_negative/own_latchup.txt
+
+A first version handed the rule to KLayout by a relative path, and the rule failed on that
+clip. The check then failed with ``the latch-up rule failed on the context clip of window (8, 1)
+(status 1), so its markers are not judged``, so a marker that cannot be judged is not passed.
 
 Markers
 -------

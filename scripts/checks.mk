@@ -441,13 +441,16 @@ drc-full:
 
 # The deck on each window that no sign-off draw of DRC_RUNS checked, clipped with a halo, at
 # DRC_JOBS at a time (scripts/drc_own_windows.py). Hours shorter than drc-full on a large die.
+# DRC_OWN_CELLS (C,R;C,R) holds the run to those windows, for a second look at a few.
 DRC_JOBS ?= $(THREADS)
 DRC_OWN := $(CHECKS)/drc_own_$(DRC_LEVEL)
+DRC_OWN_CELLS ?=
 
 drc-own-windows:
 	@mkdir -p $(DRC_OWN)
 	$(NICE) $(PYTHON_EXE) scripts/drc_own_windows.py --gds $(DRC_FULL_GDS) --deck $(DRC_DECK) \
-	  --work $(DRC_OWN) --out $(CHECKS)/drc_own_$(DRC_LEVEL).txt --jobs $(DRC_JOBS) --runs $(DRC_RUNS)
+	  --work $(DRC_OWN) --out $(CHECKS)/drc_own_$(DRC_LEVEL).txt --jobs $(DRC_JOBS) --runs $(DRC_RUNS) \
+	  $(if $(DRC_OWN_CELLS),--cells "$(DRC_OWN_CELLS)")
 
 # A small layout with two M4 wires too close (tests/cases/drc_m4_spacing.py), and a report that
 # is not there.
@@ -463,10 +466,19 @@ DRC_OWN_BAD_RUN = $(PYTHON_EXE) scripts/drc_own_windows.py --gds $(DRC_FULL_NEGA
   --deck $(DRC_DECK) --work $(DRC_FULL_NEGATIVE)/own --out $(DRC_FULL_NEGATIVE)/own.txt --cells "0,9" \
   --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/own.log 2>&1
 
+# A copy of the partition's GDS without the tap cells within 35 um of window (8, 1), which no
+# draw of the release reached, so the devices there have no tap within the latch-up rule's reach.
+DRC_LATCHUP_BOX := 44 -26 125 54
+DRC_OWN_LATCHUP_RUN = $(NICE) $(PYTHON_EXE) scripts/drc_own_windows.py --gds $(DRC_FULL_NEGATIVE)/latchup_level.gds \
+  --deck $(DRC_DECK) --work $(DRC_FULL_NEGATIVE)/own_latchup --out $(DRC_FULL_NEGATIVE)/own_latchup.txt \
+  --cells "8,1" --jobs $(DRC_JOBS) --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/own_latchup.log 2>&1
+
 drc-own-windows-negative:
 	@mkdir -p $(DRC_FULL_NEGATIVE)
 	@$(PYTHON_EXE) tests/cases/drc_m4_spacing.py $(DRC_FULL_NEGATIVE)/bad_level.gds $(BANK)/6_final.gds 3.0 90.0
 	$(call expect_refusal,two M4 wires 12 nm apart in window (0 9),$(DRC_OWN_BAD_RUN),$(DRC_FULL_NEGATIVE)/own.log,not stock: M4.S.1)
+	@$(PYTHON_EXE) tests/cases/drc_latchup_tap.py $(DRC_FULL_NEGATIVE)/latchup_level.gds $(BANK)/6_final.gds $(DRC_LATCHUP_BOX)
+	$(call expect_refusal,no tap cell within 35 um of window (8 1),$(DRC_OWN_LATCHUP_RUN),$(DRC_FULL_NEGATIVE)/own_latchup.log,latch-up markers remain)
 
 drc-full-negative:
 	@mkdir -p $(DRC_FULL_NEGATIVE)

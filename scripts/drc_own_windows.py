@@ -7,14 +7,20 @@ a whole die in one run (make drc-full). This check stands in for the windows tha
 no run checked out of the level's GDS with a halo on every side, runs the deck on each clip
 (--jobs at a time), and keeps the markers whose centre lies inside the cell itself, since a
 clip makes false markers at its edge. Each clip is flattened, so markers count in the die's
-coordinates. The latch-up rule ACTIVE.LUP.1 looks 30 um for a tap, which no clip of a 1 um
-halo holds, so its markers are counted and not judged (a clip with a 31 um halo was tried and
-is a flattened layout of 230 MB a window). Rules are judged as in scripts/drc_full_die.py: a rule
-that a passing sign-off run of the level listed in drc/violations.txt is stock, and every
-marker of any other rule fails.
+coordinates. Rules are judged as in scripts/drc_full_die.py: a rule that a passing sign-off run
+of the level listed in drc/violations.txt is stock, and every marker of any other rule fails.
+
+The latch-up rule ACTIVE.LUP.1 grows each device by 30 um and looks for a tap, so a 1 um halo
+cuts the taps away. A window with its markers is clipped again with the rule's reach plus the
+halo on every side, holding only the layers the rule reads (every layer 31 um out makes 230 MB a
+window), and the rule's own lines from the deck run on it (scripts/drc_latchup.py). A marker
+remains when a marker of the larger clip covers it inside the window, and fails the check. The
+others are clip-edge markers, which the whole die would not show either.
 
 Fails on: no run, a deck run that fails or writes no report, a report of fewer than 200
-rules, a marker without a shape, or any marker of a rule that is not stock inside its cell.
+rules, a marker without a shape, any marker of a rule that is not stock inside its cell, a
+latch-up marker that remains or could not be judged, or a latch-up marker of a larger clip
+inside a window that the window's own clip did not show.
 
 Usage: $PYTHON_EXE scripts/drc_own_windows.py --gds LEVEL.gds --deck DECK --work DIR --out REPORT
        [--halo 1.0] [--jobs 8] [--cells C,R;C,R] --runs RUN_FOLDER...
@@ -26,17 +32,16 @@ import math
 import os
 import subprocess
 import sys
+import time
 
 import klayout.db as db
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import drc_coverage  # noqa: E402
 import drc_full_die  # noqa: E402
+import drc_latchup  # noqa: E402
 
 BOUNDARY = (235, 0)
-# Rules that need more context than a clip gives, with the um they reach: the latch-up rule
-# looks 30 um for a tap, so a clip's edge reads as missing taps. They are counted, not judged.
-LONG_REACH = {"ACTIVE.LUP.1": 30.0}
 
 
 def fail(message):
@@ -125,6 +130,45 @@ def evaluate(deck, jobs, workers):
     return inside
 
 
+def judge_latchup(rule, level, jobs, inside, work, halo, workers):
+    """Judges each window's latch-up markers again on a clip with the rule's reach around it."""
+    layout, top = level
+    context = rule["reach"] + halo
+    suspects = sorted(cell for cell, found in inside.items() if any(name == drc_latchup.RULE for name, *_ in found))
+    cores = {cell: core for cell, path, core in jobs}
+    clips = []
+    for cell in suspects:
+        core = cores[cell]
+        box = db.DBox(core[0] - context, core[1] - context, core[2] + context, core[3] + context)
+        path = os.path.join(work, f"cell_{cell[0]}_{cell[1]}_context.gds")
+        try:
+            drc_latchup.write_context(layout, top, box, rule["layers"], path)
+        except (RuntimeError, OSError) as error:
+            fail(f"no context clip for window {cell}, so its latch-up markers are not judged: {error}")
+        clips.append((cell, path, core))
+    script = drc_latchup.write_script(rule, os.path.join(work, "latchup.drc"))
+
+    verdicts, strays = {}, {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        futures = {pool.submit(run_deck, script, path): (cell, path, core) for cell, path, core in clips}
+        for future in concurrent.futures.as_completed(futures):
+            cell, path, core = futures[future]
+            status, report = future.result()
+            if status != 0 or not os.path.isfile(report):
+                fail(f"the latch-up rule failed on the context clip of window {cell} (status {status}), "
+                     f"so its markers are not judged; see {path[:-4]}.log")
+            try:
+                found, stray = drc_latchup.judge(os.path.join(work, f"cell_{cell[0]}_{cell[1]}.lyrdb"), report,
+                                                 core, layout.dbu)
+            except drc_latchup.LatchUpError as error:
+                fail(f"latch-up markers of window {cell} not judged: {error}")
+            expected = sum(1 for name, *_ in inside[cell] if name == drc_latchup.RULE)
+            if len(found) != expected:
+                fail(f"window {cell}: {expected} latch-up markers inside, {len(found)} read again from its report")
+            verdicts[cell], strays[cell] = found, stray
+    return context, verdicts, strays
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
@@ -143,6 +187,10 @@ def main():
         fail(f"no GDS {args.gds}")
     if not os.path.isfile(args.deck):
         fail(f"no deck {args.deck}")
+    try:
+        rule = drc_latchup.read_rule(args.deck)
+    except drc_latchup.LatchUpError as error:
+        fail(str(error))
     stock = drc_full_die.stock_rules(args.runs)
     cells = checked_cells(args.runs, args.jobs)
     os.makedirs(args.work, exist_ok=True)
@@ -160,33 +208,54 @@ def main():
 
     inside = evaluate(args.deck, jobs, args.jobs)
 
+    start = time.monotonic()
+    context, verdicts, strays = judge_latchup(rule, level, jobs, inside, args.work, args.halo, args.jobs)
+    latchup_minutes = (time.monotonic() - start) / 60.0
+    marks = [(cell, x, y, remains) for cell, found in verdicts.items() for x, y, remains in found]
+    remaining = sum(1 for *_, remains in marks if remains)
+    stray_total = sum(strays.values())
+
     per_rule, judged = {}, []
     for cell, markers in inside.items():
-        for rule, x, y in markers:
-            per_rule[rule] = per_rule.get(rule, 0) + 1
-            if rule not in stock and rule not in LONG_REACH:
-                judged.append((rule, x, y, cell))
+        for name, x, y in markers:
+            per_rule[name] = per_rule.get(name, 0) + 1
+            if name not in stock and name != drc_latchup.RULE:
+                judged.append((name, x, y, cell))
 
     lines = [f"# Generated by scripts/drc_own_windows.py from {args.gds}",
              f"windows: {columns} x {rows}; {len(cells)} checked by the sign-off runs, {len(jobs)} checked here "
              f"with a halo of {args.halo} um; together {len(cells) + len(jobs)} of {columns * rows}",
              f"stock rules (listed by sign-off runs that judged no violation): {' '.join(sorted(stock))}"]
-    for rule in sorted(per_rule):
-        kind = "stock, not judged" if rule in stock else (
-            "not judged here: it needs more context than the halo" if rule in LONG_REACH else "JUDGED")
-        lines.append(f"rule {rule} markers {per_rule[rule]} inside the windows checked here ({kind})")
-    for rule, x, y, cell in sorted(judged):
-        lines.append(f"marker {rule} at ({x:.3f}, {y:.3f}) in window {cell}")
+    for name in sorted(per_rule):
+        kind = "stock, not judged" if name in stock else (
+            f"judged on clips with {context:.1f} um of context" if name == drc_latchup.RULE else "JUDGED")
+        lines.append(f"rule {name} markers {per_rule[name]} inside the windows checked here ({kind})")
+    lines.append(f"latch-up {drc_latchup.RULE}: {len(marks)} markers judged in {len(verdicts)} windows on clips with "
+                 f"{context:.1f} um of context (the rule reaches {rule['reach']:.1f} um); {remaining} remain, "
+                 f"{len(marks) - remaining} at the clip edge, {stray_total} only on the larger clips; "
+                 f"{latchup_minutes:.1f} min")
+    for name, x, y, cell in sorted(judged):
+        lines.append(f"marker {name} at ({x:.3f}, {y:.3f}) in window {cell}")
+    for cell, x, y, remains in sorted(marks):
+        kind = "REMAINS" if remains else "clip edge"
+        lines.append(f"marker {drc_latchup.RULE} at ({x:.3f}, {y:.3f}) in window {cell}: {kind}")
+    for cell in sorted(cell for cell, count in strays.items() if count):
+        lines.append(f"marker {drc_latchup.RULE} in window {cell} on the larger clip only: {strays[cell]}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if not line.startswith("marker")))
+    faults = []
     if judged:
         counts = {}
-        for rule, *_ in judged:
-            counts[rule] = counts.get(rule, 0) + 1
-        fail("markers of rules that are not stock: " + ", ".join(f"{r} {n}" for r, n in sorted(counts.items()))
-             + f"; see {args.out}")
-    print(f"DRC OWN WINDOWS PASS: {len(jobs)} windows, no marker of a judged rule")
+        for name, *_ in judged:
+            counts[name] = counts.get(name, 0) + 1
+        faults.append("markers of rules that are not stock: " + ", ".join(f"{r} {n}" for r, n in sorted(counts.items())))
+    if remaining or stray_total:
+        faults.append(f"latch-up markers remain on clips with {context:.1f} um of context: {remaining + stray_total}")
+    if faults:
+        fail("; ".join(faults) + f"; see {args.out}")
+    print(f"DRC OWN WINDOWS PASS: {len(jobs)} windows, no marker of a judged rule, "
+          f"{len(marks)} latch-up markers all at the clip edge")
 
 
 if __name__ == "__main__":
