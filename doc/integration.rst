@@ -11,28 +11,29 @@ function is in :doc:`specification` and the ports are in :doc:`interface`.
 We give here what the chip needs to place, supply, clock, time and test a copy. Sizes, pins,
 budgets and contracts are design values. Figures measured on the layout come from these runs:
 
-* ``release_1_2`` built both levels to GDS at 800 ps from a clean checkout of release 1.2
+* ``release_1_3`` built both levels to GDS at 800 ps from a clean checkout of release 1.3
   with one command (``make -k -j 4 release SIGNOFF_FLAGS=--record``), and ran sign-off on
   each, the release runs, flat timing across both levels, the project checks and the
-  hand-off on those layouts (runs/release_1_2.rst).
+  hand-off on those layouts (runs/release_1_3.rst).
 * The hand-off run is the ``make handoff`` step of that command, on its routed databases.
 
-Release 1.2 is a speed grade of the same unit: it is closed at 800 ps (1.25 GHz), the
-project's own target, and therefore also at the requirements' 889 ps, which the locked
-limits keep as the longest period allowed. The function, the ports, the abstract and the
-pin edges are those of release 1.1. Only the period, the partition port budgets (half the
-period to the outside, :doc:`budgets`) and the figures measured on the layout changed.
+Release 1.3 is the same unit at the same grade as release 1.2, 800 ps (1.25 GHz), with less
+power: every SRAM is clocked through a clock gate of its own, which opens only in cycles in
+which the SRAM may be accessed. The function, the ports, the abstract, the pin edges and the
+partition port budgets are those of release 1.2. Only the figures measured on the layout
+changed, the power most of all.
 
-Sign-off in ``release_1_2`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 28 checks passed,
-and the partition's release run on the same layout also ended ``SIGNOFF PASS``, with 29.
+Sign-off in ``release_1_3`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 29 checks passed,
+and the partition's release run on the same layout also ended ``SIGNOFF PASS``, with 30.
 The top ended ``SIGNOFF PASS`` as well, with 29 checks passed, and its release run ended
 ``SIGNOFF PASS`` with 30.
 
 Flat timing met setup and hold in both modes at SS and FF, and every project check passed
 (:doc:`checks`). Sign-off's DRC checks a draw of 10 um windows on each run; further draws on
-these layouts covered 51.4% of the top's windows and 50.6% of the partition's, and the
-project's own check with the flow's deck covered the other windows of both levels. None held a
-marker of a judged rule (runs/drc_coverage_1_2.rst).
+these layouts covered 49.4% of the partition's windows, and the project's own check with the
+flow's deck covered its other windows. The top had only the release's draw, 20.0% of its
+windows; the rest of the top was not checked for DRC in this release.
+No draw held a marker of a judged rule (runs/drc_coverage_1_3.rst).
 
 Views of earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,7 +167,7 @@ with a ``BUFx4_ASAP7_75t_L`` driving the clock pin, 25 ps of setup and 8 ps of h
 uncertainty.
 
 The figures count from the clock pin to the top registers, from the top's clock report of
-``release_1_2``:
+``release_1_3``:
 
 .. list-table::
    :header-rows: 1
@@ -175,19 +176,25 @@ The figures count from the clock pin to the top registers, from the top's clock 
      - SS
      - FF
    * - insertion, least / mean / most (ps)
-     - 364.0 / 368.0 / 375.5
-     - 206.2 / 210.0 / 216.8
+     - 382.3 / 389.7 / 402.2
+     - 218.7 / 225.4 / 231.6
    * - skew of the top registers (ps)
-     - 11.5
-     - 10.6
+     - 19.9
+     - 13.0
    * - partition register mean after the top mean (ps)
-     - -2.3 to -2.1
-     - +6.2 to +6.5
+     - -10.0 to -9.9
+     - 0.0 to +0.1
 
-Sign-off of the top in ``release_1_2`` read a latency of 367.6 ps at SS and 210.4 ps at FF
-and a skew of 11.3 ps. The timing views carry the spread of the tree on the clock pin as
+From release 1.3 every SRAM, the 32 of the partitions and the two of the FIFO, is clocked
+through a clock gate of its own, which opens only in cycles in which that SRAM may be
+accessed. The gates change nothing at the ports of either level: a partition's clock pin,
+its timing views and its port budgets are as before, and ``scan_en`` high opens the SRAM
+gates as it opens every other gate.
+
+Sign-off of the top in ``release_1_3`` read a latency of 389.9 ps at SS and 226.4 ps at FF
+and a skew of 20.8 ps. The timing views carry the spread of the tree on the clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, and a chip tree builder can read them
-to balance a copy against its own sinks. The top's views of ``release_1_2`` were written and
+to balance a copy against its own sinks. The top's views of ``release_1_3`` were written and
 checked by the hand-off; the tree figures in them were not read out separately.
 
 Reset
@@ -356,22 +363,26 @@ Power
      - value
      - run
    * - whole unit, workload at the typical corner, 800 ps
-     - 260.9 mW
-     - ``release_1_2``
+     - 166.9 mW (260.9 mW in release 1.2)
+     - ``release_1_3``
    * - four partitions and the two FIFO SRAMs
-     - 245.2 mW
-     - ``release_1_2``
+     - 152.8 mW
+     - ``release_1_3``
    * - clock, registers and other logic of the top
-     - 3.0, 6.8 and 6.0 mW
-     - ``release_1_2``
+     - 2.8, 5.6 and 5.7 mW
+     - ``release_1_3``
    * - one partition
-     - 57.9 mW, of which 54.8 mW in its eight SRAMs
-     - ``release_1_2``
+     - 36.47 mW, of which 33.36 mW in its eight SRAMs
+     - ``release_1_3``
 
 The workload is the testbench's ``workload`` run, which builds, merges and probes at four keys
-or words per cycle. Sign-off counts each partition at the figure of its own run. Eight copies
-take 2.09 W, about 2.9 W/mm2 over their outlines. Release 1.1 read 234.8 mW for the unit at
-889 ps with 3 mW per SRAM.
+or words per cycle. Sign-off counts each partition at the figure of its own run, and each
+SRAM at the requirements' full-rate figure (3.34 mW at 1.25 GHz) plus what the kit's typical
+view gives for its clock and data pins. From release 1.3 every SRAM is clocked only in cycles
+in which it may be accessed, which in this workload is 20.6% of the cycles for a partition
+SRAM and one cycle for the FIFO SRAMs. A chip workload that accesses the SRAMs more often
+will draw more, towards the 1.2 figures as the SRAMs approach an access in every cycle. Eight copies
+take 1.34 W, about 1.9 W/mm2 over their outlines.
 
 SRAM model
 ----------

@@ -36,3 +36,8 @@ release_1_1_bank,clean release run (SIGNOFF PASS; release SIGNOFF PASS),14293,17
 release_1_1_top,clean release run (SIGNOFF PASS; release SIGNOFF PASS),24185,369.684 x 241.92,west east south,27181,4379.1,24.8,20.5,48.8,0,3.1,1.6,0,0,release_1_1.rst
 release_1_2_bank,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),13916,178.632 x 94.77,east quarter,15374,3167.0,53.8,37.7,71.1,0,6.6,2.8,0,0,release_1_2.rst
 release_1_2_top,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),24229,369.684 x 241.92,west east south,27033,4485.9,25.4,-37.9,41.6,0,3.7,7.3,0,0,release_1_2.rst
+trial_1_3_gates_bank,"routed trial, SRAM clock gates (sign-off power 36.47 mW; sign-off hold +4.2 ps)",13936,178.632 x 94.77,east quarter,15476,3191.3,53.9,-41.1,111.8,-61.1,6.1,2.9,0,0,power_recovery.rst
+trial_1_3_window_top,"routed trial, partitions +9.5 ps at FF outside the clock-level window (FLOW FAIL)",23924,369.684 x 241.92,west east south,26828,,,,27.0,,6.3,9.7,0,not checked,power_recovery.rst
+trial_1_3_drift_top,"routed trial, clock-level drift added (sign-off setup +52.7 ps, hold +5.1 ps)",23924,369.684 x 241.92,west east south,26791,4444.7,25.2,-118.2,55.2,-457.1,6.3,9.8,0,not checked,power_recovery.rst
+release_1_3_bank,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),13936,178.632 x 94.77,east quarter,15527,3194.2,53.9,-41.1,111.8,-61.1,9.1,2.8,0,0,release_1_3.rst
+release_1_3_top,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),23924,369.684 x 241.92,west east south,27514,4389.7,24.9,-105.9,54.9,-440.7,6.1,10.2,0,0,release_1_3.rst

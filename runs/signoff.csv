@@ -9,18 +9,18 @@ jfu_bank,bench_build_requests_per_cycle,1
 jfu_bank,bench_cycles,7166
 jfu_bank,bench_merge_requests_per_cycle,1
 jfu_bank,bench_probe_requests_per_cycle,1
-jfu_bank,cell_area_um2,3099.61
+jfu_bank,cell_area_um2,3126.83
 jfu_bank,core_area_um2,16343.1
 jfu_bank,die_area_um2,16929
 jfu_bank,excepted_endpoints,0
 jfu_bank,exceptions,2
-jfu_bank,hold_slack_ns,0.00625
+jfu_bank,hold_slack_ns,0.006743
 jfu_bank,period_ns,0.8
-jfu_bank,power_mw,57.8761
-jfu_bank,setup_slack_ns,0.081975
-jfu_bank,synth_cells,13908
-jfu_bank,timed_endpoints,22116
-jfu_bank,wire_length_um,151446
+jfu_bank,power_mw,36.4663
+jfu_bank,setup_slack_ns,0.119111
+jfu_bank,synth_cells,13928
+jfu_bank,timed_endpoints,22132
+jfu_bank,wire_length_um,152237
 jfu_top,bench_activity_end_ns,5729.6
 jfu_top,bench_activity_start_ns,234.4
 jfu_top,bench_build_keys_per_cycle,4
@@ -40,15 +40,15 @@ jfu_top,bench_reset_to_ready_cycles,283
 jfu_top,bench_short_batch_keys_per_cycle,4
 jfu_top,bench_stalled_words_held,260
 jfu_top,bench_subbank_words_read_back,1120
-jfu_top,cell_area_um2,4443.14
+jfu_top,cell_area_um2,4346.92
 jfu_top,core_area_um2,17663.2
 jfu_top,die_area_um2,89434
 jfu_top,excepted_endpoints,0
 jfu_top,exceptions,2
-jfu_top,hold_slack_ns,0.001731
+jfu_top,hold_slack_ns,0.004299
 jfu_top,period_ns,0.8
-jfu_top,power_mw,260.884
-jfu_top,setup_slack_ns,0.043986
-jfu_top,synth_cells,24223
-jfu_top,timed_endpoints,21068
-jfu_top,wire_length_um,263234
+jfu_top,power_mw,166.923
+jfu_top,setup_slack_ns,0.063413
+jfu_top,synth_cells,23918
+jfu_top,timed_endpoints,21084
+jfu_top,wire_length_um,267848

@@ -15,20 +15,23 @@ meeting case are in [doc/interface.rst](doc/interface.rst), the notes for chip i
 are in [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is a speed grade of the same unit: both levels are laid out and signed off at
-800 ps (1.25 GHz), the project's own target, and so also meet the requirements' 889 ps, which
-the locked limits keep as the longest period allowed. The function, ports, outline and pin
-edges are those of 1.1. The period has one source (`target_ns` in `design.json`, read by the
-constraints, the flow and the benches), and the partition port budgets follow it. The
-previous release is 1.1 at commit 312f5f4 (tag `v1.1`), which still builds from its own
-checkout. The record of this release is [runs/release_1_2.rst](runs/release_1_2.rst), and
-the trials that decided it, with the worst path groups before and after, are in
-[runs/speed_grade_800.rst](runs/speed_grade_800.rst).
+Release 1.3 recovers power at the 800 ps (1.25 GHz) grade of release 1.2, with the function,
+ports, outline, pin edges and period unchanged. Every one of the 34 SRAMs now sits behind a
+clock gate of its own in the SRAM wrapper, enabled from registers only, so that its clock
+runs only in cycles in which it may be accessed, and three register groups of the top's
+control and packer got clock gates. The unit's workload power fell from 260.9 mW to 166.9 mW
+and a partition's from 57.88 mW to 36.47 mW. Both levels are signed off, and every target of
+1.2 is kept except the DRC window coverage of sign-off's draws, which is unmet at both levels
+(below). The previous
+release is 1.2 at commit 2f76630 (tag `v1.2`), which still builds from its own checkout. The
+record of this release is [runs/release_1_3.rst](runs/release_1_3.rst), and the power
+breakdown before and after, with the trials that decided the changes, is in
+[runs/power_recovery.rst](runs/power_recovery.rst).
 
-Tag `v1.2` marks the commit that adds this record; its RTL, constraints, flow and sign-off
-configuration are those of commit dbf1b25. Run `release_1_2` took a clean checkout of dbf1b25
+Tag `v1.3` marks the commit that adds this record; its RTL, constraints, flow and sign-off
+configuration are those of commit a72b1d9. Run `release_1_3` took a clean checkout of a72b1d9
 with an empty `build/` and ran the one release command:
 
     make -k -j 4 release SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_THREADS=6
@@ -38,43 +41,57 @@ record, then the release runs against that record, flat timing, the project chec
 hand-off. The sign-off verdicts:
 
     make signoff (the whole runs, with the record):
-    SIGNOFF PASS jfu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS jfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     release runs:
-    SIGNOFF PASS jfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jfu_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS jfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing across both levels with extracted parasitics closed in both modes at SS and FF,
-every project check passed, and `make handoff` wrote and checked the views of both levels.
-Nothing stands in [signoff/pending](signoff/pending).
+and `make handoff` wrote and checked the views of both levels. Every project check passed but
+one: the new `check-sram-gates` ran at the start of the command, before either layout
+existed, and failed on a missing database, so the command ended with make's error 2. A
+missing order in the Makefile was the cause (fixed in ff35f59); run alone on the same build
+afterwards, the check passed on both levels. The partition's whole run counts 29 checks
+against 28 in 1.2, since its two planted SRAM-gate faults now give the `faults` check
+something to judge. Nothing stands in [signoff/pending](signoff/pending).
+
+How sign-off counts the SRAMs' power matters for reading the figures. It adds the
+requirements' full-rate figure, 3.34 mW at 1.25 GHz, to every SRAM whatever the SRAM does,
+and adds what the kit's typical view gives on the workload, in which every clock edge at the
+macro costs about 1.35 pJ whether the SRAM is enabled or not. Both are estimates. This
+release moves only the second: a partition SRAM's share fell from 3.50 to 0.83 mW, while the
+first stays a floor of 113.6 mW for the unit.
 
 Known costs and limits, each described in the documents:
 
-- DRC windows, unmet for the partition: sign-off's DRC checks a draw of 36 of the partition's
-  180 windows of 10 um and 185 of the top's 925. Extra draws with other seeds (`make
-  drc-seeds`, `make drc-coverage`) on the 1.2 layouts covered 475 of the top's windows (51.4%,
-  six draws; half asked) but only 91 of the partition's (50.6%, seven draws; 90% asked): the
-  draws favour windows with many cells, and those over the SRAMs and at the edges were rarely
-  drawn. No draw held a judged marker. Our own check ran the flow's deck on the other windows
-  of both levels (`make drc-own-windows`: the partition's 89, the top's 450) and found no
-  marker of a judged rule; the latch-up rule's markers there (17 and 211), which need more
-  context than the clips hold, stay unjudged
-  ([runs/drc_coverage_1_2.rst](runs/drc_coverage_1_2.rst)). The own check does not replace
-  sign-off's draws, so the partition's 90% stays open.
+- DRC windows, unmet at both levels: sign-off's DRC checks a draw of 36 of the partition's
+  180 windows of 10 um and 185 of the top's 925. On the 1.3 layouts the partition had seven
+  draws (the release's and seeds 1, 2, 3, 4, 17, 18), which covered 89 windows (49.4%; 90%
+  asked), and our own check ran the flow's deck on the other 91 (`make drc-own-windows`),
+  judging the latch-up rule there on clips with its 30 um of context. The top had only the
+  release's draw (20.0%; half asked): its five extra draws and its own check were stopped
+  unfinished, since they would have run hours past the session beside the release run. No
+  draw held a judged marker ([runs/drc_coverage_1_3.rst](runs/drc_coverage_1_3.rst)). The
+  own check does not replace sign-off's draws.
 - The partition is built only for the orders that dispatch sends (interface, section Port
   contract). Assertions on the partition ports hold every simulation of the unit and of the
   partition to that contract, and `make bank-contract-negative` shows each excluded order
   tripping them. A later change to dispatch that sends another order needs a new partition
   (design review, case S6).
+- The flow's own extraction reads about 9.5% more wire capacitance than sign-off's, so hold
+  at sign-off lies up to 3 ps under the flow's figure. The ECO stage repairs hold to the
+  repair margin plus 3 ps (runs/power_recovery.rst, section Hold margins at sign-off).
+- The clock-level window between a partition's registers and the top's (-32 to +9 ps) is met
+  with an allowance for the rise of that offset from the tree's estimate to the routed layout
+  (12 ps at SS, 8 ps at FF), taken from the trials; a larger rise would show in the flow's
+  final clock check and in `make check-clock-levels`.
 - The queue of each sub-bank keeps six entries for six credits, although the present credit
   loop leaves at most three sets waiting (protocol models, section Results). Fewer entries
   than credits would need a proof of the loop's timing, and were not tried.
 - The cell counts are below the requirements' first estimate (23,000, 16,000 and 108,000),
   and the plan was corrected from a per-unit count of the routed levels (specification,
   section Cell plan). `QUEUE_DEPTH` 6 is the largest accepted depth, so it stays.
-- Hold margins at sign-off lie close to the repair margins (6 ps partition, 3 ps top),
-  because the hold repair pads no endpoint beyond its margin (runs/hold_cells.rst). Both
-  levels meet hold at every corner, flat timing included.
 - The kit gives only a typical timing view of `fakeram_256x64`, derated by 10%. Every figure
   that touches the SRAMs, power and IR drop among them, is an estimate.
 - The locked size limit of sign-off is twice each level's estimate (46,000 and 32,000
@@ -84,41 +101,39 @@ Known costs and limits, each described in the documents:
   one sub-bank, whose only effect at the ports is a later credit; the partition bench catches
   the first.
 - Release 1.0's views are likely to hold an M4 spacing fault next to sub-bank 6's SRAM pins,
-  where no DRC window looked; 1.1 fixed its cause and 1.1 and 1.2 replace those views
+  where no DRC window looked; 1.1 fixed its cause and 1.1 to 1.3 replace those views
   ([runs/closure_1_1.rst](runs/closure_1_1.rst), doc/integration.rst).
-- The latency check on the netlists runs without delays. The ECO stage repaired real hold
-  misses in earlier releases; its setup, slew and antenna branches have not met a real miss
-  ([runs/eco_stage.rst](runs/eco_stage.rst)).
+- The latency check on the netlists runs without delays. The ECO stage's setup, slew and
+  antenna branches have not met a real miss ([runs/eco_stage.rst](runs/eco_stage.rst)).
 
 ## Targets and results
 
-All figures come from run `release_1_2` at 800 ps unless the run column says otherwise.
-Where a figure changed, the 1.1 figure (run `release_1_1`, 889 ps) stands beside it.
+All figures come from run `release_1_3` at 800 ps unless the run column says otherwise.
+Where a figure changed, the 1.2 figure (run `release_1_2`) stands beside it.
 
-| target | measured in 1.2 | 1.1 | run |
+| target | measured in 1.3 | 1.2 | run |
 |---|---|---|---|
-| clock 800 ps (the grade; 889 ps at most) at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup +82.0 ps partition, +44.0 ps top (sign-off); +44.0 ps flat | 889 ps: +125.3, +63.1; +48.8 | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps uncertainty | partition +6.3 ps, top +1.7 ps at FF; flat +2.5 ps at FF, +12.9 ps at SS | +5.8, +2.2; +3.1, +11.8 | sign-off; `make flat-timing` |
+| clock 800 ps at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup +119.1 ps partition, +63.4 ps top (sign-off); +54.9 ps flat | +82.0, +44.0; +44.0 | sign-off; `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty, repair margins 6 ps partition and 3 ps top | partition +6.7 ps, top +4.3 ps at FF; flat +6.2 ps at FF, +13.7 ps at SS | +6.3, +1.7; +2.5, +12.9 | sign-off; `make flat-timing` |
 | scan shift at 100 MHz, full scan, clock gating | shift setup and hold met at every corner; 4 chains x 1,296 per partition, 8 top chains of 3,208 or 3,209 through two partition chains each, shifted in simulation | | sign-off; `make checks` |
 | west inputs 355 ps, east outputs 400 ps, scan pins south | closed to those delays; 316 pins west and 107 east on M4, 19 south on M5 | | sign-off; doc/integration.rst |
-| partition port budgets, one set for all four placements | inputs by 400 ps, outputs from 375 ps (half the period outside); worst input 225.5 ps, worst output 183.0 ps, earliest input +20.7 ps at FF | by 450, from 414; 209.0, 193.3, +13.0 | `make flat-timing`; doc/budgets.rst |
+| partition port budgets, one set for all four placements | inputs by 400 ps, outputs from 375 ps; worst input 212.1 ps, worst output 173.4 ps, earliest input +18.2 ps at FF | 225.5, 183.0, +20.7 | `make flat-timing`; doc/budgets.rst |
 | throughput 4 keys or words per cycle | build 4.00, merge 4.00, probe 4.00 | | bench `workload` |
-| a bitmap word within 14 cycles, farthest sub-bank included | 12 at the nearest (6) and farthest (0) sub-bank of every partition and at every sub-bank, 13 for the second word of a two-group beat, on the RTL and on the synthesized and routed netlists of both levels; the farthest sub-bank's way east has +70.9 ps at SS | +100.7 ps | bench `latency`; `make checks`; `make flat-timing` |
-| partition utilization 54% | 53.8% | | sign-off |
+| a bitmap word within 14 cycles, farthest sub-bank included | 12 at the nearest (6) and farthest (0) sub-bank of every partition, 13 for the second word of a two-group beat, on the RTL and on the synthesized and routed netlists of both levels; the farthest sub-bank's way east has +99.1 ps at SS | +70.9 ps | bench `latency`; `make checks`; `make flat-timing` |
+| partition utilization 54% | 53.9% | 53.8% | sign-off |
 | top outline about 3:2, channels at most 12 um | 369.684 x 241.92 um (1.53:1), channels 9.72 um and empty | | `make checks` |
 | routing: partitions M1 to M5, top M1 to M7, M8 and M9 power | as stated | | `make checks`; sign-off routing |
-| SLVT at most 28% of cells | 2.8% partition, 7.3% top, 4.2% in all | 2.0%, 1.6%, 1.9% | `make checks` |
-| static IR drop 3% per rail (1% partition, 2% top), 3.34 mW per SRAM at 1.25 GHz | partition 0.152% VDD, 0.153% VSS; top 1.40% VDD, 1.61% VSS from the bumps (estimates) | 3 mW: 0.140%; 1.27%, 1.46% | sign-off |
-| about 108,000 cells (23,000 per partition, 16,000 top) | 15,374 per partition, 27,033 top, 88,529 in all, against the corrected plan of 16,650, 28,530 and 95,130 | 15,790, 27,181, 90,341 | `make checks` |
-| 34 SRAMs | 8 per partition, 2 at the top, 34 in all | | `make checks` |
+| SLVT at most 28% of cells | 2.8% partition, 10.2% top, 5.1% in all | 2.8%, 7.3%, 4.2% | `make checks` |
+| static IR drop 3% per rail (1% partition, 2% top), 3.34 mW per SRAM at 1.25 GHz | partition 0.111% VDD, 0.122% VSS; top 0.88% VDD, 1.02% VSS from the bumps (estimates) | 0.152%, 0.153%; 1.40%, 1.61% | sign-off |
+| about 108,000 cells (23,000 per partition, 16,000 top) | 15,527 per partition, 27,514 top, 89,622 in all, against the corrected plan of 16,650, 28,530 and 95,130 | 15,374, 27,033, 88,529 | `make checks` |
+| 34 SRAMs, each clock pin on its own clock gate | 8 per partition, 2 at the top; every SRAM clock pin driven by a gate of its own in both routed levels | pair buffers | `make checks` (`check-sram-gates`) |
 | outline frozen with the RTL | 16,929 um2 partition (at most 17,800), 89,434 um2 top (at most 93,400) | | sign-off goals |
-| mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | | sign-off |
-| DRC windows checked by sign-off's draws: 90% partition, half the top | 50.6% partition (**unmet**), 51.4% top; no judged marker; the other windows of both levels clean in the project's own check, latch-up rule unjudged there | one draw each: 20% | `make drc-seeds`, `make drc-coverage`, `make drc-own-windows` |
+| workload power, partition at most 42 mW, unit at most 190 mW (estimates) | 36.47 mW partition, 166.9 mW unit | 57.88, 260.9 | sign-off power |
+| SRAM clock only in cycles of access | partition SRAMs clocked in 20.6% of the workload's cycles, FIFO SRAMs in one cycle of the 7,238 (the workload does not stall the join engine long enough to fill the output FIFO) | every cycle | sign-off power activity |
+| clock-gating coverage (flops behind a gate) | partition 93.8%, top 89.7% | 93.8%, 85.2% | `make clock-gating-coverage` |
+| mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | 29 of 30 and 19 of 20, 99.7% and 99.6% | sign-off |
+| DRC windows checked by sign-off's draws: 90% partition, half the top | 49.4% partition (**unmet**; the other windows clean in the project's own check, latch-up rule judged there), 20.0% top (**unmet**; the other windows unchecked); no judged marker | 50.6%, 51.4% | `make drc-seeds`, `make drc-coverage`, `make drc-own-windows` |
 | sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels | | sign-off, `make release` |
-
-The unit's power in the workload run at 800 ps is 260.9 mW (234.8 mW at 889 ps in 1.1), and
-each partition's own workload gives 57.88 mW (52.33 mW) (estimates, because of the SRAM
-views; the SRAMs count 3.34 mW each at full rate at 1.25 GHz).
 
 ## Building and testing
 
@@ -151,6 +166,8 @@ Other targets:
 | `make jfu_bank-paths`, `make jfu_top-paths` | the worst setup path groups of a saved stage by launching and capturing unit (`PATHS_STAGE`) |
 | `make checks` | scan shift, control outputs after reset, targets, cells by unit, clock across levels, sub-bank distances, latency on the netlists |
 | `make hold-classes` | the hold cells of both routed levels by the class of path they serve |
+| `make check-sram-gates` | every SRAM clock pin of both routed levels is driven by a clock gate of its own (part of `make checks`) |
+| `make clock-gating-coverage` | flops behind a clock gate per level and unit, and the clock, gate and flop power from sign-off's power table |
 | `make flat-timing` | flat timing across both levels at SS and FF in both modes |
 
 Build products go to `build/`. Make a link from `build/` to a folder under /var/cache to keep
