@@ -159,6 +159,33 @@ The trials, each built from a clean stage list in a build folder of its own (run
      - clock levels inside the window; sign-off of the top +52.7 ps setup, +5.1 ps hold at FF
        (the 3 ps margin restored), power 15.0 mW in the top's own cells and FIFO SRAMs
 
+Gate enables, timed against the gates' own clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM gate is clocked ahead of the registers that launch its enable, so the enable has
+less of the period than a register input. Its slack on the layouts of ``release_1_3``, in
+functional mode, after the clock tree (placement estimates) and routed (extracted wires), from
+the flow's timer (worst of both corners, so setup at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - setup after the tree
+     - setup routed
+     - hold routed
+   * - partition, eight sub-bank gates (``ICGx2`` to ``ICGx5``)
+     - +195.0 to +303.5 ps
+     - +192.4 to +313.6 ps
+     - +94.4 to +162.1 ps
+   * - top, the two FIFO gates (``ICGx4``)
+     - +273.6 and +343.9 ps
+     - +283.9 and +356.4 ps
+     - +89.7 and +104.5 ps
+
+The enables come from registers through an OR at most, so they are far from the period's
+limit; sign-off timed them with every other endpoint and found no miss.
+
 Top register groups
 -------------------
 
