@@ -36,7 +36,7 @@ partition's port budgets follow it: half the period to the outside on every port
      - clock levels pass; flat hold at SS misses by 0.8 ps against the helper's all-register
        mean, and passes at +12.9 ps against the top registers' mean (dbf1b25)
 
-Trial ``speed_800_a`` is the first placed trial of both levels that the issue asks for. Its
+Trial ``speed_800_a`` is the first placed trial of both levels. Its
 sign-off timing (``signoff run --only slack,electrical``) on the routed layouts:
 
 .. list-table::
@@ -228,7 +228,7 @@ path of these crosses a partition):
      - none
 
 Every group met 800 ps at placement, with the clock ideal and the wires estimated, and every
-group met it again once routed. The order of fixes that the issue gives (RTL, then placement,
+group met it again once routed. The usual order of fixes (RTL, then placement,
 then cells) was therefore applied only where a change paid: the clock tree, which the first
 release run showed to be off its own window, and the flat check's reference. No RTL or
 placement change was needed for timing.
@@ -242,7 +242,7 @@ enables. A further change there would evaluate those enables for both values of
 Attempt b: a tree compare in the min/max unit
 ---------------------------------------------
 
-The issue names the running minimum of ``u_minmax`` (a 32-bit compare of ``low2`` with
+The plan of this grade named the running minimum of ``u_minmax`` (a 32-bit compare of ``low2`` with
 ``run_low`` written as ``<``) as the top's worst path at 889 ps. At 800 ps synthesis builds
 that compare for the tighter clock, and the group comes sixth at placement (55.5 ps, 22
 levels of AO/OA cells, most of them SLVT) and fourth once routed (73.9 ps, 19 levels). Trial
