@@ -31,8 +31,8 @@ The top ended ``SIGNOFF PASS`` as well, with 29 checks passed, and its release r
 Flat timing met setup and hold in both modes at SS and FF, and every project check passed
 (:doc:`checks`). Sign-off's DRC checks a draw of 10 um windows on each run; further draws on
 these layouts covered 49.4% of the partition's windows, and the project's own check with the
-flow's deck covered its other windows. The top had only the release's draw, 20.0% of its
-windows; the rest of the top was not checked for DRC in this release.
+flow's deck covered its other windows. The top had three draws, 35.1% of its windows;
+the rest of the top was not checked for DRC in this release.
 No draw held a marker of a judged rule (runs/drc_coverage_1_3.rst).
 
 Views of earlier releases

@@ -57,23 +57,23 @@ clips every device has a tap of its kind within the rule's reach. The stock rule
 left unjudged, as sign-off leaves them. The own check is ours, not sign-off's, so the 90% of
 sign-off's draws asked for the partition remains unmet.
 
-Top: 20.0%, under the half asked
+Top: 35.1%, under the half asked
 --------------------------------
 
-Only the draw of the release runs was made on the 1.3 layouts: 185 of the top's 925 windows
-(the whole run and the release run draw the same windows), with ``drc_violations`` 0
-(runs/drc_coverage_1_3/jfu_top.txt):
+Three draws: the release runs' (the whole run and the release run draw the same 185 windows)
+and seeds 1 and 2, run after the release command ended with five jobs each (45 min). Each
+ended with ``drc_violations`` 0 (runs/drc_coverage_1_3/jfu_top.txt):
 
 .. code-block:: text
 
    build/signoff/jfu_top: 185 windows, 185 not checked before, drc_violations 0 (pass)
-   union: 185 of 925 windows (37 x 25 on 369.684 x 241.92 um), 20.0%; required 50.0%
-   DRC COVERAGE FAIL: the runs checked 20.0% of the windows, under 50.0%
+   build/signoff/drc_jfu_top_seed1: 185 windows, 76 not checked before, drc_violations 0 (pass)
+   build/signoff/drc_jfu_top_seed2: 185 windows, 64 not checked before, drc_violations 0 (pass)
+   union: 325 of 925 windows (37 x 25 on 369.684 x 241.92 um), 35.1%; required 50.0%
+   DRC COVERAGE FAIL: the runs checked 35.1% of the windows, under 50.0%
 
-The five extra draws with the seeds used for 1.2 (1, 2, 7, 8 and 13) were started beside the
-release command and stopped unfinished. With the release's sign-off, the partition's draws and
-the partition's own check sharing the 15 cores, a top draw checked about one window in three
-to five minutes, so one draw of 160 to 185 windows would have run for hours past the session.
-For the same reason the project's own check did not run on the top's other 740 windows, and
-the top's latch-up markers were not judged. The half asked for the top is not met, and those
-windows of the 1.3 top are unchecked.
+Seeds 7, 8 and 13 of 1.2 were not run. Beside the release command a top draw checked about
+one window in three to five minutes, and the draws started there were stopped unfinished;
+after it there was time for two. For the same reason the project's own check did not run on
+the top's other 600 windows, and the top's latch-up markers were not judged. The half asked
+for the top is not met, and those windows of the 1.3 top are unchecked.

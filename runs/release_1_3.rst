@@ -160,7 +160,7 @@ with their extracted parasitics.
      - 385, 1,049 and 2,589
    * - DRC windows checked, partition and top
      - 91 of 180 (seven draws) and 475 of 925 (six draws); the rest by the project's own check
-     - 89 of 180 (seven draws; 90% asked, unmet), the other 91 by the project's own check; 185 of 925 (the release draw only; half asked, unmet), the other 740 unchecked
+     - 89 of 180 (seven draws; 90% asked, unmet), the other 91 by the project's own check; 325 of 925 (three draws; half asked, unmet), the other 600 unchecked
    * - mutants, partition bench and top bench
      - 30 of 30 and 20 of 20; 29 of 30 and 19 of 20
      - the same
@@ -243,9 +243,9 @@ Not checked
 
 * DRC (runs/drc_coverage_1_3.rst): sign-off's draws covered 49.4% of the partition's windows,
   under the 90% asked, and the project's own check took the other 91, with the latch-up rule
-  judged there on larger clips. The top had only the release's draw, 20.0% of its windows
-  under the half asked; its five extra draws and its own check were stopped unfinished, so
-  740 of the top's windows were not checked for DRC in this release, and its latch-up markers
+  judged there on larger clips. The top had three draws (the release's and seeds 1 and 2), 35.1% of its windows, under
+  the half asked; seeds 7, 8 and 13 and its own check were not run for lack of time, so 600
+  of the top's windows were not checked for DRC in this release, and its latch-up markers
   were not judged.
 
 * SRAM figures rest on the typical-only SRAM view and are estimates, as in 1.2; so do the

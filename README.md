@@ -69,10 +69,10 @@ Known costs and limits, each described in the documents:
   180 windows of 10 um and 185 of the top's 925. On the 1.3 layouts the partition had seven
   draws (the release's and seeds 1, 2, 3, 4, 17, 18), which covered 89 windows (49.4%; 90%
   asked), and our own check ran the flow's deck on the other 91 (`make drc-own-windows`),
-  judging the latch-up rule there on clips with its 30 um of context. The top had only the
-  release's draw (20.0%; half asked): its five extra draws and its own check were stopped
-  unfinished, since they would have run hours past the session beside the release run. No
-  draw held a judged marker ([runs/drc_coverage_1_3.rst](runs/drc_coverage_1_3.rst)). The
+  judging the latch-up rule there on clips with its 30 um of context. The top had three draws
+  (the release's and seeds 1 and 2), 35.1% of its windows (half asked); seeds 7, 8 and 13 and
+  the own check of its other 600 windows were not run, for lack of time beside the release
+  run, so those windows are unchecked. No draw held a judged marker ([runs/drc_coverage_1_3.rst](runs/drc_coverage_1_3.rst)). The
   own check does not replace sign-off's draws.
 - The partition is built only for the orders that dispatch sends (interface, section Port
   contract). Assertions on the partition ports hold every simulation of the unit and of the
@@ -132,7 +132,7 @@ Where a figure changed, the 1.2 figure (run `release_1_2`) stands beside it.
 | SRAM clock only in cycles of access | partition SRAMs clocked in 20.6% of the workload's cycles, FIFO SRAMs in one cycle of the 7,238 (the workload does not stall the join engine long enough to fill the output FIFO) | every cycle | sign-off power activity |
 | clock-gating coverage (flops behind a gate) | partition 93.8%, top 89.7% | 93.8%, 85.2% | `make clock-gating-coverage` |
 | mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | 29 of 30 and 19 of 20, 99.7% and 99.6% | sign-off |
-| DRC windows checked by sign-off's draws: 90% partition, half the top | 49.4% partition (**unmet**; the other windows clean in the project's own check, latch-up rule judged there), 20.0% top (**unmet**; the other windows unchecked); no judged marker | 50.6%, 51.4% | `make drc-seeds`, `make drc-coverage`, `make drc-own-windows` |
+| DRC windows checked by sign-off's draws: 90% partition, half the top | 49.4% partition (**unmet**; the other windows clean in the project's own check, latch-up rule judged there), 35.1% top (**unmet**; the other windows unchecked); no judged marker | 50.6%, 51.4% | `make drc-seeds`, `make drc-coverage`, `make drc-own-windows` |
 | sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels | | sign-off, `make release` |
 
 ## Building and testing
