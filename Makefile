@@ -189,6 +189,9 @@ define_late_stages = $(foreach s,$(LATE_STAGES),\
   $(eval $(call stage_rule,$(1),$(call field,$(s),1),$(call field,$(s),2),$(call field,$(s),3))))
 $(call define_late_stages,jfu_bank)
 $(BANK)/stamps/4_1_clock_tree: flow/scan_reorder.tcl scripts/clock_report.tcl
+# Routed wires are extracted and timed as sign-off does it (flow/lib.tcl, read_routed_parasitics).
+ROUTED_TIMING := flow/extract.tcl tools/routed_timing.tcl
+$(BANK)/stamps/5_3_eco $(BANK)/stamps/6_final: $(ROUTED_TIMING)
 $(BANK)/6_final.def: $(BANK)/6_final.odb ;
 
 $(BANK)/6_final.gds: $(BANK)/6_final.def flow/stream_gds.py
@@ -272,6 +275,13 @@ endif
 -include flow/handoff.mk
 -include scripts/checks.mk
 
+ifneq ($(filter release,$(MAKECMDGOALS)),)
+HOLD_MARGIN_RUNS := jfu_bank:$(BUILD)/signoff/jfu_bank_release jfu_top:$(BUILD)/signoff/jfu_top_release
+check-hold-margin: | $(BANK_RELEASE_REPORT) $(TOP_RELEASE_REPORT)
+else ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+check-hold-margin: | $(BANK_REPORT) $(TOP_REPORT)
+endif
+
 ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 check-scan-bank check-scan-top check-x-reset check-targets check-cell-breakdown check-clock-levels \
 subbank-distance check-latency-synth check-latency-routed check-sram-gates: | $(BANK)/6_final.gds $(TOP)/6_final.gds
@@ -314,7 +324,7 @@ $(TOP_REPORT): $(TOP)/6_final.gds $(BANK)/6_final.gds $(BANK_REPORT) FORCE
 
 jfu_bank-signoff: $(BANK_REPORT)
 jfu_top-signoff: $(TOP_REPORT)
-signoff: $(TOP_REPORT) flat-timing checks
+signoff: $(TOP_REPORT) flat-timing checks check-hold-margin
 
 # RELEASE
 # The release command: from the sources, both layouts, the whole runs of both levels that
@@ -334,7 +344,7 @@ $(TOP_RELEASE_REPORT): $(TOP)/6_final.gds $(BANK)/6_final.gds $(TOP_REPORT) $(BA
 
 release-bank: $(BANK_RELEASE_REPORT)
 release-top: $(TOP_RELEASE_REPORT)
-release: $(TOP_RELEASE_REPORT) flat-timing checks handoff
+release: $(TOP_RELEASE_REPORT) flat-timing checks handoff check-hold-margin
 
 .PHONY: signoff jfu_bank-signoff jfu_top-signoff release release-bank release-top
 

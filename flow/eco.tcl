@@ -13,13 +13,10 @@ if {[info exists eco_hold_margin]} {
 # FIGURES ON EXTRACTED WIRES
 # The kit has one set of extraction rules, so the one extraction is read for both corners.
 proc eco_figures {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $::env(FLOW_DIR)/$::env(FLOW_STAGE)_$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  file delete $spef
+  set base $::env(FLOW_DIR)/$::env(FLOW_STAGE)_$name
+  write_def $base.def
+  read_routed_parasitics $base.def $base.spef
+  file delete $base.def $base.spef
   # Setup counts in functional mode, as in the repairs before routing: with the scan enable
   # free its paths to the early SRAM clock gates would ask for the functional period.
   set_case_analysis 0 [get_ports $::scan_enable]

@@ -53,9 +53,7 @@ write_verilog $::env(FLOW_DIR)/$::env(FLOW_STAGE).v
 save_stage $::env(FLOW_STAGE) 1
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/$::env(FLOW_STAGE).spef
-read_spef $::env(FLOW_DIR)/$::env(FLOW_STAGE).spef
+read_routed_parasitics $::env(FLOW_DIR)/$::env(FLOW_STAGE).def $::env(FLOW_DIR)/$::env(FLOW_STAGE).spef
 report_to final_setup_paths.txt {report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew}}
 report_to final_hold_paths.txt {report_checks -path_delay min -corner fast -group_path_count 20}
 report_checks -path_delay max -corner slow -through [get_pins *u_macro/rd_out*] -to [get_pins *u_macro/wd_in*] \

@@ -45,6 +45,38 @@ proc report_to {name command} {
   uplevel #0 [list {*}$command > $file]
 }
 
+# ROUTED PARASITICS
+# The layout tool's own extractor reads about 10% more wire capacitance than sign-off's on the
+# same DEF (runs/correlation.rst), so routed wires are extracted as sign-off extracts them, by
+# OpenROAD from the DEF (flow/extract.tcl), and read for both corners.
+proc read_routed_parasitics {def spef} {
+  set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)]
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_UNITS) [lindex $::env(LIB_SLOW) 0]
+  set log [file rootname $spef]_extract.log
+  if {[catch {exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $log 2>@1}]
+      || ![file exists $spef]} {
+    flow_fail "extraction of $def failed ($log)"
+  }
+  time_routed_wires $spef
+}
+
+# Routed wires are timed as sign-off times them: with the timer settings that the tools name for
+# it, and with the port budgets counted from the clock arrival on these wires, so the constraints
+# are read again.
+proc time_routed_wires {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  if {[info exists ::env(ROUTED_TIMING_HOOK)]} {
+    uplevel #0 [list source $::env(ROUTED_TIMING_HOOK)]
+  }
+  read_constraints $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $::scan_enable]
+}
+
 # SUPPLY
 # Every supply pin of every instance must sit on VDD or VSS.
 proc check_supplies {} {

@@ -16,10 +16,10 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 # Half the functional period to the outside on every port, in shift too (sdc/jfu_clock.sdc).
 source sdc/jfu_clock.sdc
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+source sdc/jfu_port_reference.sdc
+lassign [port_references clk] outside_late outside_early
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$outside -max $partition_outside $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max $partition_outside [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$outside_late -max $partition_outside $data_inputs
+set_input_delay {*}$outside_early -min 0 $data_inputs
+set_output_delay {*}$outside_late -max $partition_outside [all_outputs]
+set_output_delay {*}$outside_early -min 0 [all_outputs]

@@ -17,9 +17,10 @@ set_load 10 [all_outputs]
 # Port delays count from the mean clock arrival at the top registers. Flat timing, whose
 # netlist holds the partitions' registers too, names the top register nearest that mean in
 # top_port_reference (scripts/flat_timing.tcl); elsewhere the top's registers are all there are.
-source /opt/signoff/sdc.tcl
+source sdc/jfu_port_reference.sdc
 if {[info exists ::top_port_reference]} {
-  set outside [list -clock clk -reference_pin [get_pins $::top_port_reference]]
+  set outside_late [list -clock clk -reference_pin [get_pins $::top_port_reference]]
+  set outside_early $outside_late
 } else {
-  set outside [at_mean_arrival clk]
+  lassign [port_references clk] outside_late outside_early
 }

@@ -100,10 +100,21 @@ proc inline {file resolved} {
         lappend text "# from $path, resolved" "set period [$period_interp eval {set period}]" \
           "set partition_outside [$period_interp eval {set partition_outside}]"
         interp delete $period_interp
+      } elseif {$path eq "sdc/jfu_port_reference.sdc"} {
+        # Its procs ask the session for the mean arrival; the resolved words stand in for them.
+        lappend text "# from $path, resolved"
       } elseif {[file pathtype $path] eq "relative"} {
         lappend text "# from $path" {*}[inline $path $resolved]
       }
       continue
+    }
+    while {[regexp {\[port_references\s+(\S+)\]} $line call clock]} {
+      if {![dict exists $resolved $clock]} {
+        puts "HANDOFF FAIL: $file asks for the port references of $clock, which has no tree"
+        exit 1
+      }
+      set words "\[list [dict get $resolved $clock]\]"
+      set line [string map [list $call "\[list $words $words\]"] $line]
     }
     while {[regexp {\[at_mean_arrival\s+(\S+)\]} $line call clock]} {
       if {![dict exists $resolved $clock]} {
@@ -118,7 +129,7 @@ proc inline {file resolved} {
 }
 
 set text [inline $::env(SDC_SOURCE) $resolved]
-foreach word {at_mean_arrival mean_clock_arrival clock_tree_built design.json} {
+foreach word {at_mean_arrival mean_clock_arrival port_references clock_tree_built design.json} {
   if {[string match *$word* [join $text \n]]} {
     puts "HANDOFF FAIL: the written file still uses $word"
     exit 1

@@ -72,6 +72,7 @@ TOP_LATE_STAGES := 4_1_clock_tree:jfu_top/clock_tree:3_2_detail_place.odb \
 $(foreach s,$(TOP_LATE_STAGES),$(eval $(call stage_rule,jfu_top,$(call field,$(s),1),$(call field,$(s),2),$(call field,$(s),3))))
 
 $(TOP)/stamps/4_1_clock_tree: $(BANK_CLOCK_REPORT) flow/scan_reorder.tcl
+$(TOP)/stamps/5_3_eco $(TOP)/stamps/6_final: $(ROUTED_TIMING)
 $(TOP)/stamps/6_final: $(BANK_CLOCK_REPORT)
 
 jfu_top-clock-tree: $(TOP)/4_1_clock_tree.odb
