@@ -239,6 +239,56 @@ SRAM_GATES_NEGATIVE_RUN = $(call sram_gates,jfu_bank,$(BANK)/6_final.odb,tests/c
 check-sram-gates-negative:
 	$(call expect_refusal,shared SRAM clock gate,$(SRAM_GATES_NEGATIVE_RUN),$(SRAM_GATES)/negative.log,drives 2 pins|not by a clock gate)
 
+# HOLD AT SIGN-OFF
+# Sign-off's worst hold at FF in each mode must meet the level's repair margin (hold_margin in
+# flow/LEVEL/settings.tcl). The ECO repairs above it by what the flow reads above sign-off.
+HOLD_MARGIN_RUNS ?= jfu_bank:$(BUILD)/signoff/jfu_bank jfu_top:$(BUILD)/signoff/jfu_top
+HOLD_MARGIN := $(CHECKS)/hold_margin
+check-hold-margin:
+	@mkdir -p $(HOLD_MARGIN)
+	@python3 scripts/check_hold_margin.py $(addprefix --run ,$(HOLD_MARGIN_RUNS)) | tee $(HOLD_MARGIN)/check.log
+
+# The partition's run with its worst hold at FF put at 2 ps in both modes.
+HOLD_MARGIN_NEGATIVE_RUN = python3 scripts/check_hold_margin.py --run jfu_bank:$(HOLD_MARGIN)/under \
+  > $(HOLD_MARGIN)/negative.log 2>&1
+check-hold-margin-negative:
+	@rm -rf $(HOLD_MARGIN)/under
+	@for mode in func shift; do mkdir -p $(HOLD_MARGIN)/under/timing/$$mode/FF; \
+	  sed -f tests/cases/hold_margin_under.sed $(BUILD)/signoff/jfu_bank/timing/$$mode/FF/sta.tsv \
+	    > $(HOLD_MARGIN)/under/timing/$$mode/FF/sta.tsv; done
+	$(call expect_refusal,hold under the margin,$(HOLD_MARGIN_NEGATIVE_RUN),$(HOLD_MARGIN)/negative.log,HOLD MARGIN FAIL|UNDER)
+
+.PHONY: check-hold-margin check-hold-margin-negative
+
+# FLOW AGAINST SIGN-OFF
+# The flow's extraction and timer against sign-off's on each finished layout: wire capacitance
+# and the slack of sign-off's 200 worst endpoints at SS and FF by path class, from the level's
+# sign-off run (scripts/correlation.tcl and correlation.py).
+CORRELATION := $(CHECKS)/correlation
+CORRELATION_RUN_jfu_bank ?= $(BUILD)/signoff/jfu_bank
+CORRELATION_RUN_jfu_top ?= $(BUILD)/signoff/jfu_top
+define correlation_level
+	@mkdir -p $(CORRELATION)/reports
+	@for mode in func shift; do \
+	  FLOW_LEVEL=$(1) FLOW_SDC=sdc/$(1).$$mode.sdc FLOW_INPUT=$(BUILD)/$(1)/6_final.odb FLOW_DIR=$(CORRELATION) \
+	  CORRELATION_MODE=$$mode CORRELATION_SPEF=$(BUILD)/$(1)/6_final.spef CORRELATION_OUT=$(CORRELATION)/$(1)_$$mode.tsv \
+	    $(LAYOUT) scripts/correlation.tcl > $(CORRELATION)/$(1)_$$mode.log 2>&1 \
+	    || { tail -5 $(CORRELATION)/$(1)_$$mode.log; exit 1; }; done
+	python3 scripts/correlation.py --level $(1) --def $(BUILD)/$(1)/6_final.def \
+	  --flow $(CORRELATION)/$(1)_func.tsv $(CORRELATION)/$(1)_shift.tsv --flow-spef $(BUILD)/$(1)/6_final.spef \
+	  --signoff $(CORRELATION_RUN_$(1)) --out $(CORRELATION)/$(1).txt
+endef
+correlation-bank:
+	$(call correlation_level,jfu_bank)
+correlation-top: LIB_SLOW = $(KIT_LIB_SLOW) $(call bank_lib,slow)
+correlation-top: LIB_FAST = $(KIT_LIB_FAST) $(call bank_lib,fast)
+correlation-top: MACRO_LEFS = $(KIT_MACRO_LEFS) $(BANK_LEF)
+correlation-top:
+	$(call correlation_level,jfu_top)
+correlation: correlation-bank correlation-top
+
+.PHONY: correlation correlation-bank correlation-top
+
 # ALL
 # Sign-off runs every check on the finished layouts. Their extraction writes one file a
 # level, which serves both corners.

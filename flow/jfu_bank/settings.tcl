@@ -63,7 +63,10 @@ set cell_budget 23000                          ;# placed cells, hold buffers inc
 set slvt_limit 28.0                            ;# percent of placed cells
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICGx*}
 set hold_margin 6                              ;# ps, for what detailed routing moves after the last repair
-set eco_hold_margin 9                          ;# ps, hold_margin and the 3 ps by which this extraction reads hold above sign-off's
+# The ECO repairs hold to hold_margin and the most by which the flow reads hold above sign-off on
+# the same routed layout, at least 1 ps: 0.91 ps at the SRAM data inputs on the 1.3 layout, where
+# the layout tool's timer takes 9% less effective load on the SRAM clock net (runs/correlation.rst).
+set eco_hold_margin 7                          ;# ps
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_free_pins {wd_in*}                    ;# SRAM write data, the end of the merge loop
 

@@ -91,7 +91,9 @@ set cell_budget 32000                          ;# locked limit; the plan of 16,0
 set slvt_limit 28.0                            ;# percent of placed cells
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* SDFL* DHL* DLL* ICGx*}
 set hold_margin 3                              ;# ps, for what detailed routing moves after the last repair
-set eco_hold_margin 6                          ;# ps, hold_margin and the 3 ps by which this extraction reads hold above sign-off's
+# The ECO repairs hold to hold_margin and the most by which the flow reads hold above sign-off on
+# the same routed layout, at least 1 ps: 0.05 ps on the 1.3 layout (runs/correlation.rst).
+set eco_hold_margin 4                          ;# ps
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_free_pins {}                          ;# the FIFO SRAMs close no loop, so every pin may take hold buffers
 

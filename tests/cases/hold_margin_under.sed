@@ -1,0 +1,1 @@
+s/^worst\tmin\t.*/worst\tmin\t0.002000/
