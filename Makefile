@@ -271,6 +271,7 @@ endif
 
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/wire_rc.mk
 
 ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 check-scan-bank check-scan-top check-x-reset check-targets check-cell-breakdown check-clock-levels \
