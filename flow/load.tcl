@@ -36,5 +36,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 unset_case_analysis [get_ports $scan_enable]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/$::env(FLOW_LEVEL)/wire_rc.tcl
 set_dont_use $dont_use
 set_thread_count $::env(THREADS)
