@@ -2,7 +2,9 @@
 # make wire-rc fits flow/LEVEL/wire_rc.tcl for both levels to the routed layouts of the build
 # folder WIRE_RC_BUILD and sign-off's extraction of them (signoff/LEVEL/parasitics there).
 # WIRE_RC_RUN names that run in the files' header. Sign-off extracts one model for every
-# corner, so its SS.spef serves both.
+# corner, so its SS.spef serves both. make wire-rc-compare sets the placement estimate, with
+# the platform's values and with the fitted ones, against the same extraction: per net, and
+# for the clock arrivals that the tree stage plans on.
 WIRE_RC_BUILD ?= $(BUILD)
 WIRE_RC_RUN ?= the build in $(WIRE_RC_BUILD)
 WIRE_RC := $(BUILD)/wire_rc
@@ -41,6 +43,28 @@ wire-rc:
 	$(call wire_rc_level,jfu_bank)
 	$(call wire_rc_level,jfu_top)
 
+# COMPARISON
+# Each level as estimated on the tree stage's database and on the routed one, with the
+# platform's values and the clock wire of 1.3 (platform) and with flow/LEVEL/wire_rc.tcl
+# (derived), against the routed database with sign-off's extraction (routed). The top takes
+# the partition's insertion delay from the routed partition with that extraction.
+WIRE_RC_COMPARE := $(WIRE_RC)/compare
+WIRE_RC_BANK_CLOCK := $(WIRE_RC_COMPARE)/jfu_bank/routed_clock.txt
+
+# $(1) level, $(2) stage, $(3) case, $(4) settings
+wire_rc_clock = mkdir -p $(WIRE_RC_COMPARE)/$(1) && echo "$(1) $(2) $(3)" && \
+  { $(call wire_rc_layout,$(1),$(WIRE_RC_BUILD)/$(1)/$(2).odb,scripts/wire_rc_clock.tcl,\
+  $(WIRE_RC_COMPARE)/$(1)/$(2)_$(3).log,WIRE_RC_CASE=$(3) BANK_CLOCK_REPORT=$(WIRE_RC_BANK_CLOCK) $(4)); } &&
+
+wire-rc-compare:
+	@$(call wire_rc_clock,jfu_bank,6_final,routed,WIRE_RC_SPEF=$(call WIRE_RC_SPEF,jfu_bank) WIRE_RC_REPORT=$(WIRE_RC_BANK_CLOCK)) \
+	$(call wire_rc_clock,jfu_top,6_final,routed,WIRE_RC_SPEF=$(call WIRE_RC_SPEF,jfu_top)) \
+	$(foreach level,$(WIRE_RC_LEVELS),$(foreach case,platform derived,\
+	  $(call wire_rc_clock,$(level),4_1_clock_tree,$(case))\
+	  $(call wire_rc_clock,$(level),6_final,$(case),WIRE_RC_ESTIMATE_SPEF=$(WIRE_RC_COMPARE)/$(level)/6_final_$(case).spef))) true
+	@$(PYTHON_EXE) scripts/compare_wire_rc.py --work $(WIRE_RC_COMPARE) --build $(WIRE_RC_BUILD) --lef $(TECH_LEF) \
+	  --out $(WIRE_RC_COMPARE)/summary.txt
+
 # The partition's layout against the top's extraction must fail.
 wire-rc-negative:
 	@mkdir -p $(WIRE_RC)/negative
@@ -50,4 +74,4 @@ wire-rc-negative:
 	  --report $(WIRE_RC)/negative/fit.txt \
 	  > $(WIRE_RC)/negative/run.log 2>&1,$(WIRE_RC)/negative/run.log,WIRE RC FAIL: .* is an extraction of jfu_top)
 
-.PHONY: wire-rc wire-rc-negative
+.PHONY: wire-rc wire-rc-compare wire-rc-negative
