@@ -82,7 +82,9 @@ def fit_layers(args):
 # the estimate's vias are taken off the extracted resistance, with each net's error weighted
 # by its capacitance, because resistance costs delay in proportion to the capacitance it
 # charges. Unweighted, the many short nets, whose vias the estimate undercounts, would set a
-# value well above that of the long nets on the upper layers.
+# value well above that of the long nets on the upper layers. The layout tool prices clock
+# trunks by the layers and leaf clock nets as signals (tools/README.rst), so the clock value
+# is fitted for OpenROAD and read by no stage of the layout tool.
 def fit_wires(args):
     routed, extracted, names, layers, cuts = load(args)
     unit = read_spef(args.lengths)[1]
