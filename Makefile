@@ -345,4 +345,5 @@ help:
 	@echo "signoff: make jfu_bank-signoff | jfu_bank-signoff-timing | jfu_bank-clock-report | check-floorplan-routed"
 	@echo "checks:  make ci-bank-place | ci-bank-eq | ci-bank-early | check-floorplan"
 	@echo "tests:   make check-floorplan-negative | check-flow-negative | check-equivalence-negative"
+	@echo "wires:   make wire-rc | wire-rc-compare | wire-rc-negative (WIRE_RC_BUILD=a routed build with sign-off)"
 	@echo "all CI:  make ci"
