@@ -274,6 +274,7 @@ endif
 
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/wire_rc.mk
 
 ifneq ($(filter release,$(MAKECMDGOALS)),)
 HOLD_MARGIN_RUNS := jfu_bank:$(BUILD)/signoff/jfu_bank_release jfu_top:$(BUILD)/signoff/jfu_top_release
@@ -354,4 +355,5 @@ help:
 	@echo "signoff: make jfu_bank-signoff | jfu_bank-signoff-timing | jfu_bank-clock-report | check-floorplan-routed"
 	@echo "checks:  make ci-bank-place | ci-bank-eq | ci-bank-early | check-floorplan"
 	@echo "tests:   make check-floorplan-negative | check-flow-negative | check-equivalence-negative"
+	@echo "wires:   make wire-rc | wire-rc-compare | wire-rc-negative (WIRE_RC_BUILD=a routed build with sign-off)"
 	@echo "all CI:  make ci"
