@@ -205,6 +205,62 @@ It found P1 to P4. The results of their tests are in runs/power_recovery.rst.
      - power by sign-off's power check and enable slack from the routed trial layouts
        (runs/power_recovery.rst)
 
+The plan of release 1.4, which makes the flow read routed layouts as sign-off does, returns
+the hold repair margins to their plan, checks every DRC window of both layouts and catches the
+unit bench's two surviving mutants, was reviewed against the flow, records and RTL of release
+1.3. It found H1 to H4 and checked H5. The results are in runs/release_1_4.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - With up to 1 ps allowed between the flow's hold and sign-off's, an ECO that repairs to
+       exactly the repair margin can sign off under it, and nothing compared sign-off's hold
+       with the margin (release 1.2 was released at +1.7 ps against the top's 3 ps).
+     - high
+     - The ECO repairs to the repair margin plus the most by which the flow reads hold above
+       sign-off (at least 1 ps), and a check in the release command compares sign-off's hold
+       at FF in both modes with the repair margin.
+     - ``make check-hold-margin``, refused on release 1.2's top report and on a report put
+       under the margin (``make check-hold-margin-negative``); sign-off hold in the release
+   * - H2
+     - The DRC of every window does not fit after the release run (top draws beside it took 3
+       to 5 min a window, the top's latch-up judging was stopped after 2 h 20 min in 1.2).
+     - high
+     - Latch-up judging timed and cut first; every DRC run started once the final layouts
+       exist, with cores set aside, on a build whose GDS equals the release's.
+     - the window union per level with each window's source and each latch-up marker's
+       verdict (runs/drc_coverage_1_4.rst)
+   * - H3
+     - Sets to one word never meet a queue entry, so the existing collision run cannot fail
+       the two surviving queue-merge mutants, and both meet the one set per two cycles that
+       the interface gives.
+     - high
+     - A backlog run at every sub-bank of every partition, checked against a rate the
+       specification states exactly.
+     - both mutants failing the new check; the partition bench on the second; sign-off's
+       mutant figures (runs/unit_bench_backlog.rst)
+   * - H4
+     - Extraction alone cannot bring hold within 1 ps: the flow's port reference register at
+       FF is another than sign-off's when both corners are loaded.
+     - medium
+     - The timer is correlated too: port reference per corner, constraints read again on
+       the routed wires, the timer's joined-input term off for routed timing.
+     - the correlation table by path class before and after (runs/correlation.rst)
+   * - H5
+     - Once the changed unit bench is locked again, a checkout of 1.3 compared with the lock
+       would differ in its bench.
+     - checked
+     - No change: the repository builds and signs off without the lock, so 1.3 stays
+       buildable.
+     - none
+
 Noted without a failing case: the split of the IR-drop limit (1% partition, 2% top) depends
 on the top's feed points, and the SRAM rows draw about 3.3 W/mm2 locally. Both are checked
 by the sign-off drop analysis of each level.

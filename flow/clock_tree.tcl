@@ -1,6 +1,5 @@
 source flow/load.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # SRAM CLOCK GATES

@@ -1,7 +1,6 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # A level may repair hold to a wider margin here than before routing, to cover what its own

@@ -8,7 +8,6 @@ if {[info commands ::ord::get_db_block] eq "" || [ord::get_db_block] eq "NULL"} 
   if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
   } else {
-    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
   }
 }

@@ -13,7 +13,7 @@ if {[info exists ::env(WIRE_RC_ESTIMATE_SPEF)]} {
 switch $::env(WIRE_RC_CASE) {
   platform {
     source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer $clock_wire_layer
+    set_wire_rc -clock -layer M5                ;# the clock wire of release 1.3
     estimate_parasitics -placement {*}$spef_option
   }
   derived {

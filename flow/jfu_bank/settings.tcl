@@ -40,7 +40,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30                          ;# ps, the tree builder's bound
 set clock_skew_limit 38                        ;# ps, registers and macros around the register mean
-set clock_wire_layer M5                        ;# the platform's default clock wire is far more resistive
 set macro_clock_pin clk
 set macro_clock_advance 25                     ;# ps ahead of the register mean, for hold at the macro inputs
 set macro_clock_candidates 10                  ;# nearest tree nets tried for each SRAM clock gate

@@ -10,7 +10,6 @@ if {[info commands ::ord::get_db_block] eq "" || [ord::get_db_block] eq "NULL"} 
       read_spef -corner $corner [string map [list CORNER $corner] $::env(CLOCK_SPEF)]
     }
   } else {
-    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
   }
 }

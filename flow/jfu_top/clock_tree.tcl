@@ -1,7 +1,6 @@
 source flow/load.tcl
 source flow/jfu_top/clock_lib.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
