@@ -320,6 +320,11 @@ These are the cases that the testbench drives.
    * - Requests to one sub-bank faster than its sustained rate (hot sub-bank)
      - Dispatch waits for credits; no request is lost and the beat behind waits. Sets are
        sustained at one per two cycles, tests at ``QUEUE_DEPTH / 6`` per cycle.
+   * - Sets to a few words of one sub-bank, faster than it writes, so that a set meets its
+       word in the queue (backlog)
+     - The set merges into the queue entry and returns its credit at the next edge. The
+       beats are taken at the rate of the words written, which the specification gives for
+       rounds of A, A, B, C, D (section Credits).
    * - Tests to several sub-banks of one partition in consecutive cycles
      - Each test issues as it arrives, so the results leave one per cycle in the order of
        the tests, four edges after the partition port takes each one.

@@ -330,6 +330,62 @@ The loop is six cycles: a send at edge 3, the partition port at 4, the sub-bank 
 retire at 6 (registered in the sub-bank), the ``crd_return`` port at 7 and the counter at 8,
 so the credit can serve a send at edge 9.
 
+A backlog forms when sets reach one sub-bank faster than it writes. The queue then holds the
+sets that the SRAM has not reached, and a set that meets its word there merges into the
+entry and returns its credit at the next edge, without a write of its own. The rate at the
+ports is then set by the words that must be written. Take merge mode with ``in_valid`` held
+high, every beat carrying one word for the same sub-bank of each partition, and the words of
+that sub-bank repeating in rounds of A, A, B, C, D (four distinct words). The SRAM is then
+busy in every cycle and writes four words a round. Once the backlog has formed, which takes
+fewer than eight rounds, the first beats of consecutive rounds are accepted exactly eight
+edges apart. One round of the sub-bank then runs as below, from an edge at which A issues
+from the queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - SRAM
+     - arriving set
+     - queue after the edge
+   * - 1
+     - read A, issued from the queue
+     - C, queued
+     - B, C
+   * - 2
+     - write A
+     -
+     - B, C
+   * - 3
+     - read B
+     - D, queued
+     - C, D
+   * - 4
+     - write B
+     - A, queued
+     - C, D, A
+   * - 5
+     - read C
+     - A, merged into the queued A
+     - D, A
+   * - 6
+     - write C
+     -
+     - D, A
+   * - 7
+     - read D
+     - B, queued
+     - A, B
+   * - 8
+     - write D
+     -
+     - A, B
+
+A credit retired at an edge serves a send three edges later, and that set issues, merges or
+is queued three edges after the send. The credits retired at edges 1, 3, 5 and 7 therefore
+bring the sets of edges 7, 1, 3 and 5. Edge 5 retires two, and the second waits one cycle,
+because dispatch sends one request a cycle to a partition, so its set arrives at edge 4.
+
 ``idle`` is a registered output that is high when, in the previous cycle, the partition held
 no request in its port register, input registers, queues, issue stage or pending writes, no
 result in a hit register or the result port, and no clear was
