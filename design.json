@@ -46,7 +46,8 @@
       "+test=modes",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=subbanks"
+      "+test=subbanks",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

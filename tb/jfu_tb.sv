@@ -1579,6 +1579,60 @@ module jfu_tb;
       read_back_sweep();
     endtask
 
+    // BACKLOG
+    // Merge words go to one sub-bank of all four partitions in every beat, in rounds of the
+    // words A, A, B, C, D, faster than the sub-bank can write them. The first A of a round
+    // then waits in the queue behind C and D, and the second A must merge into its entry.
+    // Only the rate shows this at the ports: a set queued again instead costs a fifth
+    // write, two more edges a round.
+    localparam int BACKLOG_ROUNDS = 40;
+    localparam int BACKLOG_RAMP = 8;         // rounds left out while the queue forms
+    localparam int BACKLOG_ROUND_EDGES = 8;  // four writes of two cycles
+
+    real             backlog_slowest = 0.0;  // edges per round, slowest sub-bank
+
+    task backlog_subbank(int sub);
+      int order [5] = '{0, 0, 1, 2, 3};
+      int words [4];
+      int rounds;
+      longint span;
+
+      foreach (words[index]) begin
+        int word;
+        do
+          word = random_below(WORDS);
+        while (sweep_touched[sub][word]);
+        sweep_touched[sub][word] = 1'b1;
+        sweep_words[sub].push_back(word);
+        words[index] = word;
+      end
+
+      drain(SWEEP_DRAIN);
+      for (int round = 0; round < BACKLOG_ROUNDS; round++)
+        foreach (order[index])
+          sweep_set(sub, words[order[index]], random_lanes());
+      start_log();
+      flush_input();
+      logging = 1'b0;
+
+      // first beat of round BACKLOG_RAMP to first beat of the last round
+      rounds = BACKLOG_ROUNDS - 1 - BACKLOG_RAMP;
+      span = log_edge[$size(order) * (BACKLOG_ROUNDS - 1)] - log_edge[$size(order) * BACKLOG_RAMP];
+      if (real'(span) / real'(rounds) > backlog_slowest)
+        backlog_slowest = real'(span) / real'(rounds);
+      if (span != longint'(BACKLOG_ROUND_EDGES) * rounds)
+        fail($sformatf("sub-bank %0d backlog: %0d rounds of A A B C D took %0d edges, not %0d",
+                       sub, rounds, span, BACKLOG_ROUND_EDGES * rounds));
+    endtask
+
+    task run_backlog();
+      push_mode(MODE_MERGE);
+      for (int sub = 0; sub < SUBS; sub++)
+        backlog_subbank(sub);
+      $display("FIGURE backlog_round_edges %.2f", backlog_slowest);
+      read_back_sweep();
+    endtask
+
     // RANDOM
     task random_data(int mode_value, logic [63:0] pool [$]);
       int rows;
@@ -1677,6 +1731,7 @@ module jfu_tb;
         "reset": run_reset();
         "random": run_random();
         "subbanks": run_subbanks();
+        "backlog": run_backlog();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
