@@ -324,7 +324,7 @@ These are the cases that the testbench drives.
        word in the queue (backlog)
      - The set merges into the queue entry and returns its credit at the next edge. The
        beats are taken at the rate of the words written, which the specification gives for
-       rounds of A, A, B, C, D (section Credits).
+       rounds of A, A, B, C, D, E (section Credits).
    * - Tests to several sub-banks of one partition in consecutive cycles
      - Each test issues as it arrives, so the results leave one per cycle in the order of
        the tests, four edges after the partition port takes each one.

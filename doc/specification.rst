@@ -335,11 +335,11 @@ sets that the SRAM has not reached, and a set that meets its word there merges i
 entry and returns its credit at the next edge, without a write of its own. The rate at the
 ports is then set by the words that must be written. Take merge mode with ``in_valid`` held
 high, every beat carrying one word for the same sub-bank of each partition, and the words of
-that sub-bank repeating in rounds of A, A, B, C, D (four distinct words). The SRAM is then
-busy in every cycle and writes four words a round. Once the backlog has formed, which takes
-fewer than eight rounds, the first beats of consecutive rounds are accepted exactly eight
-edges apart. One round of the sub-bank then runs as below, from an edge at which A issues
-from the queue.
+that sub-bank repeating in rounds of A, A, B, C, D, E (five distinct words). The SRAM is then
+busy in every cycle and writes five words a round. Once the backlog has formed, which takes
+fewer than eight rounds, the first beats of consecutive rounds are accepted exactly ten edges
+apart. One round of the sub-bank then runs as below, from an edge at which A issues from the
+queue.
 
 .. list-table::
    :header-rows: 1
@@ -362,29 +362,39 @@ from the queue.
      - C, D
    * - 4
      - write B
-     - A, queued
-     - C, D, A
+     - E, queued
+     - C, D, E
    * - 5
      - read C
-     - A, merged into the queued A
-     - D, A
+     - A, queued
+     - D, E, A
    * - 6
      - write C
      -
-     - D, A
+     - D, E, A
    * - 7
      - read D
-     - B, queued
-     - A, B
+     - A, merged into the queued A
+     - E, A
    * - 8
      - write D
+     -
+     - E, A
+   * - 9
+     - read E
+     - B, queued
+     - A, B
+   * - 10
+     - write E
      -
      - A, B
 
 A credit retired at an edge serves a send three edges later, and that set issues, merges or
-is queued three edges after the send. The credits retired at edges 1, 3, 5 and 7 therefore
-bring the sets of edges 7, 1, 3 and 5. Edge 5 retires two, and the second waits one cycle,
-because dispatch sends one request a cycle to a partition, so its set arrives at edge 4.
+is queued three edges after the send. The credits retired at edges 1, 3, 5, 7 and 9 therefore
+bring the sets of edges 7, 9, 1, 3 and 5. Edge 7 retires two, and the second waits one cycle,
+because dispatch sends one request a cycle to a partition, so its set arrives at edge 4. Each
+round queues five sets, so the entry that takes the merge moves on by five of the six entries
+a round, and every entry takes it once in six rounds.
 
 ``idle`` is a registered output that is high when, in the previous cycle, the partition held
 no request in its port register, input registers, queues, issue stage or pending writes, no

@@ -1581,19 +1581,19 @@ module jfu_tb;
 
     // BACKLOG
     // Merge words go to one sub-bank of all four partitions in every beat, in rounds of the
-    // words A, A, B, C, D, faster than the sub-bank can write them. The first A of a round
-    // then waits in the queue behind C and D, and the second A must merge into its entry.
-    // Only the rate shows this at the ports: a set queued again instead costs a fifth
-    // write, two more edges a round.
+    // words A, A, B, C, D, E, faster than the sub-bank can write them. The first A of a round
+    // then waits in the queue behind D and E, and the second A must merge into its entry.
+    // Only the rate shows this at the ports: a set queued again instead costs a sixth write,
+    // two more edges a round. Five enqueues a round move the merge through all six entries.
     localparam int BACKLOG_ROUNDS = 40;
     localparam int BACKLOG_RAMP = 8;         // rounds left out while the queue forms
-    localparam int BACKLOG_ROUND_EDGES = 8;  // four writes of two cycles
+    localparam int BACKLOG_ROUND_EDGES = 10; // five writes of two cycles
 
     real             backlog_slowest = 0.0;  // edges per round, slowest sub-bank
 
     task backlog_subbank(int sub);
-      int order [5] = '{0, 0, 1, 2, 3};
-      int words [4];
+      int order [6] = '{0, 0, 1, 2, 3, 4};
+      int words [5];
       int rounds;
       longint span;
 
@@ -1621,7 +1621,7 @@ module jfu_tb;
       if (real'(span) / real'(rounds) > backlog_slowest)
         backlog_slowest = real'(span) / real'(rounds);
       if (span != longint'(BACKLOG_ROUND_EDGES) * rounds)
-        fail($sformatf("sub-bank %0d backlog: %0d rounds of A A B C D took %0d edges, not %0d",
+        fail($sformatf("sub-bank %0d backlog: %0d rounds of A A B C D E took %0d edges, not %0d",
                        sub, rounds, span, BACKLOG_ROUND_EDGES * rounds));
     endtask
 
