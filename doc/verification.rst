@@ -157,6 +157,16 @@ request in eight cycles. We call these spread beats.
      - Every probe. A bit at zero in the model is probed alone, so a bit set in error
        hits, and bits at one are probed eight at a time, so a lost bit makes its probe
        miss. ``subbank_words_read_back`` is printed.
+   * - ``backlog``
+     - Merge words into one sub-bank of all four partitions at once, for each sub-bank in
+       turn, in 40 rounds of five fresh words A, A, B, C, D, E with ``in_valid`` high. The
+       sub-bank cannot write as fast as the credits send, so a backlog forms, and the first
+       A of each round waits in the queue behind D and E while the second A merges into its
+       entry. Five sets are queued a round, so the merge visits all six entries in turn.
+       Then every bit of the 160 words is probed, as in ``subbanks``.
+     - From round 8 to round 39 the first beats of consecutive rounds must be accepted
+       exactly ten edges apart, as the specification gives (section Credits), and every
+       probe must match. ``backlog_round_edges`` is the slowest sub-bank's figure.
 
 Every run also prints ``FIGURE cycles``.
 
@@ -245,6 +255,11 @@ Review coverage
    * - S5
      - ``reset``
      - A one-edge reset pulse in probe traffic, and a reset with words stored.
+   * - H3
+     - ``backlog``
+     - A set backlog at every sub-bank whose sets merge into queue entries, with the exact
+       round rate of the specification. A set queued a second time costs a sixth write
+       and moves the rounds to twelve edges apart.
 
 The partitions place their SRAMs by instance name from west to east in facing pairs, so the
 mirrored SRAM of each pair has its pins on its east side. In every placement sub-bank 0 is
@@ -310,14 +325,21 @@ threads and is not counted.
      - 6,757
      - 0.71
      - 1,120 words read back
+   * - ``backlog`` (release 1.4)
+     - pass
+     - 3,995
+     - 0.48
+     - 10.00 edges a round in every sub-bank
 
-All eight runs take 4.3 s together on a shared machine, against the 40 s allowed. ``random``
-also passed with seeds 1 to 40, ``subbanks`` with seeds 1 to 8, and the other runs with seeds
-2 to 5. All runs pass in four states, and from three random starts of every register and
-memory with the RTL assertions on. The assertions arm only once their unit's reset has been
-low for eight edges, which power-up values cannot fake. The top's sign-off gate simulation
-runs every run on its synthesized and routed netlists from three random starts and from all
-ones. The partition's own sign-off runs its partition testbench instead (see below).
+All eight runs take 4.3 s together on a shared machine, against the 40 s allowed. The
+``backlog`` row of release 1.4 comes from ``make bench``, in which all nine runs took 5.1 s
+on a loaded machine. ``random`` also passed with seeds 1 to 40, ``subbanks`` with seeds 1 to
+8, and the other runs, ``backlog`` included, with seeds 2 to 5. All runs pass in four
+states, and from three random starts of every register and memory with the RTL assertions
+on. The assertions arm only once their unit's reset has been low for eight edges, which
+power-up values cannot fake. The top's sign-off gate simulation runs every run on its
+synthesized and routed netlists from three random starts and from all ones. The
+partition's own sign-off runs its partition testbench instead (see below).
 
 Checks seen failing
 -------------------
@@ -353,7 +375,11 @@ it.
 
 The mutants of the sign-off check below each sit in one instance, most of them in one of the
 32 sub-banks. They survived the bench until ``subbanks`` was added and the stalled batches of
-``limits`` were made longer than one group.
+``limits`` were made longer than one group, and the last two until ``backlog`` was added in
+release 1.4. Those two are kept as patches in ``tests/cases`` (``queue_merge_uncounted.patch``
+and ``queue_match_lost.patch``), each in its own instance, and ``make bench-backlog-negative``
+runs ``backlog`` on each with the RTL assertions off, as the sign-off check runs its mutants.
+The assertions would otherwise stop the run first, since the queue then holds one word twice.
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +410,11 @@ The mutants of the sign-off check below each sit in one instance, most of them i
      - ``subbanks``, watchdog
    * - ``out_row`` group count stepped while the output register holds its word
      - ``limits``, word mismatch
+   * - ``|match_entry`` stuck at 0 in ``merged`` (``u_bank3``, sub-bank 2)
+     - ``backlog``, 31 rounds took 372 edges, not 310
+   * - ``arrival_set`` stuck at 0 in the match of queue entry 2 (``u_bank0``, sub-bank 4)
+     - ``backlog``, 31 rounds took 372 edges, not 310, and the same with the match lost in
+       any one of the six entries
 
 Mutants and coverage
 --------------------
@@ -412,11 +443,19 @@ which release 1.1 removed. One survivor remains in each draw:
        so it is queued again and its credit comes back later. It was not run on the partition
        bench.
 
+Release 1.4 adds ``backlog``, which keeps a set backlog in every sub-bank and holds the round
+rate that the specification gives for it (section Credits). With the nine runs the same two
+draws give 30 of 30 and 20 of 20, and ``backlog`` catches both former survivors. The mutant of
+the control draw loses the match of queue entry 2 alone, so the rounds queue five sets each
+and move the merge through all six entries. The partition bench fails that mutant in its
+``merges`` run only, by its exact credit check (run record Unit bench backlog run).
+
 Coverage over all runs in ``release_1_1`` is 99.7% of the lines and 99.6% of the branches of
 ``jfu_top``, against bars of 90%, as in 1.0. The partition's coverage in its own sign-off
 comes from the partition testbench and is 100% of lines and branches. The arm not reached at
 the top is the default arm of the control state machine, which only an unused state code
-enters. No exclusion is needed.
+enters. No exclusion is needed. With ``backlog`` in release 1.4 the figures are unchanged, 758
+of 760 lines and 270 of 271 branches.
 
 Limits of the bench
 -------------------
