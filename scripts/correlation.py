@@ -175,8 +175,8 @@ def main():
                 lines.append(f"{title:<20} {name:<22} {count:>9} {median:>10} {largest:>10} {above:>9}")
         median, largest, above, count = summary(every)
         lines.append(f"{title:<20} {'all':<22} {count:>9} {median:>10} {largest:>10} {above:>9}")
-        if float(largest) > args.limit_ps:
-            missed.append(f"{title} {largest} ps")
+        if max(abs(value) for value in every) > args.limit_ps:
+            missed.append(f"{title} {max(abs(value) for value in every):.3f} ps")
         lines.append("")
 
     verdict = (f"CORRELATION PASS: within {args.limit_cap:.1f}% and {args.limit_ps:.1f} ps" if not missed
