@@ -429,6 +429,15 @@ equal, byte for byte, those that the top was laid out and signed off with (hand-
 kit has one set of extraction rules, so the three SPEF files of a level are one extraction
 under three names.
 
+From release 1.4 that extraction is sign-off's own. The flow's final stage writes the routed
+DEF and extracts it with OpenROAD's ``extract_parasitics``, the kit's ``rcx_patterns.rules``
+(model 0) and the kit's via resistances (V1 to V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8
+and V9 6.3), with the extractor's default coupling threshold of 0.1 fF, as sign-off's parasitics
+step does (flow/extract.tcl). The SPEF equals sign-off's byte for byte apart from its header
+(runs/correlation.rst). The timing views were written from it, one corner per session. Up to
+release 1.3 the SPEF came from the layout tool's own extractor, which read about 10% more wire
+capacitance than sign-off's.
+
 The constraints are the project's files with everything they source taken in, the mean clock
 arrival resolved to one register clock pin of the routed tree, and ``set_propagated_clock`` at
 the end. In the functional mode that pin is the one the project's file picks. In shift it is
