@@ -291,25 +291,86 @@ Both clock checks passed. The partition's functional setup margin at the tree st
 Integration
 -----------
 
-The branch changes flow/load.tcl alone: it sources flow/LEVEL/wire_rc.tcl after the platform's
-setRC.tcl, so that the platform keeps the layers and vias that the file does not set. The
-Makefile's stage stamps read every flow/LEVEL/*.tcl, so the stages run again when a file
-changes. We would also change:
+flow/load.tcl sources flow/LEVEL/wire_rc.tcl after the platform's setRC.tcl, so that the
+platform keeps the layers and vias that the file does not set. The stages after placement and
+both clock reports no longer set the clock wire to M5, and the top's tree takes a drift of
+-2.4 ps at SS and -1.7 ps at FF, the mean rise from the fitted estimate to the routed level on
+the 1.3 tree above, in place of the 12 and 8 ps of 1.3. The final clock check stays.
+flow/jfu_top/bank_views.tcl still sources setRC.tcl, which only a placed partition without
+extraction would use.
 
-* Remove ``set_wire_rc -clock -layer $clock_wire_layer`` from flow/clock_tree.tcl,
-  flow/jfu_top/clock_tree.tcl, flow/global_route.tcl, flow/eco.tcl, scripts/clock_report.tcl
-  and flow/jfu_top/clock_report.tcl, and ``clock_wire_layer`` from both settings.tcl. The line
-  overrides the fitted clock value. In the layout tool it changes no estimate, because clock
-  trunks follow the clock layers and leaf clock nets the signal wire (tools/README.rst), but
-  OpenROAD itself would price every clock net with M5's values.
-* Set ``clock_level_drift {slow -2.4 fast -1.7}`` in flow/jfu_top/settings.tcl, the mean of
-  routed less estimated partition level over the four partitions on the 1.3 tree with the
-  fitted values (spread 0.5 ps at SS, 0.4 ps at FF). The final clock check stays as it is.
-* flow/jfu_top/bank_views.tcl sources setRC.tcl for the partition views. It reads the
-  partition's extraction in the release flow, and only a placed partition (``BANK_SPEF`` empty)
-  is estimated there, so it could source flow/jfu_bank/wire_rc.tcl too.
-* Once the flow extracts as sign-off does, ``make wire-rc WIRE_RC_BUILD=...`` on the 1.4
-  layouts fits the files again, and ``make wire-rc-compare`` gives the drift that remains.
+On the 1.4 layouts
+------------------
+
+``make wire-rc-compare WIRE_RC_BUILD=<the build of run release_1_4>`` compares the tree stage
+of the 1.4 layouts, built with the fitted values, with their routed layouts under sign-off's
+extraction. The platform column prices the same 1.4 tree-stage databases with the platform's
+values, for comparison.
+
+.. list-table:: Largest difference, tree-stage estimate less routed, 1.4 layouts, ps
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - platform
+     - fitted (as built)
+   * - partition SRAM clock arrival (8 SRAMs)
+     - SS
+     - 23.2
+     - 15.5
+   * -
+     - FF
+     - 14.5
+     - 9.0
+   * - partition SRAM offset from the register mean
+     - SS
+     - 7.8
+     - 6.3
+   * -
+     - FF
+     - 5.1
+     - 4.5
+   * - top FIFO SRAM clock arrival (2 SRAMs)
+     - SS
+     - 31.7
+     - 15.1
+   * -
+     - FF
+     - 18.4
+     - 9.6
+   * - top FIFO SRAM offset from the register mean
+     - SS
+     - 7.7
+     - 8.2
+   * -
+     - FF
+     - 7.0
+     - 7.4
+   * - partition clock level at the top (4 partitions)
+     - SS
+     - 14.8
+     - 2.3
+   * -
+     - FF
+     - 8.0
+     - 1.4
+
+At the end of the 1.4 tree stage the four partition levels were estimated at -5.9, -5.1, +1.3
+and +2.6 ps (SS) and +1.1, +1.6, +4.8 and +5.8 ps (FF); routed they are -3.6, -3.7, +3.5 and
++3.7 ps and +2.5, +2.9, +6.1 and +6.8 ps, inside the window of -32 to +9 ps. The level rose
+from the estimate by 1.1 to 2.3 ps at SS and 1.0 to 1.4 ps at FF, where the drift taken from
+the 1.3 tree (-2.4 and -1.7 ps) expected it to fall, so the tree's prediction was off by up to
+4.7 ps (SS) and 3.1 ps (FF), against the 12 and 8 ps allowed in 1.3. The drift setting was
+not changed after this layout, since a change moves the layout and there was no time left for
+another release run; the next layout can take +1.8 ps (SS) and +1.3 ps (FF), the mean rise
+measured here. The SRAM offsets from the register mean are still off by up to 6.3 ps in the
+partition and 8.2 ps at the top, for the causes listed under What remains.
+
+The partition's functional setup margin at SS after the tree fell from +126 ps in 1.3 to
++38 ps, and +53 ps at sign-off (1.3: +119 ps). The worst path, from ``arrival_word`` to a queue
+entry's clock gate enable, carries smaller cells than in 1.3 (an ``INVx1`` of 12 loads where
+1.3 had an ``INVx2``): placement repaired on lower, closer estimates and sized less. The paths
+were not compared one by one beyond that.
 
 Commands
 --------
@@ -330,8 +391,7 @@ partition views and clock report.
 Not run
 -------
 
-* No tree built with the fitted values was routed or signed off, so the drift above rests on
-  the 1.3 tree.
+* The files were not fitted again to the 1.4 layouts; they stay those of the 1.3 fit.
 * The global-route estimate, which takes the layer and via values, was not compared with the
   routed layouts. Only the placement estimate was.
 * The fit and the comparison use sign-off's extraction alone. The flow's own extraction of

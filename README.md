@@ -15,53 +15,28 @@ meeting case are in [doc/interface.rst](doc/interface.rst), the notes for chip i
 are in [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-## Status: release 1.3
+## Status: release 1.4
 
-Release 1.3 recovers power at the 800 ps (1.25 GHz) grade of release 1.2, with the function,
-ports, outline, pin edges and period unchanged. Every one of the 34 SRAMs now sits behind a
-clock gate of its own in the SRAM wrapper, enabled from registers only, so that its clock
-runs only in cycles in which it may be accessed, and three register groups of the top's
-control and packer got clock gates. The unit's workload power fell from 260.9 mW to 166.9 mW
-and a partition's from 57.88 mW to 36.47 mW. Both levels are signed off, and every target of
-1.2 is kept except the DRC window coverage of sign-off's draws, which is unmet at both levels
-(below). The previous
-release is 1.2 at commit 2f76630 (tag `v1.2`), which still builds from its own checkout. The
-record of this release is [runs/release_1_3.rst](runs/release_1_3.rst), and the power
-breakdown before and after, with the trials that decided the changes, is in
-[runs/power_recovery.rst](runs/power_recovery.rst).
+Release 1.4 readies the hand-off of release 1.3 at the same 800 ps (1.25 GHz) grade, with the
+function, ports, outline, pin edges and period unchanged. The layout flow now reads a routed
+layout as sign-off does: it extracts the routed DEF with sign-off's extractor and settings,
+picks the port reference registers on the extracted wires and per corner, and times routed
+wires without its own term for gate inputs that switch together. On the same database its
+wire capacitance equals sign-off's and the slack of sign-off's 200 worst endpoints agrees to
+about 1 ps ([runs/correlation.rst](runs/correlation.rst)). The ECO stage's hold margins are back at
+the repair margins plus 1 ps, and a project check fails the release when sign-off's hold lies
+under a repair margin. The estimates before routing take wire values fitted to this design's
+routed layouts ([runs/wire_rc.rst](runs/wire_rc.rst)), and the unit bench gained a backlog run
+that catches the two queue-merge mutants that survived in 1.3
+([runs/unit_bench_backlog.rst](runs/unit_bench_backlog.rst)). The record of this release is
+[runs/release_1_4.rst](runs/release_1_4.rst).
 
-Tag `v1.3` marks the commit that adds this record; its RTL, constraints, flow and sign-off
-configuration are those of commit a72b1d9. Run `release_1_3` took a clean checkout of a72b1d9
-with an empty `build/` and ran the one release command:
+{{RELEASE_RUN}}
 
-    make -k -j 4 release SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_THREADS=6
-
-It built both levels to GDS with their ECO stage, ran the whole sign-off of each with the
-record, then the release runs against that record, flat timing, the project checks and the
-hand-off. The sign-off verdicts:
-
-    make signoff (the whole runs, with the record):
-    SIGNOFF PASS jfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS jfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    release runs:
-    SIGNOFF PASS jfu_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS jfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-Flat timing across both levels with extracted parasitics closed in both modes at SS and FF,
-and `make handoff` wrote and checked the views of both levels. Every project check passed but
-one: the new `check-sram-gates` ran at the start of the command, before either layout
-existed, and failed on a missing database, so the command ended with make's error 2. A
-missing order in the Makefile was the cause (fixed in ff35f59); run alone on the same build
-afterwards, the check passed on both levels. The partition's whole run counts 29 checks
-against 28 in 1.2, since its two planted SRAM-gate faults now give the `faults` check
-something to judge. Nothing stands in [signoff/pending](signoff/pending).
-
-How sign-off counts the SRAMs' power matters for reading the figures. It adds the
-requirements' full-rate figure, 3.34 mW at 1.25 GHz, to every SRAM whatever the SRAM does,
-and adds what the kit's typical view gives on the workload, in which every clock edge at the
-macro costs about 1.35 pJ whether the SRAM is enabled or not. Both are estimates. This
-release moves only the second: a partition SRAM's share fell from 3.50 to 0.83 mW, while the
-first stays a floor of 113.6 mW for the unit.
+The previous release is 1.3, tag `v1.3` at commit ff06b9d, whose RTL, constraints, flow and
+sign-off configuration are those of commit a72b1d9 (run `release_1_3`,
+[runs/release_1_3.rst](runs/release_1_3.rst)); it still builds from its own checkout. Tags
+`v1.2` (2f76630), `v1.1` (312f5f4) and `v1.0` (9025c6c) mark the earlier releases.
 
 Known costs and limits, each described in the documents:
 
@@ -79,13 +54,24 @@ Known costs and limits, each described in the documents:
   partition to that contract, and `make bank-contract-negative` shows each excluded order
   tripping them. A later change to dispatch that sends another order needs a new partition
   (design review, case S6).
-- The flow's own extraction reads about 9.5% more wire capacitance than sign-off's, so hold
-  at sign-off lies up to 3 ps under the flow's figure. The ECO stage repairs hold to the
-  repair margin plus 3 ps (runs/power_recovery.rst, section Hold margins at sign-off).
+- The flow and sign-off still differ by up to about 1 ps on a few endpoints of the routed
+  layouts: the layout tool's timer takes 9% less effective load on each partition SRAM's
+  clock net (up to 0.9 ps of hold at the SRAM data inputs, and 1.002 ps of setup on the 1.4
+  partition), and where several registers lie within hundredths of a picosecond of the mean
+  clock arrival the two timers can pick different port reference registers (the top's input
+  ports read 0.97 ps above sign-off on the 1.4 layout). The ECO stage's 1 ps above the repair
+  margin covers both, and `make check-hold-margin` holds sign-off's result to the repair
+  margin ([runs/correlation.rst](runs/correlation.rst)).
 - The clock-level window between a partition's registers and the top's (-32 to +9 ps) is met
   with an allowance for the rise of that offset from the tree's estimate to the routed layout
-  (12 ps at SS, 8 ps at FF), taken from the trials; a larger rise would show in the flow's
-  final clock check and in `make check-clock-levels`.
+  of -2.4 ps at SS and -1.7 ps at FF, the mean rise with the fitted wire values on the 1.3
+  layouts. On the 1.4 layout the routed offsets lay within 3.8 ps (SS) and 2.0 ps (FF) of the
+  estimate ([runs/wire_rc.rst](runs/wire_rc.rst)); a larger rise would show in the flow's final clock
+  check and in `make check-clock-levels`.
+- With estimates fitted to the routed layouts, placement and the tree stage repair less than
+  with the platform's values, which read 16% more wire capacitance at the top: setup at SS is
+  met with {{SETUP_MARGINS}} where 1.3 had +119.1 and +63.4 ps, and the hold cells fell
+  ([runs/release_1_4.rst](runs/release_1_4.rst)).
 - The queue of each sub-bank keeps six entries for six credits, although the present credit
   loop leaves at most three sets waiting (protocol models, section Results). Fewer entries
   than credits would need a proof of the loop's timing, and were not tried.
@@ -97,9 +83,9 @@ Known costs and limits, each described in the documents:
 - The locked size limit of sign-off is twice each level's estimate (46,000 and 32,000
   synthesized cells), as a ceiling for synthesis settings; the project's own target check
   holds the placed cells to the plan.
-- The top bench leaves one mutant alive in each draw, both a lost merge into a queue entry of
-  one sub-bank, whose only effect at the ports is a later credit; the partition bench catches
-  the first.
+- The unit bench's backlog run checks the rate of a set backlog at one sub-bank, which the
+  specification states exactly for one pattern of words (section Credits); other backlog
+  patterns are checked only through the partition bench's exact credit check.
 - Release 1.0's views are likely to hold an M4 spacing fault next to sub-bank 6's SRAM pins,
   where no DRC window looked; 1.1 fixed its cause and 1.1 to 1.3 replace those views
   ([runs/closure_1_1.rst](runs/closure_1_1.rst), doc/integration.rst).
@@ -166,6 +152,9 @@ Other targets:
 | `make jfu_bank-paths`, `make jfu_top-paths` | the worst setup path groups of a saved stage by launching and capturing unit (`PATHS_STAGE`) |
 | `make checks` | scan shift, control outputs after reset, targets, cells by unit, clock across levels, sub-bank distances, latency on the netlists |
 | `make hold-classes` | the hold cells of both routed levels by the class of path they serve |
+| `make correlation` | the flow's extraction and timer against sign-off's run on each routed level: wire capacitance and the slack of sign-off's 200 worst endpoints by path class, within 1% and 1 ps |
+| `make check-hold-margin` | sign-off's worst hold at FF in both modes against each level's repair margin (part of `make release` and `make signoff`) |
+| `make wire-rc`, `make wire-rc-compare` | the wire values of the estimates fitted to a routed build and sign-off's extraction of it (`WIRE_RC_BUILD`), and the estimate against the routed layout before and after |
 | `make check-sram-gates` | every SRAM clock pin of both routed levels is driven by a clock gate of its own (part of `make checks`) |
 | `make clock-gating-coverage` | flops behind a clock gate per level and unit, and the clock, gate and flop power from sign-off's power table |
 | `make flat-timing` | flat timing across both levels at SS and FF in both modes |
