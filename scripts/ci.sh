@@ -26,7 +26,7 @@ bank_job=$!
 
 run_step flow_bank make ci-bank
 run_step early_top make ci-top
-run_step bench_starts make bench-starts bench-starts-negative bank-bench-starts
+run_step bench_starts make bench-starts bench-starts-negative bank-bench-starts bench-backlog-negative
 run_step bank_contract make bank-contract-negative
 run_step period make check-period check-period-negative
 
