@@ -142,9 +142,9 @@ extraction now reproduces byte for byte).
 On the 1.4 layouts
 ------------------
 
-The same comparison on the layouts of this release (the layouts of run ``release_1_4``: its GDS
-and DEF files equal those compared here record for record), with sign-off's timing check
-(``signoff run --only slack,electrical``) of each level:
+The same comparison on the layouts of run ``release_1_4``, ``make correlation`` in that run's
+build against its whole sign-off runs (the trial layout before the run, whose DEF and GDS files
+equal the release's, gave the same tables with sign-off's timing check alone):
 
 .. list-table:: The 1.4 layouts, largest difference (ps)
    :header-rows: 1

@@ -9,20 +9,21 @@ jfu_bank,bench_build_requests_per_cycle,1
 jfu_bank,bench_cycles,7166
 jfu_bank,bench_merge_requests_per_cycle,1
 jfu_bank,bench_probe_requests_per_cycle,1
-jfu_bank,cell_area_um2,3126.83
+jfu_bank,cell_area_um2,3097.8
 jfu_bank,core_area_um2,16343.1
 jfu_bank,die_area_um2,16929
 jfu_bank,excepted_endpoints,0
 jfu_bank,exceptions,2
-jfu_bank,hold_slack_ns,0.006743
+jfu_bank,hold_slack_ns,0.006581
 jfu_bank,period_ns,0.8
-jfu_bank,power_mw,36.4663
-jfu_bank,setup_slack_ns,0.119111
+jfu_bank,power_mw,36.4127
+jfu_bank,setup_slack_ns,0.053012
 jfu_bank,synth_cells,13928
 jfu_bank,timed_endpoints,22132
-jfu_bank,wire_length_um,152237
+jfu_bank,wire_length_um,152260
 jfu_top,bench_activity_end_ns,5729.6
 jfu_top,bench_activity_start_ns,234.4
+jfu_top,bench_backlog_round_edges,10
 jfu_top,bench_build_keys_per_cycle,4
 jfu_top,bench_cycles,7239
 jfu_top,bench_hot_subbank_sets_per_cycle,0.5
@@ -40,15 +41,15 @@ jfu_top,bench_reset_to_ready_cycles,283
 jfu_top,bench_short_batch_keys_per_cycle,4
 jfu_top,bench_stalled_words_held,260
 jfu_top,bench_subbank_words_read_back,1120
-jfu_top,cell_area_um2,4346.92
+jfu_top,cell_area_um2,4321.7
 jfu_top,core_area_um2,17663.2
 jfu_top,die_area_um2,89434
 jfu_top,excepted_endpoints,0
 jfu_top,exceptions,2
-jfu_top,hold_slack_ns,0.004299
+jfu_top,hold_slack_ns,0.004039
 jfu_top,period_ns,0.8
-jfu_top,power_mw,166.923
-jfu_top,setup_slack_ns,0.063413
-jfu_top,synth_cells,23918
+jfu_top,power_mw,166.698
+jfu_top,setup_slack_ns,0.026071
+jfu_top,synth_cells,23919
 jfu_top,timed_endpoints,21084
-jfu_top,wire_length_um,267848
+jfu_top,wire_length_um,263107
