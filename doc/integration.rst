@@ -11,29 +11,29 @@ function is in :doc:`specification` and the ports are in :doc:`interface`.
 We give here what the chip needs to place, supply, clock, time and test a copy. Sizes, pins,
 budgets and contracts are design values. Figures measured on the layout come from these runs:
 
-* ``release_1_3`` built both levels to GDS at 800 ps from a clean checkout of release 1.3
+* ``release_1_4`` built both levels to GDS at 800 ps from a clean checkout of release 1.4
   with one command (``make -k -j 4 release SIGNOFF_FLAGS=--record``), and ran sign-off on
   each, the release runs, flat timing across both levels, the project checks and the
-  hand-off on those layouts (runs/release_1_3.rst).
+  hand-off on those layouts (runs/release_1_4.rst).
 * The hand-off run is the ``make handoff`` step of that command, on its routed databases.
 
-Release 1.3 is the same unit at the same grade as release 1.2, 800 ps (1.25 GHz), with less
-power: every SRAM is clocked through a clock gate of its own, which opens only in cycles in
-which the SRAM may be accessed. The function, the ports, the abstract, the pin edges and the
-partition port budgets are those of release 1.2. Only the figures measured on the layout
-changed, the power most of all.
+Release 1.4 is the same unit at the same grade as release 1.3, 800 ps (1.25 GHz). The function,
+the ports, the abstract, the pin edges and the partition port budgets are those of release 1.3.
+The layout flow now extracts and times the routed layouts as sign-off does, and the layouts
+were rebuilt with it, so the figures measured on the layout changed: setup is met with less
+margin (+53.0 ps partition, +26.1 ps top, +26.4 ps flat), hold at FF meets the repair margins
+(+6.58 and +4.04 ps against 6 and 3 ps), and the partitions' clock levels lie -9.0 to -0.5 ps
+(SS) and -0.2 to +4.5 ps (FF) from the top register mean in flat timing.
 
-Sign-off in ``release_1_3`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 29 checks passed,
+Sign-off in ``release_1_4`` ended ``SIGNOFF PASS`` for ``jfu_bank``, with 29 checks passed,
 and the partition's release run on the same layout also ended ``SIGNOFF PASS``, with 30.
 The top ended ``SIGNOFF PASS`` as well, with 29 checks passed, and its release run ended
 ``SIGNOFF PASS`` with 30.
 
 Flat timing met setup and hold in both modes at SS and FF, and every project check passed
-(:doc:`checks`). Sign-off's DRC checks a draw of 10 um windows on each run; further draws on
-these layouts covered 49.4% of the partition's windows, and the project's own check with the
-flow's deck covered its other windows. The top had three draws, 35.1% of its windows;
-the rest of the top was not checked for DRC in this release.
-No draw held a marker of a judged rule (runs/drc_coverage_1_3.rst).
+(:doc:`checks`). Every 10 um window of both GDS files was checked for DRC, by sign-off's draws
+or by the project's own check with the flow's deck, with the latch-up rule judged on clips with
+its full context (runs/drc_coverage_1_4.rst).
 
 Views of earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,7 +167,7 @@ with a ``BUFx4_ASAP7_75t_L`` driving the clock pin, 25 ps of setup and 8 ps of h
 uncertainty.
 
 The figures count from the clock pin to the top registers, from the top's clock report of
-``release_1_3``:
+``release_1_4``:
 
 .. list-table::
    :header-rows: 1
@@ -176,14 +176,14 @@ The figures count from the clock pin to the top registers, from the top's clock 
      - SS
      - FF
    * - insertion, least / mean / most (ps)
-     - 382.3 / 389.7 / 402.2
-     - 218.7 / 225.4 / 231.6
+     - 388.3 / 394.0 / 403.6
+     - 223.1 / 230.8 / 239.9
    * - skew of the top registers (ps)
-     - 19.9
-     - 13.0
+     - 15.3
+     - 16.8
    * - partition register mean after the top mean (ps)
-     - -10.0 to -9.9
-     - 0.0 to +0.1
+     - -3.7 to +3.7
+     - +2.5 to +6.8
 
 From release 1.3 every SRAM, the 32 of the partitions and the two of the FIFO, is clocked
 through a clock gate of its own, which opens only in cycles in which that SRAM may be
@@ -191,11 +191,12 @@ accessed. The gates change nothing at the ports of either level: a partition's c
 its timing views and its port budgets are as before, and ``scan_en`` high opens the SRAM
 gates as it opens every other gate.
 
-Sign-off of the top in ``release_1_3`` read a latency of 389.9 ps at SS and 226.4 ps at FF
-and a skew of 20.8 ps. The timing views carry the spread of the tree on the clock pin as
+Sign-off of the top in ``release_1_4`` read a latency of 394.2 ps at SS and 230.9 ps at FF
+and a skew of 16.8 ps. The timing views carry the spread of the tree on the clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, and a chip tree builder can read them
 to balance a copy against its own sinks. The top's views of ``release_1_3`` were written and
-checked by the hand-off; the tree figures in them were not read out separately.
+checked by the hand-off, as were those of ``release_1_4``; the tree figures in them were not
+read out separately.
 
 Reset
 -----
@@ -304,7 +305,9 @@ with the netlist, build/handoff/checks/jfu_top/work_CORNER/model.txt):
      - 428.8 / 621.4
      - 245.4 / 347.6
 
-The views of release 1.0 and 1.1 do not hold for the 1.2 layout.
+The views of release 1.0 and 1.1 do not hold for the 1.2 layout. The views of releases 1.3 and
+1.4 were written and checked by the hand-off of their release runs, and their port figures were
+not read out into this table, so it gives those of 1.2.
 
 The hold figures of these views are large because the insertion delay of the unit lies inside
 them. A chip that clocks its launching registers near the unit's mean arrival sees the budgets
@@ -363,17 +366,17 @@ Power
      - value
      - run
    * - whole unit, workload at the typical corner, 800 ps
-     - 166.9 mW (260.9 mW in release 1.2)
-     - ``release_1_3``
+     - 166.7 mW (166.9 mW in release 1.3, 260.9 mW in release 1.2)
+     - ``release_1_4``
    * - four partitions and the two FIFO SRAMs
-     - 152.8 mW
-     - ``release_1_3``
+     - 152.6 mW
+     - ``release_1_4``
    * - clock, registers and other logic of the top
-     - 2.8, 5.6 and 5.7 mW
-     - ``release_1_3``
+     - 2.7, 5.8 and 5.6 mW
+     - ``release_1_4``
    * - one partition
-     - 36.47 mW, of which 33.36 mW in its eight SRAMs
-     - ``release_1_3``
+     - 36.41 mW, of which 33.36 mW in its eight SRAMs
+     - ``release_1_4``
 
 The workload is the testbench's ``workload`` run, which builds, merges and probes at four keys
 or words per cycle. Sign-off counts each partition at the figure of its own run, and each

@@ -17,7 +17,14 @@ release command:
 
    make -k -j 4 release SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_THREADS=6
 
-{{COMMAND}}
+The command started at 23:39 and ended at 01:59 (2 h 20 min) with exit status 0. Both layouts
+were finished, GDS included, about 15 minutes after the start, and the rest was sign-off. Tag
+``v1.4`` marks commit 095f240; the commits after it add this record, the DRC record and the
+reports of the own DRC check, and change no layout input.
+
+A first start of the same command at 23:20, from commit 6ab14da (the same flow), was stopped by
+a termination signal sent by mistake to its top clock-tree stage and was discarded; the run
+above started again from an empty ``build/``.
 
 What changed
 ------------
@@ -59,9 +66,23 @@ Verdicts
    SIGNOFF PASS jfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    release runs:
    SIGNOFF PASS jfu_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-   {{TOP_RELEASE}}
+   SIGNOFF PASS jfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-{{AFTER_VERDICTS}}
+Flat timing passed in both modes at SS and FF, every project check of ``make checks`` passed,
+``make check-hold-margin`` passed (below), and the hand-off wrote the views of both levels and
+passed its own checks on them:
+
+.. code-block:: text
+
+   jfu_bank func hold at FF +6.58 ps, repair margin 6 ps: met (build/signoff/jfu_bank_release)
+   jfu_bank shift hold at FF +6.58 ps, repair margin 6 ps: met (build/signoff/jfu_bank_release)
+   jfu_top func hold at FF +4.04 ps, repair margin 3 ps: met (build/signoff/jfu_top_release)
+   jfu_top shift hold at FF +4.04 ps, repair margin 3 ps: met (build/signoff/jfu_top_release)
+   HOLD MARGIN PASS
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed its seven steps on commit 088be65,
+in 18.9 min beside the release command's sign-off (load about 20 on 15 cores); the commits
+after it change records, documents and the DRC scripts, none on the CI path.
 
 1.3 against 1.4
 ---------------
@@ -272,4 +293,14 @@ The tree stage's estimate of each partition's clock level against the routed lev
 Not checked
 -----------
 
-{{NOT_CHECKED}}
+* Sign-off's draws alone covered {{DRC_DRAWS}}, under the 90% and half asked; the own check took
+  every other window (above).
+* The correlation misses the 1 ps by 0.002 ps on the partition's setup at the SRAM data inputs,
+  where the flow reads less slack than sign-off (runs/correlation.rst). The top's input ports
+  read hold 0.97 ps above sign-off because the two timers pick different port reference
+  registers among near ties; the 1 ps above the repair margin covers it on this layout only by
+  0.03 ps, and ``make check-hold-margin`` stands behind it.
+* The top's clock-level drift was left at the value fitted on the 1.3 tree (-2.4 ps at SS,
+  -1.7 ps at FF) while the 1.4 layout rose by +1.1 to +2.3 ps and +1.0 to +1.4 ps; the final
+  clock check passed with the routed levels inside the window (runs/wire_rc.rst).
+* SRAM figures rest on the typical-only SRAM view and are estimates, as in 1.3.

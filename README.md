@@ -31,7 +31,28 @@ that catches the two queue-merge mutants that survived in 1.3
 ([runs/unit_bench_backlog.rst](runs/unit_bench_backlog.rst)). The record of this release is
 [runs/release_1_4.rst](runs/release_1_4.rst).
 
-{{RELEASE_RUN}}
+Run `release_1_4` took a clean checkout of commit 095f240, which tag `v1.4` marks, with an
+empty `build/`, and ran the one release command from 23:39 to 01:59 (2 h 20 min); it ended
+with exit status 0:
+
+    make -k -j 4 release SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_THREADS=6
+
+It built both levels to GDS with their ECO stage, ran the whole sign-off of each with the
+record, then the release runs against that record, flat timing, the project checks, the check
+of sign-off's hold against the repair margins and the hand-off. The sign-off verdicts:
+
+    make signoff (the whole runs, with the record):
+    SIGNOFF PASS jfu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS jfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    release runs:
+    SIGNOFF PASS jfu_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing closed in both modes at SS and FF, every project check passed, `make
+check-hold-margin` found sign-off's hold at FF at +6.58 ps (partition) and +4.04 ps (top)
+against the repair margins of 6 and 3 ps, and `make handoff` wrote and checked the views of
+both levels. Later commits add the records, the DRC record and the own DRC check's reports;
+none changes a layout input. Nothing stands in [signoff/pending](signoff/pending).
 
 The previous release is 1.3, tag `v1.3` at commit ff06b9d, whose RTL, constraints, flow and
 sign-off configuration are those of commit a72b1d9 (run `release_1_3`,
@@ -70,7 +91,7 @@ Known costs and limits, each described in the documents:
   check and in `make check-clock-levels`.
 - With estimates fitted to the routed layouts, placement and the tree stage repair less than
   with the platform's values, which read 16% more wire capacitance at the top: setup at SS is
-  met with {{SETUP_MARGINS}} where 1.3 had +119.1 and +63.4 ps, and the hold cells fell
+  met with +53.0 ps (partition) and +26.1 ps (top) where 1.3 had +119.1 and +63.4 ps, and the hold cells fell
   ([runs/release_1_4.rst](runs/release_1_4.rst)).
 - The queue of each sub-bank keeps six entries for six credits, although the present credit
   loop leaves at most three sets waiting (protocol models, section Results). Fewer entries
@@ -94,32 +115,35 @@ Known costs and limits, each described in the documents:
 
 ## Targets and results
 
-All figures come from run `release_1_3` at 800 ps unless the run column says otherwise.
-Where a figure changed, the 1.2 figure (run `release_1_2`) stands beside it.
+All figures come from run `release_1_4` at 800 ps unless the run column says otherwise.
+Where a figure changed, the 1.3 figure (run `release_1_3`) stands beside it.
 
-| target | measured in 1.3 | 1.2 | run |
+| target | measured in 1.4 | 1.3 | run |
 |---|---|---|---|
-| clock 800 ps at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup +119.1 ps partition, +63.4 ps top (sign-off); +54.9 ps flat | +82.0, +44.0; +44.0 | sign-off; `make flat-timing` |
-| hold at SS and FF, 8 ps uncertainty, repair margins 6 ps partition and 3 ps top | partition +6.7 ps, top +4.3 ps at FF; flat +6.2 ps at FF, +13.7 ps at SS | +6.3, +1.7; +2.5, +12.9 | sign-off; `make flat-timing` |
+| clock 800 ps at SS 0.63 V 100 C, 5% OCV, 25 ps setup uncertainty | setup +53.0 ps partition, +26.1 ps top (sign-off); +26.4 ps flat | +119.1, +63.4; +54.9 | sign-off; `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty, repair margins 6 ps partition and 3 ps top met at sign-off | partition +6.58 ps, top +4.04 ps at FF in both modes; flat +4.1 ps at FF, +11.1 ps at SS | +6.7, +4.3; +6.2, +13.7 | sign-off; `make check-hold-margin`; `make flat-timing` |
+| flow against sign-off on the routed layouts: wire capacitance within 1%, the 200 worst endpoints within 1 ps | capacitance +0.00% at both levels; partition 1.002 ps (setup at the SRAM data inputs, **0.002 ps over**), top 0.97 ps | +9.0% and +10.5%; 10.4 and 22.9 ps | `make correlation` ([runs/correlation.rst](runs/correlation.rst)) |
+| ECO hold margin at the repair margin plus the flow's read above sign-off (at least 1 ps) | 7 ps partition, 4 ps top | 9, 6 | flow settings |
+| estimate of the partition clock level at the tree stage against routed | within 2.3 ps (SS) and 1.4 ps (FF); the drift setting (-2.4, -1.7 ps) off by up to 4.7 ps | 7.7 and 3.3 ps, 12 and 8 ps allowed | `make wire-rc-compare` ([runs/wire_rc.rst](runs/wire_rc.rst)) |
 | scan shift at 100 MHz, full scan, clock gating | shift setup and hold met at every corner; 4 chains x 1,296 per partition, 8 top chains of 3,208 or 3,209 through two partition chains each, shifted in simulation | | sign-off; `make checks` |
 | west inputs 355 ps, east outputs 400 ps, scan pins south | closed to those delays; 316 pins west and 107 east on M4, 19 south on M5 | | sign-off; doc/integration.rst |
-| partition port budgets, one set for all four placements | inputs by 400 ps, outputs from 375 ps; worst input 212.1 ps, worst output 173.4 ps, earliest input +18.2 ps at FF | 225.5, 183.0, +20.7 | `make flat-timing`; doc/budgets.rst |
+| partition port budgets, one set for all four placements | inputs by 400 ps, outputs from 375 ps; worst input 209.7 ps, worst output 206.7 ps, earliest input +16.7 ps at FF | 212.1, 173.4, +18.2 | `make flat-timing`; doc/budgets.rst |
 | throughput 4 keys or words per cycle | build 4.00, merge 4.00, probe 4.00 | | bench `workload` |
-| a bitmap word within 14 cycles, farthest sub-bank included | 12 at the nearest (6) and farthest (0) sub-bank of every partition, 13 for the second word of a two-group beat, on the RTL and on the synthesized and routed netlists of both levels; the farthest sub-bank's way east has +99.1 ps at SS | +70.9 ps | bench `latency`; `make checks`; `make flat-timing` |
-| partition utilization 54% | 53.9% | 53.8% | sign-off |
+| a bitmap word within 14 cycles, farthest sub-bank included | 12 at the nearest (6) and farthest (0) sub-bank of every partition, 13 for the second word of a two-group beat, on the RTL and on the synthesized and routed netlists of both levels; the farthest sub-bank's way east has +68.1 ps at SS | +99.1 ps | bench `latency`; `make checks`; `make flat-timing` |
+| partition utilization 54% | 53.7% | 53.9% | sign-off |
 | top outline about 3:2, channels at most 12 um | 369.684 x 241.92 um (1.53:1), channels 9.72 um and empty | | `make checks` |
 | routing: partitions M1 to M5, top M1 to M7, M8 and M9 power | as stated | | `make checks`; sign-off routing |
-| SLVT at most 28% of cells | 2.8% partition, 10.2% top, 5.1% in all | 2.8%, 7.3%, 4.2% | `make checks` |
-| static IR drop 3% per rail (1% partition, 2% top), 3.34 mW per SRAM at 1.25 GHz | partition 0.111% VDD, 0.122% VSS; top 0.88% VDD, 1.02% VSS from the bumps (estimates) | 0.152%, 0.153%; 1.40%, 1.61% | sign-off |
-| about 108,000 cells (23,000 per partition, 16,000 top) | 15,527 per partition, 27,514 top, 89,622 in all, against the corrected plan of 16,650, 28,530 and 95,130 | 15,374, 27,033, 88,529 | `make checks` |
-| 34 SRAMs, each clock pin on its own clock gate | 8 per partition, 2 at the top; every SRAM clock pin driven by a gate of its own in both routed levels | pair buffers | `make checks` (`check-sram-gates`) |
+| SLVT at most 28% of cells | 2.7% partition, 9.3% top, 4.7% in all | 2.8%, 10.2%, 5.1% | `make checks` |
+| static IR drop 3% per rail (1% partition, 2% top), 3.34 mW per SRAM at 1.25 GHz | partition 0.115%, top 1.02% on the worst rail, from the bumps (estimates) | 0.122%, 1.02% | sign-off |
+| about 108,000 cells (23,000 per partition, 16,000 top) | 15,333 per partition, 27,033 top, 88,365 in all, against the corrected plan of 16,650, 28,530 and 95,130 | 15,527, 27,514, 89,622 | `make checks` |
+| 34 SRAMs, each clock pin on its own clock gate | 8 per partition, 2 at the top; every SRAM clock pin driven by a gate of its own in both routed levels | | `make checks` (`check-sram-gates`) |
 | outline frozen with the RTL | 16,929 um2 partition (at most 17,800), 89,434 um2 top (at most 93,400) | | sign-off goals |
-| workload power, partition at most 42 mW, unit at most 190 mW (estimates) | 36.47 mW partition, 166.9 mW unit | 57.88, 260.9 | sign-off power |
-| SRAM clock only in cycles of access | partition SRAMs clocked in 20.6% of the workload's cycles, FIFO SRAMs in one cycle of the 7,238 (the workload does not stall the join engine long enough to fill the output FIFO) | every cycle | sign-off power activity |
-| clock-gating coverage (flops behind a gate) | partition 93.8%, top 89.7% | 93.8%, 85.2% | `make clock-gating-coverage` |
-| mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 29 of 30 and 19 of 20, 99.7% lines and 99.6% branches | 29 of 30 and 19 of 20, 99.7% and 99.6% | sign-off |
-| DRC windows checked by sign-off's draws: 90% partition, half the top | 49.4% partition (**unmet**; the other windows clean in the project's own check, latch-up rule judged there), 35.1% top (**unmet**; the other windows unchecked); no judged marker | 50.6%, 51.4% | `make drc-seeds`, `make drc-coverage`, `make drc-own-windows` |
-| sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels | | sign-off, `make release` |
+| workload power at most 1.3's plus 1% (36.83 mW partition, 168.6 mW unit; estimates) | 36.41 mW partition, 166.70 mW unit | 36.47, 166.92 | sign-off power |
+| clock-gating coverage (flops behind a gate) | partition 93.8%, top 89.7% | | `make clock-gating-coverage` |
+| hold cells | 192 per partition, 1,086 top, 1,854 in all | 385, 1,049, 2,589 | `make hold-classes` |
+| mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 30 of 30 and 20 of 20, 99.7% lines and 99.6% branches | top 29 of 30 and 19 of 20 | sign-off |
+| every DRC window checked; by sign-off's draws alone 90% partition, half the top | {{DRC_ROW}} | {{DRC_ROW13}} | `make drc-own-windows` ([runs/drc_coverage_1_4.rst](runs/drc_coverage_1_4.rst)) |
+| sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels; release command exit 0 | release command exit 2 (an order fault) | sign-off, `make release` |
 
 ## Building and testing
 
