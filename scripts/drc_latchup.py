@@ -9,6 +9,7 @@ RULE = "ACTIVE.LUP.1"
 INPUT = re.compile(r"^\s*(\w+)\s*=\s*input\((\d+),\s*(\d+)\)\s*$")
 ASSIGNED = re.compile(r"^\s*(\w+)\s*=[^=]")
 REACH = re.compile(r"\.sized\((\d+(?:\.\d+)?)\.um\)")
+STEP = 0.5  # um, first growth of the staged rule
 
 
 class LatchUpError(RuntimeError):
@@ -50,32 +51,48 @@ def read_rule(deck):
             "layers": [inputs[name][1] for name in used], "lines": rule_lines}
 
 
-def write_script(rule, path):
-    # Run flat: the whole deck, which is hierarchical, took 24 min and 7 GB on one context clip
-    # against 2.5 min flat, with the same markers.
-    text = ["source($in_gds)", f'report("{RULE} on a context clip", $report_file)', "flat", "verbose(true)"]
-    text += rule["inputs"] + rule["lines"]
+def write_script(rule, path, staged=True):
+    """The rule's lines on a context clip, flat. The whole deck, which is hierarchical, took 24 min
+    and 7 GB on one partition clip against 2.5 min for the rule's lines alone.
+
+    Staged, each growth by the reach is split into a growth by STEP and one by the rest. The
+    lines as written grow every device by the full reach first, and merging thousands of
+    overlapping 60 um squares took 5 min on one top clip. A small growth first merges each row
+    of devices into one shape, and the second growth then has a few shapes to merge (13 s on that
+    clip). On rectilinear shapes both growths add a square, so the result is the same polygons,
+    point for point; a clip with other shapes takes the lines as written."""
+    lines = rule["lines"]
+    if staged:
+        lines = [REACH.sub(lambda match: f".sized({STEP}.um).sized({float(match.group(1)) - STEP}.um)", line)
+                 for line in lines]
+    text = ["source($in_gds)", f'report("{RULE} on a context clip", $report_file)', "flat", "threads(1)",
+            "verbose(true)"]
+    text += rule["inputs"] + lines
     with open(path, "w") as handle:
         handle.write("\n".join(text) + "\n")
     return os.path.abspath(path)
 
 
 def write_context(layout, top, box, layers, path):
-    """The rule's layers inside the box, flattened, without the rest of the level."""
+    """The rule's layers inside the box, flattened, without the rest of the level. Returns whether
+    every shape is rectilinear, which the staged script needs."""
     area = box.to_itype(layout.dbu)
     piece = db.Layout()
     piece.dbu = layout.dbu
     cell = piece.create_cell(top.name)
+    rectilinear = True
     for layer, datatype in layers:
         target = piece.layer(layer, datatype)
         index = layout.find_layer(layer, datatype)
         if index is None:
             continue
         region = db.Region(top.begin_shapes_rec_touching(index, area)) & db.Region(area)
+        rectilinear = rectilinear and region.non_rectilinear().is_empty()
         cell.shapes(target).insert(region)
     piece.write(path)
     if not os.path.isfile(path):
         raise LatchUpError(f"no context clip {path}")
+    return rectilinear
 
 
 def markers(report, dbu):
