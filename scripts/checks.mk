@@ -390,7 +390,11 @@ DRC_LEVEL ?= jfu_bank
 DRC_SEEDS ?= 1 2 3
 DRC_MIN_PCT_jfu_bank := 90
 DRC_MIN_PCT_jfu_top := 50
-DRC_RUNS = $(BUILD)/signoff/$(DRC_LEVEL) $(wildcard $(BUILD)/signoff/drc_$(DRC_LEVEL)_seed*)
+DRC_RUNS = $(BUILD)/signoff/$(DRC_LEVEL) $(wildcard $(BUILD)/signoff/$(DRC_LEVEL)_release $(BUILD)/signoff/drc_$(DRC_LEVEL)_seed*)
+DRC_JOBS ?= $(THREADS)
+
+# One thread a process for NumPy's window placement, whose library would take every core.
+DRC_PYTHON = env OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON_EXE)
 
 drc-seeds:
 	@for seed in $(DRC_SEEDS); do \
@@ -401,7 +405,7 @@ drc-seeds:
 
 drc-coverage:
 	@mkdir -p $(CHECKS)
-	$(PYTHON_EXE) scripts/drc_coverage.py --min-pct $(DRC_MIN_PCT_$(DRC_LEVEL)) \
+	$(DRC_PYTHON) scripts/drc_coverage.py --min-pct $(DRC_MIN_PCT_$(DRC_LEVEL)) --jobs $(DRC_JOBS) \
 	  --out $(CHECKS)/drc_coverage_$(DRC_LEVEL).txt $(DRC_RUNS)
 
 # A run folder without windows, and one run held to all windows.
@@ -439,18 +443,28 @@ drc-full:
 	$(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL)/$(DRC_LEVEL).lyrdb \
 	  --out $(DRC_FULL)/$(DRC_LEVEL).txt --runs $(DRC_RUNS)
 
-# The deck on each window that no sign-off draw of DRC_RUNS checked, clipped with a halo, at
-# DRC_JOBS at a time (scripts/drc_own_windows.py). Hours shorter than drc-full on a large die.
+# EVERY WINDOW OF A LEVEL
+# The windows of the draws in DRC_RUNS, and the deck on every other window in tiles of up to
+# DRC_TILE by DRC_TILE windows, DRC_JOBS at a time (scripts/drc_own_windows.py), with the latch-up
+# markers judged on clips with the rule's reach. One command a level:
+#   make drc-own-windows DRC_LEVEL=jfu_top DRC_JOBS=8
+# DRC_SAME_GDS names the GDS that draws of another build read, which must equal this one record
+# for record. DRC_RESUME=1 keeps the tiles that a stopped run finished on the same layout.
 # DRC_OWN_CELLS (C,R;C,R) holds the run to those windows, for a second look at a few.
-DRC_JOBS ?= $(THREADS)
+DRC_TILE ?= 3
+DRC_TIMEOUT ?= 3600
+DRC_SAME_GDS ?=
+DRC_RESUME ?=
 DRC_OWN := $(CHECKS)/drc_own_$(DRC_LEVEL)
 DRC_OWN_CELLS ?=
+DRC_OWN_ARGS = --deck $(DRC_DECK) --jobs $(DRC_JOBS) --tile $(DRC_TILE) --timeout $(DRC_TIMEOUT) \
+  --draws-pct $(DRC_MIN_PCT_$(DRC_LEVEL)) $(if $(DRC_SAME_GDS),--same-gds $(DRC_SAME_GDS))
 
 drc-own-windows:
 	@mkdir -p $(DRC_OWN)
-	$(NICE) $(PYTHON_EXE) scripts/drc_own_windows.py --gds $(DRC_FULL_GDS) --deck $(DRC_DECK) \
-	  --work $(DRC_OWN) --out $(CHECKS)/drc_own_$(DRC_LEVEL).txt --jobs $(DRC_JOBS) --runs $(DRC_RUNS) \
-	  $(if $(DRC_OWN_CELLS),--cells "$(DRC_OWN_CELLS)")
+	$(NICE) $(DRC_PYTHON) scripts/drc_own_windows.py --gds $(DRC_FULL_GDS) $(DRC_OWN_ARGS) --work $(DRC_OWN) \
+	  --out $(CHECKS)/drc_own_$(DRC_LEVEL).txt $(if $(DRC_RESUME),--resume) \
+	  $(if $(DRC_OWN_CELLS),--cells "$(DRC_OWN_CELLS)") --runs $(DRC_RUNS)
 
 # A small layout with two M4 wires too close (tests/cases/drc_m4_spacing.py), and a report that
 # is not there.
@@ -460,25 +474,42 @@ DRC_BAD_RUN = $(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL_NEGATIVE)
 DRC_MISSING_RUN = $(PYTHON_EXE) scripts/drc_full_die.py --lyrdb $(DRC_FULL_NEGATIVE)/missing.lyrdb \
   --out $(DRC_FULL_NEGATIVE)/missing.txt --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/missing.log 2>&1
 
+# The negative cases of the own check read the partition's draws, which read the partition's
+# GDS and not the bad copies.
+# $(1) GDS, $(2) name of the work folder and report, $(3) cells, $(4) more arguments
+drc_own_case = $(NICE) $(DRC_PYTHON) scripts/drc_own_windows.py --gds $(1) $(DRC_OWN_ARGS) \
+  --draws-gds $(DRC_FULL_GDS) --work $(DRC_FULL_NEGATIVE)/$(2) --out $(DRC_FULL_NEGATIVE)/$(2).txt --cells "$(3)" \
+  $(4) --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/$(2).log 2>&1
+
 # A copy of the partition's GDS with the two M4 wires in window (0, 9), which no draw of the
 # release reached, checked in that window alone.
-DRC_OWN_BAD_RUN = $(PYTHON_EXE) scripts/drc_own_windows.py --gds $(DRC_FULL_NEGATIVE)/bad_level.gds \
-  --deck $(DRC_DECK) --work $(DRC_FULL_NEGATIVE)/own --out $(DRC_FULL_NEGATIVE)/own.txt --cells "0,9" \
-  --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/own.log 2>&1
+DRC_OWN_BAD_RUN = $(call drc_own_case,$(DRC_FULL_NEGATIVE)/bad_level.gds,own,0$(comma)9)
 
 # A copy of the partition's GDS without the tap cells within 35 um of window (8, 1), which no
 # draw of the release reached, so the devices there have no tap within the latch-up rule's reach.
 DRC_LATCHUP_BOX := 44 -26 125 54
-DRC_OWN_LATCHUP_RUN = $(NICE) $(PYTHON_EXE) scripts/drc_own_windows.py --gds $(DRC_FULL_NEGATIVE)/latchup_level.gds \
-  --deck $(DRC_DECK) --work $(DRC_FULL_NEGATIVE)/own_latchup --out $(DRC_FULL_NEGATIVE)/own_latchup.txt \
-  --cells "8,1" --jobs $(DRC_JOBS) --runs $(DRC_RUNS) > $(DRC_FULL_NEGATIVE)/own_latchup.log 2>&1
+DRC_OWN_LATCHUP_RUN = $(call drc_own_case,$(DRC_FULL_NEGATIVE)/latchup_level.gds,own_latchup,8$(comma)1)
 
+# Window (0, 9) with one second for the deck, which cannot finish in it, so the window stays
+# unchecked.
+DRC_OWN_TIMEOUT_RUN = $(call drc_own_case,$(DRC_FULL_GDS),own_timeout,0$(comma)9,--timeout 1)
+DRC_OWN_TIMEOUT_FAULTS = (0$(comma) 9) to (0$(comma) 9): NOT CHECKED$(comma) the deck did not finish|windows unchecked
+
+# A draw whose report names another GDS (tests/cases/drc_other_layout.py), with the windows of
+# the partition's whole run.
+DRC_OWN_OTHER_RUN = $(call drc_own_case,$(DRC_FULL_GDS),own_other,0$(comma)9,--runs $(DRC_FULL_NEGATIVE)/other_layout)
+
+drc-own-windows-negative: DRC_LEVEL = jfu_bank
 drc-own-windows-negative:
 	@mkdir -p $(DRC_FULL_NEGATIVE)
 	@$(PYTHON_EXE) tests/cases/drc_m4_spacing.py $(DRC_FULL_NEGATIVE)/bad_level.gds $(BANK)/6_final.gds 3.0 90.0
 	$(call expect_refusal,two M4 wires 12 nm apart in window (0 9),$(DRC_OWN_BAD_RUN),$(DRC_FULL_NEGATIVE)/own.log,not stock: M4.S.1)
 	@$(PYTHON_EXE) tests/cases/drc_latchup_tap.py $(DRC_FULL_NEGATIVE)/latchup_level.gds $(BANK)/6_final.gds $(DRC_LATCHUP_BOX)
 	$(call expect_refusal,no tap cell within 35 um of window (8 1),$(DRC_OWN_LATCHUP_RUN),$(DRC_FULL_NEGATIVE)/own_latchup.log,latch-up markers remain)
+	$(call expect_refusal,one second for the deck,$(DRC_OWN_TIMEOUT_RUN),$(DRC_FULL_NEGATIVE)/own_timeout.log,$(DRC_OWN_TIMEOUT_FAULTS))
+	@rm -rf $(DRC_FULL_NEGATIVE)/other_layout
+	@$(PYTHON_EXE) tests/cases/drc_other_layout.py $(DRC_FULL_NEGATIVE)/other_layout $(BUILD)/signoff/jfu_bank jfu_bank
+	$(call expect_refusal,a draw of another layout,$(DRC_OWN_OTHER_RUN),$(DRC_FULL_NEGATIVE)/own_other.log,read another GDS of jfu_bank)
 
 drc-full-negative:
 	@mkdir -p $(DRC_FULL_NEGATIVE)

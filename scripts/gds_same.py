@@ -4,6 +4,7 @@ for another run's identical layout.
 
 Usage: python3 scripts/gds_same.py A.gds B.gds   (exit 0 when equal, 1 when not)
 """
+import hashlib
 import sys
 
 DATED = (b"\x01\x02", b"\x05\x02")  # BGNLIB, BGNSTR
@@ -22,6 +23,25 @@ def records(path):
         found.append((kind, body))
         position += length
     return found
+
+
+def layout_digest(path):
+    """A hash of every record but the dates, so that two equal layouts streamed apart give one
+    digest."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        data = handle.read()
+    position = 0
+    while position < len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4:
+            break
+        kind = data[position + 2:position + 4]
+        digest.update(kind)
+        if kind not in DATED:
+            digest.update(data[position + 4:position + length])
+        position += length
+    return digest.hexdigest()
 
 
 def main():
