@@ -51,7 +51,16 @@ def read_lyrdb(path):
     for category in (top if top is not None else []):
         name = category.findtext("name", "")
         description = category.findtext("description", "")
-        rule_of[name] = name.strip() or description.split(" : ")[0].strip()
+        rule = name.strip() or description.split(" : ")[0].strip()
+        # The deck's output call of LIG.LISD.S.7 has no comma between the rule and its
+        # description, so the report names that category with the rule twice and the
+        # description; sign-off's violations.txt lists it under the rule alone.
+        if " : " in rule:
+            rule = rule.split(" : ")[0].strip()
+            half = len(rule) // 2
+            if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+                rule = rule[:half]
+        rule_of[name] = rule
     categories = list(rule_of)
     markers = []
     for item in root.iter("item"):
