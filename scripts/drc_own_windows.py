@@ -1,36 +1,5 @@
-"""Every 10 um DRC window of a level, checked by a sign-off draw or by the flow's deck here.
-
-Sign-off's DRC draws favour the windows with logic, so windows over the SRAMs and along the
-die's edges are rarely checked (runs/drc_coverage_1_2.rst), and the flow's deck takes hours on
-a whole die in one run (make drc-full). This check places the windows of the draws in --runs
-(scripts/drc_coverage.py) and runs the deck on every other window of the level's GDS. Each run
-must have read this layout: the GDS itself (or --draws-gds, for a bad copy of it in a negative
-case), or one that --same-gds shows equal record for record. The windows left are grouped into tiles of up to --tile by --tile windows, each clipped
-with a halo on every side and flattened, and the deck runs on each tile (--jobs at a time) in
-flat mode on one thread, as sign-off runs it on its windows. A marker counts for the window
-that holds its centre. Rules are judged as in scripts/drc_full_die.py: a rule that a passing
-sign-off run of the level listed in drc/violations.txt is stock, and every marker of any other
-rule fails.
-
-The latch-up rule ACTIVE.LUP.1 grows each device by 30 um and looks for a tap, so the halo cuts
-the taps away. Each window with its markers is clipped again with the rule's reach plus the
-halo on every side, holding only the layers the rule reads, and the rule's lines from the deck
-run on it (scripts/drc_latchup.py). A marker remains when a marker of the larger clip covers it
-inside the window, and fails the check. The others are clip-edge markers, which the whole die
-would not show either. A tile holds no tap that the die does not, so a device without a tap in
-reach on the whole die shows a marker on its tile; and a tile reaches no farther than the rule
-beyond any of its windows, so it clears only markers that the window's larger clip clears too.
-
-The report lists every window with what checked it, and every latch-up marker with its verdict
-and clip. Fails on: no run, a run that read another layout or whose DRC did not pass, a deck run
-that fails, writes no report or does not finish within --timeout, a report of fewer than 200
-rules, a marker of a rule that is not stock, a latch-up marker that remains or could not be
-judged, a latch-up marker of a larger clip inside a window that the tile did not show, and any
-window that is left unchecked. The share of windows that the draws checked alone is printed
-against --draws-pct and does not fail the check.
-
-With --resume, a tile whose report was written for the same layout, box and deck is not run
-again, so a check that was stopped can go on in a later session on an equal build.
+"""Every 10 um DRC window of a level, checked by a sign-off draw or by the flow's deck here
+(doc/checks.rst, section DRC of every window).
 
 Usage: $PYTHON_EXE scripts/drc_own_windows.py --gds LEVEL.gds --deck DECK --work DIR --out REPORT
        [--halo 1.0] [--tile 3] [--jobs 8] [--timeout 3600] [--draws-pct 90] [--resume]
@@ -248,13 +217,13 @@ def check_tiles(level, tiles, grid, halo, deck, work, jobs, timeout, stamp, resu
         index, path, key = pending.pop(future)
         status, report, seconds = future.result()
         if status is None:
-            results[index] = (None, seconds, f"the deck did not finish within {timeout} s")
+            results[index] = (None, seconds, f"the deck did not finish within {timeout} s", False)
         elif status != 0 or not os.path.isfile(report):
-            results[index] = (None, seconds, f"the deck failed (status {status}); see {path[:-4]}.log")
+            results[index] = (None, seconds, f"the deck failed (status {status}); see {path[:-4]}.log", False)
         else:
             with open(path[:-4] + ".done", "w") as handle:
                 handle.write(f"{key} {seconds:.1f}\n")
-            results[index] = (report, seconds, None)
+            results[index] = (report, seconds, None, False)
             os.remove(path)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
@@ -268,7 +237,7 @@ def check_tiles(level, tiles, grid, halo, deck, work, jobs, timeout, stamp, resu
                 with open(done) as handle:
                     fields = handle.read().rsplit(" ", 1)
                 if fields[0] == key:
-                    results[index] = (path[:-4] + ".lyrdb", float(fields[1]), None)
+                    results[index] = (path[:-4] + ".lyrdb", float(fields[1]), None, True)
                     continue
             write_clip(layout, top, box, path)
             pending[pool.submit(run_deck, deck, path, timeout)] = (index, path, key)
@@ -426,7 +395,7 @@ def main():
     deck_minutes = (time.monotonic() - deck_start) / 60.0
     inside, checked_by, tile_failures, reports = {}, {}, {}, {}
     for index, members in enumerate(tiles):
-        report, seconds, problem = results[index]
+        report, seconds, problem, _ = results[index]
         if problem is None:
             found = tile_markers(report, members, grid)
             if found is None:
@@ -473,8 +442,11 @@ def main():
                  f"asked {args.draws_pct:.1f}%, {met}")
     lines.append(f"stock rules (listed by sign-off runs that judged no violation): {' '.join(sorted(stock))}")
     lines.append(f"deck: {args.deck} with {'; '.join(dropped) or 'no run settings'} replaced by {'; '.join(setup)}")
+    kept = sum(1 for result in results.values() if result[3])
+    tile_minutes = sum(result[1] for result in results.values()) / 60.0
     lines.append(f"own check: {len(own)} windows in {len(tiles)} tiles of up to {args.tile} x {args.tile} windows "
-                 f"with a halo of {args.halo} um, {args.jobs} at a time, {deck_minutes:.1f} min")
+                 f"with a halo of {args.halo} um, {args.jobs} at a time, {deck_minutes:.1f} min; "
+                 f"{tile_minutes:.1f} min of deck runs in all, {kept} tiles kept from an earlier run")
     for name in sorted(per_rule):
         kind = "stock, not judged" if name in stock else (
             f"judged on clips with {context:.1f} um of context" if name == drc_latchup.RULE else "JUDGED")
@@ -502,8 +474,9 @@ def main():
     for cell in sorted(cell for cell, count in strays.items() if count):
         lines.append(f"marker {drc_latchup.RULE} in window {cell} on the larger clip only: {strays[cell]}")
     for index, members in enumerate(tiles):
-        report, seconds, problem = results[index]
-        lines.append(f"tile {index}: {len(members)} windows {members[0]} to {members[-1]}, {seconds:.1f} s")
+        report, seconds, problem, reused = results[index]
+        lines.append(f"tile {index}: {len(members)} windows {members[0]} to {members[-1]}, {seconds:.1f} s"
+                     + (", from an earlier run" if reused else ""))
     for cell in sorted(every, key=lambda cell: (cell[1], cell[0])):
         sources = [os.path.basename(run) for run in args.runs if cell in drawn[run]]
         if cell in checked_by:
