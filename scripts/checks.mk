@@ -408,6 +408,15 @@ drc-coverage:
 	$(DRC_PYTHON) scripts/drc_coverage.py --min-pct $(DRC_MIN_PCT_$(DRC_LEVEL)) --jobs $(DRC_JOBS) \
 	  --out $(CHECKS)/drc_coverage_$(DRC_LEVEL).txt $(DRC_RUNS)
 
+# How often the draws of DRC_RUNS chose each window, against its logic cells. DRC_EARLIER_RUNS
+# adds the runs of the same seeds on an earlier layout.
+DRC_EARLIER_RUNS ?=
+
+drc-draws:
+	@mkdir -p $(CHECKS)
+	$(DRC_PYTHON) scripts/drc_draws.py --gds $(DRC_FULL_GDS) --jobs $(DRC_JOBS) --out $(CHECKS)/drc_draws_$(DRC_LEVEL).txt \
+	  $(DRC_RUNS) $(if $(DRC_EARLIER_RUNS),--earlier $(DRC_EARLIER_RUNS))
+
 # A run folder without windows, and one run held to all windows.
 DRC_COVERAGE_NEGATIVE := $(CHECKS)/drc_coverage_negative
 DRC_EMPTY_RUN = $(PYTHON_EXE) scripts/drc_coverage.py --min-pct 0 --out $(DRC_COVERAGE_NEGATIVE)/empty.txt \
@@ -518,7 +527,7 @@ drc-full-negative:
 	$(call expect_refusal,two M4 wires 12 nm apart,$(DRC_BAD_RUN),$(DRC_FULL_NEGATIVE)/bad.log,not stock: M4.S.1)
 	$(call expect_refusal,no deck report,$(DRC_MISSING_RUN),$(DRC_FULL_NEGATIVE)/missing.log,no report)
 
-.PHONY: drc-seeds drc-coverage drc-coverage-negative drc-full drc-own-windows drc-own-windows-negative drc-full-negative
+.PHONY: drc-seeds drc-coverage drc-draws drc-coverage-negative drc-full drc-own-windows drc-own-windows-negative drc-full-negative
 
 # CLOCK GATING COVERAGE
 # Flops behind a clock gate, per level and unit, and the power of the clock tree, the gates and
