@@ -77,3 +77,7 @@ one window in three to five minutes, and the draws started there were stopped un
 after it there was time for two. For the same reason the project's own check did not run on
 the top's other 600 windows, and the top's latch-up markers were not judged. The half asked
 for the top is not met, and those windows of the 1.3 top are unchecked.
+
+After the release, ``make drc-own-windows DRC_LEVEL=jfu_top`` checked those 600 windows on the
+same layout and judged their 66 latch-up markers, all at the clip edge, with no marker of a
+judged rule (runs/drc_every_window.rst).
