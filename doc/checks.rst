@@ -46,7 +46,7 @@ only when the check refuses it.
    * - DRC of the whole die with the flow's deck
      - ``drc-full`` (not in ``make checks``)
      - ``drc-full-negative``
-   * - DRC of the windows that no draw reached
+   * - DRC of every window of a level
      - ``drc-own-windows`` (not in ``make checks``)
      - ``drc-own-windows-negative``
 
@@ -202,57 +202,191 @@ Sign-off's DRC runs the deck on a draw of a level's 10 um windows: 36 of the par
 and 185 of the top's 925, leaving each window it checked as ``drc/windowN.gds`` in its output
 folder. ``make drc-seeds DRC_LEVEL=LEVEL DRC_SEEDS="1 2 3"`` runs sign-off's DRC alone again
 with each seed, each into ``build/signoff/drc_LEVEL_seedN``. ``make drc-coverage`` places
-every window of the level's whole run and of those runs in the die's grid
-(``scripts/drc_coverage.py``: the grid cell that holds the centres of most of the window's
-shapes), prints per run the windows it checked, the windows no earlier run had checked and
-its judged markers, draws the union as a map and fails under ``DRC_MIN_PCT`` (90% for the
-partition, 50% for the top). A run folder without windows or without a report, a window that
-cannot be placed, two windows of one run in one grid cell or a run on another die fail. The
-negative target feeds it a run folder without windows and holds one draw to 100%.
+every window of the level's whole run, its release run and the seed runs (``DRC_RUNS``) in the
+die's grid (``scripts/drc_coverage.py``: the grid cell that holds the largest area of the
+window's shapes, each taken by its bounding box), prints per run the windows it checked, the
+windows no earlier run had checked and its judged markers, draws the union as a map and fails
+under ``DRC_MIN_PCT`` (90% for the partition, 50% for the top). A run folder without windows
+or without a report, a window that cannot be placed, two windows of one run in one grid cell
+or a run on another die fail. The negative target feeds it a run folder without windows and
+holds one draw to 100%.
+
+What the draws choose
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff help decks`` says only that a die of more than 36 windows is checked on 36 of them
+or a fifth, whichever is more, and ``--seed`` gives another draw. The window lists of the draws
+of 1.2 and 1.3 show how it chooses. ``make drc-draws DRC_LEVEL=LEVEL`` writes them
+(``scripts/drc_draws.py``): each window with its logic cells and how many distinct draws of
+``DRC_RUNS`` chose it, and with ``DRC_EARLIER_RUNS`` how many windows each seed chose again on
+an earlier layout. The whole run and the release run of a layout draw the same windows, so
+the partition had seven distinct draws in each release, and the top six in 1.2 and three in
+1.3.
+
+* A seed draws nearly the same windows on a changed layout. On the 1.3 partition the release
+  draw and the seeds of 1.2 chose 34 to 36 of the 36 windows they had chosen on the 1.2
+  partition, and at the top 175 to 178 of 185. Running the same seeds on a new layout adds
+  what they added before.
+* A window with logic cells is drawn far more often than one without. The table counts the
+  standard cells (fill and tap cells left out) whose centre lies in each window of the 1.3
+  layouts, and gives how often a window of each class was drawn per draw in 1.3
+  (runs/drc_every_window/draws_jfu_bank.txt and draws_jfu_top.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic cells in the window
+     - partition windows
+     - drawn per draw
+     - top windows
+     - drawn per draw
+   * - none (over the SRAMs, margins, channels)
+     - 58
+     - 1.2%
+     - 324
+     - 8.3%
+   * - 1 to 20
+     - 32
+     - 3.1%
+     - 134
+     - 11.9%
+   * - 21 to 60
+     - 20
+     - 12.9%
+     - 73
+     - 21.5%
+   * - 61 to 120
+     - 10
+     - 17.1%
+     - 55
+     - 27.3%
+   * - 121 to 200
+     - 19
+     - 39.1%
+     - 95
+     - 23.2%
+   * - over 200
+     - 41
+     - 55.1%
+     - 244
+     - 36.6%
+
+On the partition a window without logic is drawn about once in 80 draws, and a window with
+more than 120 cells in 40 to 55% of the draws. A new seed therefore mostly draws the
+dense windows again: the seven draws of 1.3 added 36, 20, 10, 6, 9, 4 and 4 windows in turn.
+With the rates of the table, the expected union of the partition's draws is 50% after 7 draws,
+as seen in 1.2 and 1.3, 64% after 20 and 90% only after about 100. One partition draw took 25
+to 77 min in 1.3. The 90% asked of the draws alone is therefore out of reach by further seeds,
+and the windows that the draws leave are checked by our own check below. The top's draws favour
+its logic less, and six draws covered half of the top in 1.2.
+
+DRC of every window
+-------------------
+
+``make drc-own-windows DRC_LEVEL=LEVEL DRC_JOBS=N`` checks every window of a level in one
+command (``scripts/drc_own_windows.py``). It places the windows of the draws in ``DRC_RUNS`` and
+runs the flow's deck, the one that sign-off runs on each window, on every other window. Rules
+are judged against the stock list as in the whole-die check (section DRC of the whole die).
+
+* Each draw must have read the GDS being checked. Its ``report.json`` gives the hash of the
+  level's GDS it read, which must be that of the file, or that of a file in ``DRC_SAME_GDS``
+  whose records equal the level's GDS apart from their dates (``scripts/gds_same.py``). Draws
+  made on another build of the same layout therefore count, and a draw of another layout fails
+  the check.
+* The windows that no draw checked are grouped into rectangles of up to ``DRC_TILE`` by
+  ``DRC_TILE`` windows (3 by 3) that hold only such windows. Each tile is cut out of the GDS
+  with a 1 um halo, flattened and checked, ``DRC_JOBS`` tiles at a time. A marker counts for
+  the window that holds its centre, and markers in the halo are dropped.
+* The flow's deck asks for a hierarchical run on eight threads in tiles of 1 mm. The check
+  runs a copy in its work folder in which those four lines are replaced by a flat run on one
+  thread, as sign-off runs the deck on its windows. Every rule line is the deck's.
+* A deck run that fails, writes no report or does not finish within ``DRC_TIMEOUT`` (3600 s)
+  leaves its windows unchecked.
+
+The latch-up rule ACTIVE.LUP.1 grows every device by 30 um and marks the merged area when it
+holds no tap of the right kind (a p-tap outside the n-well for NMOS, an n-tap inside it for
+PMOS). The halo cuts most taps away, so every window whose tile shows latch-up markers is
+clipped a second time, 31 um out on every side (the rule's reach and the halo), with only the
+five layers that the rule reads (n-well, gate, active, n-select and p-select), and the rule's
+two lines, read from the deck at run time, run on that clip in flat mode
+(``scripts/drc_latchup.py``). A marker remains when a marker of the larger clip covers it
+inside the window, and fails the check. The others are clip-edge markers: every device of the
+window has its full 30 um on the larger clip, so the deck would not give them on the whole die
+either. A marker of the larger clip inside the window that covers no marker of the tile also
+fails.
+
+The rule's lines grow each device by 30 um at once, and the merge of thousands of overlapping
+60 um squares took most of the rule's time (5 min on one top clip). The check grows them by
+0.5 um and then by 29.5 um. After the first growth the devices of a row touch and merge, so the
+second has a few shapes to merge. The layers are drawn with right angles only, and a growth of
+such a shape adds a square at every corner, so the two growths give the same polygons as one.
+A clip that holds any other shape gets the rule's lines as written.
+
+A tile holds no tap that the die does not, so a device without a tap in the rule's reach on
+the whole die shows a marker on its tile, and that marker is judged on the window's 31 um clip
+as in 1.3. What a tile clears are markers that the 1 um halo made at an edge where the tile
+holds the neighbouring window whole. A tile of 3 by 3 windows reaches at most 21 um beyond any
+of its windows, inside the window's 31 um clip, so it clears only markers that this clip would
+clear too. The check refuses tiles that would reach beyond the rule's 30 um (more than 4
+windows a side).
+
+The report (``build/checks/drc_own_LEVEL.txt``) lists the draws with the GDS each read, the
+share of windows checked by the draws alone against ``DRC_MIN_PCT`` (printed, not judged
+here), the deck settings, the markers per rule, every tile with its time, every window with
+the draws and the tile that checked it, and every latch-up marker with its verdict and its
+clip. The check fails on a marker of a rule that is not stock, a latch-up marker that remains
+or could not be judged, a tile that was not checked and any window that is left unchecked. A
+run stopped part way can go on with ``DRC_RESUME=1``: a tile whose report was written for the
+same layout, box and deck is not run again, also on an equal rebuild in another session.
+``DRC_OWN_CELLS`` holds a run to a few windows for a second look, and then fails on the windows
+it leaves.
+
+On the 1.3 layouts at four jobs the partition took 13.7 min and the top 112 min, 104 min of it
+on the deck and 5 min on latch-up (runs/drc_every_window.rst). The top's tiles took 413 min of
+deck runs in all, so the top needs about an hour on eight jobs and 75 min on six, when its jobs
+have their cores. The draws of a level can run beside the release command, and its own check
+starts once they end.
+
+Compared with the check of release 1.3, the own check changed in these points:
+
+* The deck runs flat on one thread instead of hierarchical on eight threads, with the same rules.
+* Windows are checked in tiles of up to 3 by 3 windows instead of one by one. The edges of a
+  tile keep the 1 um halo, and a window inside a tile sees its neighbours whole.
+* The latch-up rule's growth is staged, with the same polygons, and is judged per window on
+  the same 31 um clip, now for the windows whose tile shows a marker.
+* The draws must have read the same layout, the release run's draw is counted, a deck run has
+  a time limit, and a window left unchecked fails the check.
+
+The negative target reads the partition's draws and checks one window at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - refused with
+   * - tests/cases/drc_m4_spacing.py drawn into window (0, 9) of a copy of the partition's GDS
+     - markers of rules that are not stock: M4.S.1
+   * - tests/cases/drc_latchup_tap.py (the tap cells within 35 um of window (8, 1) taken out)
+     - latch-up markers remain on clips with 31.0 um of context
+   * - window (0, 9) with one second for the deck
+     - the deck did not finish, window (0, 9) not checked
+   * - tests/cases/drc_other_layout.py (a draw whose report names another GDS)
+     - the draw read another GDS of jfu_bank
 
 DRC of the whole die
 --------------------
 
-Sign-off's draws favour windows with logic, so windows over the SRAMs and along the die's
-edges are rarely checked (runs/drc_coverage_1_2.rst). ``make drc-full DRC_LEVEL=LEVEL`` stands
-in for them: it runs the flow's KLayout deck (the deck that sign-off runs on each window) once
-on the level's whole GDS, and ``scripts/drc_full_die.py`` reads its report. A rule counts as
-stock when a sign-off run of the same level (``DRC_RUNS``) listed its markers in
-``drc/violations.txt`` and judged no violation; every marker of any other rule fails the
-check, and stock markers are counted per rule, with how many lie in windows that no sign-off
-run checked, and left unjudged as sign-off leaves them. A missing or unreadable report, a
-report of fewer than 200 rules, a sign-off run whose DRC did not pass or a run without its
-listing fail. The negative target runs the deck on a small layout with two M4 wires 12 nm
-apart (tests/cases/drc_m4_spacing.py; M4.S.1 asks 24 nm), which the check refuses, and gives it
-a report that is not there. Sign-off's own verdict is not replaced: a stock rule's markers
-stay unjudged here too, and the check counts a marker in the grid cell of its centre.
-
-DRC of the windows that no draw reached
----------------------------------------
-
-``make drc-own-windows DRC_LEVEL=LEVEL`` runs the same deck on each grid cell that no run of
-``DRC_RUNS`` checked, ``DRC_JOBS`` at a time (``scripts/drc_own_windows.py``). Each cell is cut
-out of the GDS with a 1 um halo and flattened, and only markers whose centre lies inside the
-cell count. Rules are judged against the stock list as above.
-
-The latch-up rule ACTIVE.LUP.1 grows every device by 30 um and marks the merged area when it
-holds no tap of the right kind (a p-tap outside the n-well for NMOS, an n-tap inside it for
-PMOS). A 1 um halo cuts most taps away, so a window's latch-up markers are judged again on a
-second clip that reaches the rule's 30 um plus the halo beyond the cell on every side
-(``scripts/drc_latchup.py``). That clip holds only the five layers the rule reads (n-well,
-gate, active, n-select and p-select), and the rule's own two lines, read from the deck at run
-time together with their layer inputs, run on it in flat mode. A marker remains when a marker
-of the larger clip covers it inside the cell, and fails the check. The others are counted as
-clip-edge markers. Every device in the cell has its full 30 um on the larger clip, so a
-clip-edge marker is one that the deck would not give on the whole die either. The check also
-fails when the rule's lines, layers or reach cannot be read from the deck, when a larger clip
-cannot be written, when the rule fails on it or its report lacks the rule, and when the larger
-clip marks an area inside a cell that the cell's own clip did not.
-
-The negative target checks one window each of two copies of the partition's GDS. In window
-(0, 9) of the first, two M4 wires are drawn 12 nm apart (M4.S.1). From the second, the tap cells
-within 35 um of window (8, 1) are taken out (tests/cases/drc_latchup_tap.py), and the latch-up
-marker of that window must remain on the larger clip.
+``make drc-full DRC_LEVEL=LEVEL`` runs the flow's deck once on the level's whole GDS, and
+``scripts/drc_full_die.py`` reads its report. A rule counts as stock when a sign-off run of the
+same level (``DRC_RUNS``) listed its markers in ``drc/violations.txt`` and judged no
+violation; every marker of any other rule fails the check, and stock markers are counted per
+rule, with how many lie in windows that no sign-off run checked, and left unjudged as sign-off
+leaves them. A missing or unreadable report, a report of fewer than 200 rules, a sign-off run
+whose DRC did not pass or a run without its listing fail. The negative target runs the deck on
+a small layout with two M4 wires 12 nm apart (tests/cases/drc_m4_spacing.py; M4.S.1 asks 24
+nm), which the check refuses, and gives it a report that is not there. The deck runs the die as
+one tile on one thread, and on the partition it had not left the front-end rules after 1 h 38
+min (runs/drc_coverage_1_2.rst), so it serves small dies only.
 
 Flat timing's port reference
 ----------------------------
@@ -414,5 +548,6 @@ Every check passed on the layouts of ``release_1_2``. What they leave out:
   repeat the random starts of sign-off's gate simulation, which keeps the partitions as RTL.
 * The unknowns check runs on the RTL only.
 * The scan negative case cuts a link in the placed partition netlist, not in the routed one.
-* The DRC coverage and whole-die checks are not part of ``make checks``; their results are in
-  runs/drc_coverage_1_2.rst.
+* The DRC checks are not part of ``make checks``. Their results are in the DRC records of each
+  release (runs/drc_coverage_1_3.rst), and the check of every window of the 1.3 layouts in
+  runs/drc_every_window.rst.

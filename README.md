@@ -162,7 +162,7 @@ Other targets:
 | `make handoff` | the hand-off views of both levels under `build/handoff/` from the layouts and reports of the same build folder |
 | `make check-period` | the functional period is one value in `design.json` and `designs/jfu_bank.json` (`scripts/set_period.sh NS` writes both) |
 | `make drc-seeds`, `make drc-coverage` | sign-off's DRC again with other seeds (`DRC_LEVEL`, `DRC_SEEDS`), and the union of the windows checked against 90% (partition) or 50% (top) |
-| `make drc-own-windows` | the flow's DRC deck on each window that no draw of sign-off reached, judged against the rules sign-off lists as stock (`make drc-full` runs it on the whole die, which takes hours) |
+| `make drc-own-windows` | every window of a level (`DRC_LEVEL`, `DRC_JOBS`): the flow's DRC deck on each window that no draw of sign-off reached, judged against the rules sign-off lists as stock, latch-up markers judged with the rule's 30 um of context, and each window's source listed (`make drc-full` runs the deck on the whole die, which takes hours) |
 | `make jfu_bank-paths`, `make jfu_top-paths` | the worst setup path groups of a saved stage by launching and capturing unit (`PATHS_STAGE`) |
 | `make checks` | scan shift, control outputs after reset, targets, cells by unit, clock across levels, sub-bank distances, latency on the netlists |
 | `make hold-classes` | the hold cells of both routed levels by the class of path they serve |
