@@ -357,7 +357,9 @@ Compared with the check of release 1.3, the own check changed in these points:
 * The draws must have read the same layout, the release run's draw is counted, a deck run has
   a time limit, and a window left unchecked fails the check.
 
-The negative target reads the partition's draws and checks one window at a time:
+The negative target reads the partition's draws and checks one window at a time. On the 1.3
+partition it refused all four cases, and ``drc-coverage-negative`` and ``drc-full-negative``
+refused theirs with the changed window placement and report reader:
 
 .. list-table::
    :header-rows: 1
