@@ -171,8 +171,8 @@ levels with their extracted parasitics.
      - +9.0% and +10.5%; 10.4 and 22.9 ps
      - 0.0% and 0.0%; 1.00 and 0.97 ps
    * - DRC windows checked, partition and top
-     - {{DRC13}}
-     - {{DRC14}}
+     - 89 of 180 by seven draws, the other 91 by the own check; 325 of 925 by three draws, the other 600 unchecked at the release (checked later, runs/drc_every_window.rst)
+     - 56 of 180 by two draws (31.1%; 90% asked, unmet), 144 by the own check; 185 of 925 by one draw (20.0%; half asked, unmet), 740 by the own check; every window checked
    * - mutants, partition bench and top bench
      - 30 of 30 and 20 of 20; 29 of 30 and 19 of 20
      - 30 of 30 and 20 of 20; 30 of 30 and 20 of 20
@@ -288,12 +288,23 @@ The tree stage's estimate of each partition's clock level against the routed lev
      - 8.3 / 8.6
      - 8.2 / 7.4
 
-{{DRC_SECTION}}
+DRC
+---
+
+Every 10 um window of both GDS files of this run was checked (runs/drc_coverage_1_4.rst). The
+release's draws took 36 of the partition's windows and 185 of the top's, a partition seed added
+20, and the own check ran the flow's deck on the 144 and 740 windows outside the release draws,
+on the GDS files of this run, at 4 and 6 jobs beside the release command (23.0 and 93.8 min).
+No window holds a marker of a judged rule; the 14 and 66 latch-up markers of the own check all
+lay at the edges of their 31 um clips. The top's first judging failed on a reader fault for
+``LIG.LISD.S.7`` (fixed in 782ac08) and passed when run again on the checked tiles. Sign-off's
+draws alone covered 31.1% of the partition and 20.0% of the top, under the 90% and half
+asked.
 
 Not checked
 -----------
 
-* Sign-off's draws alone covered {{DRC_DRAWS}}, under the 90% and half asked; the own check took
+* Sign-off's draws alone covered 31.1% of the partition's windows (two draws) and 20.0% of the top's (one draw), under the 90% and half asked; the own check took
   every other window (above).
 * The correlation misses the 1 ps by 0.002 ps on the partition's setup at the SRAM data inputs,
   where the flow reads less slack than sign-off (runs/correlation.rst). The top's input ports

@@ -41,3 +41,5 @@ trial_1_3_window_top,"routed trial, partitions +9.5 ps at FF outside the clock-l
 trial_1_3_drift_top,"routed trial, clock-level drift added (sign-off setup +52.7 ps, hold +5.1 ps)",23924,369.684 x 241.92,west east south,26791,4444.7,25.2,-118.2,55.2,-457.1,6.3,9.8,0,not checked,power_recovery.rst
 release_1_3_bank,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),13936,178.632 x 94.77,east quarter,15527,3194.2,53.9,-41.1,111.8,-61.1,9.1,2.8,0,0,release_1_3.rst
 release_1_3_top,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),23924,369.684 x 241.92,west east south,27514,4389.7,24.9,-105.9,54.9,-440.7,6.1,10.2,0,0,release_1_3.rst
+release_1_4_bank,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS; exit 0),13936,178.632 x 94.77,east quarter,15333,3165.2,53.7,-22.7,53.0,-44.2,7.2,2.7,0,0,release_1_4.rst
+release_1_4_top,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS; exit 0),23924,369.684 x 241.92,west east south,27033,4364.5,,-87.3,26.6,-347.4,4.1,9.3,0,0,release_1_4.rst

@@ -61,15 +61,15 @@ sign-off configuration are those of commit a72b1d9 (run `release_1_3`,
 
 Known costs and limits, each described in the documents:
 
-- DRC windows, unmet at both levels: sign-off's DRC checks a draw of 36 of the partition's
-  180 windows of 10 um and 185 of the top's 925. On the 1.3 layouts the partition had seven
-  draws (the release's and seeds 1, 2, 3, 4, 17, 18), which covered 89 windows (49.4%; 90%
-  asked), and our own check ran the flow's deck on the other 91 (`make drc-own-windows`),
-  judging the latch-up rule there on clips with its 30 um of context. The top had three draws
-  (the release's and seeds 1 and 2), 35.1% of its windows (half asked); seeds 7, 8 and 13 and
-  the own check of its other 600 windows were not run, for lack of time beside the release
-  run, so those windows are unchecked. No draw held a judged marker ([runs/drc_coverage_1_3.rst](runs/drc_coverage_1_3.rst)). The
-  own check does not replace sign-off's draws.
+- DRC windows by sign-off's draws, unmet at both levels: sign-off's DRC checks a draw of 36 of
+  the partition's 180 windows of 10 um and 185 of the top's 925, and a seed draws nearly the
+  same windows on every layout, favouring windows with logic. On the 1.4 layouts the draws
+  covered 31.1% of the partition (the release's and seed 1; 90% asked) and 20.0% of the top
+  (the release's; half asked). Our own check (`make drc-own-windows`) ran the flow's deck on
+  every other window, 144 and 740, judged the latch-up rule on clips with its 30 um of context,
+  and found no marker of a judged rule, so every window of both layouts was checked
+  ([runs/drc_coverage_1_4.rst](runs/drc_coverage_1_4.rst)). The own check does not replace
+  sign-off's draws.
 - The partition is built only for the orders that dispatch sends (interface, section Port
   contract). Assertions on the partition ports hold every simulation of the unit and of the
   partition to that contract, and `make bank-contract-negative` shows each excluded order
@@ -142,7 +142,7 @@ Where a figure changed, the 1.3 figure (run `release_1_3`) stands beside it.
 | clock-gating coverage (flops behind a gate) | partition 93.8%, top 89.7% | | `make clock-gating-coverage` |
 | hold cells | 192 per partition, 1,086 top, 1,854 in all | 385, 1,049, 2,589 | `make hold-classes` |
 | mutants and coverage | partition bench 30 of 30 and 20 of 20, 100% lines and branches; top bench 30 of 30 and 20 of 20, 99.7% lines and 99.6% branches | top 29 of 30 and 19 of 20 | sign-off |
-| every DRC window checked; by sign-off's draws alone 90% partition, half the top | {{DRC_ROW}} | {{DRC_ROW13}} | `make drc-own-windows` ([runs/drc_coverage_1_4.rst](runs/drc_coverage_1_4.rst)) |
+| every DRC window checked; by sign-off's draws alone 90% partition, half the top | every window checked: partition 56 of 180 by two draws (31.1%, **unmet**) and 144 by the own check; top 185 of 925 by one draw (20.0%, **unmet**) and 740 by the own check; no judged marker, every latch-up marker at a clip edge | 49.4% and 35.1% by draws; 600 top windows unchecked | `make drc-own-windows` ([runs/drc_coverage_1_4.rst](runs/drc_coverage_1_4.rst)) |
 | sign-off | `jfu_bank` and `jfu_top` SIGNOFF PASS; release runs SIGNOFF PASS at both levels; release command exit 0 | release command exit 2 (an order fault) | sign-off, `make release` |
 
 ## Building and testing
@@ -153,10 +153,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command on the RTL and the testbenches of both levels (lock, design,
 bench, coverage and mutants), every bench run again from three random starts and from all
-ones, the partition's port contract cases, the partition flow through placement with its
+ones, the backlog run's two planted faults, the partition's port contract cases, the partition flow through placement with its
 checks, the equivalence of the placed partition netlist with the RTL, the early sign-off of
 both levels, the floorplan and scan checks of both levels and the one-period check, each with
-its negative cases. It takes about 10 minutes on a clean clone with an empty HOME.
+its negative cases. It took 18.9 minutes on a clean clone with an empty HOME beside the release
+command's sign-off (load about 20 on 15 cores).
 
 Other targets:
 
