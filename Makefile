@@ -75,7 +75,7 @@ $(BUILD)/$(1)/stamps/1_synth: tools/synth.tcl $$($(1)_RTL) $$(wildcard sdc/$(1).
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
 	$$(call synthesize,$(1),$$($(1)_RTL))
 
-$(BUILD)/$(1)/stamps/3_1_global_place: flow/scan_stitch.tcl
+$(BUILD)/$(1)/stamps/3_1_global_place: flow/scan_stitch.tcl flow/spares.tcl
 
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_3_power_grid.odb

@@ -517,6 +517,111 @@ chains invert, swapped in and stitched by location after the first placement: fo
 in each partition and eight at the top. Each top chain passes two partition chains. The scan
 ports stand in the RTL with their outputs tied low until the chains are stitched.
 
+Spare cells
+-----------
+
+Both levels carry a pool of spare gates and flops in their base layers, so that a fix found
+after the base layers are made can be made in the metal layers alone (see Metal-only ECO in
+:doc:`integration`). The pool is about 2% of each level's standard-cell area at placement
+(``spare_share``), in groups of 16 cells placed side by side in one row.
+
+The mix of a group follows the functions that synthesis uses. Counted on the synthesized
+netlists of release 1.4 (both levels, 37,847 cells), the logic is 28.4% AND-OR select and
+merge cells (AO32, OA332, AO332 and the like), 26.7% flops, 15.0% inverters, 11.1% AOI and
+OAI cells (OAI21 alone 10.2%), 7.2% wide AND and OR, 4.0% NAND2 and NOR2, 3.9% XOR and XNOR
+(the hash and mask logic) and 3.4% full adders. A late fix is small logic around one or two
+registers, so the group keeps the generic two-input gates from which any such cone can be
+built, one of each complex kind that the count shows, and more drive cells than the count,
+since an ECO repairs timing only by wiring in further spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per group
+     - share of synthesized cells
+   * - two-input NAND and NOR
+     - NAND2x1, NOR2x1
+     - 2 + 2
+     - 4.0%
+   * - AOI and OAI
+     - AOI22x1, OAI21x1
+     - 1 + 1
+     - 11.1%
+   * - XOR
+     - XOR2x2
+     - 1
+     - 3.9%
+   * - 2:1 mux
+     - AO22x1, select inverted by a group inverter
+     - 1
+     - 28.4% (select and merge)
+   * - inverter
+     - INVx1
+     - 2
+     - 15.0%
+   * - buffer
+     - BUFx2, BUFx4
+     - 1 + 1
+     - (repair)
+   * - hold delay
+     - HB4xp67
+     - 1
+     - (hold repair)
+   * - flop
+     - DFFHQNx1
+     - 2
+     - 26.7%
+   * - tie low
+     - TIELOx1
+     - 1
+     - 
+
+The library has no mux cell, so a 2:1 mux is an AO22 with one inverter of the group on its
+select. A group covers 1.895 um2 and 7.02 um of one row. Instances are named
+``spare_gNN_FUNCTION_K`` (``spare_g07_nand2_0``), and the tie net ``spare_gNN_low``.
+
+Placement
+~~~~~~~~~
+
+The placement stage creates the groups after the second global placement (flow/spares.tcl).
+The group count is the share times the standard-cell area placed so far, over the group's
+area. The group centers are chosen among the level's flops: each next one is the flop
+farthest from those already chosen, and each center then moves to the middle of the flops
+nearest to it. Each group takes the free row span nearest its center, on the site grid and
+clear of taps, macros and other groups, and is fixed there. The logic is legalized around
+the groups later. At the top, rows exist only in the band, so the groups stand in the band
+rows, over the west, centre and east unit groups, and never in the plain channels.
+
+The spread is the largest Manhattan distance from any flop of the level to the center of
+the nearest group. Its bound, ``spare_spread_limit``, is 30 um at both levels. The partition
+has about 10,700 um2 of rows and the top's band about 15,000 um2; over about 30 and 40 groups
+each group serves a square of about 18 to 19 um, whose farthest point is that far from its
+center. The bound adds 60% for the macro edges and the band's ends, and keeps the wires of
+an ECO inside a few hundred ohms of M2 and M3.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a group's gates and each flop's D pin is tied low by the group's own tie
+cell, and every output is left open. The gates and the tie cell are dont_touch, so that
+repair never takes or removes them. The flops are fixed but not dont_touch, because the
+tree builder must connect them: each spare flop's clock pin is on the level's clock net
+from placement on, so the tree builds it in as a sink and balances it with the registers
+near it. An ECO that uses a spare flop therefore finds it clocked, and needs no new tree.
+The ECO clears dont_touch on a spare before it connects it.
+
+The spare flops are plain flops outside the scan chains. The chains and the scan checks
+count only stitched flops (those with a scan input), and the floorplan checks leave the spare
+flops out by name and print how many. Full scan therefore holds for the released layouts,
+whose spares serve no function. A spare flop that an ECO takes into use is not scanned, and
+the ECO's record says so.
+
+With all inputs low, no spare output switches. The pool costs its leakage and the clock
+pins of its flops, which switch every cycle. Sign-off's power figures of release 1.5 against
+1.4 give that cost (runs/release_1_5.rst).
+
 Floorplan
 ---------
 

@@ -72,3 +72,7 @@ set hold_free_pins {wd_in*}                    ;# SRAM write data, the end of th
 # POWER
 set macro_power {fakeram_256x64 0.003}         ;# watts per macro at full rate
 set power_activity 0.2                         ;# toggles per cycle for the placement estimate
+
+# SPARE CELLS
+set spare_share 2.0                            ;# percent of the standard-cell area at placement
+set spare_spread_limit 30                      ;# um, Manhattan, from any flop to the nearest group

@@ -101,3 +101,7 @@ set hold_free_pins {}                          ;# the FIFO SRAMs close no loop, 
 # about 16 mW of logic.
 set macro_power {fakeram_256x64 0.003 jfu_bank 0.040}
 set power_activity 0.2                         ;# toggles per cycle
+
+# SPARE CELLS
+set spare_share 2.0                            ;# percent of the standard-cell area at placement
+set spare_spread_limit 30                      ;# um, Manhattan, from any flop to the nearest group
