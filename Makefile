@@ -285,7 +285,8 @@ endif
 
 ifneq ($(filter signoff release,$(MAKECMDGOALS)),)
 check-scan-bank check-scan-top check-x-reset check-targets check-cell-breakdown check-clock-levels \
-subbank-distance check-latency-synth check-latency-routed check-sram-gates: | $(BANK)/6_final.gds $(TOP)/6_final.gds
+subbank-distance check-latency-synth check-latency-routed check-sram-gates check-spares-bank \
+check-spares-top: | $(BANK)/6_final.gds $(TOP)/6_final.gds
 endif
 
 # PATH GROUPS

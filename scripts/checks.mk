@@ -300,10 +300,10 @@ checks: FLAT_TOP_SPEF_fast = $(TOP)/6_final.spef
 checks: FLAT_BANK_SPEF_slow = $(BANK)/6_final.spef
 checks: FLAT_BANK_SPEF_fast = $(BANK)/6_final.spef
 checks: check-scan check-x-reset check-targets check-cell-breakdown check-clock-levels subbank-distance \
-        check-latency-netlists check-period check-sram-gates
+        check-latency-netlists check-period check-sram-gates check-spares
 checks-negative: check-scan-negative check-x-reset-negative check-targets-negative check-cell-breakdown-negative \
                  check-clock-levels-negative subbank-distance-negative check-latency-netlists-negative \
-                 check-period-negative check-sram-gates-negative
+                 check-period-negative check-sram-gates-negative check-spares-negative
 
 .PHONY: hold-classes check-scan-bank check-scan-top check-scan check-scan-negative check-x-reset check-x-reset-negative \
         check-targets-placed check-targets check-targets-negative check-cell-breakdown check-cell-breakdown-negative \
@@ -414,6 +414,62 @@ check-latency-netlists-negative:
 	  no netlist $(LATENCY_NEGATIVE)/missing.v)
 
 .PHONY: check-latency-synth check-latency-routed check-latency-netlists check-latency-netlists-negative
+
+# SPARE CELLS
+# The spare groups of each finished level against the level's database after global
+# placement, where they were placed, and against the tree and scan stage logs. The first
+# pass lists the spares of that database, the second checks the final one against the list.
+# SPARES_BANK and SPARES_TOP name another build's level folder.
+SPARES := $(CHECKS)/spares
+SPARES_BANK ?= $(BANK)
+SPARES_TOP ?= $(TOP)
+SPARES_SETTINGS_jfu_bank ?= flow/jfu_bank/settings.tcl
+SPARES_SETTINGS_jfu_top ?= flow/jfu_top/settings.tcl
+
+# $(1) level, $(2) level folder, $(3) final database, $(4) logs folder, $(5) work name
+spares_check = mkdir -p $(SPARES) && \
+  SPARES_LEVEL=$(1) SPARES_DB=$(2)/3_1_global_place.odb SPARES_DUMP=$(SPARES)/$(5)_placed.txt \
+    $(LAYOUT) scripts/check_spares.tcl > $(SPARES)/$(5).log 2>&1 && \
+  SPARES_LEVEL=$(1) SPARES_DB=$(3) SPARES_REFERENCE=$(SPARES)/$(5)_placed.txt SPARES_LOGS=$(4) \
+  SPARES_SETTINGS=$(SPARES_SETTINGS_$(1)) $(LAYOUT) scripts/check_spares.tcl >> $(SPARES)/$(5).log 2>&1
+
+# $(1) level, $(2) level folder
+define spares_level
+	@$(call spares_check,$(1),$(2),$(2)/6_final.odb,$(2)/logs,$(1)); status=$$?; \
+	grep -E "^(SPARES|FAIL)" $(SPARES)/$(1).log; \
+	[ $$status -eq 0 ] || { grep -q "^SPARES FAIL" $(SPARES)/$(1).log || { tail -5 $(SPARES)/$(1).log; \
+	  echo "SPARES FAIL $(1): the check stopped, see $(SPARES)/$(1).log"; }; exit 1; }
+endef
+
+check-spares-bank:
+	$(call spares_level,jfu_bank,$(SPARES_BANK))
+
+check-spares-top:
+	$(call spares_level,jfu_top,$(SPARES_TOP))
+
+check-spares: check-spares-bank check-spares-top
+
+# A copy of the final partition with one spare moved, one taken out and one flop made
+# dont_touch (tests/cases/spares_planted.tcl), its clock tree log holding a dont_touch error,
+# and a final database that is not there.
+SPARES_NEGATIVE := $(SPARES)/negative
+SPARES_PLANTED_RUN = $(call spares_check,jfu_bank,$(SPARES_BANK),$(SPARES_NEGATIVE)/planted.odb,$(SPARES_NEGATIVE)/logs,planted)
+SPARES_PLANTED_FAULTS = after global placement$(comma) now|has no spare_g01_inv_1|spare_g00_flop_0 is a flop and dont_touch|\
+  4_1_clock_tree.log line [0-9]*: .*ODB-0369
+SPARES_MISSING_RUN = $(call spares_check,jfu_bank,$(SPARES_BANK),$(SPARES_NEGATIVE)/missing.odb,$(SPARES_BANK)/logs,missing)
+
+check-spares-negative:
+	@rm -rf $(SPARES_NEGATIVE) && mkdir -p $(SPARES_NEGATIVE)/logs
+	@CASE_INPUT=$(SPARES_BANK)/6_final.odb CASE_OUTPUT=$(SPARES_NEGATIVE)/planted.odb \
+	  $(LAYOUT) tests/cases/spares_planted.tcl > $(SPARES_NEGATIVE)/case.log 2>&1 \
+	  || { tail -5 $(SPARES_NEGATIVE)/case.log; echo "NEGATIVE TEST FAILED: the case could not be planted"; exit 1; }
+	@cp $(SPARES_BANK)/logs/*.log $(SPARES_NEGATIVE)/logs/
+	@echo "[ERROR ODB-0369] spare_g00_nand2_0 is dont_touch" >> $(SPARES_NEGATIVE)/logs/4_1_clock_tree.log
+	$(call expect_refusal,planted spare faults,$(SPARES_PLANTED_RUN),$(SPARES)/planted.log,$(SPARES_PLANTED_FAULTS))
+	$(call expect_refusal,missing final database,$(SPARES_MISSING_RUN),$(SPARES)/missing.log,\
+	  no database $(SPARES_NEGATIVE)/missing.odb)
+
+.PHONY: check-spares-bank check-spares-top check-spares check-spares-negative
 
 # ONE PERIOD
 # The functional clock of design.json and designs/jfu_bank.json (scripts/set_period.sh writes
