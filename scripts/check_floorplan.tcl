@@ -172,6 +172,43 @@ foreach net [$block getNets] {
   }
 }
 
+# SPARE CELLS
+# Spare groups are placed after the first stitch and stay where they were put.
+set spare_name {^spare_g\d+_}
+set spare_flop {^spare_g\d+_flop_}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc in_row {inst} {
+  set box [$inst getBBox]
+  if {![dict exists $::row_spans [$box yMin]]} {
+    return 0
+  }
+  foreach span [dict get $::row_spans [$box yMin]] {
+    lassign $span x0 x1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+set spares 0
+foreach cell $cells {
+  if {![regexp $spare_name [$cell getName]]} {
+    continue
+  }
+  incr spares
+  if {[$cell getPlacementStatus] ni {FIRM LOCKED}} {
+    fault "spare [$cell getName] is [$cell getPlacementStatus], not fixed"
+  }
+  if {![in_row $cell]} {
+    fault "spare [$cell getName] stands in no row"
+  }
+}
+puts "spare cells $spares"
+
 # SCAN CHAINS
 # Follow each chain from its scan input through SI and QN to its scan output. Repair may
 # have put buffers or inverters into the links, so the walk passes through those.
@@ -210,9 +247,13 @@ proc reach {net} {
   list $flops $ports
 }
 
+# Spare flops are plain flops outside the chains, so both scan rules leave them out by name.
 set flops {}
+set spare_flops 0
 foreach cell $cells {
-  if {[$cell findITerm SI] ne "NULL"} {
+  if {[regexp $spare_flop [$cell getName]]} {
+    incr spare_flops
+  } elseif {[$cell findITerm SI] ne "NULL"} {
     dict set flops [$cell getName] 0
   } elseif {[[$cell getMaster] isSequential] && [$cell findITerm SE] eq "NULL"} {
     fault "[$cell getName] is a flop without scan"
@@ -239,6 +280,10 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
       break
     }
     set flop [lindex $next 0]
+    if {![dict exists $flops [$flop getName]]} {
+      fault "chain $chain passes [$flop getName], which is no scan flop of the level"
+      break
+    }
     if {[dict get $flops [$flop getName]]} {
       fault "chain $chain meets [$flop getName] twice"
       break
@@ -262,7 +307,7 @@ if {$unchained} {
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fault "chain lengths [join $lengths /] are unbalanced"
 }
-puts "chains [join $lengths /] over [dict size $flops] scan flops"
+puts "chains [join $lengths /] over [dict size $flops] scan flops, $spare_flops spare flops left out"
 
 if {[llength $faults]} {
   puts "FLOORPLAN CHECK FAILED: [llength $faults] faults"

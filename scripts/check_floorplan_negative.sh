@@ -10,15 +10,18 @@ run_check() {
 }
 
 expect_failure() {
-  local name=$1 text=$2
+  local name=$1 text
+  shift
   if [ "${status[$name]}" -eq 0 ]; then
     echo "NEGATIVE TEST FAILED: $name passed the check"
     exit 1
   fi
-  if ! grep -q "$text" "$work/$name.log"; then
-    echo "NEGATIVE TEST FAILED: $name did not report '$text'"
-    exit 1
-  fi
+  for text in "$@"; do
+    if ! grep -q "$text" "$work/$name.log"; then
+      echo "NEGATIVE TEST FAILED: $name did not report '$text'"
+      exit 1
+    fi
+  done
   echo "$name: refused as expected ($(grep -c '^FAIL' "$work/$name.log") faults)"
 }
 
@@ -36,5 +39,18 @@ sed '0,/fakeram_256x64 + \(FIXED\|PLACED\) ( \([0-9-]*\) \([0-9-]*\) ) F\?N ;/s/
 run_check "$work/turned.def" flow/jfu_bank/settings.tcl turned
 status[turned]=$?
 expect_failure turned "is turned R90"
+
+# SPARES
+# One spare loose at the die edge, and a spare flop under another name, which makes it a
+# flop without scan.
+sed -f tests/cases/floorplan_spares.sed "$def" > "$work/spares.def"
+if [ "$(diff "$def" "$work/spares.def" | grep -c '^>')" -lt 2 ]; then
+  echo "NEGATIVE TEST FAILED: $def holds no spare_g00_nand2_0 or spare_g00_flop_1 to change"
+  exit 1
+fi
+run_check "$work/spares.def" flow/jfu_bank/settings.tcl spares
+status[spares]=$?
+expect_failure spares "spare_g00_nand2_0 is PLACED, not fixed" "spare_g00_nand2_0 stands in no row" \
+  "extra_flop_1 is a flop without scan"
 
 echo "NEGATIVE TESTS PASSED"

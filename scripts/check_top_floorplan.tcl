@@ -186,6 +186,50 @@ foreach {name column row orientation} $bank_places {
   }
 }
 
+# SPARE CELLS
+# The top's spare groups stand fixed in the band rows, since the channels hold no rows.
+set spare_name {^spare_g\d+_}
+set spare_flop {^spare_g\d+_flop_}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc in_row {inst} {
+  set box [$inst getBBox]
+  if {![dict exists $::row_spans [$box yMin]]} {
+    return 0
+  }
+  foreach span [dict get $::row_spans [$box yMin]] {
+    lassign $span x0 x1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+set core [$block getCoreArea]
+set spares 0
+foreach cell $cells {
+  if {![regexp $spare_name [$cell getName]]} {
+    continue
+  }
+  incr spares
+  set box [$cell getBBox]
+  if {[$cell getPlacementStatus] ni {FIRM LOCKED}} {
+    fault "spare [$cell getName] is [$cell getPlacementStatus], not fixed"
+  }
+  if {![in_row $cell]} {
+    fault "spare [$cell getName] stands in no row"
+  }
+  if {[$box yMin] < $band_bottom || [$box yMax] > $band_top} {
+    fault [format "spare %s at y %.3f um stands outside the band" [$cell getName] [um [$box yMin]]]
+  } elseif {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    fault "spare [$cell getName] stands outside the core"
+  }
+}
+puts "spare cells $spares"
+
 # PINS
 # Keys enter on the west edge and words leave on the east edge, both within the band; clock,
 # reset and scan pins sit on the south edge within the southern channel.
@@ -316,9 +360,13 @@ proc next_stops {net} {
   list $stops $ports
 }
 
+# Spare flops are plain flops outside the chains, so both scan rules leave them out by name.
 set flops {}
+set spare_flops 0
 foreach cell $cells {
-  if {[$cell findITerm SI] ne "NULL"} {
+  if {[regexp $spare_flop [$cell getName]]} {
+    incr spare_flops
+  } elseif {[$cell findITerm SI] ne "NULL"} {
     dict set flops [$cell getName] 0
   } elseif {[[$cell getMaster] isSequential] && [$cell findITerm SE] eq "NULL"} {
     fault "[$cell getName] is a flop without scan"
@@ -356,6 +404,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       incr passed
       set net [[$inst findITerm "$scan_out_port\[$index\]"] getNet]
     } else {
+      if {![dict exists $flops [$inst getName]]} {
+        fault "chain $chain passes [$inst getName], which is no scan flop of the top"
+        break
+      }
       if {[dict get $flops [$inst getName]]} {
         fault "chain $chain meets [$inst getName] twice"
         break
@@ -386,7 +438,8 @@ if {[dict size $bank_used] != $chains * $bank_chains_per_chain} {
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fault "top chain lengths [join $lengths /] are unbalanced"
 }
-puts "chains [join $lengths /] top flops over [dict size $flops], [dict size $bank_used] partition chains passed"
+puts "chains [join $lengths /] top flops over [dict size $flops], [dict size $bank_used] partition chains passed,\
+  $spare_flops spare flops left out"
 
 if {[llength $faults]} {
   puts "FLOORPLAN CHECK FAILED: [llength $faults] faults"

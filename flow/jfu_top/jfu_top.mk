@@ -170,7 +170,7 @@ jfu_top-picture: $(TOP)/6_final.odb
 
 # FLOORPLAN CHECK
 # The placed top against its floorplan and scan targets, and the same check refusing a turned
-# partition and settings with a wide channel and signals on M8.
+# partition, settings with a wide channel and signals on M8, and a loose and a renamed spare.
 TOP_CHECK_DEF ?= $(TOP)/3_2_detail_place.def
 TOP_NEGATIVE := $(TOP)/check_negative
 check_top = CHECK_DEF=$(1) CHECK_SETTINGS=$(2) MACRO_LEFS="$(KIT_MACRO_LEFS) $(BANK_LEF)" \
@@ -182,11 +182,17 @@ check-floorplan-top: $(TOP_CHECK_DEF)
 check-floorplan-top-negative: $(TOP_CHECK_DEF)
 	@mkdir -p $(TOP_NEGATIVE)
 	@sed 's/^\(    - u_bank1 jfu_bank + [A-Z]* ( [0-9-]* [0-9-]* )\) FN ;/\1 N ;/' $(TOP_CHECK_DEF) > $(TOP_NEGATIVE)/turned.def
+	@sed -f tests/cases/floorplan_spares.sed $(TOP_CHECK_DEF) > $(TOP_NEGATIVE)/spares.def
+	@[ $$(diff $(TOP_CHECK_DEF) $(TOP_NEGATIVE)/spares.def | grep -c '^>') -ge 2 ] || \
+	  { echo "NEGATIVE TEST FAILED: $(TOP_CHECK_DEF) holds no spare_g00_nand2_0 or spare_g00_flop_1 to change"; exit 1; }
 	@{ cat flow/jfu_top/settings.tcl; echo 'set channel_width 14.0'; echo 'set signal_layers {M2 M8}'; } \
 	  > $(TOP_NEGATIVE)/settings.tcl
 	@for case in turned:$(TOP_NEGATIVE)/turned.def:flow/jfu_top/settings.tcl:"u_bank1 is turned R0, not MY" \
 	  settings:$(TOP_CHECK_DEF):$(TOP_NEGATIVE)/settings.tcl:"over 12.0 um" \
-	  settings:$(TOP_CHECK_DEF):$(TOP_NEGATIVE)/settings.tcl:"on M8, above M7"; do \
+	  settings:$(TOP_CHECK_DEF):$(TOP_NEGATIVE)/settings.tcl:"on M8, above M7" \
+	  spares:$(TOP_NEGATIVE)/spares.def:flow/jfu_top/settings.tcl:"spare_g00_nand2_0 is PLACED, not fixed" \
+	  spares:$(TOP_NEGATIVE)/spares.def:flow/jfu_top/settings.tcl:"spare_g00_nand2_0 at y 0.000 um stands outside the band" \
+	  spares:$(TOP_NEGATIVE)/spares.def:flow/jfu_top/settings.tcl:"extra_flop_1 is a flop without scan"; do \
 	  IFS=: read name def settings text <<< "$$case"; \
 	  if $(call check_top,$$def,$$settings) > $(TOP_NEGATIVE)/$$name.log 2>&1; then \
 	    echo "NEGATIVE TEST FAILED: $$name passed the check"; exit 1; fi; \
