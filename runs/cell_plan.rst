@@ -71,3 +71,34 @@ partition).
 No logic was added or removed. The breakdown check refuses a DEF whose instance names match
 no unit (the round-robin mask renamed) and a missing DEF; the target check refuses a
 partition with every cell doubled and a top with every cell doubled (51,968 over 30,470).
+
+Spare cells
+-----------
+
+Release 1.5 adds a pool of spare groups of 16 cells at each level, sized to 2.0% of the
+level's standard-cell area after global placement (``spare_share``). The breakdown counts them
+as the unit ``spare cells``, with the group taken from the instance name (``spare_gNN``), and
+prints their area and share of the placed cells. They are not attributed to any other unit and
+add to the placed cells that the target check holds to the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area (um2)
+     - share of placed cells
+     - run
+   * - ``jfu_bank`` (each copy)
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+     - 
+   * - ``jfu_top``
+     - not yet run
+     - not yet run
+     - not yet run
+     - not yet run
+     - 

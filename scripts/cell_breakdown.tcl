@@ -40,7 +40,8 @@ set child_blocks {
   jfu_bank {}
 }
 
-# Cells that the flow adds carry a name of their step and have no unit. Logic from synthesis
+# Cells that the flow adds carry a name of their step and have no unit. Spare cells, their tie
+# cells included, are counted by group before these rules. Logic from synthesis
 # and from restructuring has a bare number and gets its unit from the registers it drives.
 set flow_rules {
   {^(clkbuf_|clkload|clock_root|u_bank\d_clock_delay)}                 {clock tree}
@@ -49,6 +50,7 @@ set flow_rules {
   {^(input|output)\d+$}                                                {port buffers}
 }
 set logic_name {^(_\d+_|remap\d+)$}
+set spare_name {^spare_g(\d+)_}                ;# spare groups, a unit of their own at each level
 set flop_master {^(SDF|DFF)}
 set gate_master {^ICG}
 set tie_master {^TIE}
@@ -93,6 +95,11 @@ if {![dict exists $rules $level]} {
 }
 set level_rules [dict get $rules $level]
 set level_children [dict get $child_blocks $level]
+set dbu [$block getDbUnitsPerMicron]
+proc area_of {inst} {
+  set master [$inst getMaster]
+  expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
 
 # CLASSES
 # Placed cells are counted as the target check counts them: every instance but fill, decap,
@@ -101,6 +108,10 @@ set logic {}
 set count [dict create taps 0 fill 0 placed 0]
 set macros {}
 set matched {}
+set spare_groups {}
+set spare_cells [dict create flops 0 gates 0 logic 0]
+set spare_area 0.0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
@@ -115,6 +126,13 @@ foreach inst [$block getInsts] {
   }
   if {$type ne "BLOCK"} {
     dict incr count placed
+    set cell_area [expr {$cell_area + [area_of $inst]}]
+  }
+  if {[regexp $spare_name $name -> group]} {
+    dict incr spare_groups spare_g$group
+    dict incr spare_cells [expr {[regexp $flop_master $master] ? "flops" : "logic"}]
+    set spare_area [expr {$spare_area + [area_of $inst]}]
+    continue
   }
   if {[regexp $tie_master $master]} {
     dict incr count {tie cells}
@@ -356,7 +374,9 @@ foreach unit $units {
   incr unit_cells $cells
 }
 row units {} {*}[dict values $all]
-set flow_cells 0
+set spare_count [expr {[dict get $spare_cells flops] + [dict get $spare_cells logic]}]
+row {spare cells} "[dict size $spare_groups] groups" {*}[dict values $spare_cells]
+set flow_cells $spare_count
 foreach category {{clock tree} {hold buffers} {repair buffers} {port buffers} {tie cells}} {
   set cells [value $count $category]
   puts [format "  %-37s %28d" $category $cells]
@@ -369,6 +389,8 @@ if {$placed != [dict get $count placed]} {
 }
 puts "  not counted: [dict get $count taps] taps, [dict get $count fill] fill and decap cells,\
   macros [join [lmap {master number} $macros {format "%s %d" $master $number}] {, }]"
+puts [format "  spare cells %.2f um2 of %.2f um2 placed cells (%.2f%%), %.2f%% of the others" $spare_area $cell_area \
+  [expr {100.0 * $spare_area / $cell_area}] [expr {100.0 * $spare_area / ($cell_area - $spare_area)}]]
 puts "  [llength $logic] logic cells attributed, $shared of them shared between parts\
   and given to the part with the largest share"
 puts "BREAKDOWN $level cells $placed"
