@@ -6,6 +6,7 @@ set units {
   jfu_bank {u_subbank}
 }
 set flop_master {^(SDF|DFF)}
+set spare_flop {^spare_g\d+_flop_}             ;# spare flops hang on the tree but serve no unit
 set gate_master {^ICG}
 set pass_master {^(BUF|INV|CKINV|HB)}         ;# single-input cells of the clock tree
 set power_header {instance cell internal_w switching_w leakage_w total_w}
@@ -107,6 +108,7 @@ proc power_of {inst} {
 # serves, or to none.
 set seen_nets {}
 set sinks {}                                   ;# flop name -> gated
+set spare_sinks {}                             ;# spare flop name -> gated
 set macro_sinks {}                             ;# macro name -> gated
 set partition_sinks {}
 set gate_cells {}
@@ -138,6 +140,10 @@ proc walk {net gated} {
     } elseif {[regexp $::flop_master $master_name]} {
       if {$pin ne "CLK"} {
         fault "the clock reaches $name/$pin"
+        continue
+      }
+      if {[regexp $::spare_flop $name]} {
+        dict set ::spare_sinks $name $gated
         continue
       }
       dict set ::sinks $name $gated
@@ -181,8 +187,9 @@ walk [$port getNet] 0
 # Every flop of the level must be a sink of that network.
 set unreached {}
 foreach inst [$block getInsts] {
-  if {[regexp $flop_master [[$inst getMaster] getName]] && ![dict exists $sinks [plain_name $inst]]} {
-    lappend unreached [plain_name $inst]
+  set name [plain_name $inst]
+  if {[regexp $flop_master [[$inst getMaster] getName]] && ![dict exists $sinks $name] && ![dict exists $spare_sinks $name]} {
+    lappend unreached $name
   }
 }
 if {[llength $unreached]} {
@@ -216,6 +223,8 @@ foreach unit [concat [dict get $units $level] $level] {
   puts [format "COVERAGE %s unit %s flops %d gated %d pct %.1f" $level $unit [count_of $unit/flops] \
     [count_of $unit/gated] [percent [count_of $unit/gated] [count_of $unit/flops]]]
 }
+puts [format "COVERAGE %s spare_flops %d gated %d (left out of the coverage)" $level [dict size $spare_sinks] \
+  [llength [lsearch -all [dict values $spare_sinks] 1]]]
 set macros_gated [llength [lsearch -all [dict values $macro_sinks] 1]]
 puts [format "COVERAGE %s macros %s %d gated %d partitions %d" $level $macro_cell [dict size $macro_sinks] \
   $macros_gated [llength $partition_sinks]]
@@ -259,6 +268,8 @@ foreach inst [$block getInsts] {
     set values [power_of $inst]
     add all $group $values
     add [unit_of $name] $group $values
+  } elseif {[dict exists $spare_sinks $name]} {
+    add all spares [power_of $inst]
   } elseif {[dict exists $macro_sinks $name]} {
     add all macros [power_of $inst]
   }
@@ -273,6 +284,7 @@ puts [format "POWER %s clock_group_mw %.3f tree_mw %.3f gates_mw %.3f flops_gate
   [sum_of all gated] [sum_of all ungated] [sum_of all macros]]
 puts [format "POWER %s internal flops_gated_mw %.3f flops_ungated_mw %.3f" $level \
   [sum_of all gated/internal] [sum_of all ungated/internal]]
+puts [format "POWER %s spare_flops_mw %.3f" $level [sum_of all spares]]
 foreach unit [concat [dict get $units $level] $level shared] {
   if {![dict exists $sums $unit]} {
     continue

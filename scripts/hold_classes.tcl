@@ -3,6 +3,7 @@
 # the top inserts some while the delay cells are barred, so those are plain buffers, and the
 # name is the only mark that every one of them carries.
 set hold_name {^hold\d+$}
+set spare_name {^spare_g\d+_}                  ;# the spare groups hold a delay cell each, unused
 set pass_master {^(BUF|HB|INV)}                ;# single-input cells that a path is traced through
 set faults {}
 
@@ -229,9 +230,14 @@ proc path_class {origins kinds} {
 # and its ends forward from its output. In a partition the input ports are its crossings.
 set holds {}
 set others {}
+set spare_delays 0
 foreach inst [$block getInsts] {
   if {[is_hold $inst]} {
     lappend holds $inst
+  } elseif {[regexp $spare_name [$inst getName]]} {
+    if {[[$inst getMaster] getName] in $hold_delay_cells} {
+      incr spare_delays
+    }
   } elseif {[[$inst getMaster] getName] in $hold_delay_cells} {
     dict incr others [regsub {\d+$} [$inst getName] {}]
   }
@@ -302,4 +308,5 @@ foreach master [lsort [dict keys $masters]] {
 dict for {prefix count} $others {
   puts [format "HOLD_RESIZED prefix=%s cells=%d" $prefix $count]
 }
+puts [format "HOLD_SPARE delay_cells=%d (spare groups, not counted above)" $spare_delays]
 puts "HOLD CLASSES PASSED"
