@@ -311,21 +311,26 @@ foreach group [lsort [dict keys $groups]] {
       }
     }
   }
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  set width 0
+  dict for {member inst} $found {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    incr width [$box dx]
+  }
   if {[dict size $rows] > 1} {
     fault "$group stands in [dict size $rows] rows"
+  } elseif {$x1 - $x0 != $width} {
+    fault [format "%s spans %.3f um for %.3f um of cells, so its cells do not abut" $group \
+      [expr {($x1 - $x0) / double($dbu)}] [expr {$width / double($dbu)}]]
   }
   if {[llength $faults] == $before} {
-    set x0 Inf
-    set y0 Inf
-    set x1 -Inf
-    set y1 -Inf
-    dict for {member inst} $found {
-      set box [$inst getBBox]
-      set x0 [expr {min($x0, [$box xMin])}]
-      set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]
-      set y1 [expr {max($y1, [$box yMax])}]
-    }
     dict set complete $group [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   }
 }
