@@ -4,8 +4,9 @@ Project checks
 Sign-off judges timing, electrical rules, layout and the testbench. Short checks of our own
 cover what it does not measure: scan shift through every chain, unknown control outputs
 after reset, the floorplan and size targets of :doc:`specification` with the cell count of
-each unit, the clock arrival across the two levels, and the distance from the partition
-ports to each sub-bank that the latency test takes its sub-banks from. Each check names the files it read, and fails when one of them is
+each unit, the clock arrival across the two levels, the distance from the partition
+ports to each sub-bank that the latency test takes its sub-banks from, and the spare cells of
+both levels. Each check names the files it read, and fails when one of them is
 missing or cannot be parsed, so a stage that has not run yet shows up as a failure and never
 as a pass. Each has a negative target that feeds it a bad case from tests/cases/ and passes
 only when the check refuses it.
@@ -40,6 +41,9 @@ only when the check refuses it.
    * - one functional period
      - ``check-period`` (also in CI)
      - ``check-period-negative``
+   * - spare cells
+     - ``check-spares-bank``, ``check-spares-top``
+     - ``check-spares-negative``
    * - DRC windows covered by sign-off's draws
      - ``drc-seeds``, then ``drc-coverage`` (not in ``make checks``)
      - ``drc-coverage-negative``
@@ -71,6 +75,9 @@ A bit shifted in at edge t must appear at ``scan_out`` after edge t + L - 1, for
 length L. ``SDFHx1`` has
 only QN, so every stage inverts and a chain of odd length returns the complement. All 256
 bits of every chain must match, and an unknown counts as a mismatch.
+
+Spare flops are plain ``DFFHQNx1`` cells without an ``SI`` pin and stay outside the chains,
+so the count is that of the stitched flops with or without spares.
 
 The simulation starts with every flop unknown and uses the kit's cell models in place. The
 models exist in RVT only, so the copy of the netlist in the build folder is renamed to RVT
@@ -194,6 +201,59 @@ budgets, and its ``period_ns`` the benches' clock. The partition's sign-off read
 ``scripts/check_period.sh`` (``make check-period``) fails unless both fields of both files
 hold one value. The negative target feeds it a partition file at another period. The flow, flat timing and the hand-off constraints depend on
 these files, so a new period lays both levels out again.
+
+Spare cells
+-----------
+
+Each level carries a pool of spare groups for metal-only changes. A group ``spare_gNN`` holds
+16 cells in one row, fixed and abutting: two NAND2, two NOR2, AOI22, OAI21, XOR2, AO22 (the
+2:1 mux with a group inverter on its select), two inverters, ``BUFx2``, ``BUFx4``, the delay
+cell ``HB4xp67``, two ``DFFHQNx1`` flops and the tie cell ``TIELOx1``, all of the L flavour.
+Every gate input and flop D pin is on the group's tie net ``spare_gNN_low``, outputs are
+open, and each flop's clock pin hangs on a leaf of the clock tree. The gates and the tie cell
+are ``dont_touch``. The flops are not, because the tree and the scan steps must be able to
+connect their pins.
+
+``check-spares-bank`` and ``check-spares-top`` (scripts/check_spares.tcl) read a level's final
+database and its database after global placement, where the groups are placed.
+``SPARES_BANK`` and ``SPARES_TOP`` can point them at another build's level folder. The check
+prints the number of groups and cells and fails on:
+
+* a group that lacks a member, holds a member of another master, or is not fixed, abutting
+  and in one row;
+* a tie net that is not driven by the group's own tie cell alone, or that reaches a pin
+  outside the group, a gate input or flop D pin off it, or a connected output;
+* a spare flop whose clock pin is not on a net driven by the tree, traced back through tree
+  buffers and clock gates to the clock port;
+* ``dont_touch`` missing on a gate or tie cell, or set on a flop;
+* a spare whose master, location or orientation changed after global placement, or that is
+  missing at either stage;
+* a pool share after global placement more than one group away from ``spare_share``;
+* a non-spare flop farther from the center of the nearest complete group than
+  ``spare_spread_limit`` (Manhattan distance);
+* at the top, a third of the band (west, centre or east, taken by x since the floorplan has
+  no regions) that holds no complete group;
+* ``ODB-0369`` or ``ODB-0370`` in the global placement, clock tree or scan stage logs, which
+  report a pin change refused on a ``dont_touch`` instance.
+
+The area and share of the pool are reported against the standard cells of the level with
+fill, taps and macros left out, both of all cells and of the cells without spares. The core
+utilization is reported with and without spares. Missing databases, logs or settings fail the
+check. The negative target plants three faults in a copy of the final partition with
+tests/cases/spares_planted.tcl (one cell moved one site, one inverter taken out, a flop made
+``dont_touch``), adds an ``ODB-0369`` line to a copy of the clock tree log, and also feeds a
+final database that is not there.
+
+Other checks treat the spares as follows:
+
+* The floorplan checks of both levels leave spare flops out of the scan rules by name and
+  print how many. Any other flop without scan still fails. Every spare must be fixed and in
+  a row, and at the top inside the band. The negative cases add a spare moved to the die
+  edge and a spare flop under another name (tests/cases/floorplan_spares.sed).
+* The cell breakdown counts the spares as a unit of their own, by group, with their area.
+* The clock-gating coverage leaves spare flops out of the coverage and the unit figures and
+  prints them, with their power, on their own lines.
+* The hold classes count the spare delay cells on their own line.
 
 DRC window coverage
 -------------------

@@ -562,5 +562,7 @@ targets of this note: the die between 1.35 and 1.65 times as wide as tall, plain
 at most 12 um, every macro in R0, MY, MX or R180 and fixed, no cell in a macro halo, each
 partition's pins on its band edge in the half nearest the channel, the pin sides above,
 signal wires and pins up to M7 with a supply mesh on M8 and M9, and eight balanced chains
-that each pass two partition chains. ``make check-floorplan-top-negative`` shows it refusing
-a turned partition and settings with a 14 um channel and signals on M8.
+that each pass two partition chains. Spare cells must be fixed in the band rows, and spare
+flops are left out of the scan rules. ``make check-floorplan-top-negative`` shows it refusing
+a turned partition, settings with a 14 um channel and signals on M8, and a spare moved out of
+the band.
