@@ -175,7 +175,8 @@ Other targets:
 | `make drc-seeds`, `make drc-coverage` | sign-off's DRC again with other seeds (`DRC_LEVEL`, `DRC_SEEDS`), and the union of the windows checked against 90% (partition) or 50% (top) |
 | `make drc-own-windows` | every window of a level (`DRC_LEVEL`, `DRC_JOBS`): the flow's DRC deck on each window that no draw of sign-off reached, judged against the rules sign-off lists as stock, latch-up markers judged with the rule's 30 um of context, and each window's source listed (`make drc-full` runs the deck on the whole die, which takes hours) |
 | `make jfu_bank-paths`, `make jfu_top-paths` | the worst setup path groups of a saved stage by launching and capturing unit (`PATHS_STAGE`) |
-| `make checks` | scan shift, control outputs after reset, targets, cells by unit, clock across levels, sub-bank distances, latency on the netlists |
+| `make checks` | scan shift, control outputs after reset, targets, cells by unit, clock across levels, sub-bank distances, latency on the netlists, spare cells |
+| `make check-spares-bank`, `make check-spares-top` | the spare groups of a finished level: members, tie nets, clocks, `dont_touch`, place since global placement, pool share, utilization and spread (part of `make checks`) |
 | `make hold-classes` | the hold cells of both routed levels by the class of path they serve |
 | `make correlation` | the flow's extraction and timer against sign-off's run on each routed level: wire capacitance and the slack of sign-off's 200 worst endpoints by path class, within 1% and 1 ps |
 | `make check-hold-margin` | sign-off's worst hold at FF in both modes against each level's repair margin (part of `make release` and `make signoff`) |
