@@ -79,7 +79,8 @@ Release 1.5 adds a pool of spare groups of 16 cells at each level, sized to 2.0%
 level's standard-cell area after global placement (``spare_share``). The breakdown counts them
 as the unit ``spare cells``, with the group taken from the instance name (``spare_gNN``), and
 prints their area and share of the placed cells. They are not attributed to any other unit and
-add to the placed cells that the target check holds to the plan.
+add to the placed cells that the target check holds to the plan. With them the routed
+partition of ``eco_base`` has 16,061 placed cells against the plan of 16,650.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +92,14 @@ add to the placed cells that the target check holds to the plan.
      - share of placed cells
      - run
    * - ``jfu_bank`` (each copy)
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     - 
+     - 31
+     - 496
+     - 58.76
+     - 1.84% (2.02% after global placement)
+     - ``eco_base`` (runs/spare_checks.rst)
    * - ``jfu_top``
      - not yet run
      - not yet run
      - not yet run
      - not yet run
-     - 
+     - not yet run
