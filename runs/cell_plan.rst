@@ -80,7 +80,8 @@ level's standard-cell area after global placement (``spare_share``). The breakdo
 as the unit ``spare cells``, with the group taken from the instance name (``spare_gNN``), and
 prints their area and share of the placed cells. They are not attributed to any other unit and
 add to the placed cells that the target check holds to the plan. With them the routed
-partition of ``eco_base`` has 16,061 placed cells against the plan of 16,650.
+levels of ``eco_base`` have 16,061 placed cells in the partition and 27,419 at the top, and
+91,663 in all, against the plan of 16,650, 28,530 and 95,130.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +99,8 @@ partition of ``eco_base`` has 16,061 placed cells against the plan of 16,650.
      - 1.84% (2.02% after global placement)
      - ``eco_base`` (runs/spare_checks.rst)
    * - ``jfu_top``
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
-     - not yet run
+     - 41
+     - 656
+     - 77.71
+     - 1.78% (1.98% after global placement)
+     - ``eco_base`` (runs/spare_checks.rst)
