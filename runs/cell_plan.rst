@@ -71,3 +71,36 @@ partition).
 No logic was added or removed. The breakdown check refuses a DEF whose instance names match
 no unit (the round-robin mask renamed) and a missing DEF; the target check refuses a
 partition with every cell doubled and a top with every cell doubled (51,968 over 30,470).
+
+Spare cells
+-----------
+
+Release 1.5 adds a pool of spare groups of 16 cells at each level, sized to 2.0% of the
+level's standard-cell area after global placement (``spare_share``). The breakdown counts them
+as the unit ``spare cells``, with the group taken from the instance name (``spare_gNN``), and
+prints their area and share of the placed cells. They are not attributed to any other unit and
+add to the placed cells that the target check holds to the plan. With them the routed
+levels of ``eco_base`` have 16,061 placed cells in the partition and 27,419 at the top, and
+91,663 in all, against the plan of 16,650, 28,530 and 95,130.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area (um2)
+     - share of placed cells
+     - run
+   * - ``jfu_bank`` (each copy)
+     - 31
+     - 496
+     - 58.76
+     - 1.84% (2.02% after global placement)
+     - ``eco_base`` (runs/spare_checks.rst)
+   * - ``jfu_top``
+     - 41
+     - 656
+     - 77.71
+     - 1.78% (1.98% after global placement)
+     - ``eco_base`` (runs/spare_checks.rst)
