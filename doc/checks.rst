@@ -551,5 +551,7 @@ Every check passed on the layouts of ``release_1_2``. What they leave out:
 * The unknowns check runs on the RTL only.
 * The scan negative case cuts a link in the placed partition netlist, not in the routed one.
 * The DRC checks are not part of ``make checks``. Their results are in the DRC records of each
-  release (runs/drc_coverage_1_3.rst), and the check of every window of the 1.3 layouts in
-  runs/drc_every_window.rst.
+  release (runs/drc_coverage_1_3.rst, runs/drc_coverage_1_4.rst), and the check of every
+  window of the 1.3 layouts in runs/drc_every_window.rst. On the 1.4 layouts sign-off's draws
+  alone covered 31.1% of the partition and 20.0% of the top, under the 90% and half asked, and
+  the own check took every other window.
