@@ -283,10 +283,11 @@ This is done in two steps:
   that offset rose by 7 to 16 ps at SS and 3 to 9 ps at FF in the trials of releases 1.2
   and 1.3, so up to 1.3 the flow added ``clock_level_drift`` (12 ps at SS, 8 ps at FF) to each
   estimate. From release 1.4 the estimates take wire values fitted to the routed layouts, and
-  the drift is the mean rise with those values on the 1.3 layouts, -2.4 ps at SS and -1.7 ps
-  at FF. On the 1.4 layout the routed offsets lay within 3.8 ps (SS) and 2.0 ps (FF) of the
-  estimate (runs/wire_rc.rst). A larger rise would show in the flow's final clock check and in
-  ``make check-clock-levels``.
+  the drift is the mean rise with those values on a routed layout: -2.4 ps at SS and -1.7 ps
+  at FF from the 1.3 layouts in release 1.4, and -1.2 ps and -0.9 ps from the first routed
+  layout of release 1.5, on which the four levels fell from the estimate by 1.1 to 1.3 ps (SS)
+  and 0.8 to 0.9 ps (FF) (runs/wire_rc.rst, section On the 1.5 layouts). A larger rise would
+  show in the flow's final clock check and in ``make check-clock-levels``.
   Where either corner then lies outside the window, the flow tries the pin on every tree
   net within ``macro_clock_reach``, bare and behind each size of the tree's buffers, and
   keeps the choice nearest the top mean inside the window at both corners. In

@@ -396,3 +396,51 @@ Not run
   routed layouts. Only the placement estimate was.
 * The fit and the comparison use sign-off's extraction alone. The flow's own extraction of
   1.3 reads more capacitance and was left out.
+
+On the 1.5 layouts
+------------------
+
+The first routed layouts of release 1.5, with spare cells and the drift of 1.4 (-2.4 ps at SS,
+-1.7 ps at FF), were compared as above (``make wire-rc-compare`` on a copy of that build, with
+the flow's own extraction of each level in place of sign-off's, since the two are equal apart
+from the header since release 1.4). The partition levels at the top, as the tree stage
+estimated them at its end and as routed:
+
+.. list-table:: Partition clock level at the top, ps
+   :header-rows: 1
+
+   * - partition
+     - SS estimate
+     - SS routed
+     - FF estimate
+     - FF routed
+   * - u_bank0
+     - -1.71
+     - -3.00
+     - +3.87
+     - +2.96
+   * - u_bank1
+     - -1.63
+     - -2.83
+     - +3.95
+     - +3.08
+   * - u_bank2
+     - -2.15
+     - -3.34
+     - +4.18
+     - +3.33
+   * - u_bank3
+     - -2.07
+     - -3.15
+     - +4.26
+     - +3.49
+
+The levels fell from the estimate by 1.08 to 1.29 ps at SS (mean 1.19) and 0.77 to 0.91 ps
+at FF (mean 0.85), where the drift of 1.4 expected 2.4 and 1.7, so the old setting was off by
+up to 1.3 ps (SS) and 0.9 ps (FF) on this layout, against 4.7 and 3.1 ps on 1.4. The setting
+is now the mean fall measured here, -1.2 ps at SS and -0.9 ps at FF (flow/jfu_top/settings.tcl).
+The top laid out again with it came out with the same DEF, byte for byte: each partition pin
+keeps the feed that it had, because every choice lies inside the window at both corners
+either way. The final clock check stays in the release command.
+The SRAM arrivals are still estimated 7.0 ps (partition) and 10.2 ps (top) late at SS, for
+the causes listed under What remains.

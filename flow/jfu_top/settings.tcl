@@ -65,7 +65,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 30                          ;# ps, the tree builder's bound
 set clock_skew_limit 38                        ;# ps, top registers and SRAMs around the register mean
 set clock_level_window {-32 9}                ;# ps, partition register mean less top register mean (floorplan, Clocking)
-set clock_level_drift {slow -2.4 fast -1.7}     ;# ps, rise of that offset from the tree's estimate to the routed layout (runs/wire_rc.rst)
+# The drift is the mean rise of the four partition levels from the tree stage's estimate to
+# the routed layout under sign-off's extraction, on the first routed top of release 1.5
+# (runs/wire_rc.rst, section On the 1.5 layouts). Release 1.4 took -2.4 and -1.7 from 1.3.
+set clock_level_drift {slow -1.2 fast -0.9}     ;# ps, rise of that offset from the tree's estimate to the routed layout
 set macro_clock_pin clk
 set macro_clock_advance 0                      ;# ps ahead of the register mean
 set macro_clock_reach 80                       ;# um from an SRAM clock gate to the tree net that feeds it
