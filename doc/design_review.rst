@@ -261,6 +261,67 @@ unit bench's two surviving mutants, was reviewed against the flow, records and R
        buildable.
      - none
 
+The plan of release 1.5, which adds spare cells to both levels, a metal-only ECO stage and
+one trial change per level under sign-off's frozen check, was reviewed against the flow,
+checks and records of release 1.4. It found E1 to E5. The results are in runs/release_1_5.rst,
+runs/spare_checks.rst and runs/eco_metal_trial.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Spare flops with tied inputs, created after global placement, could stop the placement
+       stage's unconstrained-endpoint check at both levels and in CI.
+     - high
+     - The check leaves out the spare cells' pins, found by name among the cells, and prints
+       how many it left out. No false path is written for them.
+     - the placement stage with spares at both levels (0 spare pins reported, since the tie
+       cells make the inputs constant) and ``make check-flow-negative`` (unconstrained case
+       still refused)
+   * - E2
+     - dont_touch on spare flops stops the clock tree (ODB-0370), the scan stitch and the ECO.
+     - high
+     - dont_touch on spare gates and tie cells only; spare flops are fixed but free; the ECO
+       stage clears dont_touch before it connects a spare.
+     - ``make check-spares-bank``, ``make check-spares-top``: no ODB-0369 or ODB-0370 in the
+       stage logs, every spare with its place and master from placement to the final database
+   * - E3
+     - Spare scan flops outside the chains break the scan count and the shift check.
+     - high
+     - Spares are plain flops (DFFHQNx1, no scan input) outside the chains. The scan count
+       counts scan inputs, so it counts stitched flops only; the floorplan checks leave spare
+       flops out by name and print how many. A spare flop taken into use by an ECO is not
+       scanned, and the ECO record says so.
+     - ``make check-scan`` on the placed and routed netlists of 1.5, ``make
+       check-scan-negative``; the trials' records
+   * - E4
+     - The top's channels hold no rows, so no spare can stand there.
+     - medium
+     - The top's groups stand in the band rows, spread over the west, centre and east unit
+       groups by the placement of the flops they serve.
+     - ``make check-floorplan-top`` with spares, the spread against its bound in ``make
+       check-spares-top``
+   * - E5
+     - Sign-off's random DRC windows would almost never see a trial's changed wires.
+     - medium
+     - The trial's DRC is the own window check on every window that a rerouted net or a used
+       spare touches, listed from the DEF difference; sign-off's draw is recorded where it
+       fits.
+     - ``make eco-drc-windows`` on each trial, and its negative case, a spacing fault planted
+       on a rerouted net in a window without logic (runs/eco_metal_trial.rst)
+
+Written into the plan as they stand: the cell breakdown check has a rule for spare cells and
+the cell plan a line; the ECO stage recovers from the router's DRT-1231 stop by destroying the
+named nets' wires and routing again, and its record states what else the router moved; the
+trials follow the form of an ECO, with the change as a patch in eco/ and a sign-off
+configuration of their own with a [frozen] table.
+
 Noted without a failing case: the split of the IR-drop limit (1% partition, 2% top) depends
 on the top's feed points, and the SRAM rows draw about 3.3 W/mm2 locally. Both are checked
 by the sign-off drop analysis of each level.
