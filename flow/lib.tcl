@@ -423,3 +423,99 @@ proc remove_dead {net} {
     remove_dead $input
   }
 }
+
+# SPARE CELLS
+# Spare groups by their instance names (spare_gNN_KIND_N and spare_gNN_tie), as a dict from
+# group number to a dict of kind to instances. The masters each kind must have.
+set spare_masters {
+  nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L xor2 XOR2x2_ASAP7_75t_L mux2 AO22x1_ASAP7_75t_L
+  inv INVx1_ASAP7_75t_L buf2 BUFx2_ASAP7_75t_L buf4 BUFx4_ASAP7_75t_L
+  delay HB4xp67_ASAP7_75t_L flop DFFHQNx1_ASAP7_75t_L tie TIELOx1_ASAP7_75t_L
+}
+set spare_group_size {nand2 2 nor2 2 aoi22 1 oai21 1 xor2 1 mux2 1 inv 2 buf2 1 buf4 1 delay 1 flop 2 tie 1}
+
+proc spare_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_g([0-9]+)_([a-z0-9]+?)(_[0-9]+)?$} $name -> group kind index]} {
+      continue
+    }
+    if {![dict exists $::spare_masters $kind]} {
+      flow_fail "spare $name is of no known kind"
+    }
+    if {[[$inst getMaster] getName] ne [dict get $::spare_masters $kind]} {
+      flow_fail "spare $name is a [[$inst getMaster] getName], not a [dict get $::spare_masters $kind]"
+    }
+    dict lappend groups [scan $group %d] $kind $inst
+  }
+  set found {}
+  dict for {group pairs} $groups {
+    set kinds {}
+    foreach {kind inst} $pairs {
+      dict lappend kinds $kind $inst
+    }
+    dict set found $group $kinds
+  }
+  return $found
+}
+
+# A spare is free while every input is on its group's tie net and its output is open.
+proc spare_is_free {inst} {
+  regexp {^spare_g[0-9]+} [$inst getName] prefix
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $pin eq "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 0
+      }
+    } elseif {$net eq "NULL" || [$net getName] ne "${prefix}_low"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A group is complete when it holds its full set of kinds, each spare free.
+proc spare_group_complete {kinds} {
+  dict for {kind count} $::spare_group_size {
+    if {![dict exists $kinds $kind] || [llength [dict get $kinds $kind]] != $count} {
+      return 0
+    }
+    if {$kind eq "tie"} {
+      continue
+    }
+    foreach inst [dict get $kinds $kind] {
+      if {![spare_is_free $inst]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Center of a group's cells, in database units.
+proc spare_group_center {kinds} {
+  set x 0
+  set y 0
+  set count 0
+  dict for {kind insts} $kinds {
+    foreach inst $insts {
+      lassign [inst_center $inst] cx cy
+      incr x $cx
+      incr y $cy
+      incr count
+    }
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
