@@ -254,6 +254,95 @@ TOP_REPORT := $(BUILD)/signoff/jfu_top/report.json
 BANK_RELEASE_REPORT := $(BUILD)/signoff/jfu_bank_release/report.json
 TOP_RELEASE_REPORT := $(BUILD)/signoff/jfu_top_release/report.json
 
+# METAL-ONLY ECO
+# A change on a routed level that holds spare cells (flow/eco_metal.tcl). ECO_BASE is a build
+# folder that holds LEVEL/6_final.odb with its DEF and SPEF; the stage only reads it. Each
+# level's trial is eco/LEVEL_trial.patch, applied to a copy of the level's sources, and
+# eco/LEVEL_trial.eco, the same change as gates on spare functions. The copy is synthesized
+# again for sign-off's equivalence check, and described for its RTL check.
+ECO_BASE ?= $(BUILD)
+ECO := $(BUILD)/eco
+ECO_CHECKS := frozen,equiv,rtl,structure,routing,lvs,parasitics,slack,electrical
+
+# $(1) level, $(2) its design description
+define eco_trial
+$(1)_TRIAL := $(ECO)/$(1)_trial
+$(1)_TRIAL_RTL = $$(addprefix $$($(1)_TRIAL)/src/,$$($(1)_RTL))
+
+$$($(1)_TRIAL)/src/patched: eco/$(1)_trial.patch $$($(1)_RTL)
+	rm -rf $$($(1)_TRIAL)/src
+	mkdir -p $$($(1)_TRIAL)/src
+	cp --parents $$($(1)_RTL) $$($(1)_TRIAL)/src
+	patch -s -d $$($(1)_TRIAL)/src -p1 < eco/$(1)_trial.patch
+	touch $$@
+
+$$($(1)_TRIAL)/1_synth.v: $$($(1)_TRIAL)/src/patched tools/synth.tcl $$(wildcard sdc/$(1).*.sdc) $(PERIOD_SOURCES)
+	$$(call synthesize,$(1),$$($(1)_TRIAL_RTL),$$($(1)_TRIAL))
+
+$$($(1)_TRIAL)/design.json: $(2) $$($(1)_TRIAL)/src/patched
+	jq --arg src $$($(1)_TRIAL)/src/ '.files |= map($$$$src + .)' $(2) > $$@
+
+$$($(1)_TRIAL)/6_final.odb: export ECO_CHANGE = eco/$(1)_trial.eco
+$$($(1)_TRIAL)/6_final.odb: $(ECO_BASE)/$(1)/6_final.odb eco/$(1)_trial.eco flow/eco_metal.tcl $$($(1)_LOAD) \
+                            $(ROUTED_TIMING)
+	$$(call layout,$(1),eco_metal,6_final,$(ECO_BASE)/$(1)/6_final.odb,$$($(1)_TRIAL))
+$$($(1)_TRIAL)/6_final.def $$($(1)_TRIAL)/6_final.v $$($(1)_TRIAL)/6_final.spef: $$($(1)_TRIAL)/6_final.odb ;
+
+# Distance from the logic to the nearest complete spare group, for choosing where a trial goes.
+$(1)-spare-distance:
+	@mkdir -p $(ECO)
+	FLOW_LEVEL=$(1) FLOW_SDC=sdc/$(1).func.sdc FLOW_INPUT=$(ECO_BASE)/$(1)/6_final.odb \
+	SPARES_REPORT=$(ECO)/$(1)_spare_distance.txt SPARES_CANDIDATES="$$(SPARES_CANDIDATES)" \
+	  $$(LAYOUT) scripts/spare_distance.tcl > $(ECO)/$(1)_spare_distance.log 2>&1 \
+	  || { tail -5 $(ECO)/$(1)_spare_distance.log; exit 1; }
+	@grep "^SPARES" $(ECO)/$(1)_spare_distance.log
+
+.PHONY: $(1)-spare-distance
+endef
+
+$(eval $(call eco_trial,jfu_bank,designs/jfu_bank.json))
+
+$(jfu_bank_TRIAL)/6_final.gds: $(jfu_bank_TRIAL)/6_final.def flow/stream_gds.py
+	STREAM_DEF=$< STREAM_GDS=$@ STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	STREAM_CELLS="$(foreach v,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)" \
+	STREAM_MACROS="$(MACRO_NAMES)" STREAM_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(NICE) klayout -zz -r flow/stream_gds.py > $(jfu_bank_TRIAL)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(jfu_bank_TRIAL)/logs/6_final_gds.log; exit 1; }
+	@grep "^STREAM " $(jfu_bank_TRIAL)/logs/6_final_gds.log
+
+jfu_bank-eco-trial: $(jfu_bank_TRIAL)/6_final.gds $(jfu_bank_TRIAL)/1_synth.v $(jfu_bank_TRIAL)/design.json
+
+# The trial's own configuration reads the base from -D build and the trial from -D trial. The
+# function checks are left out, because the trial change is not in the specification.
+jfu_bank-eco-trial-signoff: jfu_bank-eco-trial
+	$(NICE) signoff run -j $(THREADS) -D build=$(ECO_BASE) -D trial=$(jfu_bank_TRIAL) \
+	  --out $(BUILD)/signoff/jfu_bank_eco_trial --only $(ECO_CHECKS) signoff/jfu_bank_eco_trial.toml
+
+# The stage must refuse a change that names a net the base lacks or a function that no spare
+# has, and the distance query a database without spares.
+ECO_NEGATIVE := $(ECO)/negative
+check-eco-negative: $(ECO_BASE)/jfu_bank/6_final.odb
+	@mkdir -p $(ECO_NEGATIVE)
+	@for case in eco_unknown_net:"no net of the base" eco_unknown_function:"no spare function"; do \
+	  name=$${case%%:*}; text=$${case#*:}; \
+	  if ECO_CHANGE=tests/cases/$$name.eco FLOW_LEVEL=jfu_bank FLOW_SDC=sdc/jfu_bank.func.sdc \
+	    FLOW_INPUT=$< FLOW_DIR=$(ECO_NEGATIVE) FLOW_STAGE=$$name \
+	    $(LAYOUT) flow/eco_metal.tcl > $(ECO_NEGATIVE)/$$name.log 2>&1; then \
+	    echo "NEGATIVE TEST FAILED: $$name passed the ECO stage"; exit 1; fi; \
+	  grep -q "$$text" $(ECO_NEGATIVE)/$$name.log || { tail -5 $(ECO_NEGATIVE)/$$name.log; \
+	    echo "NEGATIVE TEST FAILED: $$name stopped without '$$text'"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 'FLOW FAIL' $(ECO_NEGATIVE)/$$name.log | cut -c1-110)"; \
+	done
+	@if FLOW_LEVEL=jfu_bank FLOW_SDC=sdc/jfu_bank.func.sdc FLOW_INPUT=$(ECO_BASE)/jfu_bank/2_3_power_grid.odb \
+	  SPARES_REPORT=$(ECO_NEGATIVE)/no_spares.txt $(LAYOUT) scripts/spare_distance.tcl \
+	  > $(ECO_NEGATIVE)/no_spares.log 2>&1; then \
+	  echo "NEGATIVE TEST FAILED: the distance query passed a database without spares"; exit 1; fi
+	@grep -q "no complete spare group" $(ECO_NEGATIVE)/no_spares.log || { tail -5 $(ECO_NEGATIVE)/no_spares.log; \
+	  echo "NEGATIVE TEST FAILED: the distance query stopped for another reason"; exit 1; }
+	@echo "no spares: $$(grep -m1 'SPARES FAIL' $(ECO_NEGATIVE)/no_spares.log)"
+
+.PHONY: jfu_bank-eco-trial jfu_bank-eco-trial-signoff check-eco-negative
+
 # TOP LEVEL
 -include flow/jfu_top/jfu_top.mk
 
