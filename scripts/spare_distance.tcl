@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   }
   set entry [list [$inst getName] {*}[nearest_group $inst]]
   lappend cells $entry
-  if {[$master isSequential]} {
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
     lappend registers $entry
   }
 }
