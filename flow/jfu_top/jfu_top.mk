@@ -205,3 +205,40 @@ jfu_top-bumps: $(TOP)/3_2_detail_place.odb
 
 .PHONY: jfu_bank-views ci-top-early flat-timing jfu_top-picture jfu_top-bumps jfu_top-clock-tree jfu_top-route \
         jfu_top-final check-floorplan-top check-floorplan-top-negative
+
+# METAL-ONLY ECO TRIAL
+# The top's trial is timed, synthesized and streamed against the partition views and GDS that
+# the base's build folder holds.
+$(eval $(call eco_trial,jfu_top,design.json))
+ECO_BANK_VIEWS := $(ECO_BASE)/jfu_top/bank
+ECO_BANK_GDS := $(ECO_BASE)/jfu_bank/6_final.gds
+$(jfu_top_TRIAL)/%: LIB_SLOW = $(KIT_LIB_SLOW) $(ECO_BANK_VIEWS)/jfu_bank_slow.lib
+$(jfu_top_TRIAL)/%: LIB_FAST = $(KIT_LIB_FAST) $(ECO_BANK_VIEWS)/jfu_bank_fast.lib
+$(jfu_top_TRIAL)/%: MACRO_LEFS = $(KIT_MACRO_LEFS) $(ECO_BANK_VIEWS)/jfu_bank.lef
+jfu_top-spare-distance: LIB_SLOW = $(KIT_LIB_SLOW) $(ECO_BANK_VIEWS)/jfu_bank_slow.lib
+jfu_top-spare-distance: LIB_FAST = $(KIT_LIB_FAST) $(ECO_BANK_VIEWS)/jfu_bank_fast.lib
+jfu_top-spare-distance: MACRO_LEFS = $(KIT_MACRO_LEFS) $(ECO_BANK_VIEWS)/jfu_bank.lef
+
+$(jfu_top_TRIAL)/6_final_top.gds: $(jfu_top_TRIAL)/6_final.def flow/stream_gds.py
+	STREAM_DEF=$< STREAM_GDS=$@ STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	STREAM_CELLS="$(foreach v,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)" \
+	STREAM_MACROS="$(MACRO_NAMES) jfu_bank" STREAM_LAYERS=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(NICE) klayout -zz -r flow/stream_gds.py > $(jfu_top_TRIAL)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(jfu_top_TRIAL)/logs/6_final_gds.log; exit 1; }
+	@grep "^STREAM " $(jfu_top_TRIAL)/logs/6_final_gds.log
+
+$(jfu_top_TRIAL)/6_final.gds: $(jfu_top_TRIAL)/6_final_top.gds $(jfu_top_TRIAL)/6_final.def $(ECO_BANK_GDS) \
+                              flow/jfu_top/merge_gds.py
+	MERGE_TOP=$(jfu_top_TRIAL)/6_final_top.gds MERGE_DEF=$(jfu_top_TRIAL)/6_final.def MERGE_BLOCK=$(ECO_BANK_GDS) \
+	MERGE_OUT=$@ $(NICE) klayout -zz -r flow/jfu_top/merge_gds.py > $(jfu_top_TRIAL)/logs/6_final_merge.log 2>&1 \
+	  || { tail -20 $(jfu_top_TRIAL)/logs/6_final_merge.log; exit 1; }
+	@grep "^MERGE " $(jfu_top_TRIAL)/logs/6_final_merge.log
+
+jfu_top-eco-trial: $(jfu_top_TRIAL)/6_final.gds $(jfu_top_TRIAL)/1_synth.v $(jfu_top_TRIAL)/design.json
+
+jfu_top-eco-trial-signoff: jfu_top-eco-trial
+	$(NICE) signoff run -j $(THREADS) -D build=$(ECO_BASE) -D bank=$(ECO_BASE)/jfu_bank \
+	  -D bank_signoff=$(ECO_BASE)/signoff/jfu_bank -D trial=$(jfu_top_TRIAL) \
+	  --out $(BUILD)/signoff/jfu_top_eco_trial --only $(ECO_CHECKS) signoff/jfu_top_eco_trial.toml
+
+.PHONY: jfu_top-eco-trial jfu_top-eco-trial-signoff
