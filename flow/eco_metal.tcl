@@ -163,7 +163,8 @@ proc timing_figures {} {
   return $figures
 }
 
-# Endpoints under setup 0 or under the hold margin, in either mode, with their worst slack.
+# Endpoints under setup 0 or under the hold margin, in either mode, with their worst slack in
+# ps (path ends give slack in seconds).
 proc failing_endpoints {} {
   set found {}
   foreach mode {func shift} {
@@ -172,7 +173,8 @@ proc failing_endpoints {} {
       foreach end [find_timing_paths -path_delay $delay -corner $corner -slack_max $limit \
                      -group_path_count 200 -endpoint_path_count 1] {
         set pin [get_full_name [$end pin]]
-        set slack [$end slack]
+        set slack [expr {[$end slack] * 1e12}]
+        set ::endpoint_pins($pin) [$end pin]
         if {![dict exists $found $pin $delay] || $slack < [dict get $found $pin $delay]} {
           dict set found $pin $delay $slack
         }
@@ -465,8 +467,8 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   dict for {pin delays} $new {
     set kind [expr {[dict exists $delays max] ? "buf4" : "delay"}]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
+    set iterm [sta::sta_to_db_pin $::endpoint_pins($pin)]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       flow_fail "failing endpoint $pin is no instance pin"
     }
     set inst [take_spare $kind [list [inst_center [$iterm getInst]]]]
@@ -499,6 +501,28 @@ check_supplies
 write_db $out.odb
 write_verilog $out.v
 set after [timing_figures]
+
+# CHANGED PATHS
+# Functional setup at SS and hold at FF on the pins that the change moved and on the D inputs
+# of the spare flops that it took.
+set change_pins [lmap move $moves {lindex $move 0}]
+foreach entry $used {
+  if {[lindex $entry 1] eq "flop"} {
+    lappend change_pins [lindex $entry 0]/D
+  }
+}
+mode_view func
+set pin_slacks {}
+foreach name $change_pins {
+  set pin [sta::db_to_sta_pin [base_iterm $name]]
+  set row [list $name]
+  foreach {delay corner} {max slow min fast} {
+    set ends [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+    lappend row [expr {[llength $ends] ? [format %.2f [expr {[[lindex $ends 0] slack] * 1e12}]] : "none"}]
+  }
+  lappend pin_slacks $row
+}
+flow_view
 
 # WIRES MOVED BEYOND THE CHANGE
 # Each net's routing in the base DEF and in the result, compared line by line in any order.
@@ -548,6 +572,11 @@ puts $report [format "%-28s %10s %10s" figure before after]
 foreach {name value} $before {
   puts $report [format "%-28s %10.2f %10.2f" $name $value [dict get $after $name]]
 }
+puts $report "\nChanged paths, functional mode, in ps:"
+puts $report [format "  %-44s %10s %10s" pin "setup SS" "hold FF"]
+foreach row $pin_slacks {
+  puts $report [format "  %-44s %10s %10s" {*}$row]
+}
 puts $report "\nRepairs by spares: [llength $repairs]"
 foreach line $repairs {
   puts $report "  $line"
@@ -570,6 +599,9 @@ foreach entry $used {
 foreach {name value} $before {
   puts [format "FLOW eco_metal %s before %.2f after %.2f" $name $value [dict get $after $name]]
 }
+foreach row $pin_slacks {
+  puts "FLOW eco_metal path [lindex $row 0] setup_slow [lindex $row 1] hold_fast [lindex $row 2]"
+}
 puts "FLOW eco_metal nets rerouted [llength $rerouted], also moved by the router [llength $others]: [lrange $others 0 19]"
 puts [format "FLOW eco_metal wall_s %.1f" $seconds]
 
@@ -588,6 +620,11 @@ foreach mode {func shift} {
 foreach limit {max_slew_violations max_capacitance_violations max_fanout_violations} {
   if {[dict get $after $limit] > [dict get $before $limit]} {
     lappend missed $limit
+  }
+}
+foreach row $pin_slacks {
+  if {"none" in $row} {
+    lappend missed "no timed path to [lindex $row 0]"
   }
 }
 if {[llength $missed]} {
