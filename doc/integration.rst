@@ -495,3 +495,78 @@ The shift budgets are 4 ns.
 We did not check the GDS and the netlist beyond what sign-off judged on them (DRC, LVS and
 equivalence), the power, pin capacitances and limits in the timing views, or the constraints
 at TT.
+
+Metal-only ECOs
+---------------
+
+From release 1.5 both levels carry spare cells, so that a late logic fix can be made in the
+metal layers alone. The spares stand in groups named ``spare_gNN``, each of 16 cells placed side
+by side in one row and fixed: two NAND2, two NOR2, AOI22, OAI21, XOR2, an AO22 used as a 2:1
+mux, two inverters, BUFx2, BUFx4, the hold delay cell HB4xp67, two plain flops (DFFHQNx1,
+outside the scan chains) and a tie cell. Every spare input sits on the group's tie net
+``spare_gNN_low`` and every output is open. The spare flops hang on a leaf net of the clock
+tree.
+
+An ECO is kept in ``eco/`` as two files that describe the same change:
+
+* ``eco/NAME.patch``, the change to the RTL, whose first line says what it changes. Make
+  applies it to a copy of the level's sources in the build folder, synthesizes the copy again
+  for sign-off's equivalence check and writes a design description of the copy for its RTL
+  check. The RTL under ``rtl/`` stays as it was frozen, so that make still rebuilds the
+  released database.
+* ``eco/NAME.eco``, the same change as gates on spare functions, one command a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - meaning
+   * - ``gate FUNCTION OUTPUT INPUT...``
+     - a new gate of a spare function (``nand2``, ``nor2``, ``aoi22``, ``oai21``, ``xor2``,
+       ``mux2``, ``inv``, ``buf2``, ``buf4``, ``delay``), its inputs in the pin order of the
+       spare's cell (``mux2`` takes the select first, then the input for select high)
+   * - ``flop OUTPUT D``
+     - a new register on a spare flop; ``OUTPUT`` carries the complement of the stored bit
+   * - ``move INSTANCE/PIN NET``
+     - an existing pin moved to a net
+
+A net is named as ``INSTANCE/PIN`` for the net on that pin in the routed base, which keeps the
+file valid across rebuilds because register names are kept, or by a net name of the base, or
+as a new net that exactly one new gate drives. The file names functions, never spare
+instances.
+
+The stage (flow/eco_metal.tcl) reads ``LEVEL/6_final.odb`` with its DEF and SPEF from the
+build folder given as ``ECO_BASE`` and never writes there. It maps each gate onto the free
+spare of its function nearest to the pins that the gate connects, clears the spare's
+dont_touch, takes its inputs off the tie net and connects it. The wires of every net whose
+pins changed are removed and routed again incrementally. When the router stops on a pin it
+cannot reach (DRT-1231), the wires of the nets that it names are removed as well and the route
+runs again, up to three times. The result is extracted as sign-off extracts it and timed in
+both modes at SS and FF. An endpoint that the change pushes under setup 0 or under the level's
+hold margin is repaired by rewiring a further spare, the delay cell ahead of a hold endpoint
+and a buffer ahead of a setup endpoint. The stage adds, moves or resizes no cell and stops if
+any cell differs from the base. It writes DEF, SPEF, Verilog and GDS into its own folder
+(``build/eco/NAME``), and ``reports/eco_metal.txt`` there lists the spares used with their
+distance from the logic, the timing before and after, the nets rerouted, the nets whose wires
+the router also changed, and the wall time.
+
+Each ECO has its own sign-off configuration (``signoff/LEVEL_eco_trial.toml`` for the
+trials). It includes the level's locked limits and repeats its modes, ports and macros, with
+``files.synth`` on the resynthesized copy, ``design`` on the copy's description, and a
+``[frozen]`` table whose start is the base's final DEF and which keeps the base layers, pins,
+pin order and outline. Sign-off reads ``-D build=`` as the base's build folder and ``-D
+trial=`` as the ECO's folder. The function checks are left out of an ECO's run while its change
+is not in the specification. A used spare flop is not scanned, and the ECO's record must say
+so.
+
+The trials of release 1.5 are made with these commands, the base being a build folder of
+release 1.5 with spares:
+
+.. code-block:: text
+
+   make jfu_bank-eco-trial-signoff ECO_BASE=build
+   make jfu_top-eco-trial-signoff ECO_BASE=build
+
+``make LEVEL-spare-distance ECO_BASE=...`` lists the complete spare groups and how far the
+logic lies from the nearest of them. The trials and their figures are in
+runs/eco_metal_trial.rst.
