@@ -26,6 +26,7 @@ proc um {value} {
 # name, or a new net that exactly one new gate drives.
 set gates {}
 set moves {}
+set load_moves {}
 set file [open $::env(ECO_CHANGE)]
 set number 0
 foreach line [split [read $file] \n] {
@@ -58,6 +59,12 @@ foreach line [split [read $file] \n] {
         flow_fail "$::env(ECO_CHANGE):$number: move takes a pin and a net"
       }
       lappend moves $words
+    }
+    loads {
+      if {[llength $words] != 2} {
+        flow_fail "$::env(ECO_CHANGE):$number: loads takes a net of the base and a net"
+      }
+      lappend load_moves $words
     }
     default {
       flow_fail "$::env(ECO_CHANGE):$number: unknown command $command"
@@ -119,6 +126,30 @@ foreach gate $gates {
 foreach move $moves {
   base_iterm [lindex $move 0]
   resolve [lindex $move 1]
+}
+
+# Every load of a base net moves with loads, scan inputs aside, so that the chains stay as
+# they were stitched.
+foreach entry $load_moves {
+  lassign $entry from to
+  if {[dict exists $new_nets $from]} {
+    flow_fail "$::env(ECO_CHANGE): loads takes the loads of a net of the base, and $from is new"
+  }
+  set net [resolve $from]
+  if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} {
+    flow_fail "$::env(ECO_CHANGE): $from drives a port, which loads cannot move"
+  }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend moves [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $to]
+      incr count
+    }
+  }
+  if {!$count} {
+    flow_fail "$::env(ECO_CHANGE): $from has no load to move"
+  }
+  resolve $to
 }
 
 # BASE RECORD
@@ -206,11 +237,21 @@ dict for {group kinds} $groups {
 }
 puts "FLOW eco_metal spare groups [dict size $groups]"
 
-# Place of the instance on a pin or, for a port, of the port.
+# Place of a pin: the middle of its shapes, which on a macro lies far from the instance's
+# center, or else the instance's center.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  inst_center [$iterm getInst]
+}
+
+# Place of the driving pin of a net, or of its port.
 proc net_driver_point {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [inst_center [$iterm getInst]]
+      return [pin_point $iterm]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -309,7 +350,7 @@ proc gate_points {gate placed} {
   }
   foreach move $::moves {
     if {[lindex $move 1] eq [dict get $gate output]} {
-      lappend points [inst_center [[base_iterm [lindex $move 0]] getInst]]
+      lappend points [pin_point [base_iterm [lindex $move 0]]]
     }
   }
   set output [dict get $gate output]
@@ -471,12 +512,12 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$iterm eq "NULL" || $iterm eq ""} {
       flow_fail "failing endpoint $pin is no instance pin"
     }
-    set inst [take_spare $kind [list [inst_center [$iterm getInst]]]]
+    set inst [take_spare $kind [list [pin_point $iterm]]]
     set net [$iterm getNet]
     set ahead [odb::dbNet_create $block [$inst getName]_out]
     wire_spare $inst $kind [list $net] $ahead
     reconnect $iterm $ahead
-    lappend used [list [$inst getName] $kind "repair of $pin" [distance [inst_center $inst] [inst_center [$iterm getInst]]]]
+    lappend used [list [$inst getName] $kind "repair of $pin" [distance [inst_center $inst] [pin_point $iterm]]]
     lappend repairs "$pin [dict keys $delays] [join [dict values $delays] /] ps: [$inst getName]"
     puts "FLOW eco_metal repair $pin with [$inst getName]"
   }
@@ -504,7 +545,7 @@ set after [timing_figures]
 
 # CHANGED PATHS
 # Functional setup at SS and hold at FF on the pins that the change moved and on the D inputs
-# of the spare flops that it took.
+# of the spare flops that it took, for a pin inside the logic through it.
 set change_pins [lmap move $moves {lindex $move 0}]
 foreach entry $used {
   if {[lindex $entry 1] eq "flop"} {
@@ -518,6 +559,9 @@ foreach name $change_pins {
   set row [list $name]
   foreach {delay corner} {max slow min fast} {
     set ends [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+    if {![llength $ends]} {
+      set ends [find_timing_paths -through $pin -path_delay $delay -corner $corner]
+    }
     lappend row [expr {[llength $ends] ? [format %.2f [expr {[[lindex $ends 0] slack] * 1e12}]] : "none"}]
   }
   lappend pin_slacks $row
