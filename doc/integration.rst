@@ -568,5 +568,9 @@ release 1.5 with spares:
    make jfu_top-eco-trial-signoff ECO_BASE=build
 
 ``make LEVEL-spare-distance ECO_BASE=...`` lists the complete spare groups and how far the
-logic lies from the nearest of them. The trials and their figures are in
+logic lies from the nearest of them. ``make check-eco-negative`` feeds the stage a change that
+names a net the base lacks and one that asks for a function no spare has, and the query a
+database without spares, and passes only when each is refused. ``make check-eco-repair`` runs
+the partition trial with a hold margin of 40 ps, so that the repair by spare delay cells must
+act. The trials and their figures are in
 runs/eco_metal_trial.rst.

@@ -64,3 +64,12 @@ reason = "bit 1 of req_op is reserved, driven 0 and not read (Sombor-JFU interfa
 workload = "test=workload"
 from_ns = "activity_start_ns"
 to_ns = "activity_end_ns"
+
+# SRAM clock gates: each planted fault must fail the partition bench.
+[[fault]]
+patch = "tests/cases/sram_gate_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/sram_gate_late.patch"
+fails = "bench"
