@@ -341,7 +341,16 @@ check-eco-negative: $(ECO_BASE)/jfu_bank/6_final.odb
 	  echo "NEGATIVE TEST FAILED: the distance query stopped for another reason"; exit 1; }
 	@echo "no spares: $$(grep -m1 'SPARES FAIL' $(ECO_NEGATIVE)/no_spares.log)"
 
-.PHONY: jfu_bank-eco-trial jfu_bank-eco-trial-signoff check-eco-negative
+# The repair by spares, forced by a hold margin above the partition trial's new paths.
+ECO_REPAIR := $(ECO)/repair_case
+check-eco-repair: export ECO_CHANGE = eco/jfu_bank_trial.eco
+check-eco-repair: export FLOW_OVERRIDE = tests/cases/eco_metal_hold_margin.tcl
+check-eco-repair: $(ECO_BASE)/jfu_bank/6_final.odb
+	$(call layout,jfu_bank,eco_metal,6_final,$<,$(ECO_REPAIR))
+	@grep -q "^FLOW eco_metal repair " $(ECO_REPAIR)/logs/6_final.log || \
+	  { echo "REPAIR TEST FAILED: no endpoint was repaired by a spare"; exit 1; }
+
+.PHONY: jfu_bank-eco-trial jfu_bank-eco-trial-signoff check-eco-negative check-eco-repair
 
 # TOP LEVEL
 -include flow/jfu_top/jfu_top.mk

@@ -202,7 +202,7 @@ proc failing_endpoints {} {
     mode_view $mode
     foreach {delay corner limit} [list max slow 0 min fast $::hold_margin min slow $::hold_margin] {
       foreach end [find_timing_paths -path_delay $delay -corner $corner -slack_max $limit \
-                     -group_path_count 200 -endpoint_path_count 1] {
+                     -group_path_count 100000 -endpoint_path_count 1] {
         set pin [get_full_name [$end pin]]
         set slack [expr {[$end slack] * 1e12}]
         set ::endpoint_pins($pin) [$end pin]
@@ -487,14 +487,15 @@ extract_result
 # REPAIR BY SPARES
 # An endpoint that the change pushed under setup 0 or under the hold margin gets a spare: the
 # delay cell ahead of a hold endpoint, a buffer ahead of a setup endpoint. Nothing is added,
-# moved or resized.
+# moved or resized. An endpoint already under the bar in the base counts only when it lost
+# more than 1 ps, which the new wires of neighbouring nets can cost.
 set repairs {}
 for {set round 1} {$round <= 3} {incr round} {
   set failing [failing_endpoints]
   set new {}
   dict for {pin delays} $failing {
     dict for {delay slack} $delays {
-      if {![dict exists $base_failing $pin $delay] || $slack < [dict get $base_failing $pin $delay]} {
+      if {![dict exists $base_failing $pin $delay] || $slack < [dict get $base_failing $pin $delay] - 1.0} {
         dict set new $pin $delay $slack
       }
     }
