@@ -529,6 +529,9 @@ An ECO is kept in ``eco/`` as two files that describe the same change:
      - a new register on a spare flop; ``OUTPUT`` carries the complement of the stored bit
    * - ``move INSTANCE/PIN NET``
      - an existing pin moved to a net
+   * - ``loads NET NEWNET``
+     - every load of a net of the base moved to a new net, scan inputs aside, so that the
+       chains stay as stitched
 
 A net is named as ``INSTANCE/PIN`` for the net on that pin in the routed base, which keeps the
 file valid across rebuilds because register names are kept, or by a net name of the base, or
