@@ -92,8 +92,16 @@ a reset, and take ``rst_core_n`` at the top like the counters they feed. Delayin
 is safe at both levels because a credit that arrives late only holds a send back for a cycle.
 
 Each trial takes two spare flops. These are plain DFFHQNx1 outside the scan chains, so the
-two late credit registers of each level are not scanned: full scan is lost for 2 of the
-partition's registers and 2 of the top's.
+two late credit registers of each level are not scanned, and full scan is lost for 2 of the
+partition's registers and 2 of the top's. The chains themselves are intact. The project's scan
+shift check passed on both trial netlists, the top's with the base partition netlist:
+
+.. code-block:: text
+
+   make check-scan-bank SCAN_BANK_NETLIST=build/eco/jfu_bank_trial/6_final.v
+   SCAN PASS: 4 chains                  (1296 flops each)
+   make check-scan-top SCAN_TOP_NETLIST=build/eco/jfu_top_trial/6_final.v SCAN_BANK_NETLIST=<eco_base>/jfu_bank/6_final.v
+   SCAN PASS: 8 chains                  (3208 flops each, 3209 in chain 7)
 
 Stage results
 -------------
@@ -319,6 +327,4 @@ Not tried
 
 * The DRT-1231 recovery and the setup buffer were not needed by either trial and have not run.
   The repair by delay cells ran only in the forced case above.
-* The scan check was not run on the trial netlists, which shift through none of the spare
-  flops.
 * The function checks, gate-level simulation and the power and IR checks were not run.
