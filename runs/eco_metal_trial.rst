@@ -315,6 +315,17 @@ the route. We did not trace which wires moved them. The second delay cell lies 2
 its flop, because ``spare_g18`` had given its own to the first. This case was not
 signed off.
 
+Negative cases
+--------------
+
+``make check-eco-negative`` on eco_base refused all three bad inputs:
+
+.. code-block:: text
+
+   eco_unknown_net: FLOW FAIL: tests/cases/eco_unknown_net.eco: idle_next_missing is no net of the base and no new gate drives it
+   eco_unknown_function: FLOW FAIL: tests/cases/eco_unknown_function.eco:2: no spare function and2
+   no spares: SPARES FAIL: no complete spare group in 2_3_power_grid.odb
+
 DRC
 ---
 
