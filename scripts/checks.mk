@@ -579,6 +579,59 @@ drc-full-negative:
 
 .PHONY: drc-seeds drc-coverage drc-draws drc-coverage-negative drc-full drc-own-windows drc-own-windows-negative drc-full-negative
 
+# ECO DRC WINDOWS
+# Every window that an ECO's changed nets and reconnected instances reach, from the difference
+# of the level's DEF before and after the ECO, checked on the ECO's GDS by the own check
+# (scripts/eco_drc_windows.py). The sign-off runs of the level before the ECO give the stock
+# rules, so ECO_DRC_BASE_GDS must be the layout they read or one shown equal by DRC_SAME_GDS.
+#   make eco-drc-windows ECO_DRC_LEVEL=jfu_top ECO_DRC_DIR=build/eco/jfu_top_trial
+ECO_DRC_LEVEL ?= jfu_bank
+ECO_DRC_DIR ?= $(BUILD)/eco/$(ECO_DRC_LEVEL)_trial
+ECO_DRC_DEF ?= $(firstword $(wildcard $(ECO_DRC_DIR)/*.def))
+ECO_DRC_GDS ?= $(firstword $(wildcard $(ECO_DRC_DIR)/*.gds))
+ECO_DRC_BASE_DEF ?= $(BUILD)/$(ECO_DRC_LEVEL)/6_final.def
+ECO_DRC_BASE_GDS ?= $(ECO_DRC_BASE_DEF:.def=.gds)
+ECO_DRC_RUNS ?= $(BUILD)/signoff/$(ECO_DRC_LEVEL) $(wildcard $(BUILD)/signoff/$(ECO_DRC_LEVEL)_release)
+ECO_DRC_JOBS ?= $(DRC_JOBS)
+ECO_DRC_MARGIN ?= 1.0
+ECO_DRC_LEFS_jfu_bank = $(SC_LEFS) $(MACRO_LEFS)
+ECO_DRC_LEFS_jfu_top = $(SC_LEFS) $(KIT_MACRO_LEFS) $(BANK_LEF)
+ECO_DRC := $(CHECKS)/eco_drc_$(ECO_DRC_LEVEL)
+
+# $(1) ECO GDS, $(2) work folder, $(3) more arguments of the listing
+eco_drc = $(NICE) $(DRC_PYTHON) scripts/eco_drc_windows.py --base-def $(ECO_DRC_BASE_DEF) --eco-def $(ECO_DRC_DEF) \
+  --gds $(1) --lef $(ECO_DRC_LEFS_$(ECO_DRC_LEVEL)) --margin $(ECO_DRC_MARGIN) --list $(2)/windows.txt $(3) -- \
+  --deck $(DRC_DECK) --jobs $(ECO_DRC_JOBS) --tile $(DRC_TILE) --timeout $(DRC_TIMEOUT) --draws-gds $(ECO_DRC_BASE_GDS) \
+  $(if $(DRC_SAME_GDS),--same-gds $(DRC_SAME_GDS)) --work $(2)/work --out $(2)/own_windows.txt --runs $(ECO_DRC_RUNS)
+
+eco-drc-windows:
+	@[ -n "$(ECO_DRC_DEF)" ] && [ -n "$(ECO_DRC_GDS)" ] || { echo "ECO DRC WINDOWS FAIL: no DEF or GDS in $(ECO_DRC_DIR)"; exit 1; }
+	@mkdir -p $(ECO_DRC)
+	$(call eco_drc,$(ECO_DRC_GDS),$(ECO_DRC)) 2>&1 | tee $(ECO_DRC).log
+	@cp $(ECO_DRC)/windows.txt $(CHECKS)/eco_drc_$(ECO_DRC_LEVEL).txt
+
+# A copy of the ECO's GDS with a 40 nm wide M2 or M3 shape 10 nm beside a wire of a changed net,
+# in a listed window that holds no logic cell (tests/cases/eco_drc_spacing.py), checked in that
+# window alone. The refusal must name the window and a spacing rule of that layer.
+ECO_DRC_NEGATIVE := $(CHECKS)/eco_drc_negative
+ECO_DRC_BAD_RUN = $(call eco_drc,$(ECO_DRC_NEGATIVE)/bad.gds,$(ECO_DRC_NEGATIVE),\
+  --only "$$(cat $(ECO_DRC_NEGATIVE)/window)") > $(ECO_DRC_NEGATIVE)/bad.log 2>&1
+
+eco-drc-windows-negative:
+	@[ -n "$(ECO_DRC_DEF)" ] && [ -n "$(ECO_DRC_GDS)" ] || { echo "ECO DRC WINDOWS FAIL: no DEF or GDS in $(ECO_DRC_DIR)"; exit 1; }
+	@rm -rf $(ECO_DRC_NEGATIVE) && mkdir -p $(ECO_DRC_NEGATIVE)
+	@$(call eco_drc,$(ECO_DRC_GDS),$(ECO_DRC_NEGATIVE),--list-only) > $(ECO_DRC_NEGATIVE)/list.log 2>&1 \
+	  || { tail -3 $(ECO_DRC_NEGATIVE)/list.log; exit 1; }
+	@$(DRC_PYTHON) tests/cases/eco_drc_spacing.py $(ECO_DRC_NEGATIVE)/bad.gds $(ECO_DRC_GDS) $(ECO_DRC_DEF) \
+	  $(ECO_DRC_NEGATIVE)/windows.txt $(ECO_DRC_NEGATIVE)
+	$(call expect_refusal,a spacing fault beside a changed net in a window without logic,$(ECO_DRC_BAD_RUN),\
+	  $(ECO_DRC_NEGATIVE)/bad.log,ECO DRC WINDOWS FAIL|markers of rules that are not stock)
+	@grep -qF -- "$$(cat $(ECO_DRC_NEGATIVE)/expected)" $(ECO_DRC_NEGATIVE)/bad.log \
+	  || { echo "NEGATIVE TEST FAILED: the refusal does not name $$(cat $(ECO_DRC_NEGATIVE)/expected)"; exit 1; }
+	@echo "the refusal names $$(cat $(ECO_DRC_NEGATIVE)/expected)"
+
+.PHONY: eco-drc-windows eco-drc-windows-negative
+
 # CLOCK GATING COVERAGE
 # Flops behind a clock gate, per level and unit, and the power of the clock tree, the gates and
 # the flops from sign-off's power table of the same layout. Run after both sign-off runs.
