@@ -375,6 +375,44 @@ refused theirs with the changed window placement and report reader:
    * - tests/cases/drc_other_layout.py (a draw whose report names another GDS)
      - the draw read another GDS of jfu_bank
 
+DRC of an ECO's windows
+-----------------------
+
+A metal-only ECO connects spare cells that lie away from the logic they serve, and the router
+rewires the changed nets and moves some wires beside them. Sign-off's draw seldom reaches
+windows without logic (section What the draws choose), so ``make eco-drc-windows`` checks every
+window that the ECO touched (``scripts/eco_drc_windows.py``) with the own check.
+
+* The level's DEF before the ECO (``ECO_DRC_BASE_DEF``, by default the final DEF) and the ECO's
+  DEF (``ECO_DRC_DEF``, by default the DEF in ``ECO_DRC_DIR``, build/eco/LEVEL_trial) are
+  compared net by net. A net counts as changed when its wires, vias and patches differ as a
+  set, whether the ECO named it or the router moved it, and also when it was added or removed.
+* An instance counts when its pin connections differ (a used spare), or when it has connections
+  and its master or place differs. Fill and tap cells that were added, moved or removed are
+  counted in the listing but place no window, because a metal-only ECO leaves them in place.
+* A window is listed when a shape of a changed net in the ECO's DEF, or the box of a counted
+  instance, comes within ``ECO_DRC_MARGIN`` (1 um) of it. A marker between a changed shape and
+  its neighbour therefore lies in a listed window on whichever side its centre falls. The grid
+  is the own check's (the GDS die in 10 um windows).
+* The listed windows of the ECO's GDS (``ECO_DRC_GDS``) are checked by
+  ``scripts/drc_own_windows.py --only-cells``, with the flow's deck, tiles and latch-up judging
+  as in section DRC of every window. The sign-off runs of the level before the ECO
+  (``ECO_DRC_RUNS``) give the stock rules alone. They must have read ``ECO_DRC_BASE_GDS`` or a
+  GDS shown equal to it (``DRC_SAME_GDS``), and their windows do not count for the ECO's layout.
+
+The check fails when either DEF cannot be parsed, when the two differ in design, units or die,
+when they hold the same wiring, and on every failure of the own check in a listed window. The
+listing, with the logic cells, changed nets and instances of each window, is
+``build/checks/eco_drc_LEVEL.txt``, and the own check's report is
+``build/checks/eco_drc_LEVEL/own_windows.txt``.
+
+The negative target lists the windows of the same pair, takes one without a logic cell that a
+changed net crosses, and draws a 40 nm wide M2 or M3 shape 10 nm beside a wire of that net in
+a copy of the ECO's GDS (tests/cases/eco_drc_spacing.py). It then checks that window alone,
+and the refusal must name the window and a spacing rule of the layer. The case needs the
+ECO's outputs, so it is not part of ``make checks-negative``. The runs are recorded in
+runs/eco_drc_windows.rst.
+
 DRC of the whole die
 --------------------
 

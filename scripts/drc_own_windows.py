@@ -446,11 +446,15 @@ def main():
     for run in args.runs:
         new = drawn[run] - union
         union |= drawn[run]
-        lines.append(f"draw {run}: {len(drawn[run])} windows, {len(new)} not drawn before, "
-                     f"GDS sha256 {run_gds_hash(run, level)[:12]} ({hashes[run_gds_hash(run, level)]})")
+        source = f"GDS sha256 {run_gds_hash(run, level)[:12]} ({hashes[run_gds_hash(run, level)]})"
+        if args.only_cells:
+            lines.append(f"draw {run}: stock rules only, {source}")
+            continue
+        lines.append(f"draw {run}: {len(drawn[run])} windows, {len(new)} not drawn before, {source}")
     met = "met" if draws_pct >= args.draws_pct else "not met"
-    lines.append(f"draws alone: {len(by_draws)} of {len(every)} windows, {draws_pct:.1f}%; "
-                 f"asked {args.draws_pct:.1f}%, {met}")
+    if not args.only_cells:
+        lines.append(f"draws alone: {len(by_draws)} of {len(every)} windows, {draws_pct:.1f}%; "
+                     f"asked {args.draws_pct:.1f}%, {met}")
     lines.append(f"stock rules (listed by sign-off runs that judged no violation): {' '.join(sorted(stock))}")
     lines.append(f"deck: {args.deck} with {'; '.join(dropped) or 'no run settings'} replaced by {'; '.join(setup)}")
     kept = sum(1 for result in results.values() if result[3])
