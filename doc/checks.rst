@@ -406,11 +406,13 @@ listing, with the logic cells, changed nets and instances of each window, is
 ``build/checks/eco_drc_LEVEL.txt``, and the own check's report is
 ``build/checks/eco_drc_LEVEL/own_windows.txt``.
 
-The negative target lists the windows of the same pair, takes one without a logic cell that a
-changed net crosses, and draws a 40 nm wide M2 or M3 shape 10 nm beside a wire of that net in
-a copy of the ECO's GDS (tests/cases/eco_drc_spacing.py). It then checks that window alone,
-and the refusal must name the window and a spacing rule of the layer. The case needs the
-ECO's outputs, so it is not part of ``make checks-negative``. The runs are recorded in
+The negative target makes its own pair from the partition's final layout, because a trial
+need not cross a window without logic. It takes a window that no logic cell reaches and a net
+whose M2 or M3 wire crosses it, writes a copy of the DEF without that net's wiring as the base,
+and draws a 40 nm wide shape 10 nm beside the wire in a copy of the GDS
+(tests/cases/eco_drc_spacing.py). The listing must hold that window, and the own check, run on
+that window alone, must refuse it with a spacing rule of the layer named in the window. It
+takes about two minutes and is part of ``make checks-negative``. The runs are recorded in
 runs/eco_drc_windows.rst.
 
 DRC of the whole die

@@ -303,7 +303,7 @@ checks: check-scan check-x-reset check-targets check-cell-breakdown check-clock-
         check-latency-netlists check-period check-sram-gates
 checks-negative: check-scan-negative check-x-reset-negative check-targets-negative check-cell-breakdown-negative \
                  check-clock-levels-negative subbank-distance-negative check-latency-netlists-negative \
-                 check-period-negative check-sram-gates-negative
+                 check-period-negative check-sram-gates-negative eco-drc-windows-negative
 
 .PHONY: hold-classes check-scan-bank check-scan-top check-scan check-scan-negative check-x-reset check-x-reset-negative \
         check-targets-placed check-targets check-targets-negative check-cell-breakdown check-cell-breakdown-negative \
@@ -610,21 +610,26 @@ eco-drc-windows:
 	$(call eco_drc,$(ECO_DRC_GDS),$(ECO_DRC)) 2>&1 | tee $(ECO_DRC).log
 	@cp $(ECO_DRC)/windows.txt $(CHECKS)/eco_drc_$(ECO_DRC_LEVEL).txt
 
-# A copy of the ECO's GDS with a 40 nm wide M2 or M3 shape 10 nm beside a wire of a changed net,
-# in a listed window that holds no logic cell (tests/cases/eco_drc_spacing.py), checked in that
-# window alone. The refusal must name the window and a spacing rule of that layer.
+# A pair made from the partition's final layout, since a trial need not cross a window without
+# logic: a window that no logic cell reaches, a net whose M2 or M3 wire crosses it, a copy of
+# the DEF without that net's wiring as the base, and a copy of the GDS with a 40 nm wide shape
+# 10 nm beside the wire (tests/cases/eco_drc_spacing.py). The listing must name the window and
+# the own check, run on it alone, a spacing rule of that layer there.
 ECO_DRC_NEGATIVE := $(CHECKS)/eco_drc_negative
+ECO_DRC_NEGATIVE_DEF ?= $(BANK)/6_final.def
+ECO_DRC_NEGATIVE_GDS ?= $(BANK)/6_final.gds
 ECO_DRC_BAD_RUN = $(call eco_drc,$(ECO_DRC_NEGATIVE)/bad.gds,$(ECO_DRC_NEGATIVE),\
   --only "$$(cat $(ECO_DRC_NEGATIVE)/window)") > $(ECO_DRC_NEGATIVE)/bad.log 2>&1
 
+eco-drc-windows-negative: ECO_DRC_LEVEL = jfu_bank
+eco-drc-windows-negative: ECO_DRC_BASE_DEF = $(ECO_DRC_NEGATIVE)/base.def
+eco-drc-windows-negative: ECO_DRC_DEF = $(ECO_DRC_NEGATIVE_DEF)
+eco-drc-windows-negative: ECO_DRC_BASE_GDS = $(ECO_DRC_NEGATIVE_GDS)
 eco-drc-windows-negative:
-	@[ -n "$(ECO_DRC_DEF)" ] && [ -n "$(ECO_DRC_GDS)" ] || { echo "ECO DRC WINDOWS FAIL: no DEF or GDS in $(ECO_DRC_DIR)"; exit 1; }
 	@rm -rf $(ECO_DRC_NEGATIVE) && mkdir -p $(ECO_DRC_NEGATIVE)
-	@$(call eco_drc,$(ECO_DRC_GDS),$(ECO_DRC_NEGATIVE),--list-only) > $(ECO_DRC_NEGATIVE)/list.log 2>&1 \
-	  || { tail -3 $(ECO_DRC_NEGATIVE)/list.log; exit 1; }
-	@$(DRC_PYTHON) tests/cases/eco_drc_spacing.py $(ECO_DRC_NEGATIVE)/bad.gds $(ECO_DRC_GDS) $(ECO_DRC_DEF) \
-	  $(ECO_DRC_NEGATIVE)/windows.txt $(ECO_DRC_NEGATIVE)
-	$(call expect_refusal,a spacing fault beside a changed net in a window without logic,$(ECO_DRC_BAD_RUN),\
+	@$(DRC_PYTHON) tests/cases/eco_drc_spacing.py $(ECO_DRC_NEGATIVE) $(ECO_DRC_NEGATIVE_DEF) $(ECO_DRC_NEGATIVE_GDS) \
+	  $(ECO_DRC_LEFS_jfu_bank)
+	$(call expect_refusal,a spacing fault beside a rerouted net in a window without logic,$(ECO_DRC_BAD_RUN),\
 	  $(ECO_DRC_NEGATIVE)/bad.log,ECO DRC WINDOWS FAIL|markers of rules that are not stock)
 	@grep -qF -- "$$(cat $(ECO_DRC_NEGATIVE)/expected)" $(ECO_DRC_NEGATIVE)/bad.log \
 	  || { echo "NEGATIVE TEST FAILED: the refusal does not name $$(cat $(ECO_DRC_NEGATIVE)/expected)"; exit 1; }

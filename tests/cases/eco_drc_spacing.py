@@ -1,5 +1,4 @@
 import os
-import re
 import sys
 
 import klayout.db as db
@@ -15,26 +14,33 @@ WIDTH = 0.040
 LENGTH = 0.400
 CLEAR = 0.040
 EDGE = 0.5
-WINDOW = re.compile(r"^window \((\d+), (\d+)\): 0 logic cells; nets (.*?); instances")
 
-out_gds, eco_gds, eco_def, listing, folder = sys.argv[1:6]
+folder, level_def, level_gds = sys.argv[1:4]
+lefs = sys.argv[4:]
 
-# CANDIDATE WINDOWS
-candidates = []
-with open(listing) as handle:
-    for line in handle:
-        match = WINDOW.match(line)
-        if match and match.group(3) != "-":
-            candidates.append(((int(match.group(1)), int(match.group(2))), match.group(3).split()))
-if not candidates:
-    sys.exit(f"no window of {listing} without logic cells holds a changed net")
-
+# WINDOWS WITHOUT LOGIC
 layout = db.Layout()
-layout.read(eco_gds)
+layout.read(level_gds)
 top = layout.top_cell()
-_, units, _ = eco_drc_windows.header(eco_def)
-die, columns, rows, step_x, step_y = eco_drc_windows.drc_own_windows.level_grid(layout, top, eco_gds)
-nets = eco_drc_windows.read_nets(eco_def, "NETS")
+_, units, _ = eco_drc_windows.header(level_def)
+die, columns, rows, step_x, step_y = eco_drc_windows.drc_own_windows.level_grid(layout, top, level_gds)
+grid = (step_x * units, step_y * units, columns, rows)
+nets = eco_drc_windows.read_nets(level_def, "NETS")
+components = eco_drc_windows.read_components(level_def)
+sizes = eco_drc_windows.read_sizes(lefs)
+busy = set()
+for name in eco_drc_windows.pin_map(nets):
+    box = eco_drc_windows.instance_box(components[name], sizes, units)
+    busy |= eco_drc_windows.touched(box, grid, 0)
+crossing = {}
+for name, (_, elements, _) in nets.items():
+    for element in elements:
+        if element[0] == "wire" and element[1] in LAYERS:
+            for cell in eco_drc_windows.touched(eco_drc_windows.element_box(element), grid, 0) - busy:
+                crossing.setdefault(cell, set()).add(name)
+candidates = [(cell, sorted(crossing[cell])) for cell in sorted(crossing, key=lambda cell: (cell[1], cell[0]))]
+if not candidates:
+    sys.exit(f"no M2 or M3 wire of {level_def} crosses a window without logic cells")
 
 
 def um(value):
@@ -93,8 +99,6 @@ def plant(cell, name):
 # PLANTING
 for cell, names in candidates:
     for name in names:
-        if name not in nets:
-            continue
         found = plant(cell, name)
         if found:
             break
@@ -102,14 +106,33 @@ for cell, names in candidates:
         continue
     break
 else:
-    sys.exit("no changed net has a free stretch of M2 or M3 in a window without logic cells")
+    sys.exit("no net has a free stretch of M2 or M3 in a window without logic cells")
 
 layer, box, (x, y) = found
 top.shapes(layout.layer(*LAYERS[layer])).insert(box)
-layout.write(out_gds)
+layout.write(os.path.join(folder, "bad.gds"))
+
+# The base DEF holds the net without its wiring, as if the ECO had routed it anew.
+with open(level_def) as source, open(os.path.join(folder, "base.def"), "w") as base:
+    inside = routing = False
+    for line in source:
+        words = line.split()
+        if words[:2] == ["-", name]:
+            inside = True
+        if inside and (words[:2] == ["+", "ROUTED"] or words[:1] == ["NEW"]):
+            routing = True
+        elif inside and words[:1] == ["+"]:
+            routing = False
+        if not routing:
+            base.write(line)
+        elif line.rstrip().endswith(";"):
+            base.write("      ;\n")
+        if inside and line.rstrip().endswith(";"):
+            inside = routing = False
+
 with open(os.path.join(folder, "window"), "w") as handle:
     handle.write(f"{cell[0]},{cell[1]}\n")
 with open(os.path.join(folder, "expected"), "w") as handle:
     handle.write(f"window {cell}: {layer}.S.\n")
 print(f"{layer} shape {WIDTH * 1000:.0f} nm wide planted {GAP * 1000:.0f} nm beside net {name} at ({x:.3f}, {y:.3f}) "
-      f"in window {cell}, which holds no logic cell")
+      f"in window {cell}, which holds no logic cell; the base DEF holds {name} without wiring")
