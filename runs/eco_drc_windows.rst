@@ -1,0 +1,148 @@
+DRC of the ECO trials' windows
+==============================
+
+The metal-only trials connect spares that lie away from the logic they change, and sign-off's
+draw picks a window without logic about once in 80 draws. We therefore check every window that
+a trial touched, listed from the difference between the level's DEF before and after the ECO,
+with the own check on the trial's GDS (doc/checks.rst, section DRC of an ECO's windows). Every
+run below used 3 jobs on 3 cores, beside other work.
+
+Runs
+----
+
+* A stand-in pair while no trial existed: the partition of run ``release_1_4`` before and after
+  its hold ECO. The routed database ``5_2_detail_route.odb`` of that build was written out as
+  DEF and compared with its ``6_final.def``, and the check ran on its ``6_final.gds``. That ECO
+  added four hold buffers and resized one buffer (its reports/eco.txt), so the pair holds a
+  real incremental reroute, though with cells that were placed by the ECO rather than spares.
+* The partition trial, ``build/eco/jfu_bank_trial`` of the 1.5 ECO build (DEF sha256
+  218bfad2320e, GDS 7ee23418fe86, the pair that the trial's sign-off names), against the 1.5
+  base ``jfu_bank/6_final.def`` (62e6c82f049f).
+* The top trial, ``build/eco/jfu_top_trial`` (DEF 79ff3e295c38, merged GDS ea66b93997d2), against
+  the 1.5 base ``jfu_top/6_final.def`` (7085832585b4).
+* No sign-off run of the 1.5 base had finished, so the stock rules came from the partition's
+  and the top's whole sign-off runs of ``release_1_4``. The rules that a stock block breaks
+  belong to the kit's cells, so the 1.4 list holds for the same cells in 1.5.
+* To place the partition trial's markers, the own check also ran on the same 13 windows of the
+  1.5 base GDS, with the same tiles.
+
+The listings and the own check's reports are in runs/eco_drc_windows/ as generated files.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 hold ECO (stand-in)
+     - 1.5 partition trial
+     - 1.5 top trial
+   * - nets with other wiring
+     - 10 (4 added, 6 rerouted)
+     - 12 (6 added, 6 rerouted)
+     - 13 (8 added, 5 rerouted)
+   * - of them moved by the router alone
+     - 0
+     - 0
+     - 0
+   * - instances with other connections
+     - 8 (4 buffers, 4 loads)
+     - 8 (6 spares, 2 loads)
+     - 10 (8 spares, 2 loads)
+   * - windows listed
+     - 24 of 180
+     - 13 of 180
+     - 19 of 925
+   * - of them without a logic cell
+     - 4
+     - 0
+     - 1
+   * - tiles, deck time, wall time
+     - 8, 32.1 min, 11.9 min
+     - 3, 16.2 min, 11.3 min
+     - TOP_TIME
+   * - markers of judged rules
+     - 0
+     - 20 (V1.S.4 8, LIG.LISD.S.7 12)
+     - TOP_MARKERS
+   * - latch-up markers
+     - 2, at the clip edge
+     - 2, at the clip edge
+     - TOP_LATCHUP
+   * - result
+     - pass
+     - fail
+     - TOP_RESULT
+
+The stand-in passed. Its own check's report was overwritten by the trial's run in the same
+folder, and its log held:
+
+.. code-block:: text
+
+   own check: 24 windows in 8 tiles of up to 3 x 3 windows with a halo of 1.0 um, 3 at a time, 11.0 min; 32.1 min of deck runs in all
+   DRC OWN WINDOWS PASS: 24 of 24 windows checked, 24 of them here, no marker of a judged rule, 2 latch-up markers all at the clip edge
+   ECO DRC WINDOWS PASS: 24 windows touched by the ECO checked, no marker of a judged rule; 11.9 min
+
+Listing took 0.2 min on the partition and 0.4 min at the top. The nets that the partition and
+top trials list are exactly those that the ECO stage reports as rerouted in its
+reports/eco_metal.txt, and neither stage reports a net that the router moved on its own.
+
+Sign-off's release draw of 1.4 had checked 5 of the stand-in's 24 windows, each with 53 to 217
+logic cells, and none of the 4 without logic (runs/drc_coverage_1_4/jfu_bank_own_windows.txt).
+
+The partition trial's markers
+-----------------------------
+
+The partition trial fails on 20 markers of two rules that the partition's sign-off runs do not
+list as stock:
+
+.. code-block:: text
+
+   DRC OWN WINDOWS FAIL: markers of rules that are not stock: LIG.LISD.S.7 12, V1.S.4 8
+   window (13, 1): V1.S.4 at (131.552, 15.291); changed nets there: _05128_
+   window (14, 1): LIG.LISD.S.7 at (146.724, 18.448); changed nets there: _05128_ credit_14_next ...
+
+The same 13 windows of the 1.5 base GDS give the same 20 markers at the same places, so the ECO
+added none of them. They come from the spare groups that release 1.5 placed:
+
+* Every V1.S.4 marker lies on a spare flop (``DFFHQNx1``), one on each flop of groups g03, g14,
+  g18 and g23, whose windows the trial's net ``_05128_`` crosses. The rule asks 27 nm between a
+  V1 with a 5 nm M2 end-cap and one without, so the pin access of the spare flops breaks it.
+  The release 1.4 partition, which had no spares, showed no V1.S.4 marker on any window.
+* Every LIG.LISD.S.7 marker lies in a spare group's tie cell (``TIELOx1``). The top's sign-off
+  runs of 1.4 list this rule as stock (24 markers, no violation judged), so the tie cell breaks
+  it on its own, but the partition had no tie cell before 1.5.
+
+The spares of every group at both levels are therefore likely to carry the V1.S.4 markers. A
+sign-off draw that picks one of their windows would fail the level, and the whole-level own
+check of 1.5 has not been run. The fix belongs to the spare insertion (another flop or an access
+that keeps the via spacing) and is not made here. The ECO check stays as it is and fails the
+partition trial.
+
+Negative case
+-------------
+
+``make eco-drc-windows-negative`` on the partition of ``release_1_4`` took net ``net594``, whose
+M3 wire crosses window (3, 0), a window that no logic cell reaches, wrote the base DEF without
+that net's wiring, and drew a 40 nm wide M3 shape 10 nm from the wire. The listing gave 7
+windows, 4 of them without logic, and the check on window (3, 0) alone refused it in 1.4 min:
+
+.. code-block:: text
+
+   window (3, 0): M3.S.1 at (35.699, 5.123); changed nets there: net594
+   DRC OWN WINDOWS FAIL: markers of rules that are not stock: M3.S.1 1
+   a spacing fault beside a rerouted net in a window without logic: refused as expected
+
+The 1.4 own check had found no judged marker in window (3, 0). An earlier form of the case
+planted the fault on the stand-in pair itself, beside the hold ECO's rerouted net ``net784`` in
+window (9, 0), and was refused with M2.S.1 in 1.5 min. The case now makes its own pair, because
+the partition trial crosses no window without logic.
+
+Not run
+-------
+
+* No sign-off draw was made of either trial, so the trials' windows have no draw to compare.
+* The stand-in of the top (its 1.4 hold ECO) was written out as DEF but not checked.
+* The whole-level own check of the 1.5 base, which would show every spare group's markers, was
+  not run.
