@@ -606,9 +606,9 @@ eco_drc = $(NICE) $(DRC_PYTHON) scripts/eco_drc_windows.py --base-def $(ECO_DRC_
 
 eco-drc-windows:
 	@[ -n "$(ECO_DRC_DEF)" ] && [ -n "$(ECO_DRC_GDS)" ] || { echo "ECO DRC WINDOWS FAIL: no DEF or GDS in $(ECO_DRC_DIR)"; exit 1; }
-	@mkdir -p $(ECO_DRC)
-	$(call eco_drc,$(ECO_DRC_GDS),$(ECO_DRC)) 2>&1 | tee $(ECO_DRC).log
-	@cp $(ECO_DRC)/windows.txt $(CHECKS)/eco_drc_$(ECO_DRC_LEVEL).txt
+	@mkdir -p $(ECO_DRC) && rm -f $(ECO_DRC)/windows.txt $(ECO_DRC)/own_windows.txt
+	@$(call eco_drc,$(ECO_DRC_GDS),$(ECO_DRC)) 2>&1 | tee $(ECO_DRC).log; status=$$?; \
+	  [ ! -f $(ECO_DRC)/windows.txt ] || cp $(ECO_DRC)/windows.txt $(CHECKS)/eco_drc_$(ECO_DRC_LEVEL).txt; exit $$status
 
 # A pair made from the partition's final layout, since a trial need not cross a window without
 # logic: a window that no logic cell reaches, a net whose M2 or M3 wire crosses it, a copy of

@@ -391,6 +391,8 @@ def main():
         if option not in own:
             fail(f"the own check needs {option}")
     report = own[own.index("--out") + 1]
+    if os.path.exists(report):
+        os.remove(report)
     command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "drc_own_windows.py"),
                "--gds", args.gds, "--only-cells", "--cells", ";".join(f"{c},{r}" for c, r in cells)] + own
     print(f"own check on {len(cells)} windows of {args.gds}", flush=True)
