@@ -396,15 +396,18 @@ window that the ECO touched (``scripts/eco_drc_windows.py``) with the own check.
   is the own check's (the GDS die in 10 um windows).
 * The listed windows of the ECO's GDS (``ECO_DRC_GDS``) are checked by
   ``scripts/drc_own_windows.py --only-cells``, with the flow's deck, tiles and latch-up judging
-  as in section DRC of every window. The sign-off runs of the level before the ECO
-  (``ECO_DRC_RUNS``) give the stock rules alone. They must have read ``ECO_DRC_BASE_GDS`` or a
-  GDS shown equal to it (``DRC_SAME_GDS``), and their windows do not count for the ECO's layout.
+  as in section DRC of every window. Sign-off runs of the level (``ECO_DRC_RUNS``, by
+  default those of the build) give the stock rules alone. They must have read
+  ``ECO_DRC_RUNS_GDS`` (by default the GDS beside the base DEF) or a GDS shown equal to it
+  (``DRC_SAME_GDS``), and their windows do not count for the ECO's layout.
 
 The check fails when either DEF cannot be parsed, when the two differ in design, units or die,
 when they hold the same wiring, and on every failure of the own check in a listed window. The
 listing, with the logic cells, changed nets and instances of each window, is
 ``build/checks/eco_drc_LEVEL.txt``, and the own check's report is
-``build/checks/eco_drc_LEVEL/own_windows.txt``.
+``build/checks/eco_drc_LEVEL/own_windows.txt``. A logic cell there is an instance with a
+signal connection, counted in the window that holds its centre, so at the top a partition
+counts once and the windows over it show few or none.
 
 The negative target makes its own pair from the partition's final layout, because a trial
 need not cross a window without logic. It takes a window that no logic cell reaches and a net

@@ -582,15 +582,15 @@ drc-full-negative:
 # ECO DRC WINDOWS
 # Every window that an ECO's changed nets and reconnected instances reach, from the difference
 # of the level's DEF before and after the ECO, checked on the ECO's GDS by the own check
-# (scripts/eco_drc_windows.py). The sign-off runs of the level before the ECO give the stock
-# rules, so ECO_DRC_BASE_GDS must be the layout they read or one shown equal by DRC_SAME_GDS.
+# (scripts/eco_drc_windows.py). Sign-off runs of the level give the stock rules alone, and
+# ECO_DRC_RUNS_GDS names the layout they read (or one shown equal by DRC_SAME_GDS).
 #   make eco-drc-windows ECO_DRC_LEVEL=jfu_top ECO_DRC_DIR=build/eco/jfu_top_trial
 ECO_DRC_LEVEL ?= jfu_bank
 ECO_DRC_DIR ?= $(BUILD)/eco/$(ECO_DRC_LEVEL)_trial
 ECO_DRC_DEF ?= $(firstword $(wildcard $(ECO_DRC_DIR)/*.def))
 ECO_DRC_GDS ?= $(firstword $(wildcard $(ECO_DRC_DIR)/*.gds))
 ECO_DRC_BASE_DEF ?= $(BUILD)/$(ECO_DRC_LEVEL)/6_final.def
-ECO_DRC_BASE_GDS ?= $(ECO_DRC_BASE_DEF:.def=.gds)
+ECO_DRC_RUNS_GDS ?= $(ECO_DRC_BASE_DEF:.def=.gds)
 ECO_DRC_RUNS ?= $(BUILD)/signoff/$(ECO_DRC_LEVEL) $(wildcard $(BUILD)/signoff/$(ECO_DRC_LEVEL)_release)
 ECO_DRC_JOBS ?= $(DRC_JOBS)
 ECO_DRC_MARGIN ?= 1.0
@@ -601,7 +601,7 @@ ECO_DRC := $(CHECKS)/eco_drc_$(ECO_DRC_LEVEL)
 # $(1) ECO GDS, $(2) work folder, $(3) more arguments of the listing
 eco_drc = $(NICE) $(DRC_PYTHON) scripts/eco_drc_windows.py --base-def $(ECO_DRC_BASE_DEF) --eco-def $(ECO_DRC_DEF) \
   --gds $(1) --lef $(ECO_DRC_LEFS_$(ECO_DRC_LEVEL)) --margin $(ECO_DRC_MARGIN) --list $(2)/windows.txt $(3) -- \
-  --deck $(DRC_DECK) --jobs $(ECO_DRC_JOBS) --tile $(DRC_TILE) --timeout $(DRC_TIMEOUT) --draws-gds $(ECO_DRC_BASE_GDS) \
+  --deck $(DRC_DECK) --jobs $(ECO_DRC_JOBS) --tile $(DRC_TILE) --timeout $(DRC_TIMEOUT) --draws-gds $(ECO_DRC_RUNS_GDS) \
   $(if $(DRC_SAME_GDS),--same-gds $(DRC_SAME_GDS)) --work $(2)/work --out $(2)/own_windows.txt --runs $(ECO_DRC_RUNS)
 
 eco-drc-windows:
@@ -624,7 +624,7 @@ ECO_DRC_BAD_RUN = $(call eco_drc,$(ECO_DRC_NEGATIVE)/bad.gds,$(ECO_DRC_NEGATIVE)
 eco-drc-windows-negative: ECO_DRC_LEVEL = jfu_bank
 eco-drc-windows-negative: ECO_DRC_BASE_DEF = $(ECO_DRC_NEGATIVE)/base.def
 eco-drc-windows-negative: ECO_DRC_DEF = $(ECO_DRC_NEGATIVE_DEF)
-eco-drc-windows-negative: ECO_DRC_BASE_GDS = $(ECO_DRC_NEGATIVE_GDS)
+eco-drc-windows-negative: ECO_DRC_RUNS_GDS = $(ECO_DRC_NEGATIVE_GDS)
 eco-drc-windows-negative:
 	@rm -rf $(ECO_DRC_NEGATIVE) && mkdir -p $(ECO_DRC_NEGATIVE)
 	@$(DRC_PYTHON) tests/cases/eco_drc_spacing.py $(ECO_DRC_NEGATIVE) $(ECO_DRC_NEGATIVE_DEF) $(ECO_DRC_NEGATIVE_GDS) \
