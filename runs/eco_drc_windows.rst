@@ -61,19 +61,19 @@ Results
    * - tiles, deck time, wall time
      - 8, 32.1 min, 11.9 min
      - 3, 16.2 min, 11.3 min
-     - TOP_TIME
+     - 4, 25.1 min, 10.1 min
    * - markers of judged rules
      - 0
      - 20 (V1.S.4 8, LIG.LISD.S.7 12)
-     - TOP_MARKERS
+     - 8 (V1.S.4 8)
    * - latch-up markers
      - 2, at the clip edge
      - 2, at the clip edge
-     - TOP_LATCHUP
+     - 2, at the clip edge
    * - result
      - pass
      - fail
-     - TOP_RESULT
+     - fail
 
 The stand-in passed. Its own check's report was overwritten by the trial's run in the same
 folder, and its log held:
