@@ -23,8 +23,8 @@ Runs
 * No sign-off run of the 1.5 base had finished, so the stock rules came from the partition's
   and the top's whole sign-off runs of ``release_1_4``. The rules that a stock block breaks
   belong to the kit's cells, so the 1.4 list holds for the same cells in 1.5.
-* To place the partition trial's markers, the own check also ran on the same 13 windows of the
-  1.5 base GDS, with the same tiles.
+* To place the trials' markers, the own check also ran on the same windows of each level's 1.5
+  base GDS, with the same tiles.
 
 The listings and the own check's reports are in runs/eco_drc_windows/ as generated files.
 
@@ -91,34 +91,39 @@ reports/eco_metal.txt, and neither stage reports a net that the router moved on 
 Sign-off's release draw of 1.4 had checked 5 of the stand-in's 24 windows, each with 53 to 217
 logic cells, and none of the 4 without logic (runs/drc_coverage_1_4/jfu_bank_own_windows.txt).
 
-The partition trial's markers
------------------------------
+The trials' markers
+-------------------
 
-The partition trial fails on 20 markers of two rules that the partition's sign-off runs do not
-list as stock:
+Both trials fail on markers of rules that their level's sign-off runs do not list as stock:
 
 .. code-block:: text
 
-   DRC OWN WINDOWS FAIL: markers of rules that are not stock: LIG.LISD.S.7 12, V1.S.4 8
+   jfu_bank: DRC OWN WINDOWS FAIL: markers of rules that are not stock: LIG.LISD.S.7 12, V1.S.4 8
+   jfu_top:  DRC OWN WINDOWS FAIL: markers of rules that are not stock: V1.S.4 8
    window (13, 1): V1.S.4 at (131.552, 15.291); changed nets there: _05128_
-   window (14, 1): LIG.LISD.S.7 at (146.724, 18.448); changed nets there: _05128_ credit_14_next ...
+   window (14, 10): V1.S.4 at (140.948, 105.471); changed nets there: _05111_ _05112_ credit_2_4_n ...
 
-The same 13 windows of the 1.5 base GDS give the same 20 markers at the same places, so the ECO
-added none of them. They come from the spare groups that release 1.5 placed:
+The own check on the same windows of each 1.5 base GDS, with the same tiles, gives the same
+markers at the same places (9.9 min at the top), so the ECOs added none of them. Only markers of
+stock rules changed: M4.S.5 went from 136 to 134 in the partition's windows, and M5.S.5 from
+18 to 20 and V5.M6.AUX.2 from 3618 to 3628 in the top's. They come from the spare groups that release 1.5 placed:
 
-* Every V1.S.4 marker lies on a spare flop (``DFFHQNx1``), one on each flop of groups g03, g14,
-  g18 and g23, whose windows the trial's net ``_05128_`` crosses. The rule asks 27 nm between a
-  V1 with a 5 nm M2 end-cap and one without, so the pin access of the spare flops breaks it.
-  The release 1.4 partition, which had no spares, showed no V1.S.4 marker on any window.
-* Every LIG.LISD.S.7 marker lies in a spare group's tie cell (``TIELOx1``). The top's sign-off
-  runs of 1.4 list this rule as stock (24 markers, no violation judged), so the tie cell breaks
-  it on its own, but the partition had no tie cell before 1.5.
+* Every V1.S.4 marker lies on a spare flop (``DFFHQNx1``), one on each flop of groups g03,
+  g14, g18 and g23 in the partition and g10, g11, g22 and g28 at the top. Each lies between the
+  V1 that lands on the flop's clock pin and the V1 on its D pin, which the tie net or, on a used
+  spare, the ECO's net reaches. The rule asks 27 nm corner to corner between a V1 with a 5 nm
+  M2 end-cap and one without, and the router does not know it. The 1.4 layouts, whose flops
+  are all scan flops, showed no V1.S.4 marker in any window.
+* Every LIG.LISD.S.7 marker of the partition lies in a spare group's tie cell (``TIELOx1``). The
+  top's sign-off runs of 1.4 list this rule as stock (24 markers, no violation judged), so the
+  tie cell breaks it alone, but the partition's runs never saw a tie cell. At the top the rule
+  is stock, and its 28 markers there were not judged.
 
-The spares of every group at both levels are therefore likely to carry the V1.S.4 markers. A
-sign-off draw that picks one of their windows would fail the level, and the whole-level own
-check of 1.5 has not been run. The fix belongs to the spare insertion (another flop or an access
-that keeps the via spacing) and is not made here. The ECO check stays as it is and fails the
-partition trial.
+The ECO DEFs hold 62 spare flops in the partition and 82 at the top, so the 1.5 layouts are
+likely to carry such a marker at most of them. A sign-off draw that picks one of those windows
+would fail the level, and the whole-level own check of 1.5 has not been run. The fix belongs to
+the spare cells (another flop master, or pin access that keeps the via spacing) and is not made
+here. The ECO check stays as it is and fails both trials until then.
 
 Negative case
 -------------
