@@ -84,6 +84,8 @@ folder, and its log held:
    DRC OWN WINDOWS PASS: 24 of 24 windows checked, 24 of them here, no marker of a judged rule, 2 latch-up markers all at the clip edge
    ECO DRC WINDOWS PASS: 24 windows touched by the ECO checked, no marker of a judged rule; 11.9 min
 
+The top's window without a logic cell, (13, 9), lies mostly over partition ``u_bank2``, whose
+cells the top's DEF does not hold, so it is not a window without logic in the merged GDS.
 Listing took 0.2 min on the partition and 0.4 min at the top. The nets that the partition and
 top trials list are exactly those that the ECO stage reports as rerouted in its
 reports/eco_metal.txt, and neither stage reports a net that the router moved on its own.
@@ -104,16 +106,18 @@ Both trials fail on markers of rules that their level's sign-off runs do not lis
    window (14, 10): V1.S.4 at (140.948, 105.471); changed nets there: _05111_ _05112_ credit_2_4_n ...
 
 The own check on the same windows of each 1.5 base GDS, with the same tiles, gives the same
-markers at the same places (9.9 min at the top), so the ECOs added none of them. Only markers of
-stock rules changed: M4.S.5 went from 136 to 134 in the partition's windows, and M5.S.5 from
-18 to 20 and V5.M6.AUX.2 from 3618 to 3628 in the top's. They come from the spare groups that release 1.5 placed:
+markers at the same places (9.9 min at the top), so the ECOs added none of them. Only the counts
+of stock rules moved (M4.S.5 from 136 to 134 in the partition's windows, M5.S.5 from 18 to 20
+and V5.M6.AUX.2 from 3618 to 3628 in the top's). The judged markers come from the spare groups
+that release 1.5 placed:
 
 * Every V1.S.4 marker lies on a spare flop (``DFFHQNx1``), one on each flop of groups g03,
   g14, g18 and g23 in the partition and g10, g11, g22 and g28 at the top. Each lies between the
   V1 that lands on the flop's clock pin and the V1 on its D pin, which the tie net or, on a used
   spare, the ECO's net reaches. The rule asks 27 nm corner to corner between a V1 with a 5 nm
-  M2 end-cap and one without, and the router does not know it. The 1.4 layouts, whose flops
-  are all scan flops, showed no V1.S.4 marker in any window.
+  M2 end-cap and one without, and the router left both vias in place, also where the ECO
+  routed a used spare's D pin again. The 1.4 layouts, whose flops are all scan flops
+  (``SDFH``), showed no V1.S.4 marker in any window.
 * Every LIG.LISD.S.7 marker of the partition lies in a spare group's tie cell (``TIELOx1``). The
   top's sign-off runs of 1.4 list this rule as stock (24 markers, no violation judged), so the
   tie cell breaks it alone, but the partition's runs never saw a tie cell. At the top the rule
@@ -151,3 +155,6 @@ Not run
 * The stand-in of the top (its 1.4 hold ECO) was written out as DEF but not checked.
 * The whole-level own check of the 1.5 base, which would show every spare group's markers, was
   not run.
+* The trials' GDS files were written again after the check had read them (the partition's at
+  sha256 aa910eee4900, with the same size and the same DEF). The new files were not checked or
+  compared with the ones that were.
