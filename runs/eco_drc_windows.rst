@@ -155,6 +155,6 @@ Not run
 * The stand-in of the top (its 1.4 hold ECO) was written out as DEF but not checked.
 * The whole-level own check of the 1.5 base, which would show every spare group's markers, was
   not run.
-* The trials' GDS files were written again after the check had read them (the partition's at
-  sha256 aa910eee4900, with the same size and the same DEF). The new files were not checked or
-  compared with the ones that were.
+* The partition trial's GDS was written again after the check had read it (sha256
+  aa910eee4900, with the same size and beside the same DEF). The new file was neither checked
+  nor compared with the one that was.
