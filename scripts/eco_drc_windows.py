@@ -229,9 +229,7 @@ def pin_map(nets):
 
 def element_box(element):
     """Bounding box of a shape in database units, before the margin."""
-    if element[0] == "wire":
-        (x1, y1), (x2, y2) = element[3], element[4]
-    elif element[0] == "rect":
+    if element[0] in ("wire", "rect"):
         (x1, y1), (x2, y2) = element[3], element[4]
     else:
         (x1, y1) = (x2, y2) = element[3]
@@ -320,8 +318,8 @@ def main():
 
     # Windows
     windows = {}
-    for name, reason in list(changed.items()) + list(changed_special.items()):
-        nets = eco_nets if name in eco_nets else eco_special
+    for name in list(changed) + list(changed_special):
+        nets = eco_nets if name in changed else eco_special
         for element in (nets[name][1] if name in nets else []):
             for cell in touched(element_box(element), grid, margin):
                 windows.setdefault(cell, [set(), set()])[0].add(name)
