@@ -59,7 +59,7 @@ Results
      - 0
      - 1
    * - tiles, deck time, wall time
-     - 8, 32.1 min, 11.9 min
+     - 8, 25.1 min, 9.8 min
      - 3, 16.2 min, 11.3 min
      - 4, 25.1 min, 10.1 min
    * - markers of judged rules
@@ -75,14 +75,14 @@ Results
      - fail
      - fail
 
-The stand-in passed. Its own check's report was overwritten by the trial's run in the same
-folder, and its log held:
+The stand-in passed, first in 11.9 min and again in 9.8 min with the final scripts, whose
+reports are the ones kept:
 
 .. code-block:: text
 
-   own check: 24 windows in 8 tiles of up to 3 x 3 windows with a halo of 1.0 um, 3 at a time, 11.0 min; 32.1 min of deck runs in all
+   own check: 24 windows in 8 tiles of up to 3 x 3 windows with a halo of 1.0 um, 3 at a time, 8.8 min; 25.1 min of deck runs in all
    DRC OWN WINDOWS PASS: 24 of 24 windows checked, 24 of them here, no marker of a judged rule, 2 latch-up markers all at the clip edge
-   ECO DRC WINDOWS PASS: 24 windows touched by the ECO checked, no marker of a judged rule; 11.9 min
+   ECO DRC WINDOWS PASS: 24 windows touched by the ECO checked, no marker of a judged rule; 9.8 min
 
 The top's window without a logic cell, (13, 9), lies mostly over partition ``u_bank2``, whose
 cells the top's DEF does not hold, so it is not a window without logic in the merged GDS.
