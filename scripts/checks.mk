@@ -587,8 +587,8 @@ drc-full-negative:
 #   make eco-drc-windows ECO_DRC_LEVEL=jfu_top ECO_DRC_DIR=build/eco/jfu_top_trial
 ECO_DRC_LEVEL ?= jfu_bank
 ECO_DRC_DIR ?= $(BUILD)/eco/$(ECO_DRC_LEVEL)_trial
-ECO_DRC_DEF ?= $(firstword $(wildcard $(ECO_DRC_DIR)/*.def))
-ECO_DRC_GDS ?= $(firstword $(wildcard $(ECO_DRC_DIR)/*.gds))
+ECO_DRC_DEF ?= $(firstword $(wildcard $(ECO_DRC_DIR)/6_final.def $(ECO_DRC_DIR)/*.def))
+ECO_DRC_GDS ?= $(firstword $(wildcard $(ECO_DRC_DIR)/6_final.gds $(ECO_DRC_DIR)/*.gds))
 ECO_DRC_BASE_DEF ?= $(BUILD)/$(ECO_DRC_LEVEL)/6_final.def
 ECO_DRC_RUNS_GDS ?= $(ECO_DRC_BASE_DEF:.def=.gds)
 ECO_DRC_RUNS ?= $(BUILD)/signoff/$(ECO_DRC_LEVEL) $(wildcard $(BUILD)/signoff/$(ECO_DRC_LEVEL)_release)
