@@ -24,7 +24,8 @@ Runs
   and the top's whole sign-off runs of ``release_1_4``. The rules that a stock block breaks
   belong to the kit's cells, so the 1.4 list holds for the same cells in 1.5.
 * To place the trials' markers, the own check also ran on the same windows of each level's 1.5
-  base GDS, with the same tiles.
+  base GDS, with the same tiles and stock rules (``scripts/drc_own_windows.py --only-cells
+  --cells`` with the trial's windows, run by hand rather than through make).
 
 The listings and the own check's reports are in runs/eco_drc_windows/ as generated files.
 
