@@ -435,6 +435,49 @@ refused theirs with the changed window placement and report reader:
    * - tests/cases/drc_other_layout.py (a draw whose report names another GDS)
      - the draw read another GDS of jfu_bank
 
+DRC of an ECO's windows
+-----------------------
+
+A metal-only ECO connects spare cells that lie away from the logic they serve, and the router
+rewires the changed nets and moves some wires beside them. Sign-off's draw seldom reaches
+windows without logic (section What the draws choose), so ``make eco-drc-windows`` checks every
+window that the ECO touched (``scripts/eco_drc_windows.py``) with the own check.
+
+* The level's DEF before the ECO (``ECO_DRC_BASE_DEF``, by default the final DEF) and the ECO's
+  DEF (``ECO_DRC_DEF``, by default the DEF in ``ECO_DRC_DIR``, build/eco/LEVEL_trial) are
+  compared net by net. A net counts as changed when its wires, vias and patches differ as a
+  set, whether the ECO named it or the router moved it, and also when it was added or removed.
+* An instance counts when its pin connections differ (a used spare), or when it has connections
+  and its master or place differs. Fill and tap cells that were added, moved or removed are
+  counted in the listing but place no window, because a metal-only ECO leaves them in place.
+* A window is listed when a shape of a changed net in the ECO's DEF, or the box of a counted
+  instance, comes within ``ECO_DRC_MARGIN`` (1 um) of it. A marker between a changed shape and
+  its neighbour therefore lies in a listed window on whichever side its centre falls. The grid
+  is the own check's (the GDS die in 10 um windows).
+* The listed windows of the ECO's GDS (``ECO_DRC_GDS``) are checked by
+  ``scripts/drc_own_windows.py --only-cells``, with the flow's deck, tiles and latch-up judging
+  as in section DRC of every window. Sign-off runs of the level (``ECO_DRC_RUNS``, by
+  default those of the build) give the stock rules alone. They must have read
+  ``ECO_DRC_RUNS_GDS`` (by default the GDS beside the base DEF) or a GDS shown equal to it
+  (``DRC_SAME_GDS``), and their windows do not count for the ECO's layout.
+
+The check fails when either DEF cannot be parsed, when the two differ in design, units or die,
+when they hold the same wiring, and on every failure of the own check in a listed window. The
+listing, with the logic cells, changed nets and instances of each window, is
+``build/checks/eco_drc_LEVEL.txt``, and the own check's report is
+``build/checks/eco_drc_LEVEL/own_windows.txt``. A logic cell there is an instance with a
+signal connection, counted in the window that holds its centre, so at the top a partition
+counts once and the windows over it show few or none.
+
+The negative target makes its own pair from the partition's final layout, because a trial
+need not cross a window without logic. It takes a window that no logic cell reaches and a net
+whose M2 or M3 wire crosses it, writes a copy of the DEF without that net's wiring as the base,
+and draws a 40 nm wide shape 10 nm beside the wire in a copy of the GDS
+(tests/cases/eco_drc_spacing.py). The listing must hold that window, and the own check, run on
+that window alone, must refuse it with a spacing rule of the layer named in the window. It
+takes about two minutes and is part of ``make checks-negative``. The runs are recorded in
+runs/eco_drc_windows.rst.
+
 DRC of the whole die
 --------------------
 
