@@ -6,14 +6,17 @@ Release 1.5 adds spare cells to both levels and a metal-only ECO stage, flow/eco
 level, each the size of a late fix, and signed each result off with its own configuration.
 The changes are trials only. They are not in the specification and are not released.
 
-Every figure below comes from runs on the routed 1.5 databases with spares that were copied
-into a base folder before the release build, here called **eco_base** (``ECO_BASE`` pointed at
-it). The release build has not been tried yet, and its figures will replace these:
+The trials were first made on the routed 1.5 databases with spares, copied into a base
+folder before the release build (here called **eco_base**), and then again on the build of
+run ``release_1_5`` (``ECO_BASE`` pointed at that build folder, which the stage only reads).
+The final DEFs of both levels are equal byte for byte in the two folders, and so are the
+trials' DEF and Verilog files, so the stage figures below hold for both. The sign-off lines
+of section Release build are from the runs on the release build:
 
 .. code-block:: text
 
-   make jfu_bank-eco-trial-signoff ECO_BASE=build
-   make jfu_top-eco-trial-signoff ECO_BASE=build
+   make jfu_bank-eco-trial-signoff ECO_BASE=<build of release_1_5> THREADS=4
+   make jfu_top-eco-trial-signoff ECO_BASE=<build of release_1_5> THREADS=4
 
 Bases
 -----
@@ -290,6 +293,47 @@ Sign-off's worst hold at FF in the partition (+6.34 ps) lies at the write data o
 SRAM, outside the change, 0.7 ps under the stage's own figure. The flow and sign-off are known
 to differ by up to about 1 ps at the SRAM data inputs (runs/correlation.rst). No changed path is
 among the worst hold paths that sign-off reports at either level.
+
+Release build
+-------------
+
+On the build of run ``release_1_5``, the stage took 57.8 s (partition) and 67.3 s (top) beside
+the release command's sign-off, and wrote the same DEF and Verilog as on eco_base. Sign-off,
+runs ``build/signoff/jfu_bank_eco_trial`` and ``build/signoff/jfu_top_eco_trial`` with ``-D
+build=`` on the release build:
+
+.. code-block:: text
+
+   jfu_bank_eco_trial
+   PASS  structure    7 of 7 items passed, 104 s
+   PASS  frozen       4 of 4 items passed, 218 s
+   PASS  lvs          7 of 7 items passed, 260 s
+   PASS  rtl          6 of 6 items passed, 386 s
+   PASS  equiv        6 of 6 items passed, 387 s
+   PASS  routing      6 of 6 items passed, 557 s
+   PASS  electrical   13 of 13 items passed, 599 s
+   PASS  parasitics   3 of 3 items passed, 601 s
+   PASS  slack        36 of 36 items passed, 602 s
+   SIGNOFF PARTIAL jfu_bank_eco_trial (not signed off): 9 passed; not run: lock, design, bench, ...
+
+   jfu_top_eco_trial
+   PASS  structure    6 of 6 items passed, 81 s
+   PASS  frozen       4 of 4 items passed, 252 s
+   PASS  equiv        6 of 6 items passed, 438 s
+   PASS  parasitics   3 of 3 items passed, 544 s
+   PASS  electrical   13 of 13 items passed, 545 s
+   PASS  slack        36 of 36 items passed, 547 s
+   PASS  lvs          7 of 7 items passed, 651 s
+   PASS  routing      6 of 6 items passed, 703 s
+   PASS  rtl          6 of 6 items passed, 707 s
+   SIGNOFF PARTIAL jfu_top_eco_trial (not signed off): 9 passed; not run: lock, design, bench, ...
+
+The frozen figures are the same as on eco_base: cells added, removed, resized and moved 0, 0, 0
+and 0 at both levels, 12 nets rerouted in the partition and 13 at the top. Setup at SS is
++134.69 ps (partition) and +31.30 ps (top) after the change, against +134.6 and +33.0 ps for
+the released layouts without it; hold at FF is +6.34 and +4.70 ps, the released layouts'
++6.34 and +4.48 ps. The top's worst setup and hold endpoints changed by the trial's rerouted
+nets were not traced one by one.
 
 Repair by spares
 ----------------
