@@ -398,3 +398,87 @@ The 1.4 layouts, top:
 No endpoint of the input-port, partition-pin or output-port classes is among the partition's
 200 worst in some cases, and the top's 200 worst hold no partition-pin endpoint, so those rows
 are absent.
+
+On the 1.5 layouts
+------------------
+
+``make correlation`` on the layouts of run ``release_1_5`` (the flow's side on a build whose
+routed databases and netlists equal the release build's byte for byte, sign-off's side the
+release command's whole runs of each level):
+
+.. code-block:: text
+
+   jfu_bank: flow against sign-off on one routed layout
+   
+   wire capacitance: flow 25.77 pF, sign-off 25.77 pF over 16203 nets, +0.00% (limit 1.0%)
+   
+   Slack of the 200 worst sign-off endpoints, flow minus sign-off; 'above' is the most by
+   which the flow reads more slack than sign-off
+   
+   case                 class                  endpoints  median ps largest ps  above ps
+   -------------------------------------------------------------------------------------
+   setup at SS, func    input ports                   89      -1.44       1.45      0.00
+   setup at SS, func    register to register           1      +0.02       0.02      0.02
+   setup at SS, func    SRAM inputs                   57      -0.71       0.92      0.00
+   setup at SS, func    clock-gate enables            49      -0.01       1.44      0.07
+   setup at SS, func    scan                           4      -1.43       1.51      0.00
+   setup at SS, func    all                          200      -0.83       1.51      0.07
+   
+   hold at FF, func     register to register          40      -0.00       0.04      0.02
+   hold at FF, func     SRAM inputs                   90      +0.85       0.91      0.91
+   hold at FF, func     scan                          70      -0.00       0.06      0.04
+   hold at FF, func     all                          200      +0.02       0.91      0.91
+   
+   hold at FF, shift    register to register          40      -0.00       0.04      0.02
+   hold at FF, shift    SRAM inputs                   90      +0.85       0.91      0.91
+   hold at FF, shift    scan                          70      -0.00       0.06      0.04
+   hold at FF, shift    all                          200      +0.02       0.91      0.91
+   
+   CORRELATION MISS: setup at SS, func 1.513 ps
+
+   jfu_top: flow against sign-off on one routed layout
+   
+   wire capacitance: flow 40.50 pF, sign-off 40.50 pF over 27604 nets, +0.00% (limit 1.0%)
+   
+   Slack of the 200 worst sign-off endpoints, flow minus sign-off; 'above' is the most by
+   which the flow reads more slack than sign-off
+   
+   case                 class                  endpoints  median ps largest ps  above ps
+   -------------------------------------------------------------------------------------
+   setup at SS, func    input ports                   36      -1.37       1.42      0.00
+   setup at SS, func    register to register         144      -0.01       0.22      0.22
+   setup at SS, func    clock-gate enables            20      -1.28       1.38      0.09
+   setup at SS, func    all                          200      -0.02       1.42      0.22
+   
+   hold at FF, func     input ports                   72      +0.93       0.96      0.96
+   hold at FF, func     register to register           6      -0.01       0.03      0.00
+   hold at FF, func     SRAM inputs                   13      +0.01       0.04      0.04
+   hold at FF, func     scan                         109      +0.00       0.06      0.04
+   hold at FF, func     all                          200      +0.02       0.96      0.96
+   
+   hold at FF, shift    input ports                   72      +0.93       0.96      0.96
+   hold at FF, shift    register to register           6      -0.01       0.03      0.00
+   hold at FF, shift    SRAM inputs                   13      +0.01       0.04      0.04
+   hold at FF, shift    scan                         109      +0.00       0.06      0.04
+   hold at FF, shift    all                          200      +0.02       0.96      0.96
+   
+   CORRELATION MISS: setup at SS, func 1.423 ps
+
+The extraction still equals sign-off's at both levels. Hold lies within 1 ps at both levels
+(0.91 ps at the partition's SRAM inputs, the cause of 1.4; 0.96 ps at the top's input ports).
+Setup misses the 1 ps bar at both levels, by 0.51 ps in the partition and 0.42 ps at the top,
+at the input ports (and the top's clock-gate enables that they feed), always with the flow
+below sign-off, so the flow is pessimistic there.
+
+The cause is the port reference register. Sign-off's SS run takes
+``sub_bank[0].u_subbank.pending_mask[62]`` as the partition's reference; the flow, with both
+corners loaded, takes ``sub_bank[3].u_subbank.queue_entry[4].stored_data[53]``, whose arrival
+lies 0.05 ps from the other's, both within a few hundredths of a picosecond of the register
+mean. The two registers share different lengths of clock tree with the capturing registers, so
+the common-path credit differs by about 1.4 ps. With sign-off's register set as the reference
+by hand, the flow reads 159.714 ps on ``sub_bank[2].u_subbank.tail[5]/SI`` from ``scan_in[1]``,
+where sign-off reads 159.713 ps and the flow's own pick 158.268 ps. The spare flops, which the
+tree clocks, are among the flow's sinks, and no choice of sinks (with or without the spare
+flops or the SRAM clock pins) makes the flow pick sign-off's register: the pick among near ties
+follows differences of hundredths of a picosecond in the mean. The miss stays open; the hold
+side, which the ECO's margins depend on, is within the bar.
