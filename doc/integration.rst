@@ -507,6 +507,39 @@ outside the scan chains) and a tie cell. Every spare input sits on the group's t
 ``spare_gNN_low`` and every output is open. The spare flops hang on a leaf net of the clock
 tree.
 
+The pool of release 1.5 (run ``release_1_5``, ``make check-spares``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - area
+     - share of standard-cell area
+     - spread (bound 30 um)
+     - places
+   * - ``jfu_bank``
+     - 31
+     - 496
+     - 58.8 um2
+     - 1.84% (2.02% at placement)
+     - 18.8 um
+     - the rows below and between the SRAM pairs, by the flops
+   * - ``jfu_top``
+     - 41
+     - 656
+     - 77.7 um2
+     - 1.78% (1.98% at placement)
+     - 18.3 um
+     - band rows: 13 west, 17 centre, 11 east
+
+A unit of four partitions and the top holds 165 groups (2,640 cells). The spread is the largest
+distance from a flop of the level to the center of its nearest group. Each spare's place is in
+the level's DEF (components ``spare_g*``), and ``make check-spares`` lists them in
+build/checks/spares/LEVEL_placed.txt. The unused pool costs its leakage and the clock pins of
+its flops, which the tree clocks every cycle.
+
 An ECO is kept in ``eco/`` as two files that describe the same change:
 
 * ``eco/NAME.patch``, the change to the RTL, whose first line says what it changes. Make
