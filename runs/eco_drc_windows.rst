@@ -94,10 +94,10 @@ reports/eco_metal.txt, and neither stage reports a net that the router moved on 
 Sign-off's release draw of 1.4 had checked 5 of the stand-in's 24 windows, each with 53 to 217
 logic cells, and none of the 4 without logic (runs/drc_coverage_1_4/jfu_bank_own_windows.txt).
 
-The trials' markers
--------------------
+The trials' markers with the stock rules of 1.4
+-----------------------------------------------
 
-Both trials fail on markers of rules that their level's sign-off runs do not list as stock:
+With the stock rules of the 1.4 runs, both trials fail on markers of rules that their level's sign-off runs do not list as stock:
 
 .. code-block:: text
 
@@ -128,7 +128,37 @@ The ECO DEFs hold 62 spare flops in the partition and 82 at the top, so the 1.5 
 likely to carry such a marker at most of them. A sign-off draw that picks one of those windows
 would fail the level, and the whole-level own check of 1.5 has not been run. The fix belongs to
 the spare cells (another flop master, or pin access that keeps the via spacing) and is not made
-here. The ECO check stays as it is and fails both trials until then.
+here. The section below judges the same windows with the stock rules of sign-off's own runs of
+the 1.5 layouts, which list both rules.
+
+On the release build
+--------------------
+
+Both trials were made again on the build of run ``release_1_5`` (runs/eco_metal_trial.rst,
+same DEF files as on the base folder above) and checked with ``make eco-drc-windows``, with the
+release command's whole run of each level as the source of the stock rules and the release
+build's final DEF as the base, 3 jobs each:
+
+.. code-block:: text
+
+   jfu_bank: windows touched within 1.0 um: 13 of 180, 0 of them without a logic cell
+   jfu_bank: DRC OWN WINDOWS PASS: 13 of 13 windows checked, 13 of them here, no marker of a judged rule, 2 latch-up markers all at the clip edge
+   jfu_bank: ECO DRC WINDOWS PASS: 13 windows touched by the ECO checked, no marker of a judged rule; 14.0 min
+   jfu_top:  windows touched within 1.0 um: 19 of 925, 1 of them without a logic cell
+   jfu_top:  DRC OWN WINDOWS PASS: 19 of 19 windows checked, 19 of them here, no marker of a judged rule, 2 latch-up markers all at the clip edge
+   jfu_top:  ECO DRC WINDOWS PASS: 19 windows touched by the ECO checked, no marker of a judged rule; 13.1 min
+
+Sign-off's drc check of the 1.5 layouts lists V1.S.4 and LIG.LISD.S.7 among the rules that a
+stock block breaks, at both levels, and judged no violation, so the own check leaves their
+markers unjudged as it does every stock rule (8 V1.S.4 markers in each trial's windows, 12 and
+28 LIG.LISD.S.7). The reports are in runs/eco_drc_windows/ as ``LEVEL_trial_release_*.txt``.
+
+The V1.S.4 markers are new with the spare flops: the 1.4 layouts, whose flops are all scan
+flops, had none in any window, and the whole-level own check of the 1.5 partition counts 40 of
+them (runs/drc_coverage_1_5.rst). We list this as a weakness of the spare flop master
+(``DFFHQNx1`` with both its clock and D pins connected), although sign-off classes the rule as
+stock. A spare flop of the scan master, whose pins the router reaches cleanly thousands of
+times in this design, would avoid it, at the price of a scan count that must leave spares out.
 
 Negative case
 -------------
@@ -154,8 +184,8 @@ Not run
 
 * No sign-off draw was made of either trial, so the trials' windows have no draw to compare.
 * The stand-in of the top (its 1.4 hold ECO) was written out as DEF but not checked.
-* The whole-level own check of the 1.5 base, which would show every spare group's markers, was
-  not run.
+* The whole-level own check of the 1.5 layouts ran after this record's first runs, on the
+  release build (runs/drc_coverage_1_5.rst).
 * The partition trial's GDS was written again after the check had read it (sha256
   aa910eee4900, with the same size and beside the same DEF). The new file was neither checked
   nor compared with the one that was.

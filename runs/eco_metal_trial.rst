@@ -373,9 +373,12 @@ Negative cases
 DRC
 ---
 
-Sign-off's drc check was not part of these runs. The trial's DRC is judged by the own window
-check on every window that a rerouted net or a used spare touches, which is written and run
-separately; its result belongs here.
+Sign-off's drc check was not part of these runs, and no draw of the trials was made. The
+trials' DRC is the own window check on every window that a rerouted net or a used spare
+touches, listed from the DEF difference (runs/eco_drc_windows.rst). On the release build it
+passed at both levels: 13 of 180 windows in the partition (14.0 min) and 19 of 925 at the top
+(13.1 min), no marker of a judged rule, the latch-up markers at the clip edge. Its negative
+case, a spacing fault beside a rerouted net in a window without logic, is refused.
 
 Not tried
 ---------

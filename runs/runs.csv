@@ -43,5 +43,5 @@ release_1_3_bank,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF 
 release_1_3_top,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS),23924,369.684 x 241.92,west east south,27514,4389.7,24.9,-105.9,54.9,-440.7,6.1,10.2,0,0,release_1_3.rst
 release_1_4_bank,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS; exit 0),13936,178.632 x 94.77,east quarter,15333,3165.2,53.7,-22.7,53.0,-44.2,7.2,2.7,0,0,release_1_4.rst
 release_1_4_top,clean release command at 800 ps (SIGNOFF PASS; release SIGNOFF PASS; exit 0),23924,369.684 x 241.92,west east south,27033,4364.5,,-87.3,26.6,-347.4,4.1,9.3,0,0,release_1_4.rst
-eco_trial_bank,metal-only ECO trial on the 1.5 partition with spares (sign-off of 9 checks; all passed),13936,178.632 x 94.77,east quarter,16061,3262.4,54.3,,134.7,,7.1,2.7,0,not run,eco_metal_trial.rst
-eco_trial_top,metal-only ECO trial on the 1.5 top with spares (sign-off of 9 checks; all passed),23980,369.684 x 241.92,west east south,27419,4408.5,,,31.4,,4.7,8.9,0,not run,eco_metal_trial.rst
+eco_trial_bank,metal-only ECO trial on the 1.5 partition with spares (sign-off of 9 checks; all passed; release build),13936,178.632 x 94.77,east quarter,16061,3262.4,54.3,,134.7,,7.1,2.7,0,0 judged in 13 windows,eco_metal_trial.rst
+eco_trial_top,metal-only ECO trial on the 1.5 top with spares (sign-off of 9 checks; all passed; release build),23980,369.684 x 241.92,west east south,27419,4408.5,,,31.4,,4.7,8.9,0,0 judged in 19 windows,eco_metal_trial.rst
