@@ -6,6 +6,23 @@ the full figures, the verdicts and what went unchecked. Each section below gives
 run and the main figures of one release. The targets of the release in work stand in the
 README.
 
+Release 1.5
+-----------
+
+Release 1.5 readies release 1.4 for late fixes, with the function, ports, outline, pin edges,
+period and RTL unchanged. Both levels carry spare cells in their base layers (31 groups of 16
+cells in each partition, 41 at the top, about 2% of the standard-cell area), a metal-only ECO
+stage maps a gate-level change onto them, and a trial change at each level passed sign-off's
+frozen check with no cell added, removed, resized or moved (runs/eco_metal_trial.rst). The
+top's clock-level drift was refitted on the first routed 1.5 top (runs/wire_rc.rst), and the
+README became a short hand-off page. The record of this release is runs/release_1_5.rst.
+
+Run ``release_1_5`` took a clean checkout of commit 699de91, which tag ``v1.5`` marks, with an
+empty ``build/``, and ran the one release command from 03:56 to 06:08 (2 h 12 min). It ended
+with exit status 0, SIGNOFF PASS at both levels in the whole runs (29 passed each) and in the
+release runs (30 passed each), flat timing, the project checks, ``check-hold-margin`` and the
+hand-off.
+
 Release 1.4
 -----------
 

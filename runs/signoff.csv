@@ -9,18 +9,18 @@ jfu_bank,bench_build_requests_per_cycle,1
 jfu_bank,bench_cycles,7166
 jfu_bank,bench_merge_requests_per_cycle,1
 jfu_bank,bench_probe_requests_per_cycle,1
-jfu_bank,cell_area_um2,3097.8
+jfu_bank,cell_area_um2,3195.02
 jfu_bank,core_area_um2,16343.1
 jfu_bank,die_area_um2,16929
 jfu_bank,excepted_endpoints,0
 jfu_bank,exceptions,2
-jfu_bank,hold_slack_ns,0.006581
+jfu_bank,hold_slack_ns,0.00634
 jfu_bank,period_ns,0.8
-jfu_bank,power_mw,36.4127
-jfu_bank,setup_slack_ns,0.053012
+jfu_bank,power_mw,36.6586
+jfu_bank,setup_slack_ns,0.134611
 jfu_bank,synth_cells,13928
 jfu_bank,timed_endpoints,22132
-jfu_bank,wire_length_um,152260
+jfu_bank,wire_length_um,153500
 jfu_top,bench_activity_end_ns,5729.6
 jfu_top,bench_activity_start_ns,234.4
 jfu_top,bench_backlog_round_edges,10
@@ -41,15 +41,15 @@ jfu_top,bench_reset_to_ready_cycles,283
 jfu_top,bench_short_batch_keys_per_cycle,4
 jfu_top,bench_stalled_words_held,260
 jfu_top,bench_subbank_words_read_back,1120
-jfu_top,cell_area_um2,4321.7
+jfu_top,cell_area_um2,4365.73
 jfu_top,core_area_um2,17663.2
 jfu_top,die_area_um2,89434
 jfu_top,excepted_endpoints,0
 jfu_top,exceptions,2
-jfu_top,hold_slack_ns,0.004039
+jfu_top,hold_slack_ns,0.004477
 jfu_top,period_ns,0.8
-jfu_top,power_mw,166.698
-jfu_top,setup_slack_ns,0.026071
-jfu_top,synth_cells,23919
+jfu_top,power_mw,167.831
+jfu_top,setup_slack_ns,0.033037
+jfu_top,synth_cells,23871
 jfu_top,timed_endpoints,21084
-jfu_top,wire_length_um,263107
+jfu_top,wire_length_um,266655

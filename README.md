@@ -18,38 +18,35 @@ run and figures, is in [runs/releases.rst](runs/releases.rst).
 
 ## Targets
 
-Release 1.5 is being built, and until its run lands the 1.5 column holds the figures of run
-`release_1_4`. Figures of both levels are given as partition / top.
+Figures of release 1.5 from run `release_1_5` ([runs/release_1_5.rst](runs/release_1_5.rst)),
+with release 1.4's beside the rows that changed. Figures of both levels are given as
+partition / top.
 
-<!-- figures of release 1.4 until the 1.5 run lands -->
 | Target | Limit | 1.5 | 1.4 |
 |---|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty | 800 ps | +53.0 / +26.1 ps, flat +26.4 ps | |
-| hold at FF | repair margin 6 / 3 ps | +6.58 / +4.04 ps, flat +4.1 ps | |
-| flow against sign-off, routed | 1% capacitance, 1 ps slack | 0.00% / 0.00%, 1.002 ps (**over**) / 0.97 ps | |
+| setup at SS, 5% OCV, 25 ps uncertainty | 800 ps | +134.6 / +33.0 ps, flat +31.7 ps | +53.0 / +26.1 ps, flat +26.4 ps |
+| hold at FF | repair margin 6 / 3 ps | +6.34 / +4.48 ps, flat +4.7 ps | +6.58 / +4.04 ps, flat +4.1 ps |
+| flow against sign-off, routed | 1% capacitance, 1 ps slack | 0.00% / 0.00%; hold 0.91 / 0.96 ps; setup 1.51 / 1.42 ps (**over**) | 0.00% / 0.00%, 1.002 ps (**over**) / 0.97 ps |
 | ECO hold margin | repair margin + 1 ps | 7 / 4 ps | |
-| tree-stage clock level against routed | reported | within 2.3 ps (SS), 1.4 ps (FF) | |
+| clock-level drift setting (SS, FF) | refitted on the routed top | -1.2, -0.9 ps; estimate within 1.3 / 0.9 ps of routed | -2.4, -1.7 ps from 1.3; within 2.3 / 1.4 ps |
 | scan shift at 100 MHz | met | 4 chains of 1,296 / 8 of 3,208 or 3,209 | |
 | port delays | 355 ps west, 400 ps east | met | |
-| partition port budgets | 400 / 375 ps | worst input 209.7 ps, output 206.7 ps | |
+| partition port budgets | 400 / 375 ps | worst input 220.0 ps, output 176.5 ps | 209.7, 206.7 ps |
 | bitmap word latency | 14 cycles | 12 (13 for a two-group beat) | |
 | throughput | 4 per cycle | 4.00 | |
-| partition utilization | 54% | 53.7% | |
-| top outline, channels | 3:2, 12 um | 1.53:1, 9.72 um | |
-| SLVT cells | 28% | 2.7% / 9.3% | |
-| static IR drop (estimate) | 1% / 2% | 0.115% / 1.02% | |
-| placed cells | 16,650 / 28,530 | 15,333 / 27,033 | |
-| workload power (estimate) | 36.83 / 168.6 mW | 36.41 / 166.70 mW | |
-| hold cells | reported | 192 / 1,086 | |
+| partition utilization, with / without spares | 54% | 54.3% / 54.0% | 53.7% |
+| top outline, channels | 3:2, 12 um | 1.53:1, 9.72 um, channels empty | |
+| SLVT cells | 28% | 2.7% / 8.9% | 2.7% / 9.3% |
+| static IR drop (estimate) | 1% / 2% | 0.103% / 1.02% | 0.115% / 1.02% |
+| placed cells | 16,650 / 28,530 | 16,061 / 27,419 | 15,333 / 27,033 |
+| spare cells | about 2% of cell area | 31 / 41 groups, 496 / 656 cells, 58.8 / 77.7 um2, 1.84% / 1.78% (2.02% / 1.98% at placement) | none |
+| spare spread, flop to nearest group | 30 um | 18.8 / 18.3 um | |
+| metal-only ECO trial | frozen base layers, sign-off | 9 checks passed / 9 passed; cells added, removed, resized, moved 0; 12 / 13 nets rerouted | none |
+| workload power (estimate) | 36.77 / 168.4 mW | 36.66 / 167.83 mW | 36.41 / 166.70 mW |
+| hold cells | reported | 344 / 846 | 192 / 1,086 |
 | mutants, both benches | all | 30 of 30, 20 of 20 | |
-| DRC windows by the draws | 90% / 50% | 31.1% / 20.0% (**unmet**) | |
-| spare cells, partition: count, share of cell area, spread against the bound | | | |
-| spare cells, top: count, share of cell area, spread against the bound | | | |
-| utilization with and without spares | | | |
-| metal-only ECO trial, partition: frozen figures, sign-off verdict | | | |
-| metal-only ECO trial, top: frozen figures, sign-off verdict | | | |
-| clock-level drift setting (SS, FF) | | | |
-| sign-off | SIGNOFF PASS | PASS at both levels | |
+| DRC windows by the draws | 90% / 50% | 20.0% / 20.0% (**unmet**); every other window by the own check | 31.1% / 20.0% |
+| sign-off | SIGNOFF PASS | PASS at both levels, release runs too; release command exit 0 | PASS at both levels |
 
 ## Building and testing
 
@@ -67,8 +64,9 @@ The stages, the CI steps and the other make targets are described in
 ## Sign-off
 
 The project needs the installed `signoff` command, configured in signoff/ for each level.
-Only SIGNOFF PASS is signed off. Release 1.4 ended SIGNOFF PASS at both levels in run
-`release_1_4`, and release 1.5 has not been signed off yet. Misses stand in
+Only SIGNOFF PASS is signed off. Release 1.5 (tag `v1.5`, commit 699de91) ended SIGNOFF PASS
+at both levels in run `release_1_5`, and the previous release, 1.4 (tag `v1.4`, commit
+095f240), stays buildable. Misses stand in
 [signoff/pending](signoff/pending).
 
 ## Tools
@@ -80,19 +78,23 @@ Verilator, `jq` and `bc`, Debian's `rumur` for the protocol models and ImageMagi
 
 ## Open items
 
-These are open from release 1.4 and are described in
-[runs/releases.rst](runs/releases.rst) (Release 1.4, Known costs and limits):
+Described in [runs/release_1_5.rst](runs/release_1_5.rst) (Not checked) and, for the older
+ones, [runs/releases.rst](runs/releases.rst):
 
-- Sign-off's DRC draws cover 31.1% of the partition and 20.0% of the top, under 90% and half.
-  Our own check took every other window ([runs/drc_coverage_1_4.rst](runs/drc_coverage_1_4.rst)).
-- The flow reads up to about 1 ps off sign-off on a few endpoints, 1.002 ps on the partition
-  ([runs/correlation.rst](runs/correlation.rst)).
-- The clock-level drift of -2.4 / -1.7 ps rests on the 1.3 layouts ([runs/wire_rc.rst](runs/wire_rc.rst)).
+- Sign-off's DRC draws cover 20.0% of each level, under 90% and half. Our own check took every
+  other window ([runs/drc_coverage_1_5.rst](runs/drc_coverage_1_5.rst)).
+- The flow reads setup at the input ports 1.51 / 1.42 ps below sign-off, from the pick of the
+  port reference register among near ties ([runs/correlation.rst](runs/correlation.rst)).
+- The spare flops carry V1.S.4 via-spacing markers that sign-off counts as stock
+  ([runs/eco_drc_windows.rst](runs/eco_drc_windows.rst)). A spare flop used by an ECO is not
+  scanned.
+- The ECO stage's router recovery and its setup repair by spares have not met a real case
+  ([runs/eco_metal_trial.rst](runs/eco_metal_trial.rst)).
 - The partition takes only the orders that dispatch sends ([interface](doc/interface.rst),
   design review case S6).
 - Six queue entries are kept for six credits. Fewer were not tried.
 - SRAM figures, power and IR drop among them, are estimates from a typical-only view.
 - Backlog patterns other than the specified one are checked only by the partition bench.
 - Release 1.0's views may hold an M4 spacing fault and are replaced by later views.
-- The latency check on the netlists has no delays, and the ECO stage's setup, slew and antenna
-  branches have not met a real miss ([runs/eco_stage.rst](runs/eco_stage.rst)).
+- The latency check on the netlists has no delays, and the hold-repair ECO stage's setup, slew
+  and antenna branches have not met a real miss ([runs/eco_stage.rst](runs/eco_stage.rst)).
