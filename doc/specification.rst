@@ -596,8 +596,8 @@ rows, over the west, centre and east unit groups, and never in the plain channel
 
 The spread is the largest Manhattan distance from any flop of the level to the center of
 the nearest group. Its bound, ``spare_spread_limit``, is 30 um at both levels. The partition
-has about 10,700 um2 of rows and the top's band about 15,000 um2; over about 30 and 40 groups
-each group serves a square of about 18 to 19 um, whose farthest point is that far from its
+has about 10,700 um2 of rows and the top's band about 17,000 um2; over about 30 and 40 groups
+each group serves a square of about 19 to 20 um, whose farthest point is that far from its
 center. The bound adds 60% for the macro edges and the band's ends, and keeps the wires of
 an ECO inside a few hundred ohms of M2 and M3.
 

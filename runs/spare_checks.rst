@@ -106,3 +106,11 @@ Not checked
 * The top scan run on the placed netlists.
 * The spare check's negative target reads the level's own settings, so it passes only once
   the settings hold ``spare_share`` and ``spare_spread_limit``.
+
+On the release build
+--------------------
+
+The release command of run ``release_1_5`` ran every check of ``make checks`` on its own
+layouts, which equal those of eco_base DEF for DEF, and ``make check-spares`` there printed the
+same groups, area, share, utilization and spread as above (runs/release_1_5.rst, section Spare
+pool), with no ODB-0369 or ODB-0370 in the stage logs of either level.
