@@ -127,6 +127,15 @@ Make targets
    * - ``make check-spares-bank``, ``make check-spares-top``
      - the spare groups of a finished level: members, tie nets, clocks, ``dont_touch``, place
        since global placement, pool share, utilization and spread (part of ``make checks``)
+   * - ``make jfu_bank-eco-trial``, ``make jfu_top-eco-trial``
+     - a metal-only ECO from eco/ on the routed level in ``ECO_BASE``, written to build/eco/
+       (doc/integration.rst, section Metal-only ECOs); ``-signoff`` after the name signs it off
+   * - ``make eco-drc-windows``
+     - the own DRC check on every window that an ECO's rerouted nets and used spares touch
+       (``ECO_DRC_LEVEL``, ``ECO_DRC_DIR``, ``ECO_DRC_BASE_DEF``, ``ECO_DRC_RUNS``)
+   * - ``make check-eco-negative``, ``make check-eco-repair``
+     - the ECO stage on bad changes, which it must refuse, and with a raised hold margin, which
+       it must repair by spare delay cells
    * - ``make hold-classes``
      - the hold cells of both routed levels by the class of path they serve
    * - ``make correlation``
