@@ -373,8 +373,11 @@ Negative cases
 DRC
 ---
 
-Sign-off's drc check was not part of these runs, and no draw of the trials was made. The
-trials' DRC is the own window check on every window that a rerouted net or a used spare
+Sign-off's drc check was not part of the nine-check runs. A draw of the partition trial was
+made afterwards on the release build (``signoff run --only drc`` with the trial's
+configuration, 3 threads, 1,083 s): ``PASS  drc  3 of 3 items passed``, 36 windows, 4 of
+them among the 13 that the trial touches ((12, 2), (14, 0), (14, 1) and (14, 2)). The top
+trial's draw, which takes about an hour, was not run. The trials' DRC is the own window check on every window that a rerouted net or a used spare
 touches, listed from the DEF difference (runs/eco_drc_windows.rst). On the release build it
 passed at both levels: 13 of 180 windows in the partition (14.0 min) and 19 of 925 at the top
 (13.1 min), no marker of a judged rule, the latch-up markers at the clip edge. Its negative
