@@ -233,7 +233,7 @@ sign-off's power check on the workload run of each level at 800 ps; the unit is 
      - 0.0% and 0.0%; 1.51 and 1.42 ps (setup at the input ports, the flow below)
    * - DRC windows checked, partition and top
      - 56 of 180 by two draws, 144 by the own check; 185 of 925 by one draw, 740 by the own check
-     - DRC_ROW
+     - 36 of 180 by one draw (20.0%; 90% asked, unmet), 144 by the own check; 185 of 925 by one draw (20.0%; half asked, unmet), 740 by the own check; every window checked
    * - mutants, partition bench and top bench
      - 30 of 30 and 20 of 20; 30 of 30 and 20 of 20
      - the same
@@ -345,7 +345,12 @@ picosecond of the mean.
 DRC
 ---
 
-DRC_TEXT
+Every 10 um window of both GDS files of this run was checked (runs/drc_coverage_1_5.rst). The
+release's draws took 36 of the partition's windows and 185 of the top's, and the own check ran
+the flow's deck on the other 144 and 740, with no marker of a judged rule; the 14 and 51
+latch-up markers all lay at the edges of their 31 um clips. The partition's own check ran on a
+GDS equal to this run's record for record, the top's on this run's GDS. Sign-off's draws alone
+covered 20.0% of each level, under the 90% and half asked.
 
 Not checked
 -----------
