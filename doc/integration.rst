@@ -235,9 +235,9 @@ control three edges later, and control then clears the filter.
      - runs the clear, then opens the ingress
 
 The first beat offered once ``in_ready`` is high is accepted at that edge and is processed
-against the empty filter, with seed 0 in build mode. Over its resets the testbench measures at
-most 283 edges from the rise of ``rst_n`` to the first accepted beat
-(``release_1_2``, as in 1.1).
+against the empty filter, with seed 0 in build mode. Counting every edge that samples
+``rst_n`` high, the accepting edge included, the first beat is accepted within 284 edges
+(``release_1_5``).
 
 Port timing
 -----------

@@ -21,7 +21,7 @@ West edge, from the scan engine. Every input has a 355 ps input delay.
    * - ``in_valid``
      - in
      - 1
-     - a beat is offered
+     - a beat is offered; a beat not yet taken may be changed or withdrawn
    * - ``in_ready``
      - out
      - 1
@@ -352,8 +352,8 @@ These are the cases that the testbench drives.
    * - A beat that closes two groups (boundary inside the beat, then ``in_last``)
      - Two words, one cycle apart; the second has ``out_last`` 1.
    * - ``out_ready`` low for a long time
-     - Words are stored in the output FIFO; when it is full dispatch stops taking new groups
-       and ``in_ready`` falls. No word is lost or reordered.
+     - Words are stored in the output FIFO; when 256 words are held or due dispatch stops
+       taking new groups and ``in_ready`` falls. No word is lost or reordered.
    * - ``rst_n`` low in mid-traffic, for one cycle or more, with ``in_valid`` held high
      - ``in_ready`` and ``out_valid`` are low from the first edge with ``rst_n`` sampled low.
        No beat is accepted until the post-reset clear has ended. The beat offered at the

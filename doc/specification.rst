@@ -102,10 +102,11 @@ Hash
 ~~~~
 
 Each lane hashes its 64-bit key with the 64-bit seed into 61 bits. Bit ``j`` of the hash is
-the parity of ``(key ^ seed) & H[j]``, where row ``H[j]`` is the ``(j+1)``-th state of a
-xorshift64 generator (``s ^= s << 13; s ^= s >> 7; s ^= s << 17``) started from
-``64'h9E3779B97F4A7C15``. ``jfu_pkg::hash_row`` computes the rows, and the RTL and the
-reference model use the same function.
+the parity of ``(key ^ seed) & H[j]``. The rows come from a xorshift64 generator
+(``s ^= s << 13; s ^= s >> 7; s ^= s << 17``) started from ``64'h9E3779B97F4A7C15``:
+``H[j]`` is the state after ``j+1`` steps, so ``H[0] = 64'hDC1B77AE0BF34DAD``.
+``jfu_pkg::hash_row`` computes the rows, and the RTL and the reference model use the same
+function.
 
 .. list-table::
    :header-rows: 1
@@ -275,10 +276,12 @@ A row moves through one register per edge when nothing stalls. Edge 0 is the edg
      -
 
 The latency is counted from the edge that accepts a group's last key to the edge that
-accepts its word, with no conflict, no stall and ``out_ready`` high. It is 12 cycles for
-every sub-bank, since all sub-banks have the same number of stages. A beat that closes two
-groups has its second word accepted at 13. The bound given to the join engine is 14, which
-leaves one cycle for a wire stage that the layout may need.
+accepts its word, with no conflict, no stall and ``out_ready`` high. For a group closed by an
+``in_last`` beat that carries none of its rows, the count starts at that beat. It is 12 cycles
+for every sub-bank, since all sub-banks have the same number of stages. A word due in the same
+cycle as an earlier word leaves one cycle later, so the second word of a beat that closes two
+groups, and the words of the beats right behind it, take 13. The bound given to the join
+engine is 14, which leaves one cycle for a wire stage that the layout may need.
 
 Sub-bank
 ~~~~~~~~
@@ -435,11 +438,11 @@ cycle still arrives. A full word comes from a group of 57 rows or more, which ta
 15 beats, or from a readback after a drain, so full words are too rare to hold the rate
 down. A stream made only of full words would run at one word in two cycles. ``out_row`` is not
 stored. The egress counts it: it starts at zero, steps by 64 after every bitmap word, and
-returns to zero after a word with ``out_last``.
+returns to zero after a bitmap word with ``out_last``.
 
 Dispatch holds one reservation for every word that has a slot or is queued for the egress,
-and never more than the egress can hold (256 entries plus its registers), so a completed word
-never waits for space.
+so a completed word never waits for space. Dispatch reserves at most 256 words of any kind,
+so the pairing of short words raises the rate, not the room.
 
 Reset
 ~~~~~
@@ -762,7 +765,7 @@ Sizes
    * - routing
      - partitions M1 to M5, top M1 to M7, M8 and M9 power only
    * - latency
-     - 12 cycles, 13 for a beat that closes two groups, bound 14
+     - 12, 13 behind a two-group beat, bound 14
    * - throughput
      - 4 keys or words per cycle without partition or sub-bank conflicts
 

@@ -314,7 +314,8 @@ threads and is not counted.
      - pass
      - 2,450
      - 0.34
-     - 283 edges from ``rst_n`` rising to the first beat
+     - first beat within 284 edges that sample ``rst_n`` high, the accepting edge included
+       (``reset_to_ready_cycles`` 283 leaves that edge out)
    * - ``random``
      - pass
      - 3,339

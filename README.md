@@ -32,7 +32,7 @@ partition / top.
 | scan shift at 100 MHz | met | 4 chains of 1,296 / 8 of 3,208 or 3,209 | |
 | port delays | 355 ps west, 400 ps east | met | |
 | partition port budgets | 400 / 375 ps | worst input 220.0 ps, output 176.5 ps | 209.7, 206.7 ps |
-| bitmap word latency | 14 cycles | 12 (13 for a two-group beat) | |
+| bitmap word latency | 14 cycles | 12, 13 behind a two-group beat, bound 14 | |
 | throughput | 4 per cycle | 4.00 | |
 | partition utilization, with / without spares | 54% | 54.3% / 54.0% | 53.7% |
 | top outline, channels | 3:2, 12 um | 1.53:1, 9.72 um, channels empty | |
