@@ -322,10 +322,11 @@ Latency
 
 A bitmap word leaves within 14 cycles of its group's last key, counted from the edge that
 accepts that key to the edge that accepts the word, with ``out_ready`` high and no partition or
-sub-bank conflict. The join engine may schedule on that bound for every sub-bank. The testbench's
-``latency`` run, which drives the nearest and the farthest sub-bank of every partition,
-measures 12 cycles everywhere and 13 for the second word of a beat that closes two groups
-(``release_1_2``). The same run on the synthesized and on the routed netlists of both
+sub-bank conflict. For a group closed by an ``in_last`` beat that carries none of its rows,
+the count starts at that beat. The join engine may schedule on that bound for every sub-bank.
+The testbench's ``latency`` run, which drives the nearest and the farthest sub-bank of every
+partition, measures 12 cycles everywhere and 13 for the second word of a beat that closes two
+groups (``release_1_2``). The same run on the synthesized and on the routed netlists of both
 levels gives the same counts. The unit takes four keys or four filter words in every cycle
 without conflicts.
 
